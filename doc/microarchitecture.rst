@@ -1,0 +1,177 @@
+Muar-ABE microarchitecture
+==========================
+
+This note fixes the units inside ``abe_top`` and the signals between them.
+Port behaviour is in the interface note. Constants live in ``abe_pkg``.
+Every module has ``clk`` (or ``core_clk`` and ``fab_clk`` where it crosses)
+and a synchronous active-low ``rst_n`` of its domain unless stated. Buses of
+the eight tiles are packed arrays ``[7:0][W-1:0]``.
+
+Top blocks
+----------
+
+==================  ==========================================================
+Instance            Role
+==================  ==========================================================
+``u_core_reset``    ``abe_reset_sync`` of ``core_rst_n`` on ``core_clk``
+``u_fab_reset``     ``abe_reset_sync`` of ``fab_rst_n`` on ``fab_clk``
+``u_link_rx``       receive FIFO, framing, packet parse and dispatch
+``u_link_tx``       transmit FIFO, packet build, framing and padding
+``u_cfg``           registers and status
+``u_block_buffer``  the three block memories, in-place exchange, arbitration
+``u_sequencer``     run control, key and row loops, Q/dO, dQ and L/D addresses
+``u_softmax``       ``abe_softmax_grad``
+``u_mbist``         March C- controller
+``u_qdo[t]``        ``abe_sram_64x256``, Q/dO of tile t
+``u_dq[t]``         ``abe_sram_64x256``, dQ of tile t
+``u_ld``            ``abe_sram_128x64``, L and D
+``u_tile[t]``       ``abe_tile``
+==================  ==========================================================
+
+Memory wrappers
+---------------
+
+``abe_sram_64x256``, ``abe_sram_256x256`` and ``abe_sram_128x64`` share one
+port list (``A`` address bits, ``W`` data bits, ``DEPTH`` words).
+
+=================  =====  ====================================================
+Port               Dir    Description
+=================  =====  ====================================================
+``clk``            in     core clock
+``test_mode``      in     read data bypass: ``rdata = wdata`` while high
+``scan_en``        in     clock gate test enable
+``ce``             in     functional access
+``we``             in     functional write
+``addr``           in     [A-1:0]
+``wdata``          in     [W-1:0]
+``rdata``          out    [W-1:0], one cycle after a read
+``bist_en``        in     the BIST owns the memory
+``bist_ce``        in     BIST access, masked inside where ``bist_addr`` >= DEPTH
+``bist_we``        in     BIST write of ``{W{bist_wbit}}``
+``bist_addr``      in     [7:0]
+``bist_wbit``      in     data background bit
+``bist_check``     in     compare this read's data, one cycle later, with
+                          ``{W{bist_ebit}}``
+``bist_ebit``      in     expected background bit
+``bist_mismatch``  out    registered, high for one cycle after a failing read
+=================  =====  ====================================================
+
+The wrapper holds the BIST mux, the compare, an ``abe_clock_gate`` enabled by
+the access (functional or BIST) with its test enable on ``scan_en``, and the
+test-mode bypass. The bypass and, for block memories, the 3:1 select are the
+only gates between a macro output and a tile input register.
+
+Sequencer
+---------
+
+``abe_sequencer`` owns the Q/dO, dQ and L/D memories in both phases and the
+run's loops.
+
+=====================  =====  =================================================
+Port                   Dir    Description
+=====================  =====  =================================================
+``run_start``          in     pulse: start a run (from ``u_link_rx``)
+``cfg_steps``          in     [7:0]
+``run_abort``          in     pulse: end the run at once
+``running``            out    high from ``run_start`` until idle
+``run_done``           out    pulse in the last cycle of a run
+``steps_done``         out    [7:0]
+``cmp_valid``          out    compute access to a block memory
+``cmp_we``             out
+``cmp_mem``            out    [1:0] 0 K/V, 1 dK, 2 dV
+``cmp_addr``           out    [7:0] with the buffer in bit 7
+``cmp_wdata``          out    [255:0]
+``buf_words``          in     [1:0][8:0] block words readable in each buffer
+                              (384 unless it is being refilled)
+``send_start``         out    pulse: hand buffer ``send_buf`` to the exchange
+``send_buf``           out
+``xchg_busy``          in     an exchange has not finished
+``seq_*``, ``kv_load_*``  out  to the tiles as in the interface note;
+                              ``seq_wb_start`` and ``kv_load_valid`` are
+                              [7:0], one per tile
+``acc_valid``          in     [7:0]
+``acc_wdata``          in     [7:0][31:0]
+``dq_wvalid``          in     [7:0]
+``qdo_ce``, ``qdo_addr``  out  shared by the eight Q/dO memories
+``qdo_we``             out    [7:0]
+``qdo_wdata``          out    [255:0]
+``dq_ce``, ``dq_we``, ``dq_addr``  out  shared by the eight dQ memories
+                              (write data comes from each tile)
+``ld_ce``, ``ld_we``, ``ld_addr``, ``ld_wdata``  out  L/D memory
+``ld_rdata``           in     [63:0]
+``row_valid``          in     row-load entry from ``u_link_rx`` (idle)
+``row_ready``          out
+``row_target``         in     [3:0] 0..7 Q/dO of tile t, 8 L/D
+``row_index``          in     [5:0]
+``row_wdata``          in     [255:0]; for L/D, L in [31:0], D in [63:32]
+``dqr_valid``          in     dQ row read for the read-out (idle)
+``dqr_ready``          out
+``dqr_index``          in     [5:0]; the eight rows appear on the dQ
+                              memories' ``rdata`` one cycle after the accept
+``ld_valid``           out    L and D of an issued pair, in pair order
+``ld_l``, ``ld_d``     out    [31:0]
+=====================  =====  =================================================
+
+Block buffer
+------------
+
+=====================  =====  =================================================
+Port                   Dir    Description
+=====================  =====  =================================================
+compute port           in     ``cmp_*`` from the sequencer, served in its cycle
+``kv_rdata``           out    [255:0] memory read data after the 3:1 select,
+                              one cycle after a compute read
+``buf_words``          out    [1:0][8:0]
+``send_start``, ``send_buf``  in
+``xchg_busy``          out
+``blk_wr_valid``       in     block word from ``u_link_rx``
+``blk_wr_ready``       out
+``blk_wr_run``         in     1 run block (into the exchange buffer), 0 load
+``blk_wr_buf``         in     buffer of a load block
+``blk_wr_word``        in     [8:0] block word 0..383
+``blk_wr_data``        in     [255:0]
+``snd_valid``          out    outgoing run block words, 384 a block
+``snd_ready``          in
+``snd_first``          out    first word of a block (tx puts the header first)
+``snd_data``           out    [255:0]
+``rdb_valid``          in     read-out of a buffer word (idle)
+``rdb_ready``          out
+``rdb_buf``, ``rdb_word``  in
+``rdb_rvalid``         out    one cycle after the accept
+``rdb_rdata``          out    [255:0]
+BIST and test          in/out the three wrappers' ``bist_*``, ``test_mode``,
+                              ``scan_en``; ``bist_mismatch`` [2:0]
+=====================  =====  =================================================
+
+Softmax and gradient
+--------------------
+
+``abe_softmax_grad`` takes ``part_valid`` [7:0], ``part_s`` and ``part_dp``
+[7:0][31:0] from the tiles, ``ld_valid``, ``ld_l`` and ``ld_d`` from the
+sequencer (queued inside, four deep), ``cfg_scale_log2e`` and ``cfg_scale``,
+and drives ``bc_valid``, ``bc_p`` and ``bc_ds`` to every tile from one
+register. Its latency from ``part_valid`` at the tile ports to ``bc_valid`` at
+the tile ports is ``SOFTMAX_LATENCY`` in ``abe_pkg``, at most 19.
+
+Link and registers
+------------------
+
+``abe_link_rx`` (both clocks) holds the receive FIFO, the framing in the
+fabric domain and, on the core side, the parse and dispatch: register writes
+to ``u_cfg``, row loads to the sequencer's row port, block words to the block
+buffer, start and abort pulses, read requests and forwarded packets to
+``u_link_tx``, and error events to ``u_cfg``. It applies the phase rules of
+the interface note (drop, forward, hold).
+
+``abe_link_tx`` (both clocks) sends, one packet at a time, forwarded packets,
+read responses (from the sequencer's dQ read port or the block buffer's
+read-out port), status packets, run blocks (from the block buffer's send
+stream) and abort packets. Its fabric side counts out each packet and pads it
+with zero words after a core reset.
+
+``abe_cfg`` holds the registers and the status word. Its outputs are
+``cfg_steps``, ``cfg_scale_log2e``, ``cfg_scale``, ``cfg_status_hops`` and
+``status_word``.
+
+``abe_mbist`` drives the shared ``bist_*`` signals of all 20 wrappers and
+takes their 20 ``bist_mismatch`` bits.
