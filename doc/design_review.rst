@@ -1,0 +1,199 @@
+Design review
+=============
+
+The plan was reviewed against the specification before design work, and a
+second reading of the plan raised five more cases. Each row gives the failing
+case, its severity, the fix now in the plan or the interface note, and the
+test or run that covers it. "Open" in the last column means the test or run
+does not exist yet or has not passed, and the row says which.
+
+Plan review
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Running pair n-1's updates while pair n was in the loop left about 21
+       cycles for the tile's own latency plus the loop, so the lanes stalled
+       about 4 cycles a pair with two-cycle adds.
+     - serious
+     - The 20 cycles run from the tile's partial register to its P/dS
+       register. The tile stages every pair and issues its updates in the
+       first free slots after P and dS arrive.
+     - Loop latency assertion in ``abe_tile``. ``FIGURE block_cycles`` of the
+       workload run against 10,240.
+   * - 2
+     - With one packet type for initial and run blocks, the first engine to
+       start sent a block that an idle neighbour took as an initial load.
+     - serious
+     - Separate load-block, start and run-block types. Start is forwarded
+       before the run begins. A run block at an idle engine is dropped with
+       the error bit.
+     - Ring model (Murphi). Bench protocol run: run block to an idle engine.
+   * - 3
+     - A one-domain reset in mid-packet flushed both FIFOs, so the upstream
+       engine's payload was parsed as a header downstream.
+     - serious
+     - Framing is kept in the fabric domain. After a core reset the receive
+       side discards to the next packet start and the transmit side pads,
+       then sends an abort packet. A fabric reset needs a ring-wide reset.
+     - Bench runs resetting each domain alone in mid-packet, with a word in
+       the first cycle after each reset.
+   * - 4
+     - A core side moving one 64-bit word a core cycle took 1,807 fabric
+       cycles a block, not 1,536.
+     - serious
+     - FIFO entries of 256 bits, packed on the fabric side.
+     - Virus run at full link rate.
+   * - 5
+     - dQ was never cleared, so a second run added onto the first one's dQ.
+     - serious
+     - The first visit of a row in a run writes without reading.
+     - Bench back-to-back runs and a run after reset without BIST.
+   * - 6
+     - Random BF16 patterns give Inf or NaN in the first pair and the
+       accumulators stop toggling, so the virus draws too little.
+     - serious
+     - Random signs and mantissas with exponents in a band, and L chosen so
+       that the exponent argument stays in [-16, 0].
+     - Virus case generator asserts finite values. Virus run checks that no
+       result word is Inf or NaN.
+   * - 7
+     - The key-0 prefetch read the buffer being refilled with no interlock.
+     - minor
+     - The operand fetch of every key waits on the received-word count (see
+       case 3 of the second reading).
+     - Compute-buffer model (Murphi). Bench late-block run. Interlock
+       assertion in ``abe_sequencer``.
+   * - 8
+     - The engine went idle with updates and write-backs still in flight, so
+       a read in the first idle cycle saw stale data.
+     - minor
+     - Idle only after the pipeline drains and the last exchange ends.
+     - Bench read in the first idle cycle after a run.
+   * - 9
+     - With one bump a rail per 5,000 um2 the top's grid alone dropped about
+       2.6% against a 1.6% share.
+     - serious
+     - 0.3% tile and 2.1% top at virus power. M8 and M9 straps sized from
+       the current, with feed points covering each bump's pad.
+     - Open: sign-off IR at both levels and the project's script summing both
+       levels at every tile placement come with the first routed layouts.
+   * - 10
+     - Sign-off adds the macro figure to the Liberty's own clock energy, so
+       memories counted about 110 mW against 64.5 mW.
+     - minor
+     - A run-time copy of the fakeram Liberty without internal power.
+     - Open: the project's script comparing each macro's power with its
+       figure comes with the first power run.
+   * - 11
+     - With all lanes busy in both runs the virus reached only about 1.1
+       times the workload.
+     - serious
+     - Attention-shaped workload data, memory clocks gated by their access,
+       the ratio computed alike for both runs.
+     - Open: the project's power-ratio script comes with the first power run.
+   * - 12
+     - A 256x256 macro spans both macro rows, and only about 101 um remained
+       for the three block macros.
+     - serious
+     - The macro groups of the western columns are pushed west and of the
+       eastern columns east, leaving about 200 um at the centre.
+     - CI floorplan script. First top placement with legal macros.
+   * - 13
+     - East-west buses at the centre cut came to about 2,200 nets against
+       about 1,260 usable tracks.
+     - serious
+     - Only the block read data is 256 bits. Write-back is 32 bits a tile,
+       loads and read-out 64 or 256 bits at the link ends.
+     - Global-route overflow at the first top placement.
+   * - 14
+     - The fakeram inputs need 50 ps of hold, about five buffers an input.
+     - minor
+     - Memory clocks placed about 50 ps ahead of the registers.
+     - Open: hold slack at FF and hold-buffer count after the first clock
+       tree.
+   * - 15
+     - About 1,400 tile pins exceed the 1,229 slots of M5 on a 120 um edge.
+     - minor
+     - Pins on M3 and M5.
+     - CI floorplan script (pin sides and layers).
+   * - 16
+     - The top's utilization was undefined, and sign-off counts tiles as
+       macros.
+     - minor
+     - Defined in the plan and measured by the project's script.
+     - CI floorplan script.
+   * - 17
+     - Channels and margins are rows under 14 um beside macros, which get no
+       taps.
+     - minor
+     - Placement blockages there. The clock's first stretch is unbuffered M7.
+     - ``signoff run --early`` tap rule in CI.
+   * - 18
+     - The tile's summation order depended on ``LANES``.
+     - minor
+     - The order is fixed in the interface note.
+     - Tile unit bench at ``LANES`` 2 and 4 against the model.
+
+Second reading of the plan
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 19
+     - An engine still in its last step dropped the next run's setup
+       packets that its idle neighbour forwarded, and no completion message
+       existed to wait for.
+     - serious
+     - After the last run block of the run has arrived, other packets wait
+       in the receive FIFO until idle. Every engine sends a status packet at
+       the end of a run.
+     - Ring model (Murphi). Bench protocol run: packets held after the last
+       block.
+   * - 20
+     - An engine could go idle before its last exchange ended and then drop
+       the late incoming block.
+     - serious
+     - Idle only after the last outgoing block is sent and the last incoming
+       one fully written.
+     - Ring and compute-buffer models. Bench late-block run with the late
+       block in the last step.
+   * - 21
+     - Only key 0's prefetch waited on the received-word count, so a link
+       pause in mid-block fed later keys old words.
+     - serious
+     - Every key's fetch waits until the count exceeds the highest word it
+       reads.
+     - Compute-buffer model. Bench late-block run with a long pause in
+       mid-block. Interlock assertion.
+   * - 22
+     - A core reset in one engine padded its outgoing block with zeros that
+       the neighbour took as valid, and the ring then hung.
+     - serious
+     - A core reset in a run needs a ring-wide reset. The padded packet is
+       followed by an abort packet, and an engine that receives one ends its
+       run and sends its own abort downstream.
+     - Bench core-reset run. Ring model (abort).
+   * - 23
+     - A one-domain reset cleared one FIFO pointer before the other domain
+       had stopped, so a stale entry could be read or a word accepted in
+       reset.
+     - serious
+     - Both domains stop their handshakes before any pointer clears and
+       restart only after both saw the reset end.
+     - Bench reset runs. Link unit bench with other clock ratios.
