@@ -59,4 +59,29 @@ package abe_pkg;
   localparam logic [31:0] FP32_QNAN = 32'h7FC00000;
   localparam logic [15:0] BF16_QNAN = 16'h7FC0;
 
+  // TOP COMPUTE
+  localparam int FP32_MUL_LATENCY = 3;
+  localparam int EXP2_LATENCY = 3;
+  localparam int SOFTMAX_ADD_STAGES = 2;
+  localparam int SOFTMAX_LD_DEPTH = 4;
+  localparam int SOFTMAX_LATENCY = 2 + 4 * SOFTMAX_ADD_STAGES + 2 * FP32_MUL_LATENCY + EXP2_LATENCY;
+
+  // LINK
+  localparam int LINK_FIFO_DEPTH_LOG2 = 3;  // eight entries each way
+  localparam int ROW_LOAD_ENTRIES = 9;      // eight Q/dO rows and one L/D word
+  localparam int DQ_ROW_ENTRIES = 8;
+  localparam logic [63:0] ABORT_HEADER = {PKT_ABORT, 60'd0};
+
+  // TILE
+  // A pair's last update comes at most 40 cycles (four lanes) or 58 cycles
+  // (two lanes) after its issue when the loop takes its full 20 cycles, which
+  // sets the number of pair slots.
+  localparam int TILE_ADD_STAGES = 3;
+  localparam int TILE_PART_LATENCY = 16 / LANES + 2 + 3 * TILE_ADD_STAGES;
+  localparam int TILE_WB_LATENCY = 2;
+  localparam int TILE_PAIR_SLOTS = (LANES == 4) ? 4 : 3;
+  localparam int TILE_SLOT_BITS = $clog2(TILE_PAIR_SLOTS);
+  localparam int TILE_SLOTS_COUNT_BITS = $clog2(TILE_PAIR_SLOTS + 1);
+  localparam int TILE_INDEX_BITS = $clog2(8 / LANES);
+
 endpackage
