@@ -240,10 +240,25 @@ run block and is refilled in place by the run block from upstream.
   been sent and the last incoming one fully written. It then sends a status
   packet (arg[0] = 1) with hop count ``STATUS_HOPS``. A read in the first idle
   cycle sees the final contents.
-* An abort packet in the run sets the abort bit and ends the run: the engine
+* An abort packet in the run, also after the last run block has arrived,
+  sets the abort bit and ends the run: the engine
   stops computing, pads a run block that it is sending with zero words, sends
   an abort packet downstream and a status packet, and goes idle. Every engine
   of the ring then stops in turn.
+
+Host rules
+~~~~~~~~~~
+
+The host sits on one link of the ring and must keep to these rules, which the
+ring model assumes.
+
+* Read requests go only into an idle ring, after the end-of-run status of
+  every engine has passed, and one at a time. A request held in a running
+  engine would be answered while status packets still circle, and a response
+  is longer than the ring's buffering.
+* ``STATUS_HOPS`` is the number of engines minus one, so every status packet
+  passes the host once.
+* ``STEPS`` is the same at every engine of a run.
 
 Registers
 ---------

@@ -81,9 +81,13 @@ Port                   Dir    Description
 ``cmp_mem``            out    [1:0] 0 K/V, 1 dK, 2 dV
 ``cmp_addr``           out    [7:0] with the buffer in bit 7
 ``cmp_wdata``          out    [255:0]
-``buf_words``          in     [1:0][8:0] block words readable in each buffer
-                              (384 unless it is being refilled)
-``send_start``         out    pulse: hand buffer ``send_buf`` to the exchange
+``buf_words``          in     [1:0][8:0] block words readable in each buffer:
+                              the received count while it is refilled, 0
+                              from its ``send_start`` until its refill
+                              begins, 384 otherwise
+``send_start``         out    pulse: hand buffer ``send_buf`` to the exchange,
+                              in the cycle its last write-back is written,
+                              or as soon as the previous exchange ends
 ``send_buf``           out
 ``xchg_busy``          in     an exchange has not finished
 ``seq_*``, ``kv_load_*``  out  to the tiles as in the interface note;
