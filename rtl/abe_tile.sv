@@ -263,19 +263,19 @@ module abe_tile
     end
   end
 
-  pair_only_in_frame: assert property (@(posedge core_clk) disable iff (!reset_n)
+  pair_only_in_frame: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     in_pair_valid |-> in_frame);
 
-  broadcast_expected: assert property (@(posedge core_clk) disable iff (!reset_n)
+  broadcast_expected: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     in_bc_valid |-> (loop_count != 2'd0));
 
-  loop_latency: assert property (@(posedge core_clk) disable iff (!reset_n)
+  loop_latency: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     (loop_count != 2'd0) |-> (loop_age_first <= 5'(LOOP_LIMIT)));
 
-  loop_depth: assert property (@(posedge core_clk) disable iff (!reset_n)
+  loop_depth: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     !((loop_count == 2'd2) && part_valid && !in_bc_valid));
 
-  slot_overflow: assert property (@(posedge core_clk) disable iff (!reset_n)
+  slot_overflow: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     issue |-> ((pairs_in_flight < 3'(TILE_PAIR_SLOTS)) || pair_done));
 
 endmodule

@@ -331,10 +331,10 @@ module abe_tile_operands
   end
 
   // DQ STAGING CHECKS
-  dq_hold_free: assert property (@(posedge clk) disable iff (!rst_n)
+  dq_hold_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     row_start |-> !hold_busy);
 
-  dq_out_held: assert property (@(posedge clk) disable iff (!rst_n)
+  dq_out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     move |-> !(dq_write && !to_hold));
 
   // WRITE-BACK
