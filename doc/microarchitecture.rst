@@ -86,8 +86,9 @@ Port                   Dir    Description
                               from its ``send_start`` until its refill
                               begins, 384 otherwise
 ``send_start``         out    pulse: hand buffer ``send_buf`` to the exchange,
-                              in the cycle its last write-back is written,
-                              or as soon as the previous exchange ends
+                              one cycle after its last write-back is
+                              written, or as soon as the previous exchange
+                              ends; a fetch from that buffer waits for it
 ``send_buf``           out
 ``xchg_busy``          in     an exchange has not finished
 ``seq_*``, ``kv_load_*``  out  to the tiles as in the interface note;
@@ -101,7 +102,8 @@ Port                   Dir    Description
 ``qdo_wdata``          out    [255:0]
 ``dq_ce``, ``dq_we``, ``dq_addr``  out  shared by the eight dQ memories
                               (write data comes from each tile)
-``ld_ce``, ``ld_we``, ``ld_addr``, ``ld_wdata``  out  L/D memory
+``ld_ce``, ``ld_we``, ``ld_addr``, ``ld_wdata``  out  L/D memory,
+                              ``ld_addr`` [6:0], ``ld_wdata`` [63:0]
 ``ld_rdata``           in     [63:0]
 ``row_valid``          in     row-load entry from ``u_link_rx`` (idle)
 ``row_ready``          out

@@ -1,0 +1,535 @@
+// Unit bench of abe_sequencer with stand-ins for the memories, the block buffer and the tiles.
+module sequencer_tb;
+
+  import abe_pkg::*;
+
+  localparam int HALF_PERIOD = 5;
+  localparam int BC_DELAY = 32;     // issue to the pair's broadcast at the tile ports
+  localparam int DQ_DELAY = 45;     // issue to the earliest dQ write
+
+  logic clk = 1'b0;
+  logic rst_n = 1'b0;
+
+  int errors = 0;
+  int cycle = 0;
+  int refill_interval = 3;
+  int steps_to_run = 3;
+
+  always #(HALF_PERIOD) clk = !clk;
+
+  always @(posedge clk) cycle <= cycle + 1;
+
+  // DUT SIGNALS
+  logic             run_start = 1'b0;
+  logic [7:0]       cfg_steps = 8'd1;
+  logic             run_abort = 1'b0;
+  logic             running;
+  logic             run_done;
+  logic [7:0]       steps_done;
+  logic             cmp_valid;
+  logic             cmp_we;
+  logic [1:0]       cmp_mem;
+  logic [7:0]       cmp_addr;
+  logic [255:0]     cmp_wdata;
+  logic [1:0][8:0]  buf_words;
+  logic             send_start;
+  logic             send_buf;
+  logic             xchg_busy;
+  logic             seq_frame;
+  logic             seq_pair_valid;
+  logic             seq_first;
+  logic             seq_set;
+  logic [7:0]       seq_wb_start;
+  logic             seq_wb_set;
+  logic [7:0]       kv_load_valid;
+  logic             kv_load_set;
+  logic [1:0]       kv_load_field;
+  logic [7:0]       acc_valid;
+  logic [7:0][31:0] acc_wdata;
+  logic [7:0]       dq_wvalid;
+  logic             qdo_ce;
+  logic [5:0]       qdo_addr;
+  logic [7:0]       qdo_we;
+  logic [255:0]     qdo_wdata;
+  logic             dq_ce;
+  logic             dq_we;
+  logic [5:0]       dq_addr;
+  logic             ld_ce;
+  logic             ld_we;
+  logic [6:0]       ld_addr;
+  logic [63:0]      ld_wdata;
+  logic [63:0]      ld_rdata;
+  logic             row_valid = 1'b0;
+  logic             row_ready;
+  logic [3:0]       row_target = '0;
+  logic [5:0]       row_index = '0;
+  logic [255:0]     row_wdata = '0;
+  logic             dqr_valid = 1'b0;
+  logic             dqr_ready;
+  logic [5:0]       dqr_index = '0;
+  logic             ld_valid;
+  logic [31:0]      ld_l;
+  logic [31:0]      ld_d;
+
+  abe_sequencer u_dut (.*);
+
+  // DATA PATTERNS
+  function automatic logic [255:0] block_word(int id, int mem, int addr);
+    logic [255:0] word;
+    for (int lane = 0; lane < 8; lane++) begin
+      word[32*lane +: 32] = {id[7:0], mem[1:0], addr[6:0], lane[2:0], 12'hA5C};
+    end
+    return word;
+  endfunction
+
+  function automatic logic [31:0] acc_word(int key, int tile, int index);
+    return {4'hB, key[11:0], tile[2:0], index[3:0], 9'h011};
+  endfunction
+
+  function automatic logic [255:0] qdo_row(int tile, int row);
+    return {8{tile[7:0], row[7:0], 16'h5A5A}};
+  endfunction
+
+  // MEMORIES
+  logic [255:0] qdo_mem[8][64];
+  logic [255:0] dq_mem[8][64];
+  logic [63:0]  ld_mem[128];
+  logic [255:0] block_mem[3][256];
+  logic [7:0][255:0] qdo_rdata;
+  logic [7:0][255:0] dq_rdata;
+  logic [7:0][255:0] dq_wdata;
+  logic [255:0] kv_rdata;
+
+  always @(posedge clk) begin
+    for (int t = 0; t < 8; t++) begin
+      if (qdo_ce && qdo_we[t]) begin
+        qdo_mem[t][qdo_addr] <= qdo_wdata;
+      end else if (qdo_ce) begin
+        qdo_rdata[t] <= qdo_mem[t][qdo_addr];
+      end
+      if (dq_ce && dq_we) begin
+        dq_mem[t][dq_addr] <= dq_wdata[t];
+      end else if (dq_ce) begin
+        dq_rdata[t] <= dq_mem[t][dq_addr];
+      end
+    end
+    if (ld_ce && ld_we) begin
+      ld_mem[ld_addr] <= ld_wdata;
+    end else if (ld_ce) begin
+      ld_rdata <= ld_mem[ld_addr];
+    end
+    if (cmp_valid && cmp_we) begin
+      block_mem[cmp_mem][cmp_addr] <= cmp_wdata;
+    end else if (cmp_valid) begin
+      kv_rdata <= block_mem[cmp_mem][cmp_addr];
+    end
+  end
+
+  // EXCHANGE STAND-IN
+  // A sent buffer is checked whole, then refilled one word every
+  // refill_interval cycles with the next block in link order.
+  int exchanges = 0;
+  int refill_buf = -1;
+  int refill_word = 0;
+  int refill_id = 0;
+  int refill_timer = 0;
+  logic [1:0][8:0] words_q = {9'd384, 9'd384};
+  logic busy_q = 1'b0;
+
+  assign buf_words = words_q;
+  assign xchg_busy = busy_q;
+
+  task automatic check_finished(int buffer, int step);
+    for (int j = 0; j < 16; j++) begin
+      for (int t = 0; t < 8; t++) begin
+        logic [255:0] dk;
+        logic [255:0] dv;
+        for (int d = 0; d < 8; d++) begin
+          dk[32*d +: 32] = acc_word(16 * step + j, t, d);
+          dv[32*d +: 32] = acc_word(16 * step + j, t, 8 + d);
+        end
+        if (block_mem[1][128 * buffer + 8 * j + t] !== dk || block_mem[2][128 * buffer + 8 * j + t] !== dv) begin
+          if (errors < 40) begin
+            $display("ERROR cycle %0d: step %0d key %0d tile %0d write-back not in buffer %0d", cycle, step, j, t, buffer);
+          end
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    if (send_start) begin
+      exchanges++;
+      if (busy_q) begin
+        $display("ERROR cycle %0d: send_start while an exchange is busy", cycle);
+        errors++;
+      end
+      check_finished(send_buf, exchanges - 1);
+      refill_buf = send_buf;
+      refill_word = 0;
+      refill_id = exchanges + 2;
+      refill_timer = refill_interval;
+      words_q[send_buf] <= 9'd0;
+      busy_q <= 1'b1;
+    end else if (refill_buf >= 0) begin
+      refill_timer--;
+      if (refill_timer == 0) begin
+        int j;
+        int f;
+        int m;
+        j = refill_word / 24;
+        f = (refill_word % 24) / 8;
+        m = refill_word % 8;
+        block_mem[f][128 * refill_buf + 8 * j + m] <= block_word(refill_id, f, 8 * j + m);
+        refill_word++;
+        words_q[refill_buf] <= 9'(refill_word);
+        refill_timer = refill_interval;
+        if (refill_word == 384) begin
+          refill_buf = -1;
+          busy_q <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // TILE STAND-IN
+  logic [255:0] loaded[8][2][4];
+  logic         field_loaded[8][2][4];
+  logic         set_busy[8][2];
+  int           pairs = 0;
+  int           issue_of_pair[$];
+  int           row_of_pair[$];
+  int           dq_written = 0;
+  int           last_bc[2];
+  int           wb_start_cycle[8];
+  int           wb_tile_key[8];
+  int           wb_word[8];
+  int           step_start[$];
+  int           frame_cycle = -1;
+  int           wb_seen = 0;
+  int           rows_expected[$];
+
+  function automatic int expected_id(int key);
+    return key / 16 + 1;
+  endfunction
+
+  task automatic check_operands(int key, int set);
+    for (int t = 0; t < 8; t++) begin
+      for (int field = 0; field < 4; field++) begin
+        logic [255:0] expected;
+        int j;
+        int word;
+        j = key % 16;
+        case (field)
+          0: word = 8 * j + t / 2;
+          1: word = 8 * j + 4 + t / 2;
+          default: word = 8 * j + t;
+        endcase
+        expected = block_word(expected_id(key), (field < 2) ? 0 : field - 1, word);
+        if (field < 2) begin
+          expected = (t % 2 == 1) ? {128'd0, expected[255:128]} : {128'd0, expected[127:0]};
+        end
+        if (!field_loaded[t][set][field] || loaded[t][set][field] !== expected) begin
+          if (errors < 40) begin
+            $display("ERROR cycle %0d: key %0d tile %0d set %0d field %0d not loaded or stale (%h)",
+                     cycle, key, t, set, field, loaded[t][set][field][31:0]);
+          end
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  always @(posedge clk) begin
+    #1;
+    dq_wvalid = '0;
+    acc_valid = '0;
+    if (rst_n) begin
+      // frames
+      if (seq_frame) begin
+        if (frame_cycle >= 0 && frame_cycle != PAIR_CYCLES - 1) begin
+          $display("ERROR cycle %0d: frame after %0d cycles", cycle, frame_cycle + 1);
+          errors++;
+        end
+        frame_cycle = 0;
+      end else if (frame_cycle >= 0) begin
+        frame_cycle++;
+        if (!running) begin
+          frame_cycle = -1;
+        end
+      end
+      if (seq_pair_valid && !seq_frame) begin
+        $display("ERROR cycle %0d: pair outside frame cycle 0", cycle);
+        errors++;
+      end
+
+      // operand loads
+      for (int t = 0; t < 8; t++) begin
+        if (kv_load_valid[t]) begin
+          if (set_busy[t][kv_load_set]) begin
+            $display("ERROR cycle %0d: tile %0d set %0d loaded before its write-back ended", cycle, t, kv_load_set);
+            errors++;
+          end
+          field_loaded[t][kv_load_set][kv_load_field] = 1'b1;
+          loaded[t][kv_load_set][kv_load_field] = (kv_load_field < 2) ?
+              ((t % 2 == 1) ? {128'd0, kv_rdata[255:128]} : {128'd0, kv_rdata[127:0]}) : kv_rdata;
+        end
+      end
+
+      // pair issue
+      if (seq_pair_valid) begin
+        int key;
+        int row;
+        key = pairs / 64;
+        row = pairs % 64;
+        if (row == 0 && key % 16 == 0) begin
+          step_start.push_back(cycle);
+        end
+        if (seq_first !== (key == 0) || seq_set !== 1'(key % 2)) begin
+          $display("ERROR cycle %0d: pair %0d first %b set %b", cycle, pairs, seq_first, seq_set);
+          errors++;
+        end
+        if (row == 0) begin
+          check_operands(key, key % 2);
+          for (int t = 0; t < 8; t++) begin
+            set_busy[t][key % 2] = 1'b1;
+          end
+        end
+        for (int t = 0; t < 8; t++) begin
+          if (qdo_rdata[t] !== qdo_row(t, row)) begin
+            $display("ERROR cycle %0d: pair %0d tile %0d Q/dO row %h", cycle, pairs, t, qdo_rdata[t][31:0]);
+            errors++;
+          end
+          if (key != 0 && dq_rdata[t] !== {8{pairs[31:0] - 32'd64}}) begin
+            $display("ERROR cycle %0d: pair %0d tile %0d dQ row %h", cycle, pairs, t, dq_rdata[t][31:0]);
+            errors++;
+          end
+        end
+        issue_of_pair.push_back(cycle);
+        rows_expected.push_back(row);
+        if (row == 63) begin
+          last_bc[key % 2] = cycle + BC_DELAY;
+        end
+        pairs++;
+      end
+
+      // dQ writes in frame cycle PAIR_CYCLES / 2
+      if (issue_of_pair.size() > 0 && frame_cycle == PAIR_CYCLES / 2 && cycle >= issue_of_pair[0] + DQ_DELAY) begin
+        void'(issue_of_pair.pop_front());
+        dq_wvalid = '1;
+        for (int t = 0; t < 8; t++) begin
+          dq_wdata[t] = {8{dq_written}};
+        end
+        dq_written++;
+      end
+
+      // write-back
+      for (int t = 0; t < 8; t++) begin
+        if (seq_wb_start[t]) begin
+          int key;
+          key = wb_seen / 8;
+          wb_seen++;
+          if (cycle < last_bc[key % 2] + TILE_DRAIN_CYCLES) begin
+            $display("ERROR cycle %0d: write-back of key %0d before the drain", cycle, key);
+            errors++;
+          end
+          if (seq_wb_set !== 1'(key % 2)) begin
+            $display("ERROR cycle %0d: write-back set %b for key %0d", cycle, seq_wb_set, key);
+            errors++;
+          end
+          if (t != (wb_seen - 1) % 8 || (t > 0 && cycle != wb_start_cycle[t - 1] + 16)) begin
+            $display("ERROR cycle %0d: write-back start of tile %0d out of order", cycle, t);
+            errors++;
+          end
+          wb_start_cycle[t] = cycle;
+          wb_tile_key[t] = key;
+          wb_word[t] = 0;
+        end
+        if (wb_word[t] < 16 && cycle >= wb_start_cycle[t] + 2) begin
+          acc_valid[t] = 1'b1;
+          acc_wdata[t] = acc_word(wb_tile_key[t], t, wb_word[t]);
+          wb_word[t]++;
+          if (wb_word[t] == 16) begin
+            set_busy[t][wb_tile_key[t] % 2] = 1'b0;
+            for (int field = 0; field < 4; field++) begin
+              field_loaded[t][wb_tile_key[t] % 2][field] = 1'b0;
+            end
+          end
+        end
+      end
+
+      // L and D in pair order
+      if (ld_valid) begin
+        int row;
+        if (rows_expected.size() == 0) begin
+          $display("ERROR cycle %0d: ld_valid without a pair", cycle);
+          errors++;
+        end else begin
+          row = rows_expected.pop_front();
+          if (ld_l !== 32'h40000000 + row || ld_d !== 32'hC0000000 + row) begin
+            $display("ERROR cycle %0d: L %h D %h for row %0d", cycle, ld_l, ld_d, row);
+            errors++;
+          end
+        end
+      end
+    end
+  end
+
+  // HOST SIDE
+  task automatic load_rows();
+    for (int i = 0; i < 64; i++) begin
+      for (int target = 0; target <= 8; target++) begin
+        @(negedge clk);
+        row_valid = 1'b1;
+        row_target = 4'(target);
+        row_index = 6'(i);
+        row_wdata = (target < 8) ? qdo_row(target, i) : {192'd0, 32'hC0000000 + i, 32'h40000000 + i};
+        @(posedge clk);
+        while (!row_ready) begin
+          @(posedge clk);
+        end
+      end
+    end
+    @(negedge clk);
+    row_valid = 1'b0;
+  endtask
+
+  task automatic load_blocks();
+    for (int buffer = 0; buffer < 2; buffer++) begin
+      for (int f = 0; f < 3; f++) begin
+        for (int a = 0; a < 128; a++) begin
+          block_mem[f][128 * buffer + a] = block_word(buffer + 1, f, a);
+        end
+      end
+    end
+  endtask
+
+  task automatic reset_tiles();
+    for (int t = 0; t < 8; t++) begin
+      for (int s = 0; s < 2; s++) begin
+        set_busy[t][s] = 1'b0;
+        for (int f = 0; f < 4; f++) begin
+          field_loaded[t][s][f] = 1'b0;
+        end
+      end
+      wb_word[t] = 16;
+    end
+    pairs = 0;
+    dq_written = 0;
+    wb_seen = 0;
+    exchanges = 0;
+    step_start.delete();
+    issue_of_pair.delete();
+    rows_expected.delete();
+  endtask
+
+  task automatic run(int steps, int abort_at);
+    int start_cycle;
+    reset_tiles();
+    load_blocks();
+    @(negedge clk);
+    cfg_steps = 8'(steps);
+    run_start = 1'b1;
+    @(negedge clk);
+    run_start = 1'b0;
+    start_cycle = cycle;
+    while (running) begin
+      @(negedge clk);
+      if (abort_at > 0 && cycle == start_cycle + abort_at) begin
+        run_abort = 1'b1;
+        @(negedge clk);
+        run_abort = 1'b0;
+      end
+      if (cycle > start_cycle + steps * (12000 + 400 * refill_interval) + 2000) begin
+        $display("ERROR run of %0d steps did not end", steps);
+        errors++;
+        break;
+      end
+    end
+    if (abort_at > 0) begin
+      $display("abort at %0d: idle after %0d cycles, %0d pairs", abort_at, cycle - start_cycle - abort_at, pairs);
+      return;
+    end
+    if (pairs != 1024 * steps || dq_written != pairs) begin
+      $display("ERROR %0d pairs issued, %0d dQ writes, expected %0d", pairs, dq_written, 1024 * steps);
+      errors++;
+    end
+    if (steps_done != 8'(steps) || exchanges != steps - 1 || xchg_busy) begin
+      $display("ERROR steps done %0d, exchanges %0d, busy %b", steps_done, exchanges, xchg_busy);
+      errors++;
+    end
+    check_finished((steps - 1) % 2, steps - 1);
+    for (int s = 1; s < step_start.size(); s++) begin
+      $display("block cycles %0d (step %0d, refill interval %0d)", step_start[s] - step_start[s - 1], s - 1,
+               refill_interval);
+    end
+  endtask
+
+  task automatic read_out(int base);
+    for (int i = 0; i < 64; i++) begin
+      @(negedge clk);
+      dqr_valid = 1'b1;
+      dqr_index = 6'(i);
+      @(posedge clk);
+      while (!dqr_ready) begin
+        @(posedge clk);
+      end
+      @(negedge clk);
+      dqr_valid = 1'b0;
+      for (int t = 0; t < 8; t++) begin
+        if (dq_rdata[t] !== {8{32'(base + i)}}) begin
+          $display("ERROR read-out row %0d tile %0d: %h", i, t, dq_rdata[t][31:0]);
+          errors++;
+        end
+      end
+    end
+  endtask
+
+  initial begin
+    void'($value$plusargs("refill_interval=%d", refill_interval));
+    void'($value$plusargs("steps=%d", steps_to_run));
+    acc_valid = '0;
+    dq_wvalid = '0;
+    reset_tiles();
+    repeat (4) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+
+    load_rows();
+    repeat (2) @(posedge clk);
+    for (int i = 0; i < 64; i++) begin
+      if (ld_mem[i] !== {32'd0, 32'h40000000 + i} || ld_mem[64 + i] !== {32'd0, 32'hC0000000 + i}) begin
+        $display("ERROR L/D row %0d not loaded", i);
+        errors++;
+      end
+    end
+
+    run(steps_to_run, 0);
+    read_out(1024 * steps_to_run - 64);
+
+    run(1, 3000);
+    run(2, 0);
+    read_out(2048 - 64);
+
+    $display("pairs of the last run %0d", pairs);
+    finish_bench();
+  end
+
+  task automatic finish_bench();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d errors", errors);
+    end
+    $finish;
+  endtask
+
+  initial begin
+    #(2 * HALF_PERIOD * 2000000);
+    $display("ERROR watchdog at cycle %0d", cycle);
+    errors++;
+    finish_bench();
+  end
+
+endmodule
