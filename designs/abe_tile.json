@@ -59,15 +59,13 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=back_to_back",
-      "+test=late",
-      "+test=core_reset",
-      "+test=fab_reset",
+      "+test=resets",
       "+test=bist",
-      "+test=idle_errors",
       "+test=run_errors",
+      "+test=idle_errors",
       "+test=reset_state"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "model/abe_model.py",

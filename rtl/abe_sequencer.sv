@@ -502,22 +502,22 @@ module abe_sequencer
   assign cmp_block_word = {1'b0, cmp_addr[6:3], 4'd0} + {2'b00, cmp_addr[6:3], 3'd0} + {4'd0, cmp_mem, 3'd0}
                           + {6'd0, cmp_addr[2:0]};
 
-  a_fetch_interlock: assert property (@(posedge clk) disable iff (!rst_n)
+  a_fetch_interlock: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !cmp_read || (buf_words[cmp_addr[7]] > cmp_block_word));
 
-  a_dq_read_after_write: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dq_read_after_write: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !read_valid || (pairs_pending < 8'd64));
 
-  a_dq_write_in_run: assert property (@(posedge clk) disable iff (!rst_n)
+  a_dq_write_in_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !dq_we || (running && (dq_wvalid == 8'hFF) && (phase == PHASE_BITS'(PAIR_CYCLES / 2))));
 
-  a_acc_one_tile: assert property (@(posedge clk) disable iff (!rst_n)
+  a_acc_one_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (acc_valid & (acc_valid - 8'd1)) == 8'd0);
 
-  a_one_send_pending: assert property (@(posedge clk) disable iff (!rst_n)
+  a_one_send_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(wb_last_pending && (wb_key[3:0] == 4'hF)) || !send_pending);
 
-  a_write_back_alone: assert property (@(posedge clk) disable iff (!rst_n)
+  a_write_back_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !key_updated || (wb_state == WB_IDLE));
 
 endmodule

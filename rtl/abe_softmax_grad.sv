@@ -191,16 +191,16 @@ module abe_softmax_grad
     assert (SOFTMAX_LATENCY <= 19);
   end
 
-  a_tree_free: assert property (@(posedge clk) disable iff (!rst_n)
+  a_tree_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !part_valid[0] || !stage_valid[1]);
 
-  a_partials_aligned: assert property (@(posedge clk) disable iff (!rst_n)
+  a_partials_aligned: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (part_valid == 8'h00) || (part_valid == 8'hFF));
 
-  a_queue_not_empty: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_not_empty: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !pop || (queue_count != 3'd0));
 
-  a_queue_not_full: assert property (@(posedge clk) disable iff (!rst_n)
+  a_queue_not_full: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !ld_valid || (queue_count < 3'(SOFTMAX_LD_DEPTH) || pop));
 
 endmodule
