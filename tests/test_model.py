@@ -499,7 +499,7 @@ def read_hex(path):
 def case_names():
     if not os.path.isdir(CASES):
         return []
-    return sorted(name for name in os.listdir(CASES) if os.path.isdir(os.path.join(CASES, name)))
+    return sorted(name for name in os.listdir(CASES) if os.path.isfile(os.path.join(CASES, name, 'config.hex')))
 
 
 def test_all_cases_present():

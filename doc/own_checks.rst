@@ -1,0 +1,182 @@
+Own sign-off checks
+===================
+
+The sign-off command judges each level on its own. The targets that span
+both levels, or that it does not measure, are held by short scripts of our
+own in ``scripts/``. Each prints one verdict line of the form
+``<check> PASS|FAIL: figure ..., limit ...`` and exits 0 only on a pass. A
+check that can't run fails: a missing file, an unparsed line, a simulator or
+timer that stops early, or a run that gives no verdict is reported as
+``FAIL`` with the reason.
+
+``tests/test_checks.py`` runs every script on a small good input and at least
+one bad input. The inputs that are small enough to commit are in
+``tests/cases/checks/``; the DEF, voltage, power and activity inputs are written by
+the test itself into a scratch folder.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 28 18 22
+
+   * - Check
+     - Script
+     - Reads
+     - Limit (the specification's)
+     - Seen to fail on
+   * - ``vt_mix``
+     - ``check_vt_mix.py``
+     - The tile's and the top's netlist or DEF. Cells named ``*_SL`` are
+       SLVT. Tap, fill and decap cells and macros are not counted. Over all
+       levels each tile placement counts once.
+     - SLVT at most 28% of cells, per level and over all levels
+     - A tile with 4 SLVT cells of 10 (40%)
+   * - ``utilization``
+     - ``check_utilization.py``
+     - A placed or routed DEF with the kit's and the tile's LEF sizes. The
+       figure is computed with the floorplan check's own parser and judged by
+       its rule, within 4 points of the target.
+     - Tile 58% (standard cells over the rows), top 52% (own cells and the
+       20 macros over the die less the tile footprints)
+     - A tile DEF at 80%, and a top DEF at 15.6%
+   * - ``clock_tree``
+     - ``check_flat_timing.py``
+     - The late rise arrival of ``core_clk`` at every register clock pin of
+       the top and of all eight tiles in the flat ``func`` run at SS. Macro
+       clock pins are left out, since the plan places them about 50 ps early.
+       Skew is the spread of those arrivals.
+     - Insertion delay at most 595 ps, skew at most 100 ps
+     - A clock with 600 ps of source latency (669.2 ps)
+   * - ``flat_timing``
+     - ``check_flat_timing.py``, ``flat_timing.tcl``
+     - The top's netlist with the tile's netlist linked under every placement,
+       the sign-off command's parasitics of each level (the tile's read once
+       for each placement, with ``-path``), and the committed constraints of
+       ``func``, ``shift`` and ``mbist``, at SS and FF, in OpenSTA.
+     - No negative setup or hold slack in any mode at either corner
+     - A 60 ps clock period (-91.3 ps at SS), and any run without extracted
+       parasitics, which is reported as an estimate and fails
+   * - ``ir_levels``
+     - ``check_ir_levels.py``
+     - Each level's ``VDD`` and ``VSS`` voltage files from the sign-off
+       command's drop analysis, the tile placements from the top's DEF and
+       the tile's size from its LEF. The top's drop and the tile's own drop
+       are binned on a 2 um grid over each footprint and added bin by bin.
+       It writes a map of each rail (CSV and PNG) and a table of the worst
+       bin of each placement.
+     - Drop of both levels, times 1.25, at most 3% per rail at every tile
+       placement
+     - A top drop of 0.5 mV per um (3.411%), a missing voltage file and an
+       unparsed voltage
+   * - ``power_ratio``
+     - ``check_power_ratio.py``
+     - Two per-instance power tables in the sign-off command's format and a
+       SAIF of each run. Each macro's power is replaced by its specified
+       figure times its access rate, counted as rising edges of its gated
+       clock per core cycle.
+     - Virus at least 1.2 times the sustained workload
+     - A workload at 153.05 mW against a virus at 164.50 mW (1.075), and an
+       activity file that lacks one macro
+   * - ``macro_power``
+     - ``check_power_ratio.py``
+     - Each memory macro's total in the virus run's power table.
+     - 3.0, 5.0 and 1.5 mW at 850 MHz, within 5%
+     - Every macro at 5.3 mW
+   * - ``scan_shift``
+     - ``check_scan_shift.py``
+     - A stitched netlist and a chain list (scan input, scan output, flop
+       count, clock, and the inversions where they differ from one a flop).
+       A random pattern is shifted with ``scan_en`` and ``test_mode`` high
+       and the resets held inactive, and each output bit is compared after
+       exactly the chain's length, inverted once for each SDFH flop.
+     - Every chain shifts, with its own length and polarity
+     - A chain that skips a flop, a chain list with the wrong inversion
+       count, and a run with ``scan_en`` low
+   * - ``reset_known``
+     - ``check_top_sim.py --check reset``
+     - The RTL (later the netlist) of ``abe_top`` in the four-state
+       simulator, from X, with both resets asserted for 16 core cycles and
+       released. ``link_in_ready``, ``link_out_valid``, ``mbist_done`` and
+       ``mbist_fail`` are sampled on every falling edge of their clock from
+       the eighth cycle of reset on, for 500 core cycles after it.
+     - No control output unknown after reset
+     - A stand-in top whose ``mbist_fail`` register has no reset
+   * - ``mbist``
+     - ``check_top_sim.py --check mbist``
+     - The same run with ``mbist_en`` raised after reset.
+     - ``mbist_done`` within 2,560 to 2,816 core cycles with ``mbist_fail``
+       low and no unknown control output
+     - A 64x256 macro model with read bit 0 stuck at 0
+
+The simulator's command and options are in ``tools/sim_four_state.sh``. The
+kit's Verilog cell models exist for RVT only, so the netlist runs use copies
+renamed for LVT and SLVT in the build folder, with the project's own model of
+the ICGx1 clock gate.
+
+Results on the current design
+-----------------------------
+
+The layouts are placed, not routed, so only some checks can run on the design
+itself. These are the figures of the runs listed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 44 40
+
+   * - Check
+     - Run
+     - Result
+   * - ``vt_mix``
+     - Placed tile DEF and the top's synthesized netlist
+     - PASS: tile 3.79%, top 4.97%, all levels 4.09% of 243,825 cells
+   * - ``utilization``
+     - Placed tile DEF
+     - PASS: 59.2% (4,000 um2 of cells over 6,758 um2 of rows). The top had
+       no placed DEF yet.
+   * - ``flat_timing``
+     - The top's synthesized netlist and the tile's placed netlist, no
+       parasitics, six sessions
+     - FAIL as an estimate. Hold at FF -0.6 ps in every mode. Setup
+       positive (7.6 ps at SS in ``func``).
+   * - ``clock_tree``
+     - The same run
+     - FAIL as an estimate. No tree is built yet, so the unbuffered clock
+       gives 28 ns of insertion over 60,323 register clock pins.
+   * - ``reset_known``
+     - RTL
+     - PASS
+   * - ``mbist``
+     - RTL
+     - PASS, ``mbist_done`` after 2,569 core cycles
+   * - ``scan_shift``
+     - Not run on the design
+     - The chains are not stitched at the top, and no chain list is written
+       yet.
+   * - ``ir_levels``, ``power_ratio``, ``macro_power``
+     - Not run on the design
+     - FAIL: the sign-off command's drop and power files do not exist before
+       routing.
+
+Limits of these checks
+----------------------
+
+* ``ir_levels`` takes the top's drop at a point of a tile from the top's
+  nodes in the same 2 um bin, or from the nearest bin that has one. The
+  tile's supply pins are not traced to the strap that feeds them. The table
+  also gives the sum of both levels' worst drops as a bound. The voltage
+  files are read by their ``X location``, ``Y location`` and ``Voltage``
+  columns in um and V, and the supply is given on the command line (0.70 V,
+  the typical corner that the drop analysis uses by default).
+* ``ir_levels`` is only as good as its inputs: both levels' drop runs must be
+  taken at the power virus's power.
+* ``power_ratio`` needs two power runs measured alike. The sign-off command
+  computes one workload's power a run, so the virus and the workload each
+  need a run of their own, and their SAIF files.
+* ``mbist`` shows that the BIST passes and that it fails on a stuck bit in
+  the 64x256 macros. It does not show that a fault in each of the 20 macros
+  is found.
+* ``flat_timing`` reads the kit's Liberty at SS and FF in all three Vt
+  flavours and the typical-only macro views, with the derate that the
+  constraints give them.

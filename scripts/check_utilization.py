@@ -1,0 +1,67 @@
+#!/usr/bin/env python3
+"""Utilization of a placed or routed level, measured as the floorplan check measures it."""
+
+import argparse
+import os
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import (CELL_LEFS, MACRO_LEFS, PHYSICAL, PLATFORM, UTILIZATION, UTILIZATION_TOLERANCE,  # noqa: E402
+                             Def, read_lef_sizes)
+
+ROW_HEIGHT = 0.27
+
+
+def utilization(level, layout, sizes):
+    cells = macros = tiles = 0.0
+    for master, _ in layout.components.values():
+        if master not in sizes:
+            raise KeyError(master)
+        width, height = sizes[master]
+        if master == "abe_tile":
+            tiles += width * height
+        elif master.startswith("fakeram"):
+            macros += width * height
+        elif not PHYSICAL.match(master):
+            cells += width * height
+    if level == "abe_tile":
+        core = sum((end - x) * ROW_HEIGHT for x, _, end in layout.rows)
+        return cells / core, "cells %.1f um2 over rows %.1f um2" % (cells, core)
+    x0, y0, x1, y1 = layout.die
+    free = (x1 - x0) * (y1 - y0) - tiles
+    return (cells + macros) / free, "cells %.1f um2 and macros %.1f um2 over %.1f um2 of die less tiles" % (
+        cells, macros, free)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True, choices=sorted(UTILIZATION))
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--tile-lef", default="build/abe_tile/abstract/abe_tile.lef")
+    args = parser.parse_args()
+
+    lefs = [os.path.join(PLATFORM, "lef", name) for name in CELL_LEFS + MACRO_LEFS]
+    if args.level == "abe_top":
+        lefs.append(args.tile_lef)
+    missing = [path for path in lefs + [args.def_file] if not os.path.exists(path)]
+    if missing:
+        print("utilization FAIL: missing %s" % ", ".join(missing))
+        return 1
+    try:
+        share, figure = utilization(args.level, Def(args.def_file), read_lef_sizes(lefs))
+    except KeyError as error:
+        print("utilization FAIL: no LEF size for %s" % error)
+        return 1
+    except (AttributeError, ValueError, ZeroDivisionError) as error:
+        print("utilization FAIL: %s unreadable (%s)" % (args.def_file, error))
+        return 1
+    # The specification's figure is judged as the floorplan check judges it, within its tolerance.
+    target = UTILIZATION[args.level]
+    verdict = "PASS" if abs(share - target) <= UTILIZATION_TOLERANCE else "FAIL"
+    print("utilization %s: %s %.1f%% (%s), limit %.0f%% within %.0f points" % (
+        verdict, args.level, 100 * share, figure, 100 * target, 100 * UTILIZATION_TOLERANCE))
+    return 0 if verdict == "PASS" else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,66 @@
+# LIBERTY
+foreach liberty $::env(ABE_FLAT_LIBERTY) {
+  read_liberty $liberty
+}
+
+# NETLISTS
+foreach netlist $::env(ABE_FLAT_NETLISTS) {
+  read_verilog $netlist
+}
+link_design $::env(ABE_FLAT_TOP)
+
+set tiles [get_cells -quiet -filter "ref_name == $::env(ABE_FLAT_TILE)" *]
+puts "FLAT tiles [llength $tiles]"
+foreach tile $tiles {
+  puts "FLAT tile [get_full_name $tile]"
+}
+
+# PARASITICS
+# Each tile's extraction is read once for every placement, under that
+# instance's path.
+if {$::env(ABE_FLAT_TOP_SPEF) ne ""} {
+  read_spef $::env(ABE_FLAT_TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path [get_full_name $tile] $::env(ABE_FLAT_TILE_SPEF)
+  }
+  puts "FLAT parasitics extracted"
+} else {
+  puts "FLAT parasitics none"
+}
+
+# CONSTRAINTS
+read_sdc $::env(ABE_FLAT_SDC)
+if {$::env(ABE_FLAT_TOP_SPEF) ne ""} {
+  set_propagated_clock [all_clocks]
+}
+
+# SLACK
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
+
+# CLOCK ARRIVALS
+# Macro clock pins are left out because the plan places them ahead of the
+# registers on purpose.
+if {$::env(ABE_FLAT_ARRIVALS) ne ""} {
+  set clock [get_clocks $::env(ABE_FLAT_CLOCK)]
+  set out [open $::env(ABE_FLAT_ARRIVALS) w]
+  puts $out "pin\tlate_ps\tearly_ps"
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match $::env(ABE_FLAT_MACROS) [get_property $cell ref_name]]} continue
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    puts $out "[get_full_name $pin]\t$late\t$early"
+  }
+  close $out
+  puts "FLAT arrivals written"
+}
+
+# DETAIL
+if {$::env(ABE_FLAT_PATHS) ne ""} {
+  report_checks -path_delay max -group_path_count 5 -format full_clock_expanded > $::env(ABE_FLAT_PATHS)
+  report_checks -path_delay min -group_path_count 5 -format full_clock_expanded >> $::env(ABE_FLAT_PATHS)
+}
+puts "FLAT done"

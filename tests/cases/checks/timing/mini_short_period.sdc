@@ -1,0 +1,3 @@
+create_clock -name core_clk -period 60 [get_ports core_clk]
+set_input_delay 100 -clock core_clk [get_ports din]
+set_output_delay 50 -clock core_clk [get_ports dout]

@@ -1,0 +1,272 @@
+"""Each of the project's own checks on a good and a bad input."""
+
+import os
+import subprocess
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases", "checks")
+MACROS = [("fakeram7_64x256", 16), ("fakeram7_256x256", 3), ("fakeram7_128x64", 1)]
+SPECIFIED_MW = {"fakeram7_64x256": 3.0, "fakeram7_256x256": 5.0, "fakeram7_128x64": 1.5}
+
+
+def run(script, *args):
+    result = subprocess.run([sys.executable, os.path.join(ROOT, "scripts", script), *map(str, args)],
+                            cwd=ROOT, capture_output=True, text=True, timeout=1800)
+    return result.returncode, result.stdout + result.stderr
+
+
+def verdict(output, check):
+    lines = [line for line in output.splitlines() if line.startswith(check + " ")]
+    assert len(lines) == 1, output
+    return lines[0]
+
+
+# VT MIX
+def test_vt_mix_good():
+    status, output = run("check_vt_mix.py", "--tile", f"{CASES}/vt_mix/good_tile.v",
+                         "--top", f"{CASES}/vt_mix/good_top.v", "--tile-count", 2)
+    assert status == 0 and "vt_mix PASS" in verdict(output, "vt_mix"), output
+
+
+def test_vt_mix_bad():
+    status, output = run("check_vt_mix.py", "--tile", f"{CASES}/vt_mix/bad_tile.v",
+                         "--top", f"{CASES}/vt_mix/good_top.v", "--tile-count", 2)
+    assert status == 1 and "vt_mix FAIL: SLVT 40.00% (tile)" in verdict(output, "vt_mix"), output
+
+
+def test_vt_mix_missing(tmp_path):
+    status, output = run("check_vt_mix.py", "--tile", tmp_path / "none.v")
+    assert status == 1 and "missing" in verdict(output, "vt_mix")
+
+
+# UTILIZATION
+def tile_def(path, flops):
+    rows = "\n".join("ROW ROW_%d asap7sc7p5t 0 %d FS DO 200 BY 1 STEP 54 0 ;" % (r, 270 * r) for r in range(10))
+    parts = ["    - u_flop%d DFFHQNx1_ASAP7_75t_R + PLACED ( %d %d ) N ;" % (i, 1080 * (i % 10), 270 * (i // 10))
+             for i in range(flops)]
+    parts += ["    - u_tap%d TAPCELL_ASAP7_75t_R + FIXED ( 0 %d ) N ;" % (r, 270 * r) for r in range(10)]
+    path.write_text("VERSION 5.8 ;\nDESIGN abe_tile ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                    "DIEAREA ( 0 0 ) ( 10800 2700 ) ;\n%s\nCOMPONENTS %d ;\n%s\nEND COMPONENTS\nEND DESIGN\n"
+                    % (rows, len(parts), "\n".join(parts)))
+
+
+def test_utilization_good(tmp_path):
+    tile_def(tmp_path / "tile.def", 58)
+    status, output = run("check_utilization.py", "--level", "abe_tile", "--def", tmp_path / "tile.def")
+    assert status == 0 and "abe_tile 58.0%" in verdict(output, "utilization"), output
+
+
+def test_utilization_bad(tmp_path):
+    tile_def(tmp_path / "tile.def", 80)
+    status, output = run("check_utilization.py", "--level", "abe_tile", "--def", tmp_path / "tile.def")
+    assert status == 1 and "utilization FAIL: abe_tile 80.0%" in verdict(output, "utilization"), output
+
+
+def test_utilization_top(tmp_path):
+    (tmp_path / "abe_tile.lef").write_text("MACRO abe_tile\n  SIZE 100 BY 100 ;\nEND abe_tile\n")
+    (tmp_path / "top.def").write_text(
+        "VERSION 5.8 ;\nDESIGN abe_top ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 300000 100000 ) ;\n"
+        "COMPONENTS 3 ;\n    - u_tile0 abe_tile + FIXED ( 0 0 ) N ;\n    - u_tile1 abe_tile + FIXED ( 200000 0 ) N ;\n"
+        "    - u_mem fakeram7_64x256 + FIXED ( 100000 0 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
+    status, output = run("check_utilization.py", "--level", "abe_top", "--def", tmp_path / "top.def",
+                         "--tile-lef", tmp_path / "abe_tile.lef")
+    assert status == 1 and "abe_top 15.6%" in verdict(output, "utilization"), output
+
+
+# IR DROP OVER BOTH LEVELS
+def voltage_file(path, nodes):
+    lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
+    lines += [",,M1,%.3f,%.3f,%.6f" % node for node in nodes]
+    path.write_text("\n".join(lines) + "\n")
+
+
+def ir_case(folder, top_slope_v):
+    (folder / "top").mkdir()
+    (folder / "tile").mkdir()
+    grid = [(float(x), float(y)) for x in range(41) for y in range(21)]
+    voltage_file(folder / "top" / "VDD.voltage.csv", [(x, y, 0.7 - top_slope_v * x) for x, y in grid])
+    voltage_file(folder / "top" / "VSS.voltage.csv", [(x, y, 1e-4 * y) for x, y in grid])
+    tile_grid = [(0.5 * x, 0.5 * y) for x in range(21) for y in range(17)]
+    voltage_file(folder / "tile" / "VDD.voltage.csv", [(x, y, 0.7 - 2e-4 * y) for x, y in tile_grid])
+    voltage_file(folder / "tile" / "VSS.voltage.csv", [(x, y, 2e-4 * x) for x, y in tile_grid])
+    (folder / "abe_tile.lef").write_text("MACRO abe_tile\n  CLASS BLOCK ;\n  SIZE 10 BY 8 ;\nEND abe_tile\n")
+    (folder / "top.def").write_text(
+        "VERSION 5.8 ;\nDESIGN abe_top ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 40000 20000 ) ;\n"
+        "COMPONENTS 2 ;\n    - u_tile0 abe_tile + FIXED ( 2000 11000 ) N ;\n"
+        "    - u_tile1 abe_tile + FIXED ( 25000 1000 ) FS ;\nEND COMPONENTS\nEND DESIGN\n")
+    return ["--top-ir", folder / "top", "--tile-ir", folder / "tile", "--top-def", folder / "top.def",
+            "--tile-lef", folder / "abe_tile.lef", "--tile-count", 2, "--out", folder / "out"]
+
+
+def test_ir_levels_good(tmp_path):
+    status, output = run("check_ir_levels.py", *ir_case(tmp_path, 1e-4))
+    # 3.5 mV of the top and 1.6 mV of the tile at the flipped tile's south-east corner
+    assert status == 0 and "ir_levels PASS: 0.911% (u_tile1 VDD" in verdict(output, "ir_levels"), output
+    assert (tmp_path / "out" / "VDD.map.csv").exists() and (tmp_path / "out" / "VSS.map.png").exists()
+
+
+def test_ir_levels_bad(tmp_path):
+    status, output = run("check_ir_levels.py", *ir_case(tmp_path, 5e-4))
+    assert status == 1 and "ir_levels FAIL: 3.411% (u_tile1 VDD" in verdict(output, "ir_levels"), output
+
+
+def test_ir_levels_missing(tmp_path):
+    arguments = ir_case(tmp_path, 1e-4)
+    os.remove(tmp_path / "tile" / "VSS.voltage.csv")
+    status, output = run("check_ir_levels.py", *arguments)
+    assert status == 1 and "missing" in verdict(output, "ir_levels"), output
+
+
+def test_ir_levels_unparsed(tmp_path):
+    arguments = ir_case(tmp_path, 1e-4)
+    with open(tmp_path / "top" / "VDD.voltage.csv", "a") as stream:
+        stream.write(",,M1,1.0,2.0,nan-volts\n")
+    status, output = run("check_ir_levels.py", *arguments)
+    assert status == 1 and "unparsed" in verdict(output, "ir_levels"), output
+
+
+# POWER RATIO
+def power_case(folder, name, logic_mw, access_rate, macro_mw=None):
+    """A power table and a SAIF of 1,000 core cycles in which each macro clock pulses at the given rate."""
+    lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
+             "u_logic\tBUFx2_ASAP7_75t_R\t0\t0\t0\t%.6e" % (logic_mw * 1e-3)]
+    nets = []
+    index = 0
+    for cell, count in MACROS:
+        for _ in range(count):
+            instance = "u_mem\\[%d\\].u_sram/u_macro" % index
+            figure = SPECIFIED_MW[cell] if macro_mw is None else macro_mw
+            lines.append("%s\t%s\t0\t0\t0\t%.6e" % (instance, cell, figure * 1e-3))
+            nets.append("(INSTANCE \\u_mem[%d].u_sram (INSTANCE u_macro (NET (clk (T0 1) (T1 1) (TC %d)))))"
+                        % (index, int(2 * 1000 * access_rate)))
+            index += 1
+    (folder / (name + ".tsv")).write_text("\n".join(lines) + "\n")
+    (folder / (name + ".saif")).write_text(
+        '(SAIFILE (SAIFVERSION "2.0") (DIRECTION "backward") (DIVIDER / ) (TIMESCALE 1 ps) (DURATION 1176000)\n'
+        "(INSTANCE abe_tb (INSTANCE dut\n%s\n)))\n" % "\n".join(nets))
+    return ["--" + name, folder / (name + ".tsv"), "--%s-activity" % name, folder / (name + ".saif")]
+
+
+def test_power_ratio_good(tmp_path):
+    status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 100.0, 1.0),
+                         *power_case(tmp_path, "workload", 80.0, 0.5))
+    # 100 + 64.5 over 80 + 32.25
+    assert status == 0, output
+    assert "power_ratio PASS: virus 164.50 mW over workload 112.25 mW is 1.465" in verdict(output, "power_ratio"), output
+    assert "macro_power PASS" in verdict(output, "macro_power"), output
+
+
+def test_power_ratio_bad(tmp_path):
+    status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 100.0, 1.0),
+                         *power_case(tmp_path, "workload", 95.0, 0.9))
+    assert status == 1 and "power_ratio FAIL: virus 164.50 mW over workload 153.05 mW is 1.075" in verdict(
+        output, "power_ratio"), output
+
+
+def test_macro_power_bad(tmp_path):
+    status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 100.0, 1.0, macro_mw=5.3),
+                         *power_case(tmp_path, "workload", 50.0, 0.5))
+    assert status == 1 and "macro_power FAIL" in verdict(output, "macro_power"), output
+
+
+def test_power_ratio_unmatched(tmp_path):
+    arguments = power_case(tmp_path, "virus", 100.0, 1.0) + power_case(tmp_path, "workload", 50.0, 0.5)
+    text = (tmp_path / "workload.saif").read_text().replace("u_mem[19]", "u_other[19]")
+    (tmp_path / "workload.saif").write_text(text)
+    status, output = run("check_power_ratio.py", *arguments)
+    assert status == 1 and "0 entries for" in verdict(output, "power_ratio"), output
+
+
+# FLAT TIMING AND CLOCK TREE
+def timing_arguments(sdc, parasitics=True):
+    folder = f"{CASES}/timing"
+    arguments = ["--top", "mini_top", "--tile", "mini_tile", "--top-netlist", f"{folder}/mini_top.v",
+                 "--tile-netlist", f"{folder}/mini_tile.v", "--sdc", f"{folder}/{sdc}.sdc", "--modes", "func",
+                 "--tile-count", 2]
+    if parasitics:
+        arguments += ["--top-spef", f"{folder}/mini_top.spef", "--tile-spef", f"{folder}/mini_tile.spef"]
+    else:
+        arguments += ["--no-parasitics"]
+    return arguments
+
+
+def test_flat_timing_good(tmp_path):
+    status, output = run("check_flat_timing.py", *timing_arguments("mini_func"), "--out", tmp_path)
+    assert status == 0, output
+    assert "flat_timing PASS" in verdict(output, "flat_timing")
+    assert "clock_tree PASS" in verdict(output, "clock_tree")
+
+
+def test_flat_timing_bad(tmp_path):
+    status, output = run("check_flat_timing.py", *timing_arguments("mini_short_period"), "--out", tmp_path)
+    assert status == 1 and "flat_timing FAIL" in verdict(output, "flat_timing"), output
+
+
+def test_clock_tree_bad(tmp_path):
+    status, output = run("check_flat_timing.py", *timing_arguments("mini_late_clock"), "--out", tmp_path)
+    assert status == 1 and "clock_tree FAIL: insertion 669.2 ps" in verdict(output, "clock_tree"), output
+
+
+def test_flat_timing_estimate_never_passes(tmp_path):
+    status, output = run("check_flat_timing.py", *timing_arguments("mini_func", parasitics=False), "--out", tmp_path)
+    assert status == 1 and "estimate only" in verdict(output, "flat_timing"), output
+
+
+# SCAN SHIFT
+def scan_arguments(netlist, chains="scan_mini.chains", hold="test_mode=1,scan_en=1"):
+    return ["--netlist", f"{CASES}/scan/{netlist}", "--top", "scan_mini", "--chains", f"{CASES}/scan/{chains}",
+            "--hold", hold]
+
+
+def test_scan_shift_good(tmp_path):
+    status, output = run("check_scan_shift.py", *scan_arguments("scan_mini.v"), "--out", tmp_path)
+    assert status == 0 and "scan_shift PASS: 2 of 2 chains" in verdict(output, "scan_shift"), output
+
+
+def test_scan_shift_broken_chain(tmp_path):
+    status, output = run("check_scan_shift.py", *scan_arguments("scan_mini_broken.v"), "--out", tmp_path)
+    assert status == 1 and "scan_shift FAIL: 1 of 2 chains differ (scan_out[0])" in verdict(output, "scan_shift"), output
+
+
+def test_scan_shift_wrong_inversions(tmp_path):
+    chains = (tmp_path / "wrong.chains")
+    chains.write_text(open(f"{CASES}/scan/scan_mini.chains").read().replace("inversions=3", "inversions=2"))
+    arguments = scan_arguments("scan_mini.v")
+    arguments[arguments.index("--chains") + 1] = chains
+    status, output = run("check_scan_shift.py", *arguments, "--out", tmp_path / "run")
+    assert status == 1 and "(scan_out[1])" in verdict(output, "scan_shift"), output
+
+
+def test_scan_shift_without_scan_enable(tmp_path):
+    status, output = run("check_scan_shift.py", *scan_arguments("scan_mini.v", hold="test_mode=1,scan_en=0"),
+                         "--out", tmp_path)
+    assert status == 1 and "2 of 2 chains differ" in verdict(output, "scan_shift"), output
+
+
+# RESET AND MEMORY BIST
+def test_reset_known_rtl(tmp_path):
+    status, output = run("check_top_sim.py", "--check", "reset", "--out", tmp_path)
+    assert status == 0 and "reset_known PASS" in verdict(output, "reset_known"), output
+
+
+def test_reset_known_bad(tmp_path):
+    status, output = run("check_top_sim.py", "--check", "reset", "--replace",
+                         "rtl/abe_top.sv=tests/cases/checks/sim/abe_top_unknown.sv", "--out", tmp_path)
+    assert status == 1 and "reset_known FAIL" in verdict(output, "reset_known"), output
+
+
+def test_mbist_rtl(tmp_path):
+    status, output = run("check_top_sim.py", "--check", "mbist", "--out", tmp_path)
+    assert status == 0 and "mbist PASS" in verdict(output, "mbist"), output
+
+
+def test_mbist_stuck_bit(tmp_path):
+    status, output = run("check_top_sim.py", "--check", "mbist", "--replace",
+                         "rtl/macros/fakeram7_64x256.sv=tests/cases/checks/sim/fakeram7_64x256_stuck.sv", "--out", tmp_path)
+    assert status == 1 and "mbist FAIL: mbist_fail is 1" in verdict(output, "mbist"), output
+
+
+def test_mbist_missing_netlist(tmp_path):
+    status, output = run("check_top_sim.py", "--check", "mbist", "--netlist", tmp_path / "none.v", "--out", tmp_path)
+    assert status == 1 and "missing" in verdict(output, "mbist"), output
