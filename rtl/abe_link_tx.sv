@@ -1,0 +1,359 @@
+// Link transmitter: packet build on the core clock, counting out and padding on the fabric clock.
+module abe_link_tx
+  import abe_pkg::*;
+(
+  // FABRIC SIDE
+  input  logic                    fab_clk,
+  input  logic                    fab_rst_n,
+  output logic                    link_out_valid,
+  input  logic                    link_out_ready,
+  output logic [63:0]             link_out_data,
+  // CORE SIDE
+  input  logic                    core_clk,
+  input  logic                    core_rst_n,
+  input  logic                    fwd_valid,
+  output logic                    fwd_ready,
+  input  logic                    fwd_first,
+  input  logic [255:0]            fwd_data,
+  input  logic                    req_valid,
+  output logic                    req_ready,
+  input  logic [31:0]             req_arg,
+  input  logic                    run_abort,
+  input  logic                    running,
+  input  logic [31:0]             status_word,
+  input  logic [7:0]              cfg_status_hops,
+  output logic                    dqr_valid,
+  input  logic                    dqr_ready,
+  output logic [5:0]              dqr_index,
+  input  logic [TILES-1:0][255:0] dq_rdata,
+  output logic                    rdb_valid,
+  input  logic                    rdb_ready,
+  output logic                    rdb_buf,
+  output logic [8:0]              rdb_word,
+  input  logic                    rdb_rvalid,
+  input  logic [255:0]            rdb_rdata,
+  input  logic                    snd_valid,
+  output logic                    snd_ready,
+  input  logic                    snd_first,
+  input  logic [255:0]            snd_data,
+  output logic                    ev_padded
+);
+
+  // TRANSMIT FIFO
+  logic         push;
+  logic [255:0] push_data;
+  logic         fifo_wready;
+  logic         fifo_wopen;
+  logic         fifo_flush_done;
+  logic         fifo_padded;
+  logic         pop;
+  logic         fifo_rvalid;
+  logic         fifo_rsecond;
+  logic [255:0] fifo_rdata;
+  logic         fifo_ropen;
+  logic         core_flush;
+  logic         pad_flag;
+
+  abe_async_fifo #(
+    .WIDTH     (256),
+    .DEPTH_LOG2(LINK_FIFO_DEPTH_LOG2)
+  ) u_fifo (
+    .wclk         (core_clk),
+    .wrst_n       (core_rst_n),
+    .push         (push),
+    .wdata        (push_data),
+    .wready       (fifo_wready),
+    .wopen        (fifo_wopen),
+    .winfo        (1'b0),
+    .wremote_reset(),
+    .wflush_done  (fifo_flush_done),
+    .wremote_info (fifo_padded),
+    .rclk         (fab_clk),
+    .rrst_n       (fab_rst_n),
+    .pop          (pop),
+    .rvalid       (fifo_rvalid),
+    .rsecond      (fifo_rsecond),
+    .rdata        (fifo_rdata),
+    .ropen        (fifo_ropen),
+    .rinfo        (pad_flag),
+    .rremote_reset(core_flush),
+    .rflush_done  (),
+    .rremote_info ()
+  );
+
+  // CORE SIDE
+  typedef enum logic [2:0] {
+    IDLE,
+    HEADER,
+    FORWARD,
+    DQ_ROW,
+    BUFFER,
+    STATUS,
+    RUN
+  } state_t;
+
+  state_t      state;
+  state_t      job;            // payload that follows the header
+  logic [63:0] header;
+  logic [9:0]  entries;        // payload entries of the packet
+  logic [9:0]  pushed;         // payload entries written
+  logic        inflight;
+  logic [2:0]  dq_tile;
+  logic        answer;         // the packet answers a read request
+  logic [5:0]  request_row;    // row, or buffer in bit 0
+  logic        abort_pending;
+  logic        status_pending;
+  logic        running_q;
+  logic        last_push;
+  logic        pick;
+  logic        pick_forward;
+
+  assign pick = state == IDLE && fifo_wopen;
+  assign pick_forward = pick && !abort_pending && !status_pending && !req_valid && fwd_valid && fwd_first;
+
+  always_comb begin
+    push = 1'b0;
+    push_data = '0;
+    fwd_ready = 1'b0;
+    snd_ready = 1'b0;
+    dqr_valid = 1'b0;
+    rdb_valid = 1'b0;
+    case (state)
+      // A payload entry without its header is left over from a flushed packet.
+      IDLE: fwd_ready = fwd_valid && (!fwd_first || pick_forward);
+      HEADER: begin
+        push = fifo_wready;
+        push_data = {192'd0, header};
+      end
+      FORWARD: begin
+        fwd_ready = fifo_wready;
+        push = fwd_valid && fifo_wready;
+        push_data = fwd_data;
+      end
+      DQ_ROW: begin
+        dqr_valid = !inflight && fifo_wready && pushed != entries;
+        push = inflight && fifo_wready;
+        push_data = dq_rdata[dq_tile];
+      end
+      BUFFER: begin
+        rdb_valid = !inflight && fifo_wready && pushed != entries;
+        push = rdb_rvalid && fifo_wready;
+        push_data = rdb_rdata;
+      end
+      STATUS: begin
+        push = fifo_wready;
+        push_data = {224'd0, status_word};
+      end
+      RUN: begin
+        snd_ready = fifo_wready && !abort_pending;
+        push = fifo_wready && (snd_valid || abort_pending);
+        push_data = abort_pending ? '0 : snd_data;
+      end
+      default: ;
+    endcase
+  end
+
+  assign last_push = push && state != HEADER && pushed == entries - 10'd1;
+  assign req_ready = answer && last_push;
+  assign dqr_index = request_row;
+  assign rdb_buf = request_row[0];
+  assign rdb_word = pushed[8:0];
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      state <= IDLE;
+      job <= IDLE;
+      inflight <= 1'b0;
+      answer <= 1'b0;
+      abort_pending <= 1'b0;
+      status_pending <= 1'b0;
+      running_q <= 1'b0;
+      ev_padded <= 1'b0;
+    end else begin
+      ev_padded <= fifo_flush_done && fifo_padded;
+
+      running_q <= running;
+      if (running_q && !running) begin
+        status_pending <= 1'b1;
+      end
+      // An abort pads the run block in hand with zero words before the abort packet goes out.
+      if (run_abort) begin
+        abort_pending <= 1'b1;
+      end
+
+      // A flush abandons the packet in hand; the fabric side has dropped or padded it.
+      if (!fifo_wopen) begin
+        state <= IDLE;
+        job <= IDLE;
+        inflight <= 1'b0;
+      end else begin
+        case (state)
+          IDLE: begin
+            pushed <= '0;
+            answer <= 1'b0;
+            if (abort_pending) begin
+              abort_pending <= 1'b0;
+              header <= ABORT_HEADER;
+              job <= IDLE;
+              state <= HEADER;
+            end else if (status_pending) begin
+              status_pending <= 1'b0;
+              header <= {PKT_STATUS, cfg_status_hops, LEN_STATUS, 8'd0, 32'd1};
+              entries <= 10'd1;
+              job <= STATUS;
+              state <= HEADER;
+            end else if (req_valid) begin
+              answer <= 1'b1;
+              request_row <= req_arg[5:0];
+              state <= HEADER;
+              case (req_arg[31:28])
+                READ_DQ_ROW: begin
+                  header <= {PKT_READ_RESPONSE, req_arg[23:16], LEN_DQ_ROW, 8'd0, req_arg};
+                  entries <= 10'(DQ_ROW_ENTRIES);
+                  job <= DQ_ROW;
+                end
+                READ_BUFFER: begin
+                  header <= {PKT_READ_RESPONSE, req_arg[23:16], LEN_BLOCK, 8'd0, req_arg};
+                  entries <= 10'(BLOCK_WORDS);
+                  job <= BUFFER;
+                end
+                default: begin
+                  header <= {PKT_STATUS, req_arg[23:16], LEN_STATUS, 8'd0, 32'd0};
+                  entries <= 10'd1;
+                  job <= STATUS;
+                end
+              endcase
+            end else if (pick_forward) begin
+              header <= fwd_data[63:0];
+              entries <= 10'((13'(fwd_data[51:40]) + 13'd3) >> 2);
+              job <= FORWARD;
+              state <= HEADER;
+            end else if (snd_valid && snd_first) begin
+              header <= {PKT_RUN_BLOCK, 8'd0, LEN_BLOCK, 8'd0, 24'd0, status_word[15:8]};
+              entries <= 10'(BLOCK_WORDS);
+              job <= RUN;
+              state <= HEADER;
+            end
+          end
+
+          HEADER: begin
+            if (push) begin
+              state <= (job != FORWARD || entries != '0) ? job : IDLE;
+            end
+          end
+
+          default: begin
+            if (push) begin
+              pushed <= pushed + 10'd1;
+            end
+            if (last_push) begin
+              state <= IDLE;
+              job <= IDLE;
+            end
+            if (dqr_valid && dqr_ready) begin
+              dq_tile <= pushed[2:0];
+              inflight <= 1'b1;
+            end else if (rdb_valid && rdb_ready) begin
+              inflight <= 1'b1;
+            end else if (push) begin
+              inflight <= 1'b0;
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // FABRIC SIDE
+  typedef enum logic [1:0] {
+    F_HEADER,
+    F_PAYLOAD,
+    F_PAD,
+    F_ABORT
+  } fab_state_t;
+
+  fab_state_t  fab_state;
+  logic [11:0] words_left;
+  logic [1:0]  slot;
+  logic        load;
+
+  assign load = !link_out_valid || link_out_ready;
+
+  // A header leaves only with its first payload entry behind it, so the payload follows
+  // without a gap.
+  always_comb begin
+    pop = 1'b0;
+    if (load && fifo_rvalid && !core_flush) begin
+      if (fab_state == F_HEADER) begin
+        pop = fifo_rdata[51:40] == '0 || fifo_rsecond;
+      end else if (fab_state == F_PAYLOAD) begin
+        pop = slot == 2'd3 || words_left == 12'd1;
+      end
+    end
+  end
+
+  // After a core reset the packet being sent is completed with zero words and followed
+  // by an abort packet, so the next engine keeps its framing.
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      fab_state <= F_HEADER;
+      link_out_valid <= 1'b0;
+      words_left <= '0;
+      slot <= '0;
+      pad_flag <= 1'b0;
+    end else begin
+      if (fifo_ropen) begin
+        pad_flag <= 1'b0;
+      end
+      if (load) begin
+        link_out_valid <= 1'b0;
+      end
+      case (fab_state)
+        F_HEADER: begin
+          if (pop) begin
+            link_out_valid <= 1'b1;
+            link_out_data <= fifo_rdata[63:0];
+            words_left <= fifo_rdata[51:40];
+            slot <= '0;
+            if (fifo_rdata[51:40] != '0) begin
+              fab_state <= F_PAYLOAD;
+            end
+          end
+        end
+        F_PAYLOAD: begin
+          if (core_flush) begin
+            pad_flag <= 1'b1;
+            fab_state <= F_PAD;
+          end else if (load && fifo_rvalid) begin
+            link_out_valid <= 1'b1;
+            link_out_data <= fifo_rdata[64*slot +: 64];
+            words_left <= words_left - 12'd1;
+            slot <= slot + 2'd1;
+            if (words_left == 12'd1) begin
+              fab_state <= F_HEADER;
+            end
+          end
+        end
+        F_PAD: begin
+          if (load) begin
+            link_out_valid <= 1'b1;
+            link_out_data <= '0;
+            words_left <= words_left - 12'd1;
+            if (words_left == 12'd1) begin
+              fab_state <= F_ABORT;
+            end
+          end
+        end
+        F_ABORT: begin
+          if (load) begin
+            link_out_valid <= 1'b1;
+            link_out_data <= ABORT_HEADER;
+            fab_state <= F_HEADER;
+          end
+        end
+        default: fab_state <= F_HEADER;
+      endcase
+    end
+  end
+
+endmodule
