@@ -260,6 +260,24 @@ ring model assumes.
   passes the host once.
 * ``STEPS`` is the same at every engine of a run.
 
+Further rules
+~~~~~~~~~~~~~
+
+* A packet's type and length are checked before it is forwarded, so a bad
+  packet with a hop count is dropped with the error bit.
+* A read request of an unknown kind sets the error bit and is not answered.
+* An abort packet with a hop count is consumed like one without.
+* An abort that arrives after the last run block of a run waits until idle
+  and then only sets the aborted bit.
+* A fabric reset in a run ends it like an abort packet: the engine sends an
+  abort packet and then its status packet.
+* The end-of-run status packet is sent when the run ends for any reason,
+  aborts included.
+* The receive side starts a packet only after the transmit side has finished
+  the previous response, so a read response shows the state at the time of
+  its request.
+* A run block's ``arg[7:0]`` carries the sender's completed steps.
+
 Registers
 ---------
 

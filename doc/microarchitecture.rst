@@ -130,6 +130,7 @@ compute port           in     ``cmp_*`` from the sequencer, served in its cycle
 ``buf_words``          out    [1:0][8:0]
 ``send_start``, ``send_buf``  in
 ``xchg_busy``          out
+``xchg_abort``         in     ``run_abort``: ends an exchange at once
 ``blk_wr_valid``       in     block word from ``u_link_rx``
 ``blk_wr_ready``       out
 ``blk_wr_run``         in     1 run block (into the exchange buffer), 0 load
@@ -181,3 +182,32 @@ with zero words after a core reset.
 
 ``abe_mbist`` drives the shared ``bist_*`` signals of all 20 wrappers and
 takes their 20 ``bist_mismatch`` bits.
+
+Link port lists
+~~~~~~~~~~~~~~~
+
+==================  ========================================================
+Module              Ports beyond the clocks and resets
+==================  ========================================================
+``abe_link_rx``     ``link_in_*``, ``mbist_en``, ``cfg_wr_valid``,
+                    ``cfg_wr_addr`` [7:0], ``cfg_wr_data`` [31:0],
+                    ``cfg_steps``, ``ev_error``, ``ev_aborted``,
+                    ``ev_discarded``, ``run_start``, ``run_abort``,
+                    ``running``, the row port, the block write port,
+                    ``fwd_valid``, ``fwd_ready``, ``fwd_first``,
+                    ``fwd_data`` [255:0], ``req_valid``, ``req_ready``,
+                    ``req_arg`` [31:0]
+``abe_link_tx``     ``link_out_*``, the forward and request ports,
+                    ``run_abort``, ``running``, ``status_word``,
+                    ``cfg_status_hops``, the dQ read port with
+                    ``dq_rdata`` [7:0][255:0], the block read-out port, the
+                    send stream, ``ev_padded``
+``abe_cfg``         ``wr_valid``, ``wr_addr``, ``wr_data``, the four
+                    ``ev_*`` events, ``running``, ``steps_done``, the
+                    register outputs and ``status_word``
+==================  ========================================================
+
+Status events raised in the fabric domain do not use toggle synchronizers,
+since a reset of one domain would look like an event in the other. The
+padded event rides on the FIFO flush handshake, and a fabric reset is seen
+in the core domain as the fabric side's flush request.

@@ -120,6 +120,215 @@ Scan                                   full scan, chains of at most 400
                                        flops
 =====================================  =======================================
 
+Sizes and margins
+-----------------
+
+The outlines follow from the synthesized cell areas. The floorplan step
+counts every flop as the scan flop that replaces it, since the swap comes
+after the floorplan and adds about a seventh to the area. The figures below
+are from the runs ``ci-timing`` and ``top-placement`` in ``runs/``.
+
+==============================  ============  ============  ============
+Synthesis, slow corner          Cells         Registers     Cell area
+==============================  ============  ============  ============
+``abe_tile``, ``LANES`` = 4     20,802        6,808         3,422 um2
+``abe_tile``, ``LANES`` = 2     16,198        5,647         2,736 um2
+``abe_top``, its own cells      62,489        8,257         7,564 um2
+All levels, ``LANES`` = 4       228,905
+==============================  ============  ============  ============
+
+``LANES`` = 4 comes nearer the planned 28,000 cells a tile, and is the
+lane count built. Both lane counts come out below the estimate, while the
+top's own logic comes out at three and a half times its planned 18,000
+cells.
+
+Tile. The core holds the cell area with scan flops at 58%. Its height over
+its width is fixed at 0.533 (64 over 120), so that four tiles and three
+10 um channels span the top's die and two tile rows leave a band of about
+120 um. Width is rounded to 0.432 um (eight sites, and a common multiple of
+the M3 and M5 pitches) and height to two rows. The die adds two rows above
+and below the core and 0.432 um at each side.
+
+Top. The die is four tile widths, three 10 um channels and two margins of
+2.16 um wide, and half that tall. The band is what the two tile rows leave.
+Utilization is the top's own cells and the 20 macros over the die less the
+eight tile footprints.
+
+==================================  ==================================
+Item                                Value
+==================================  ==================================
+Tile cell area with scan flops      3,918 um2
+Tile core at 58%                    112.752 x 59.94 um
+Tile die                            113.616 x 61.02 um
+Tile placed utilization             59.2%
+Top cell area with scan flops       8,166 um2
+Macro area, 20 fakerams             33,638 um2
+Top die                             489.024 x 244.62 um
+Band between the tile rows          118.26 um
+Top utilization at synthesis        65.2%
+Top placed utilization              71.8%
+==================================  ==================================
+
+The top's own logic does not fit the planned 52%. Its die is set by the tile
+and the 2:1 outline, so the miss shows as utilization, and the rows of the
+band are over 80% full after placement. The run records name the units
+that hold the area.
+
+Floorplan
+---------
+
+Tile. Every pin stands on the south edge, which faces the band in both tile
+rows (north tiles are placed R0 and south tiles MX). The pins go on M3 and M5
+in six sections from west to east, each as wide as its share of the pins:
+reset and test, ``qdo_rdata``, ``dq_rdata``, ``dq_wvalid`` with ``dq_wdata``,
+``kv_rdata``, then the sequencer, broadcast, partial and write-back ports.
+Each section keeps its bit order. ``core_clk`` stands at the middle of the
+edge. The tile routes on M2 to M6.
+
+Top. Tile t stands in column t mod 4, counted from the west, in the north
+row for t below 4. Each tile's Q/dO macro (mirrored, pins east) and dQ macro
+(pins west) stand side by side in the band half next to the tile, with a
+16 um pin channel between them. The channel is wide enough that its rows get
+taps and hold the buffers at the macro pins. The groups of the two western
+columns are pushed against the west end of the band and those of the eastern
+columns against the east end, 4 um apart. The three block macros stand at the
+centre, spanning both halves, each with its pin channel to the west, and the
+L/D macro follows them in the logic strip. No macro is rotated, since all
+fakeram pins lie on M4 along one edge. The strip between the two macro rows
+is about 22 um tall and holds the top's logic and the east-west buses.
+
+Placement blockages cover the 10 um channels between tiles and every gap
+under 14 um between a macro and the core edge. Tap insertion drops row
+pieces under 14 um, which would get no tap, so these gaps carry routing
+only. The top routes on M2 to M7.
+
+Top pins: the link-in ports, ``fab_clk``, both resets, ``test_mode``,
+``scan_en`` and the BIST ports stand on the west edge of the band, the
+link-out ports on the east edge. Scan ports of the tiles in the two western
+columns and of the first half of the top's own chains go west, the rest east.
+``core_clk`` stands on the south edge at the south-west corner. Pins on the
+west and east edges use M4 and M6, and on the south edge M5.
+
+Scan. Every DFFHQN becomes the SDFH of the same drive and Vt after the
+floorplan. After global placement the chains are cut per clock domain: the
+tile's 16 ``core_clk`` chains, the top's 24 ``core_clk`` and 8 ``fab_clk``
+chains, and each tile's chains passed straight between its pins and the
+top's scan ports. Each domain's flops are split into equal columns by x, and
+a chain runs up the west half of its column and back down the east half. A
+flop whose output feeds only the next flop, directly or through one inverter
+or buffer, is kept just ahead of it, so a synchronizer's first stage feeds
+nothing but its second stage. ``scripts/check_floorplan.py`` traces the
+chains in the placed layout.
+
+Clock
+-----
+
+``core_clk`` runs at 1,176 ps with 35 ps of setup and 8 ps of hold
+uncertainty, and ``fab_clk`` at 1,000 ps with 30 ps and 8 ps. Both run at
+10 ns in shift. The constraints are written in ps and fF. Every mode carries
+5% early and late derates on cells and nets, and the fakerams, whose views
+are typical only, 10% on their cells.
+
+Port budgets count from the mean clock arrival at the registers, through
+the sign-off helper. Before the tree that is the clock's edge. The flow
+reads the constraints again right after the tree is built, so that the
+budgets then count from a register near the mean arrival, and repairs
+timing against them.
+
+==========================================  =========  =========
+Tile port group                             Max (ps)   Min (ps)
+==========================================  =========  =========
+``qdo_rdata``, ``dq_rdata``, ``kv_rdata``   750 in     100 in
+``seq_*``, ``kv_load_*``, ``bc_*``          600 in     40 in
+``rst_n``, ``test_mode``, ``scan_en``,      600 in     40 in
+``scan_in``
+``part_*``, ``acc_*``, ``dq_w*``,           800 out    0 out
+``scan_out``
+==========================================  =========  =========
+
+The memory read data reaches the tile's input registers in one cycle. The
+top's share of that path is the macro access (218 ps in the typical view,
+240 ps with its 10% derate), at most two gates (the test bypass and the 3:1
+block select), and the wire from the band to the tile edge, which we
+estimate at about 520 ps in all with the macro clock at the register clock. The tile's inputs therefore
+arrive at 750 ps, which leaves the top about 230 ps of margin and the tile
+391 ps from its pin to its input register. Inputs from the top's registers
+arrive at 600 ps, and the tile's register outputs leave it 341 ps to reach
+its pins, since the top takes 800 ps to its flight registers and the dQ
+macros.
+
+The link ports carry the specification's budgets: 450 ps at the inputs and
+500 ps at the outputs, against ``fab_clk``. The top's test and BIST ports
+take 200 ps at the inputs and 400 ps at the outputs.
+
+Crossings between ``core_clk`` and ``fab_clk`` are bounded to one fabric
+period with the clock trees left out, and their hold checks are dropped. The
+two asynchronous resets are bounded the same way. No clock groups or
+blanket false paths are used.
+
+The tree is the next round's work. The plan keeps its shape: an unbuffered
+M7 wire from the south-west corner up the west margin to the band, a placed
+trunk along the band, and a balanced tree below it, with the macro clock
+pins detached before the tree is built and hung on it afterwards about 50 ps
+ahead of the registers.
+
+Power
+-----
+
+The grid is sized for the virus current before it is built. The figure used
+is 35.1 mW a tile (run ``grid-sizing``), the timer's power estimate of the
+placed tile at TT with every input toggling on half of the cycles. That is
+about 5 W/mm2 over the tile's die, and we take it as the virus power until
+the virus run measures it. The
+top's own cells are taken at the same density, and the 20 macros at the
+specification's 64.5 mW in all. At 0.7 V that is about 50 mA a tile and
+about 640 mA for the die.
+
+The limit of 3% at 1.25 times virus power is 2.4% at virus power, shared
+as 0.3% (2.1 mV) in the tile and 2.1% (14.7 mV) in the top. Resistances are
+the platform's per-um figures for minimum-width wires (M1 70, M2 46, M5 19,
+M6 12, M7 12.5 ohm/um; V2 to V4 17.2 and 11.8 ohm a cut) and 0.34 ohm a
+square on M8 and M9.
+
+Tile grid, at 7.4 uA/um2:
+
+==============================  =====================  ==========
+Part                            Choice                 Drop (mV)
+==============================  =====================  ==========
+M1 and M2 rails                 0.018 um, every row    0.10
+M2 to M5 via stacks             one cut a level        0.50
+M5 straps                       0.12 um, pitch 2.7     0.28
+M6 straps (the tile's pins)     0.288 um, pitch 5.4    fed as pins
+Sum                                                    0.88
+==============================  =====================  ==========
+
+The sum is 0.13%, under the tile's 0.3%. M5 straps every 5.4 um would have
+given 1.96 mV, too near the share to keep.
+
+Top grid. The bumps stand at 50 um pitch over the die, VDD and VSS in a
+checkerboard, so each rail has a bump every 5,000 um2 and each VDD bump
+carries about 26 mA. M8 and M9 straps are 2 um wide, the widest these
+layers take, with VDD and VSS in pairs every 6.25 um, so a pair runs under
+every bump row and column. M7 straps of 0.544 um every 10.8 um run over the
+whole die and join the tiles' M6 pins. The band has the tile's M5 and M6
+straps, and the memory macros' M4 supply pins meet M5 straps over each
+macro.
+
+==============================  ==========
+Part                            Drop (mV)
+==============================  ==========
+M8 and M9 mesh to each bump     2.3
+M7 straps between M8 straps     1.1
+Tile M6 between M7 straps       0.8
+Vias M6 to M9                   0.5
+Sum                             4.7
+==============================  ==========
+
+The sum is 0.67%, a third of the top's 2.1%. The mesh figure comes from a
+uniform sheet fed at discs of the pad's size and is the least certain part,
+which is why the margin is kept. These are estimates before any IR run. The
+sign-off feed points will cover each bump's pad on the strap beneath it.
+
 Verification plan
 -----------------
 
