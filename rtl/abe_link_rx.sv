@@ -71,12 +71,17 @@ module abe_link_rx
       entry_in[ENTRY-1] = 1'b1;
       entry_in[63:0] = link_in_data;
     end else begin
+      // Constant word positions only, so synthesis and simulation read the select alike.
       for (int k = 0; k < 3; k++) begin
         if (2'(k) < slot) begin
           entry_in[64*k +: 64] = pack[k];
+        end else if (2'(k) == slot) begin
+          entry_in[64*k +: 64] = link_in_data;
         end
       end
-      entry_in[64*slot +: 64] = link_in_data;
+      if (slot == 2'd3) begin
+        entry_in[255:192] = link_in_data;
+      end
     end
   end
 

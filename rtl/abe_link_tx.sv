@@ -326,7 +326,7 @@ module abe_link_tx
             fab_state <= F_PAD;
           end else if (load && fifo_rvalid) begin
             link_out_valid <= 1'b1;
-            link_out_data <= fifo_rdata[64*slot +: 64];
+            link_out_data <= fifo_rdata[{slot, 6'd0} +: 64];
             words_left <= words_left - 12'd1;
             slot <= slot + 2'd1;
             if (words_left == 12'd1) begin
