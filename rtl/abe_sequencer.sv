@@ -136,7 +136,8 @@ module abe_sequencer
   logic [31:0] acc_word;
   logic        wb_write;
   logic        wb_last_pending;
-  logic        send_pending;
+  logic [1:0]  sends_waiting;            // finished buffers not yet handed to the exchange
+  logic        handover;
   logic        fetch_held;
 
   assign dq_we = |dq_wvalid;
@@ -144,16 +145,18 @@ module abe_sequencer
   assign acc_take = acc_valid[wb_word[6:4]] && (wb_state != WB_IDLE);
   assign acc_word = acc_wdata[wb_word[6:4]];
   assign wb_write = acc_take && (wb_word[2:0] == 3'd7);
-  // A finished buffer still reads as whole until its exchange starts, so
-  // its next fetch also waits for a pending hand-over of the same buffer.
-  assign fetch_held = (send_pending || send_start) && (send_buf == fetch_key[4]);
+  // A finished buffer still reads as whole until its exchange starts, so its
+  // next fetch also waits for a pending hand-over of the same buffer. When the
+  // downstream link stalls, both buffers can be waiting, oldest first.
+  assign handover = wb_last_pending && (wb_key[3:0] == 4'hF) && !aborting && (wb_key[11:4] + 8'd1 < steps);
+  assign fetch_held = (sends_waiting == 2'd2) || ((sends_waiting != 2'd0) && (send_buf == fetch_key[4]));
   assign fetch_read = fetch_active && !wb_write && !fetch_held && (buf_words[fetch_key[4]] > fetch_block_word);
 
   // RUN CONTROL
   assign run_end = running && !run_done && (pairs_pending == 8'd0) && !read_valid && !d_read && !d_capture
                    && !ld_valid && (aborting ? ((wb_state == WB_IDLE) && !wb_last_pending && !cmp_valid)
                                              : (issue_done && (written_keys == last_key + 12'd1)
-                                                && !send_pending && !send_start && !xchg_busy));
+                                                && (sends_waiting == 2'd0) && !send_start && !xchg_busy));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,19 +383,26 @@ module abe_sequencer
       seq_wb_start <= '0;
       written_keys <= '0;
       wb_last_pending <= 1'b0;
-      send_pending <= 1'b0;
+      sends_waiting <= '0;
       send_start <= 1'b0;
+      send_buf <= 1'b0;
       steps_done <= '0;
     end else begin
       seq_wb_start <= '0;
-      send_start <= send_pending && !xchg_busy && !send_start;
-      if (send_start || aborting) begin
-        send_pending <= 1'b0;
+      send_start <= (sends_waiting != 2'd0) && !xchg_busy && !send_start && !aborting;
+      if (aborting) begin
+        sends_waiting <= '0;
+      end else begin
+        sends_waiting <= sends_waiting + {1'b0, handover} - {1'b0, send_start};
+      end
+      if (send_start) begin
+        send_buf <= !send_buf;
       end
       wb_last_pending <= 1'b0;
       if (start_run) begin
         wb_key <= '0;
         written_keys <= '0;
+        send_buf <= 1'b0;
         steps_done <= '0;
       end
 
@@ -440,7 +450,6 @@ module abe_sequencer
         wb_key <= wb_key + 12'd1;
         if (wb_key[3:0] == 4'hF) begin
           steps_done <= steps_done + 8'd1;
-          send_pending <= !aborting && (wb_key[11:4] + 8'd1 < steps);
         end
       end
     end
@@ -449,9 +458,6 @@ module abe_sequencer
   always_ff @(posedge clk) begin
     if (wb_state == WB_DRAIN && wb_timer == 6'd0) begin
       seq_wb_set <= wb_key[0];
-    end
-    if (wb_last_pending && (wb_key[3:0] == 4'hF)) begin
-      send_buf <= wb_key[4];
     end
   end
 
@@ -514,8 +520,8 @@ module abe_sequencer
   a_acc_one_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (acc_valid & (acc_valid - 8'd1)) == 8'd0);
 
-  a_one_send_pending: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(wb_last_pending && (wb_key[3:0] == 4'hF)) || !send_pending);
+  a_two_sends_waiting: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !handover || (sends_waiting != 2'd2) || send_start);
 
   a_write_back_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !key_updated || (wb_state == WB_IDLE));

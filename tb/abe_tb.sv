@@ -132,16 +132,22 @@ module abe_tb;
   // when it is pushed, and in_accept_fab[ordinal] is the fabric cycle it moved.
   logic [63:0] in_queue [$];
   longint unsigned in_accept_fab [$];
+  longint unsigned in_accept_core [$];
   int in_total = 0;
   bit in_abandon = 1'b0;
 
   // DOWNSTREAM LINK MONITOR
   // Every word taken from link_out is queued with the core cycle, the
-  // fabric cycle and the count of upstream words taken at that edge.
+  // fabric cycle, the count of upstream words taken at that edge and its
+  // ordinal. link_out_ready stays low once out_count reaches out_hold_from.
+  localparam int NO_HOLD = 32'h7FFF_FFFF;
   logic [63:0] out_queue [$];
   longint unsigned out_core [$];
   longint unsigned out_fab [$];
   int out_inacc [$];
+  int out_seq [$];
+  int out_count = 0;
+  int out_hold_from = NO_HOLD;
   int out_ready_mode = 0;    // 0 always ready, N > 1 ready one cycle in N, -1 random
   logic out_wait_stable = 1'b0;
   logic [63:0] out_held_data = 64'h0;
@@ -154,12 +160,14 @@ module abe_tb;
   // Payload filler that reads as a status request with reply hop 0x3C, so a
   // payload word taken for a header shows up as an extra status packet.
   localparam logic [63:0] DECOY = {READ_REQUEST, 8'h00, 12'h000, 8'h00, 4'd2, 4'h0, 8'h3C, 16'h0000};
+  localparam logic [63:0] FORWARDED_STATUS = 64'h0000_0000_0000_0401;
 
   // LINK OUT CHECKS
   logic [63:0] word_value;
   longint unsigned word_core;
   longint unsigned word_fab;
   int word_inacc;
+  int word_seq;
 
   // UPSTREAM NEIGHBOUR
   // The neighbour sends its block of step s when this engine starts sending
@@ -170,7 +178,9 @@ module abe_tb;
   int late_pause_at [1:MAX_STEPS-1];
   int late_pause_cycles [1:MAX_STEPS-1];
   int up_first [1:MAX_STEPS-1];
+  longint unsigned pause_end_fab [0:MAX_STEPS-1];
   int up_done = 0;           // upstream blocks pushed whole in this run
+  int readout_first = -1;    // ordinal of the first read-out request
   logic [31:0] up_arg = 32'h0;
 
   // RESETS AND RUNS
@@ -179,6 +189,23 @@ module abe_tb;
   real block_header_ns [1:MAX_STEPS-1];
   real run_start_ns = 0.0;
   real run_end_ns = 0.0;
+  int start_ordinal = 0;
+
+  // RUN PLAN
+  // hold_step: link_out_ready falls once hold_word payload words of the
+  // outgoing block of that step have gone, and rises hold_core_cycles after
+  // its header.
+  // forward_at_end: a status packet to forward arrives while the engine's
+  // own end-of-run status is part way out. end_slack_fab: the end-of-run
+  // status follows the last upstream word within this many fabric cycles.
+  // held_read: the first read-out request must be taken during the run.
+  int figure_step = 0;
+  int hold_step = 0;
+  int hold_word = 0;
+  int hold_core_cycles = 0;
+  bit forward_at_end = 1'b0;
+  int end_slack_fab = 0;
+  bit held_read = 1'b0;
 
   // BENCH PROCEDURES
   // The procedures live in a class so that the simulator compiles each one
@@ -206,6 +233,7 @@ module abe_tb;
       out_core.delete();
       out_fab.delete();
       out_inacc.delete();
+      out_seq.delete();
     endtask
 
     // WAITS
@@ -352,7 +380,9 @@ module abe_tb;
       waited = 0;
       while (out_queue.size() == 0) begin
         @(negedge fab_clk);
-        waited++;
+        if (out_count < out_hold_from) begin
+          waited++;
+        end
         if (waited > timeout) begin
           fail($sformatf("%s: no word on link_out within %0d fabric cycles", what, timeout));
         end
@@ -361,6 +391,7 @@ module abe_tb;
       word_core = out_core.pop_front();
       word_fab = out_fab.pop_front();
       word_inacc = out_inacc.pop_front();
+      word_seq = out_seq.pop_front();
     endtask
 
     // A hop of -1 leaves the hop field unchecked.
@@ -491,24 +522,92 @@ module abe_tb;
       end
     endtask
 
-    // Blocks go out in step order even when a late one is still pausing.
+    // Blocks go out in step order even when a late one is still pausing. The
+    // delay of a late block counts from the end of the pause in the block
+    // before it, if that one paused, and else from the engine's header.
     static task automatic send_upstream(input int step, input bit readout_after);
+      longint unsigned anchor;
+      anchor = fab_cycles;
+      pause_end_fab[step] = 0;
       while (up_done != step - 1) begin
         @(negedge fab_clk);
       end
-      fab_wait(late_delay[step]);
+      if (pause_end_fab[step - 1] != 0) begin
+        anchor = pause_end_fab[step - 1];
+      end
+      while (fab_cycles < anchor + longint'(late_delay[step])) begin
+        @(negedge fab_clk);
+      end
       up_first[step] = in_total;
       push_word(header(RUN_BLOCK, 0, BLOCK, (up_arg == 0) ? 32'(step) : up_arg));
       for (int w = 0; w < BLOCK; w++) begin
         if (w == late_pause_at[step]) begin
           wait_in_drained(STEP_TIMEOUT);
           fab_wait(late_pause_cycles[step]);
+          pause_end_fab[step] = fab_cycles;
         end
         push_word(case_mem[UP_BASE + (step - 1) * BLOCK + w]);
       end
       up_done = step;
       if (readout_after) begin
+        readout_first = in_total;
         send_readout();
+      end
+    endtask
+
+    // The rest of the outgoing block waits until hold_core_cycles after its
+    // header. By then the engine must have taken the whole upstream block of
+    // that step, so that the step after it can finish before this exchange
+    // ends and the next one starts.
+    static task automatic release_hold(input int step);
+      while (core_cycles < block_header_core[step] + longint'(hold_core_cycles)) begin
+        @(negedge fab_clk);
+      end
+      if (out_count != out_hold_from || link_out_valid !== 1'b1) begin
+        fail($sformatf("hold of step %0d: %0d words taken, expected %0d, link_out_valid %b", step, out_count, out_hold_from, link_out_valid));
+      end
+      if (in_accepted() < up_first[step] + BLOCK + 1) begin
+        fail($sformatf("hold of step %0d: the engine took %0d of %0d words of the upstream block while its last outgoing word waited",
+                       step, in_accepted() - up_first[step], BLOCK + 1));
+      end
+      $display("hold of step %0d released at core cycle %0d", step, core_cycles);
+      out_hold_from = NO_HOLD;
+    endtask
+
+    // The engine's end-of-run status header goes out, its payload is held,
+    // and a status packet with hop count 2 arrives behind it.
+    static task automatic forward_during_status();
+      int waited;
+      int offered;
+      waited = 0;
+      while (link_out_valid !== 1'b1) begin
+        @(negedge fab_clk);
+        waited++;
+        if (waited > STEP_TIMEOUT) begin
+          fail($sformatf("no end-of-run status offered within %0d fabric cycles", STEP_TIMEOUT));
+        end
+      end
+      if (link_out_data[63:60] !== STATUS) begin
+        fail($sformatf("end-of-run status expected, %016h offered", link_out_data));
+      end
+      out_hold_from = out_count + 1;
+      while (out_count < out_hold_from) begin
+        @(negedge fab_clk);
+      end
+      offered = in_total;
+      push_word(header(STATUS, 2, 1, 32'h1));
+      push_word(FORWARDED_STATUS);
+      wait_accepted(offered + 2, REPLY_TIMEOUT, "status packet to forward");
+      fab_wait(64);
+      $display("status packet to forward taken while the end-of-run status payload was held");
+      out_hold_from = NO_HOLD;
+    endtask
+
+    static task automatic expect_forwarded_status();
+      expect_header("forwarded status", STATUS, 1, 1, 32'h1, 32'hFFFF_FFFF, REPLY_TIMEOUT);
+      next_word("forwarded status payload", WORD_TIMEOUT);
+      if (word_value !== FORWARDED_STATUS) begin
+        fail($sformatf("forwarded status: payload expected %016h, got %016h", FORWARDED_STATUS, word_value));
       end
     endtask
 
@@ -523,6 +622,14 @@ module abe_tb;
         late_pause_at[s] = -1;
         late_pause_cycles[s] = 0;
       end
+      pause_end_fab[0] = 0;
+      figure_step = 0;
+      hold_step = 0;
+      hold_word = 0;
+      hold_core_cycles = 0;
+      forward_at_end = 1'b0;
+      end_slack_fab = 0;
+      held_read = 1'b0;
     endtask
 
     // Both domains together, as the ring-wide reset. The neighbours reset with
@@ -568,10 +675,16 @@ module abe_tb;
       wait_in_drained(STEP_TIMEOUT);
       phase = what;
       run_start_ns = $realtime;
+      readout_first = -1;
+      start_ordinal = in_total;
       push_start(start_hop);
       in_goal = in_total + (cfg_steps - 1) * (BLOCK + 1);
-      if (cfg_steps == 1) begin
+      if (cfg_steps == 1 && !forward_at_end) begin
+        readout_first = in_total;
         send_readout();
+      end
+      if (forward_at_end && cfg_steps == 1) begin
+        out_hold_from = out_count;
       end
       if (start_hop > 0) begin
         expect_header("forwarded start", START, start_hop - 1, 0, 32'h0, 32'hFFFF_FFFF, REPLY_TIMEOUT);
@@ -583,10 +696,20 @@ module abe_tb;
         block_header_core[s] = word_core;
         block_header_ns[s] = $realtime;
         header_fab = word_fab;
+        if (s == figure_step) begin
+          print_figure();
+        end
+        if (s == hold_step) begin
+          out_hold_from = word_seq + 1 + hold_word;
+          fork
+            automatic int step = s;
+            release_hold(step);
+          join_none
+        end
         fork
           automatic int step = s;
           automatic bit last = s == cfg_steps - 1;
-          send_upstream(step, last);
+          send_upstream(step, last && !forward_at_end);
         join_none
         expect_payload(block_name, DOWN_BASE + (s - 1) * BLOCK, BLOCK, 1'b1);
         if (check_rate) begin
@@ -599,8 +722,18 @@ module abe_tb;
         end
       end
 
+      if (forward_at_end) begin
+        if (cfg_steps > 1) begin
+          out_hold_from = out_count;
+        end
+        if (out_queue.size() != 0) begin
+          fail($sformatf("word %016h taken before the end-of-run status was held", out_queue[0]));
+        end
+        forward_during_status();
+      end
       expect_status("end of run", 1'b1, status_hops, end_status, ST_ALL, STEP_TIMEOUT);
       run_end_ns = $realtime;
+      $display("start taken at core cycle %0d", in_accept_core[start_ordinal]);
       for (int s = 1; s < cfg_steps; s++) begin
         $display("step %0d: run block header at core cycle %0d, upstream block taken in fabric cycles %0d to %0d",
                  s, block_header_core[s], in_accept_fab[up_first[s]], in_accept_fab[up_first[s] + BLOCK]);
@@ -608,6 +741,25 @@ module abe_tb;
       $display("end-of-run status at core cycle %0d, fabric cycle %0d", word_core, word_fab);
       if (cfg_steps > 1 && word_inacc < in_goal) begin
         fail($sformatf("end-of-run status sent after %0d upstream words, before the last run block ended at word %0d", word_inacc, in_goal));
+      end
+      if (cfg_steps > 1 && end_slack_fab > 0) begin
+        int gap;
+        gap = int'(word_fab - in_accept_fab[in_goal - 1]);
+        $display("end-of-run status %0d fabric cycles after the last upstream word", gap);
+        if (gap > end_slack_fab) begin
+          fail($sformatf("end-of-run status %0d fabric cycles after the last upstream word, limit %0d", gap, end_slack_fab));
+        end
+      end
+      if (readout_first >= 0) begin
+        $display("first read request taken %s the end-of-run status", (word_inacc > readout_first) ? "before" : "after");
+        if (held_read && word_inacc <= readout_first) begin
+          fail("the first read request was not taken before the end-of-run status, so it was never held");
+        end
+      end
+      if (forward_at_end) begin
+        expect_forwarded_status();
+        readout_first = in_total;
+        send_readout();
       end
       expect_readout();
       send_read(KIND_STATUS, 0, readout_hop);
@@ -642,12 +794,13 @@ module abe_tb;
     endtask
 
     // TESTS
-    // Steps 1 and 2 start with both neighbours at full rate and give the
-    // figure. The blocks of steps 2 and 3 then come late: the one of step 2
-    // pauses while step 3 computes the buffer it refills, and the one of
-    // step 3 ends after the last compute.
+    // The end of the step-1 block waits on link_out_ready until step 2 has
+    // been computed, so the buffer finished in step 1 is not yet handed over
+    // when step 3 could fetch it. The block of step 2 pauses after the words
+    // of key 0 and step 3 stalls at key 1. The block of step 3 ends after the
+    // last compute if each key waits only for its own words, and before it
+    // if step 3 waits for the whole block.
     static task automatic test_workload();
-      int block_cycles;
       ring_reset(1'b0);
       out_ready_mode = 0;
       setup_case("workload", 1'b0);
@@ -662,17 +815,25 @@ module abe_tb;
       status_hops = cfg_engines - 1;
       send_config(REG_STATUS_HOPS, 32'(status_hops));
 
-      late_delay[2] = 7000;
-      late_pause_at[2] = 700;
-      late_pause_cycles[2] = 4500;
-      late_delay[cfg_steps - 1] = 9000;
-      late_pause_at[cfg_steps - 1] = 1000;
-      late_pause_cycles[cfg_steps - 1] = 2000;
+      hold_step = 1;
+      hold_word = 1500;
+      hold_core_cycles = 2 * BLOCK_CYCLES_TARGET + 2560;
+      late_pause_at[2] = 96;
+      late_pause_cycles[2] = 2000;
+      late_delay[3] = 10860;
+      end_slack_fab = 600;
+      figure_step = 1;
       run_case("workload run", cfg_engines - 1, done_status(cfg_steps, 32'h0), 1'b0);
+    endtask
 
-      block_cycles = int'(block_header_core[2] - block_header_core[1]);
-      $display("FIGURE steady_start_ns %0d", longint'(block_header_ns[1]));
-      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[2]));
+    // Step 0 runs from the start packet to the first word of the step-1 run
+    // block, with nothing else on either link. The figure is printed at once,
+    // so that a later failure of the run does not lose it.
+    static task automatic print_figure();
+      int block_cycles;
+      block_cycles = int'(block_header_core[1] - in_accept_core[start_ordinal]);
+      $display("FIGURE steady_start_ns %0d", longint'(in_accept_fab[start_ordinal]));
+      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[1]));
       $display("FIGURE block_cycles %0d", block_cycles);
       if (block_cycles > BLOCK_CYCLES_TARGET * 5 / 4) begin
         fail($sformatf("block_cycles %0d is more than 1.25 times the target of %0d", block_cycles, BLOCK_CYCLES_TARGET));
@@ -686,6 +847,7 @@ module abe_tb;
       out_ready_mode = 0;
       check_finite = 1'b1;
       setup_case("virus", 1'b0);
+      held_read = 1'b1;
       run_case("virus run", 0, done_status(cfg_steps, 32'h0), 1'b1);
       $display("FIGURE run_start_ns %0d", longint'(run_start_ns));
       $display("FIGURE run_end_ns %0d", longint'(run_end_ns));
@@ -867,6 +1029,7 @@ module abe_tb;
       send_load(0);
       readout_hop = 2;
       out_ready_mode = -1;
+      forward_at_end = 1'b1;
       run_case("second run", 0, done_status(cfg_steps, 32'h0), 1'b0);
     endtask
 
@@ -876,6 +1039,7 @@ module abe_tb;
       phase = "reset";
       watch_outputs = 1'b0;
       fab_wait(RESET_SETTLE);
+      out_flush();
       expect_in_ready_low = 1'b1;
       expect_out_valid_low = 1'b1;
       fab_wait(32);
@@ -1018,6 +1182,8 @@ module abe_tb;
       phase = "packets dropped in a run";
       push_start(0);
       send_read(KIND_STATUS, 0, 0);
+      send_read(KIND_DQ, 4, 0);
+      send_read(KIND_BUFFER, 1, 0);
       send_config(REG_STATUS_HOPS, 32'd3);
       send_row(0, 1);
       send_read(KIND_STATUS, 0, 0, 1);
@@ -1094,6 +1260,7 @@ module abe_tb;
     taken = (link_in_valid === 1'b1) && (link_in_ready === 1'b1);
     if (taken) begin
       in_accept_fab.push_back(fab_cycles);
+      in_accept_core.push_back(core_cycles);
     end
     if (in_abandon) begin
       in_total = in_total - in_queue.size() - ((link_in_valid && !taken) ? 1 : 0);
@@ -1115,6 +1282,8 @@ module abe_tb;
       out_core.push_back(core_cycles);
       out_fab.push_back(fab_cycles);
       out_inacc.push_back(bench::in_accepted());
+      out_seq.push_back(out_count);
+      out_count = out_count + 1;
     end
     if (out_wait_stable && fab_rst_n) begin
       if (link_out_valid !== 1'b1) begin
@@ -1126,7 +1295,9 @@ module abe_tb;
     end
     out_wait_stable <= (link_out_valid === 1'b1) && (link_out_ready !== 1'b1) && fab_rst_n;
     out_held_data <= link_out_data;
-    case (out_ready_mode)
+    if (out_count >= out_hold_from) begin
+      link_out_ready <= 1'b0;
+    end else case (out_ready_mode)
       0: link_out_ready <= 1'b1;
       -1: link_out_ready <= 1'($urandom_range(1, 0));
       default: link_out_ready <= (fab_cycles % longint'(out_ready_mode)) == 0;
