@@ -18,7 +18,7 @@ REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 CASES = {
     'basic': dict(engines=2, steps=2, data='attention', seed=1, initial='small'),
-    'workload': dict(engines=2, steps=4, data='attention', seed=2, initial='zero'),
+    'workload': dict(engines=2, steps=5, data='attention', seed=2, initial='zero'),
     'virus': dict(engines=2, steps=2, data='virus', seed=3, initial='virus'),
     'single': dict(engines=1, steps=1, data='attention', seed=4, initial='small'),
 }
@@ -67,7 +67,7 @@ runs the other engines itself.
 Case      N    STEPS  Data
 ========  ===  =====  ==========================================================
 basic     2    2      attention-shaped, small random initial dK and dV
-workload  2    4      attention-shaped, zero initial dK and dV
+workload  2    5      attention-shaped, zero initial dK and dV
 virus     2    2      random signs and mantissas in a finite exponent band
 single    1    1      attention-shaped, no exchange
 ========  ===  =====  ==========================================================

@@ -192,6 +192,7 @@ module abe_tb;
   int start_ordinal = 0;
 
   // RUN PLAN
+  // figure_step: block_cycles ends at the run block header of this step.
   // hold_step: link_out_ready falls once hold_word payload words of the
   // outgoing block of that step have gone, and rises hold_core_cycles after
   // its header.
@@ -794,46 +795,48 @@ module abe_tb;
     endtask
 
     // TESTS
-    // The end of the step-1 block waits on link_out_ready until step 2 has
-    // been computed, so the buffer finished in step 1 is not yet handed over
-    // when step 3 could fetch it. The block of step 2 pauses after the words
-    // of key 0 and step 3 stalls at key 1. The block of step 3 ends after the
-    // last compute if each key waits only for its own words, and before it
-    // if step 3 waits for the whole block.
+    // Steps 0 to 2 run with both neighbours at full rate and give the figure.
+    // The end of the step-2 block then waits on link_out_ready until step 3
+    // has been computed, so the buffer finished in step 2 is not yet handed
+    // over when step 3 finishes the other one. The block of step 3 pauses
+    // after the words of key 0 and step 4 stalls at key 1. The block of step
+    // 4 ends after the last compute if each key waits only for its own words,
+    // and before it if step 4 waits for the whole block.
     static task automatic test_workload();
       ring_reset(1'b0);
       out_ready_mode = 0;
       setup_case("workload", 1'b0);
-      if (cfg_steps < 4) begin
-        fail("the workload case needs four steps or more");
+      if (cfg_steps < 5) begin
+        fail("the workload case needs five steps or more");
       end
 
       // Later write of a register wins
-      send_config(REG_STEPS, 32'd5);
+      send_config(REG_STEPS, 32'(cfg_steps + 1));
       send_config(REG_STEPS, 32'(cfg_steps));
       send_config(REG_STATUS_HOPS, 32'd6);
       status_hops = cfg_engines - 1;
       send_config(REG_STATUS_HOPS, 32'(status_hops));
 
-      hold_step = 1;
+      figure_step = 2;
+      hold_step = 2;
       hold_word = 1500;
       hold_core_cycles = 2 * BLOCK_CYCLES_TARGET + 2560;
-      late_pause_at[2] = 96;
-      late_pause_cycles[2] = 2000;
-      late_delay[3] = 10860;
+      late_pause_at[3] = 96;
+      late_pause_cycles[3] = 2000;
+      late_delay[4] = 10860;
       end_slack_fab = 600;
-      figure_step = 1;
       run_case("workload run", cfg_engines - 1, done_status(cfg_steps, 32'h0), 1'b0);
     endtask
 
-    // Step 0 runs from the start packet to the first word of the step-1 run
-    // block, with nothing else on either link. The figure is printed at once,
-    // so that a later failure of the run does not lose it.
+    // One steady step: from the first word of the run block of step
+    // figure_step - 1 to that of step figure_step, both neighbours at full
+    // rate. The figure is printed at once, so that a later failure of the
+    // run does not lose it.
     static task automatic print_figure();
       int block_cycles;
-      block_cycles = int'(block_header_core[1] - in_accept_core[start_ordinal]);
-      $display("FIGURE steady_start_ns %0d", longint'(in_accept_fab[start_ordinal]));
-      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[1]));
+      block_cycles = int'(block_header_core[figure_step] - block_header_core[figure_step - 1]);
+      $display("FIGURE steady_start_ns %0d", longint'(block_header_ns[figure_step - 1]));
+      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[figure_step]));
       $display("FIGURE block_cycles %0d", block_cycles);
       if (block_cycles > BLOCK_CYCLES_TARGET * 5 / 4) begin
         fail($sformatf("block_cycles %0d is more than 1.25 times the target of %0d", block_cycles, BLOCK_CYCLES_TARGET));
