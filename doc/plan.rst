@@ -126,21 +126,20 @@ Sizes and margins
 The outlines follow from the synthesized cell areas. The floorplan step
 counts every flop as the scan flop that replaces it, since the swap comes
 after the floorplan and adds about a seventh to the area. The figures below
-are from the runs ``ci-timing`` and ``top-placement`` in ``runs/``.
+are from the runs ``ci-timing`` and ``top-placement`` (run 8) in ``runs/``.
 
 ==============================  ============  ============  ============
 Synthesis, slow corner          Cells         Registers     Cell area
 ==============================  ============  ============  ============
 ``abe_tile``, ``LANES`` = 4     20,802        6,808         3,422 um2
 ``abe_tile``, ``LANES`` = 2     16,198        5,647         2,736 um2
-``abe_top``, its own cells      62,489        8,257         7,564 um2
-All levels, ``LANES`` = 4       228,905
+``abe_top``, its own cells      53,760        8,318         6,908 um2
+All levels, ``LANES`` = 4       220,176
 ==============================  ============  ============  ============
 
 ``LANES`` = 4 comes nearer the planned 28,000 cells a tile, and is the
 lane count built. Both lane counts come out below the estimate, while the
-top's own logic comes out at three and a half times its planned 18,000
-cells.
+top's own logic comes out at three times its planned 18,000 cells.
 
 Tile. The core holds the cell area with scan flops at 58%. Its height over
 its width is fixed at 0.533 (64 over 120), so that four tiles and three
@@ -160,19 +159,20 @@ Item                                Value
 Tile cell area with scan flops      3,918 um2
 Tile core at 58%                    112.752 x 59.94 um
 Tile die                            113.616 x 61.02 um
-Tile placed utilization             59.2%
-Top cell area with scan flops       8,166 um2
+Tile placed utilization             60.6%
+Top cell area with scan flops       7,514 um2
 Macro area, 20 fakerams             33,638 um2
 Top die                             489.024 x 244.62 um
 Band between the tile rows          118.26 um
-Top utilization at synthesis        65.2%
-Top placed utilization              71.8%
+Top utilization at synthesis        64.1%
+Top placed utilization              71.0%
 ==================================  ==================================
 
 The top's own logic does not fit the planned 52%. Its die is set by the tile
 and the 2:1 outline, so the miss shows as utilization, and the rows of the
-band are over 80% full after placement. The run records name the units
-that hold the area.
+band are over 80% full after placement. A trial global route of the placed
+top overflows on every layer of the band, M6 most (run ``top-global-route``),
+while the tile routes. The run records name the units that hold the area.
 
 Floorplan
 ---------
@@ -197,8 +197,9 @@ L/D macro follows them in the logic strip. No macro is rotated, since all
 fakeram pins lie on M4 along one edge. The strip between the two macro rows
 is about 22 um tall and holds the top's logic and the east-west buses.
 
-Placement blockages cover the 10 um channels between tiles and every gap
-under 14 um between a macro and the core edge. Tap insertion drops row
+Placement blockages cover the 10 um channels between tiles, every gap
+under 14 um between a macro and the core edge, and gaps under 6 um between
+two macros. Tap insertion drops row
 pieces under 14 um, which would get no tap, so these gaps carry routing
 only. The top routes on M2 to M7.
 

@@ -1,0 +1,44 @@
+export DESIGN_NAME = abe_tile
+export DESIGN_NICKNAME = abe_tile
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step.
+export VERILOG_FILES = $(ABE_BUILD)/abe_tile/synth/abe_tile.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/abe_tile_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+
+# FLOORPLAN
+export ABE_TILE_UTILIZATION = 0.58
+export ABE_TILE_ASPECT = 0.5333
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/common/pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M3 M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn.tcl
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.66
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export ABE_SCAN_CHAINS = core_clk {0 16}
+export ABE_SCAN_MAX_LENGTH = 400
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,66 @@
+export DESIGN_NAME = abe_top
+export DESIGN_NICKNAME = abe_top
+export PLATFORM = asap7
+
+# SYNTHESIS
+# The netlist comes from the project's own synthesis step, with each tile as
+# a hardened block.
+export VERILOG_FILES = $(ABE_BUILD)/abe_top/synth/abe_top.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/abe_top_func.sdc
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export TILE_VIEWS = $(ABE_BUILD)/abe_tile/abstract
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_128x64.lef \
+                         $(TILE_VIEWS)/abe_tile.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib \
+                         $(TILE_VIEWS)/abe_tile_slow.lib
+
+# FLOORPLAN
+export ABE_CHANNEL = 10.0
+export ABE_DIE_MARGIN = 2.16
+export ABE_PIN_CHANNEL = 16.0
+export ABE_GROUP_GAP = 4.0
+export ABE_BAND_GAP = 1.08
+export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan.tcl
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/common/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/common/macros.tcl
+export MACRO_ROWS_HALO_X = 1.0
+export MACRO_ROWS_HALO_Y = 1.0
+export MACRO_PLACE_HALO = 1.0 1.0
+export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
+export PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn.tcl
+# The first M8 and M9 pairs are centred on the first bump row and column,
+# 25 um from the die's edge, which lies 2.16 um outside the core.
+export ABE_BUMP_OFFSET_X = 20.278
+export ABE_BUMP_OFFSET_Y = 20.278
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export REMOVE_ABC_BUFFERS = 1
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export ABE_SCAN_CHAINS = core_clk {128 24} fab_clk {152 8}
+export ABE_TILE_CHAINS = 16
+export ABE_SCAN_MAX_LENGTH = 400
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export TNS_END_PERCENT = 100
+export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
+export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl
+
+# CLOCK TREE
+export SKIP_CTS_REPAIR_TIMING = 1
+export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+
+# REPORTS
+export SKIP_REPORT_METRICS = 1

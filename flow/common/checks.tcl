@@ -1,0 +1,104 @@
+# PLACEMENT CHECKS
+# The stage fails on an unconstrained endpoint, an illegal macro or an
+# unconnected supply. Constraints that match nothing are caught in the logs.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set faults 0
+
+# UNCONSTRAINED ENDPOINTS
+with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
+puts $report
+if {[regexp -nocase {unconstrained|unclocked|no clock} $report]} {
+  puts "checks: unconstrained or unclocked endpoints"
+  incr faults
+}
+
+# STANDARD CELLS
+if {[catch {check_placement -verbose} message]} {
+  puts "checks: placement is not legal: $message"
+  incr faults
+}
+
+# MACROS
+set allowed {R0 MX MY}
+set die [$block getDieArea]
+set grid [[[ord::get_db] getTech] getManufacturingGrid]
+set macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  lappend macros $inst
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+    puts "checks: macro $name is [$inst getPlacementStatus], not fixed"
+    incr faults
+  }
+  if {[$inst getOrient] ni $allowed} {
+    puts "checks: macro $name stands [$inst getOrient]"
+    incr faults
+  }
+  set box [$inst getBBox]
+  if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] || [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+    puts "checks: macro $name leaves the die"
+    incr faults
+  }
+  lassign [$inst getLocation] x y
+  if {$x % $grid != 0 || $y % $grid != 0} {
+    puts "checks: macro $name is off the manufacturing grid"
+    incr faults
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      puts "checks: macros [[lindex $macros $i] getName] and [[lindex $macros $j] getName] overlap"
+      incr faults
+    }
+  }
+}
+
+# SUPPLIES
+set loose 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+      if {$loose < 20} {
+        puts "checks: [$inst getName]/[[$iterm getMTerm] getName] has no supply"
+      }
+      incr loose
+    }
+  }
+}
+if {$loose > 0} {
+  puts "checks: $loose supply pins unconnected"
+  incr faults
+}
+foreach net {VDD VSS} {
+  if {[catch {check_power_grid -net $net} message]} {
+    puts "checks: grid of $net: $message"
+    incr faults
+  }
+}
+
+if {$faults > 0} {
+  utl::error FLW 910 "placement checks found $faults faults"
+}
+puts "checks: placement, macros, supplies and constraints clean"
+
+# TIMING AT PLACEMENT
+set report_file $::env(REPORTS_DIR)/3_place_timing.rpt
+with_output_to_variable summary {
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+puts $summary
+set stream [open $report_file w]
+puts $stream $summary
+close $stream
+report_checks -path_delay max -group_path_count 20 -fields {fanout cap slew} -digits 1 >> $report_file
+report_checks -path_delay min -group_path_count 5 -digits 1 >> $report_file

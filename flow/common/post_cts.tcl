@@ -1,0 +1,9 @@
+# CONSTRAINTS AFTER THE TREE
+# Port budgets count from the mean clock arrival, which the sign-off helper
+# finds only once the tree is built, so the constraints are read again here
+# and the timing repaired against them.
+set ::clock_tree_built 1
+read_sdc $::env(ABE_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

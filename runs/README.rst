@@ -1,0 +1,49 @@
+Runs
+====
+
+Each row is one flow run. Timing is at SS with ideal clocks and placement
+parasitics unless the stage says otherwise; hold is the worst hold slack at
+the same corner. Nothing has been routed in detail, so there are no DRC
+counts. Overflow comes from a trial global route of the placed database
+(record ``top-global-route``). A record in this folder tells what each run
+decided.
+
+=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+Record                 Level   Stage reached             WNS (ps)    TNS (ps)      Hold (ps)  Overflow    DRC      Area (um2)
+=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+first-synthesis        tile    synthesis                 +6 (est.)   not given     not timed  not run     not run  3,372 cells
+first-synthesis        top     synthesis                 -3 (est.)   not given     not timed  not run     not run  8,275 cells
+first-synthesis        tile    detailed placement        +2.5        0             +28.4      not run     not run  4,026 cells
+top-floorplan-fit      top     detailed placement,       not timed   not timed     not timed  not run     not run  13,871 cells
+                               failed (four stops)
+top-timing-repair      top     detailed placement        -2,346.1    -2,319,632    +29.1      not run     not run  12,335 cells
+top-timing-repair      top     placement timing repair   -67.6       -2,377.6      +26.5      not run     not run  12,091 cells
+top-placement, run 4   top     placement timing repair   -294.9      -14,110.0     +27.5      not run     not run  12,810 cells
+ci-timing              tile    placement timing repair   +49.1       0             +30.6      not run     not run  4,000 cells
+top-placement, run 5   top     placement timing repair   -127.7      -7,745.2      +25.2      1,015,068   not run  12,427 cells
+top-placement, run 6   top     placement timing repair   -11.4       -49.8         +27.4      not run     not run  12,459 cells
+top-placement, run 7   top     placement timing repair   -239.7      -45,965.4     +25.8      not run     not run  12,311 cells
+top-placement, run 8   tile    placement timing repair   +83.6       0             +29.8      7           not run  4,098 cells
+top-placement, run 8   top     placement timing repair   -70.3       -5,413.9      +29.5      1,091,178   not run  11,908 cells
+=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+
+Synthesis figures are the synthesis tool's own layout estimate. Areas are
+standard-cell area without taps; the top's 20 macros add 33,638 um2 and its
+tiles are not counted.
+
+Records
+-------
+
+* ``first-synthesis``: cell counts at ``LANES`` 4 and 2, the lane count, the
+  top's units.
+* ``top-floorplan-fit``: what stopped the first top placements, and the
+  blockage, tap and halo rules that followed.
+* ``top-timing-repair``: the floorplan's early repair chain and the setup
+  repair at the end of placement.
+* ``grid-sizing``: the virus power estimate and the strap pitches.
+* ``ci-timing``: the CI pieces from a clean build, with their times.
+* ``top-placement``: placements 4 to 8 of the top, barred cells in the
+  last repair, the current worst paths and what the RTL can do about them.
+* ``top-global-route``: a trial global route of both placed levels.
+* ``checks-seen-to-fail``: each check of the flow and of the floorplan
+  script, run once on a bad input.

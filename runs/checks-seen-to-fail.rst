@@ -1,0 +1,33 @@
+Checks seen to fail
+===================
+
+Each check that the project's flow and scripts make was run once on an
+input with a known fault, and failed on it.
+
+=================================  ===================================  =====================================
+Check                              Bad input                            What it printed
+=================================  ===================================  =====================================
+Unconstrained endpoint (flow)      the top's first placement, with      2 unconstrained endpoints, the
+                                   resets bounded only by               stage failed (``FLW-0910``)
+                                   ``set_max_delay``
+Constraint that matches nothing    the tile's constraints with a delay  ``STA-0366`` on the missing port,
+(flow logs)                        on a port ``kv_load_phase`` that     then "a constraint matches
+                                   does not exist                       nothing"
+Illegal macro (flow)               the placed top with its L/D macro    the macro stands R90 and overlaps
+                                   turned R90                           a block macro
+Unconnected supply (flow)          the same session, one cell's VDD     the pin has no supply
+                                   pin disconnected
+Supply terminals (flow)            the top's grid before its M9 pins    ``PSM-0025``, no terminals on VDD
+``check_floorplan.py`` macros      the placed top's DEF with the L/D    the macro stands W, exit 1
+                                   macro turned W
+``check_floorplan.py`` chains      the placed tile (6,545 and later     ``chain 0 holds 426 flops``
+                                   6,808 scan flops on 16 chains)
+``check_floorplan.py`` chains,     the placed tile after repair put     ``chain 3 does not reach``
+through repeaters                  buffers on scan wires, before the    ``scan_out[3]``, fixed by following
+                                   script followed buffers              buffers and inverters
+=================================  ===================================  =====================================
+
+The first four faults were made by hand in a scratch folder under
+``build/`` and are not part of any build. The flow's own checks run in the
+hook after the placement's timing repair (``flow/common/checks.tcl``), and
+the search for unmatched constraints in the make include.

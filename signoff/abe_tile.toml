@@ -1,0 +1,43 @@
+include = "signoff/abe_tile.limits.toml"
+design = "designs/abe_tile.json"
+
+[files]
+synth = "build/abe_tile/synth/abe_tile.v"
+def = "build/abe_tile/results/6_final.def"
+gds = "build/abe_tile/results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/abe_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/abe_tile_shift.sdc"]
+
+# PORT BUDGETS
+# The top's share of each tile path, as the constraints give it. Memory read
+# data leaves the top the macro access, the wire to the tile and two gates.
+[[timing.port]]
+name = ["qdo_rdata", "dq_rdata", "kv_rdata"]
+input_ns = [0.1, 0.75]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["seq_*", "kv_load_*", "bc_*", "rst_n", "test_mode", "scan_en", "scan_in"]
+input_ns = [0.04, 0.6]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["core_clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["part_*", "acc_*", "dq_wvalid", "dq_wdata", "scan_out"]
+output_ns = [0.0, 0.8]
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after global placement"
