@@ -125,8 +125,8 @@ Port                Dir    Description
 ``link_out_data``   out    [63:0] downstream word (``fab_clk``)
 ``test_mode``       in     static test mode, 0 in function and memory BIST
 ``scan_en``         in     scan shift enable
-``scan_in``         in     [159:0] scan chain inputs
-``scan_out``        out    [159:0] scan chain outputs
+``scan_in``         in     [175:0] scan chain inputs
+``scan_out``        out    [175:0] scan chain outputs
 ``mbist_en``        in     static, runs the memory BIST while high
 ``mbist_done``      out    BIST finished
 ``mbist_fail``      out    BIST found a mismatch, valid with ``mbist_done``
@@ -136,9 +136,9 @@ A word moves on a link at a rising edge of ``fab_clk`` where valid and ready
 are both high. Valid, once high, stays high with the word unchanged until the
 transfer. Ready may change at any time.
 
-Scan chain k of tile t is ``scan_in[16t + k]`` to ``scan_out[16t + k]``
-(k = 0..15). The top's own ``core_clk`` chains are bits 128..151 and its
-``fab_clk`` chains bits 152..159. The RTL ties every ``scan_out`` low, and the
+Scan chain k of tile t is ``scan_in[18t + k]`` to ``scan_out[18t + k]``
+(k = 0..17). The top's own ``core_clk`` chains are bits 144..167 and its
+``fab_clk`` chains bits 168..175. The RTL ties every ``scan_out`` low, and the
 chains are stitched in the layout.
 
 Packets
@@ -347,8 +347,8 @@ Port                Dir    Description
 ``rst_n``           in     synchronous reset, active low
 ``test_mode``       in     static test mode
 ``scan_en``         in     scan shift enable
-``scan_in``         in     [15:0]
-``scan_out``        out    [15:0]
+``scan_in``         in     [17:0]
+``scan_out``        out    [17:0]
 ``qdo_rdata``       in     [255:0] Q/dO row, as stored
 ``dq_rdata``        in     [255:0] dQ row, as stored
 ``dq_wvalid``       out    updated dQ row valid

@@ -13,7 +13,7 @@ package abe_pkg;
   localparam int KEY_WORDS = 24;           // block words of one key
 
   // SCAN
-  localparam int TILE_SCAN_CHAINS = 16;
+  localparam int TILE_SCAN_CHAINS = 18;
   localparam int TOP_CORE_SCAN_CHAINS = 24;
   localparam int TOP_FAB_SCAN_CHAINS = 8;
   localparam int SCAN_CHAINS = TILES * TILE_SCAN_CHAINS + TOP_CORE_SCAN_CHAINS + TOP_FAB_SCAN_CHAINS;
