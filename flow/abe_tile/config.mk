@@ -11,7 +11,7 @@ export CORNER = WC
 
 # FLOORPLAN
 export ABE_TILE_UTILIZATION = 0.58
-export ABE_TILE_ASPECT = 0.5333
+export ABE_TILE_ASPECT = 0.4667
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/common/pins.tcl
 export IO_PLACER_H = M4
