@@ -113,7 +113,8 @@ Port                   Dir    Description
 ``dqr_valid``          in     dQ row read for the read-out (idle)
 ``dqr_ready``          out
 ``dqr_index``          in     [5:0]; the eight rows appear on the dQ
-                              memories' ``rdata`` one cycle after the accept
+                              memories' ``rdata`` one cycle after the accept,
+                              where the top's dQ read-out selects one word
 ``ld_valid``           out    L and D of an issued pair, in pair order
 ``ld_l``, ``ld_d``     out    [31:0]
 =====================  =====  =================================================
@@ -144,8 +145,10 @@ compute port           in     ``cmp_*`` from the sequencer, served in its cycle
 ``rdb_valid``          in     read-out of a buffer word (idle)
 ``rdb_ready``          out
 ``rdb_buf``, ``rdb_word``  in
-``rdb_rvalid``         out    one cycle after the accept
-``rdb_rdata``          out    [255:0]
+``rdb_rvalid``         out    two cycles after the accept
+``rdb_rdata``          out    [255:0], the send register, which holds the
+                              read-out word outside an exchange; the
+                              transmitter takes it from ``snd_data``
 BIST and test          in/out the three wrappers' ``bist_*``, ``test_mode``,
                               ``scan_en``; ``bist_mismatch`` [2:0]
 =====================  =====  =================================================
@@ -160,6 +163,27 @@ and drives ``bc_valid``, ``bc_p`` and ``bc_ds`` to every tile from one
 register. Its latency from ``part_valid`` at the tile ports to ``bc_valid`` at
 the tile ports is ``SOFTMAX_LATENCY`` in ``abe_pkg``, at most 19.
 
+The unit relies on pairs arriving at most once every ``PAIR_CYCLES`` cycles,
+and shares its arithmetic across that frame. Each operation has a fixed cycle
+after ``part_valid``. The inputs of adders 0 and 1 and of the multiplier read
+as zero outside the cycles of their operations.
+
+=========  =======================================  ==========================
+Cycle      Operation                                Unit
+=========  =======================================  ==========================
+1          first level of S, four adds              adders 0 to 3
+2          first level of dP, four adds             adders 0 to 3
+3, 4       second level of S, then dP               adders 0 and 1
+5, 6       third level of S, then dP                adder 0
+7          S x ``SCALE_LOG2E``                      multiplier
+10         S x ``SCALE_LOG2E`` - L, dP - D          adders 0 and 1
+12         (dP - D) x ``SCALE``                     multiplier
+15         P x u                                    multiplier
+=========  =======================================  ==========================
+
+The adders take two cycles and the multiplier three, so the next pair's first
+level, in cycle 11 at the earliest, finds the adders free.
+
 Link and registers
 ------------------
 
@@ -168,13 +192,36 @@ fabric domain and, on the core side, the parse and dispatch: register writes
 to ``u_cfg``, row loads to the sequencer's row port, block words to the block
 buffer, start and abort pulses, read requests and forwarded packets to
 ``u_link_tx``, and error events to ``u_cfg``. It applies the phase rules of
-the interface note (drop, forward, hold).
+the interface note (drop, forward, hold). Link words pass an input register
+before the packing, and row entries leave from a register of their own; the
+next packet's header waits until that register is empty.
 
 ``abe_link_tx`` (both clocks) sends, one packet at a time, forwarded packets,
 read responses (from the sequencer's dQ read port or the block buffer's
 read-out port), status packets, run blocks (from the block buffer's send
 stream) and abort packets. Its fabric side counts out each packet and pads it
 with zero words after a core reset.
+
+Forwarded packets cross from ``abe_link_rx`` to ``abe_link_tx`` in 128-bit
+halves. The header goes alone with ``fwd_first``, and every payload entry
+follows as its lower half and then its upper half, the last entry of a packet
+too. The transmitter keeps the lower half in its assembly register and
+pushes the entry with the upper one, two core cycles an entry, which keeps up
+with the link.
+
+A dQ row response reads the dQ memories once for each of its 32 payload
+words: ``dqr_word`` [4:0] (tile in [4:2], word in [1:0]) goes with each
+accepted ``dqr_valid``. Beside each memory the top selects that word of the
+read data, gated by the tile's select, ORs the eight results and registers
+them, so ``dqr_rvalid`` and ``dqr_rdata`` [63:0] arrive two cycles after the
+accept. The transmitter shifts three words into its assembly register and
+pushes the entry with the fourth. It reads a word only while the FIFO has
+room, and only this state pushes, so the room seen at the read of an entry's
+last word is still there when the word arrives.
+
+The block read-out returns each word through the block buffer's send
+register, two cycles after the accept, and the transmitter takes it from
+``snd_data``.
 
 ``abe_cfg`` holds the registers and the status word. Its outputs are
 ``cfg_steps``, ``cfg_scale_log2e``, ``cfg_scale``, ``cfg_status_hops`` and
@@ -195,13 +242,14 @@ Module              Ports beyond the clocks and resets
                     ``ev_discarded``, ``run_start``, ``run_abort``,
                     ``running``, the row port, the block write port,
                     ``fwd_valid``, ``fwd_ready``, ``fwd_first``,
-                    ``fwd_data`` [255:0], ``req_valid``, ``req_ready``,
+                    ``fwd_data`` [127:0], ``req_valid``, ``req_ready``,
                     ``req_arg`` [31:0]
 ``abe_link_tx``     ``link_out_*``, the forward and request ports,
                     ``run_abort``, ``running``, ``status_word``,
                     ``cfg_status_hops``, the dQ read port with
-                    ``dq_rdata`` [7:0][255:0], the block read-out port, the
-                    send stream, ``ev_padded``
+                    ``dqr_word`` [4:0], ``dqr_rvalid`` and
+                    ``dqr_rdata`` [63:0], the block read-out port without
+                    read data, the send stream, ``ev_padded``
 ``abe_cfg``         ``wr_valid``, ``wr_addr``, ``wr_data``, the four
                     ``ev_*`` events, ``running``, ``steps_done``, the
                     register outputs and ``status_word``

@@ -72,6 +72,7 @@ module abe_block_buffer
   logic [8:0] received;       // exchange words written
   logic       send_inflight;
   logic       send_first_inflight;
+  logic       rdb_inflight;
 
   logic         pend_valid;   // received word waiting for its memory
   logic         pend_run;
@@ -194,13 +195,16 @@ module abe_block_buffer
     endcase
   end
 
-  assign rdb_rdata = link_rdata;
+  // Read-out words leave through the send register, which is free outside an exchange.
+  assign rdb_rdata = snd_data;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rdb_inflight <= 1'b0;
       rdb_rvalid <= 1'b0;
     end else begin
-      rdb_rvalid <= rdb_go;
+      rdb_inflight <= rdb_go;
+      rdb_rvalid <= rdb_inflight;
     end
   end
 
@@ -296,7 +300,7 @@ module abe_block_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (send_inflight) begin
+    if (send_inflight || rdb_inflight) begin
       snd_data <= link_rdata;
     end
   end

@@ -36,7 +36,7 @@ module abe_link_rx
   output logic         fwd_valid,
   input  logic         fwd_ready,
   output logic         fwd_first,
-  output logic [255:0] fwd_data,
+  output logic [127:0] fwd_data,
   output logic         req_valid,
   input  logic         req_ready,
   output logic [31:0]  req_arg
@@ -46,6 +46,8 @@ module abe_link_rx
 
   // FABRIC SIDE
   logic               mbist_fab;
+  logic               in_valid;    // link word held for the packing below
+  logic [63:0]        in_data;
   logic [11:0]        words_left;  // payload words still to come, zero at a header
   logic [1:0]         slot;        // position of the next payload word in its entry
   logic [2:0][63:0]   pack;
@@ -61,26 +63,46 @@ module abe_link_rx
     .q    (mbist_fab)
   );
 
+  // INPUT REGISTER
+  // The link word waits here a cycle, so the 450 ps input delay reaches only this register
+  // and not the FIFO's write decode. link_in_ready still follows the FIFO, so a word can
+  // wait here one cycle more while the FIFO is full.
   assign link_in_ready = fifo_wready && !mbist_fab;
-  assign fab_accept = link_in_valid && link_in_ready;
+  assign fab_accept = in_valid && fifo_wready;
   assign fab_push = fab_accept && (words_left == '0 || slot == 2'd3 || words_left == 12'd1);
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      in_valid <= 1'b0;
+    end else if (link_in_ready) begin
+      in_valid <= link_in_valid;
+    end else if (fab_accept) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (link_in_ready) begin
+      in_data <= link_in_data;
+    end
+  end
 
   always_comb begin
     entry_in = '0;
     if (words_left == '0) begin
       entry_in[ENTRY-1] = 1'b1;
-      entry_in[63:0] = link_in_data;
+      entry_in[63:0] = in_data;
     end else begin
       // Constant word positions only, so synthesis and simulation read the select alike.
       for (int k = 0; k < 3; k++) begin
         if (2'(k) < slot) begin
           entry_in[64*k +: 64] = pack[k];
         end else if (2'(k) == slot) begin
-          entry_in[64*k +: 64] = link_in_data;
+          entry_in[64*k +: 64] = in_data;
         end
       end
       if (slot == 2'd3) begin
-        entry_in[255:192] = link_in_data;
+        entry_in[255:192] = in_data;
       end
     end
   end
@@ -93,7 +115,7 @@ module abe_link_rx
       slot <= '0;
     end else if (fab_accept) begin
       if (words_left == '0) begin
-        words_left <= link_in_data[51:40];
+        words_left <= in_data[51:40];
         slot <= '0;
       end else begin
         words_left <= words_left - 12'd1;
@@ -103,8 +125,10 @@ module abe_link_rx
   end
 
   always_ff @(posedge fab_clk) begin
-    if (fab_accept && words_left != '0 && slot != 2'd3) begin
-      pack[slot] <= link_in_data;
+    for (int k = 0; k < 3; k++) begin
+      if (fab_accept && words_left != '0 && slot == 2'(k)) begin
+        pack[k] <= in_data;
+      end
     end
   end
 
@@ -164,6 +188,7 @@ module abe_link_rx
   logic [9:0]   header_entries;
   logic [9:0]   entries_left;
   logic [8:0]   entry_index;
+  logic         fwd_upper;     // the entry's upper half is offered next
   logic         block_run;
   logic         known;
   logic         length_ok;
@@ -214,31 +239,27 @@ module abe_link_rx
   always_comb begin
     pop = 1'b0;
     cfg_wr_valid = 1'b0;
-    row_valid = 1'b0;
     blk_wr_valid = 1'b0;
     fwd_valid = 1'b0;
     fwd_first = 1'b0;
-    fwd_data = head_data;
+    fwd_data = fwd_upper ? head_data[255:128] : head_data[127:0];
     req_valid = 1'b0;
     case (state)
-      HEADER: pop = fifo_rvalid && (!head_first || !hold);
+      HEADER: pop = fifo_rvalid && (!head_first || (!hold && !row_valid));
       FORWARD_HEADER: begin
         fwd_valid = 1'b1;
         fwd_first = 1'b1;
-        fwd_data = {192'd0, header_type, header_hops - 8'd1, header[51:0]};
+        fwd_data = {64'd0, header_type, header_hops - 8'd1, header[51:0]};
       end
       FORWARD: begin
         fwd_valid = fifo_rvalid;
-        pop = fifo_rvalid && fwd_ready;
+        pop = fifo_rvalid && fwd_ready && fwd_upper;
       end
       CONFIG: begin
         cfg_wr_valid = fifo_rvalid;
         pop = fifo_rvalid;
       end
-      ROW: begin
-        row_valid = fifo_rvalid;
-        pop = fifo_rvalid && row_ready;
-      end
+      ROW: pop = fifo_rvalid && (!row_valid || row_ready);
       BLOCK: begin
         blk_wr_valid = fifo_rvalid;
         pop = fifo_rvalid && blk_wr_ready;
@@ -251,9 +272,6 @@ module abe_link_rx
 
   assign cfg_wr_addr = header_arg[7:0];
   assign cfg_wr_data = head_data[31:0];
-  assign row_target = entry_index[3:0];
-  assign row_index = header_arg[5:0];
-  assign row_wdata = head_data;
   assign blk_wr_run = block_run;
   assign blk_wr_buf = header_arg[0];
   assign blk_wr_word = entry_index;
@@ -323,6 +341,7 @@ module abe_link_rx
           DECODE: begin
             entries_left <= header_entries;
             entry_index <= '0;
+            fwd_upper <= 1'b0;
             if (!(known && length_ok)) begin
               ev_error <= 1'b1;
               state <= (header_entries == '0) ? HEADER : DROP;
@@ -383,6 +402,9 @@ module abe_link_rx
           end
 
           FORWARD, DROP: begin
+            if (state == FORWARD && fifo_rvalid && fwd_ready) begin
+              fwd_upper <= !fwd_upper;
+            end
             if (pop) begin
               entries_left <= entries_left - 10'd1;
               if (entries_left == 10'd1) begin
@@ -424,6 +446,28 @@ module abe_link_rx
           default: state <= HEADER;
         endcase
       end
+    end
+  end
+
+  // ROW REGISTER
+  // Row entries reach the Q/dO and L/D memories from this register, not from the FIFO's read
+  // multiplexer. A new packet waits until the last entry is written, so nothing that follows
+  // a row load can see the memories without it.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      row_valid <= 1'b0;
+    end else if (state == ROW && pop) begin
+      row_valid <= 1'b1;
+    end else if (row_ready) begin
+      row_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (state == ROW && pop) begin
+      row_target <= entry_index[3:0];
+      row_index <= header_arg[5:0];
+      row_wdata <= head_data;
     end
   end
 

@@ -14,7 +14,7 @@ module abe_link_tx
   input  logic                    fwd_valid,
   output logic                    fwd_ready,
   input  logic                    fwd_first,
-  input  logic [255:0]            fwd_data,
+  input  logic [127:0]            fwd_data,
   input  logic                    req_valid,
   output logic                    req_ready,
   input  logic [31:0]             req_arg,
@@ -25,13 +25,14 @@ module abe_link_tx
   output logic                    dqr_valid,
   input  logic                    dqr_ready,
   output logic [5:0]              dqr_index,
-  input  logic [TILES-1:0][255:0] dq_rdata,
+  output logic [4:0]              dqr_word,
+  input  logic                    dqr_rvalid,
+  input  logic [63:0]             dqr_rdata,
   output logic                    rdb_valid,
   input  logic                    rdb_ready,
   output logic                    rdb_buf,
   output logic [8:0]              rdb_word,
   input  logic                    rdb_rvalid,
-  input  logic [255:0]            rdb_rdata,
   input  logic                    snd_valid,
   output logic                    snd_ready,
   input  logic                    snd_first,
@@ -98,7 +99,12 @@ module abe_link_tx
   logic [9:0]  entries;        // payload entries of the packet
   logic [9:0]  pushed;         // payload entries written
   logic        inflight;
-  logic [2:0]  dq_tile;
+  logic [5:0]  dq_issued;      // dQ payload words read
+  logic [1:0]  dq_slot;        // position of the next dQ word in its entry
+  logic        dq_take;
+  logic        dq_entry_end;
+  logic        fwd_upper;      // the next forwarded half is an entry's upper half
+  logic [191:0] assembly;      // words of the entry being built
   logic        answer;         // the packet answers a read request
   logic [5:0]  request_row;    // row, or buffer in bit 0
   logic        abort_pending;
@@ -126,19 +132,19 @@ module abe_link_tx
         push_data = {192'd0, header};
       end
       FORWARD: begin
-        fwd_ready = fifo_wready;
-        push = fwd_valid && fifo_wready;
-        push_data = fwd_data;
+        fwd_ready = !fwd_upper || fifo_wready;
+        push = fwd_valid && fwd_upper && fifo_wready;
+        push_data = {fwd_data, assembly[127:0]};
       end
       DQ_ROW: begin
-        dqr_valid = !inflight && fifo_wready && pushed != entries;
-        push = inflight && fifo_wready;
-        push_data = dq_rdata[dq_tile];
+        dqr_valid = fifo_wready && dq_issued != 6'd32;
+        push = dq_take && dq_entry_end && fifo_wready;
+        push_data = {dqr_rdata, assembly};
       end
       BUFFER: begin
         rdb_valid = !inflight && fifo_wready && pushed != entries;
         push = rdb_rvalid && fifo_wready;
-        push_data = rdb_rdata;
+        push_data = snd_data;
       end
       STATUS: begin
         push = fifo_wready;
@@ -151,6 +157,23 @@ module abe_link_tx
       end
       default: ;
     endcase
+  end
+
+  // ENTRY ASSEMBLY
+  // Forwarded entries come in two halves, the lower one first. dQ words come back in
+  // read order, 64 bits each. Only this state pushes, and each read waits for FIFO
+  // space, so the space seen at the read of an entry's last word is still there when
+  // that word comes back.
+  assign dq_take = state == DQ_ROW && dqr_rvalid;
+  assign dq_entry_end = dq_slot == 2'd3;
+  assign dqr_word = dq_issued[4:0];
+
+  always_ff @(posedge core_clk) begin
+    if (state == FORWARD && fwd_valid && !fwd_upper) begin
+      assembly[127:0] <= fwd_data;
+    end else if (dq_take && !dq_entry_end) begin
+      assembly <= {dqr_rdata, assembly[191:64]};
+    end
   end
 
   assign last_push = push && state != HEADER && pushed == entries - 10'd1;
@@ -190,6 +213,9 @@ module abe_link_tx
         case (state)
           IDLE: begin
             pushed <= '0;
+            fwd_upper <= 1'b0;
+            dq_issued <= '0;
+            dq_slot <= '0;
             answer <= 1'b0;
             if (abort_pending) begin
               abort_pending <= 1'b0;
@@ -250,10 +276,16 @@ module abe_link_tx
               state <= IDLE;
               job <= IDLE;
             end
+            if (state == FORWARD && fwd_valid && fwd_ready) begin
+              fwd_upper <= !fwd_upper;
+            end
             if (dqr_valid && dqr_ready) begin
-              dq_tile <= pushed[2:0];
-              inflight <= 1'b1;
-            end else if (rdb_valid && rdb_ready) begin
+              dq_issued <= dq_issued + 6'd1;
+            end
+            if (dq_take) begin
+              dq_slot <= dq_slot + 2'd1;
+            end
+            if (rdb_valid && rdb_ready) begin
               inflight <= 1'b1;
             end else if (push) begin
               inflight <= 1'b0;
@@ -355,5 +387,9 @@ module abe_link_tx
       endcase
     end
   end
+
+  // CHECKS
+  dq_entry_pushed: assert property (@(posedge core_clk) disable iff (core_rst_n !== 1'b1)
+    (dq_take && dq_entry_end && fifo_wopen) |-> fifo_wready);
 
 endmodule

@@ -83,6 +83,9 @@ module abe_top
   logic                   dqr_valid;
   logic                   dqr_ready;
   logic [5:0]             dqr_index;
+  logic [4:0]             dqr_word;
+  logic                   dqr_rvalid;
+  logic [63:0]            dqr_rdata;
   logic                   ld_valid;
   logic [31:0]            ld_l;
   logic [31:0]            ld_d;
@@ -136,7 +139,6 @@ module abe_top
   logic         rdb_buf;
   logic [8:0]   rdb_word;
   logic         rdb_rvalid;
-  logic [255:0] rdb_rdata;
 
   // LINK SIGNALS
   logic         cfg_wr_valid;
@@ -149,7 +151,7 @@ module abe_top
   logic         fwd_valid;
   logic         fwd_ready;
   logic         fwd_first;
-  logic [255:0] fwd_data;
+  logic [127:0] fwd_data;
   logic         req_valid;
   logic         req_ready;
   logic [31:0]  req_arg;
@@ -217,13 +219,14 @@ module abe_top
     .dqr_valid       (dqr_valid),
     .dqr_ready       (dqr_ready),
     .dqr_index       (dqr_index),
-    .dq_rdata        (dq_rdata),
+    .dqr_word        (dqr_word),
+    .dqr_rvalid      (dqr_rvalid),
+    .dqr_rdata       (dqr_rdata),
     .rdb_valid       (rdb_valid),
     .rdb_ready       (rdb_ready),
     .rdb_buf         (rdb_buf),
     .rdb_word        (rdb_word),
     .rdb_rvalid      (rdb_rvalid),
-    .rdb_rdata       (rdb_rdata),
     .snd_valid       (snd_valid),
     .snd_ready       (snd_ready),
     .snd_first       (snd_first),
@@ -283,7 +286,7 @@ module abe_top
     .rdb_buf       (rdb_buf),
     .rdb_word      (rdb_word),
     .rdb_rvalid    (rdb_rvalid),
-    .rdb_rdata     (rdb_rdata),
+    .rdb_rdata     (),
     .bist_en       (bist_en),
     .bist_ce       (bist_ce),
     .bist_we       (bist_we),
@@ -451,6 +454,59 @@ module abe_top
       .bist_ebit     (bist_ebit),
       .bist_mismatch (bist_mismatch[TILES + t])
     );
+  end
+
+  // dQ READ-OUT
+  // Each memory's read data narrows to the selected 64-bit word beside it, so only
+  // the 64-bit result crosses the band to the transmitter.
+  logic                   dqr_read;
+  logic                   dqr_read_q;
+  logic [TILES-1:0]       dqr_tile_select;
+  logic [3:0]             dqr_word_select;
+  logic [TILES-1:0][63:0] dqr_tile_word;
+  logic [63:0]            dqr_merged;
+
+  assign dqr_read = dqr_valid && dqr_ready;
+
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      dqr_read_q <= 1'b0;
+      dqr_rvalid <= 1'b0;
+    end else begin
+      dqr_read_q <= dqr_read;
+      dqr_rvalid <= dqr_read_q;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dqr_read) begin
+      dqr_tile_select <= TILES'(1) << dqr_word[4:2];
+      dqr_word_select <= 4'(1) << dqr_word[1:0];
+    end
+  end
+
+  for (genvar t = 0; t < TILES; t++) begin : u_dq_select
+    always_comb begin
+      dqr_tile_word[t] = '0;
+      for (int w = 0; w < 4; w++) begin
+        if (dqr_tile_select[t] && dqr_word_select[w]) begin
+          dqr_tile_word[t] = dqr_tile_word[t] | dq_rdata[t][64*w +: 64];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    dqr_merged = '0;
+    for (int t = 0; t < TILES; t++) begin
+      dqr_merged = dqr_merged | dqr_tile_word[t];
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dqr_read_q) begin
+      dqr_rdata <= dqr_merged;
+    end
   end
 
   // TILES

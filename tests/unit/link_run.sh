@@ -123,6 +123,7 @@ expect_fail buffer_tb in_place_order +bad_inplace
 expect_fail buffer_tb compute_first +bad_priority
 expect_fail buffer_tb send_position +bad_position
 expect_fail link_tb entry_in_packet +bad_framing +test=load
+expect_fail link_tb dq_entry_pushed +bad_dq_read +test=load
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]

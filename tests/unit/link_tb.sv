@@ -77,14 +77,16 @@ module link_tb;
   logic                    fwd_valid;
   logic                    fwd_ready;
   logic                    fwd_first;
-  logic [255:0]            fwd_data;
+  logic [127:0]            fwd_data;
   logic                    req_valid;
   logic                    req_ready;
   logic [31:0]             req_arg;
   logic                    dqr_valid;
   logic                    dqr_ready = 1'b0;
   logic [5:0]              dqr_index;
-  logic [TILES-1:0][255:0] dq_rdata;
+  logic [4:0]              dqr_word;
+  logic                    dqr_rvalid = 1'b0;
+  logic [63:0]             dqr_rdata;
   logic                    rdb_valid;
   logic                    rdb_ready;
   logic                    rdb_buf;
@@ -169,13 +171,14 @@ module link_tb;
     .dqr_valid      (dqr_valid),
     .dqr_ready      (dqr_ready),
     .dqr_index      (dqr_index),
-    .dq_rdata       (dq_rdata),
+    .dqr_word       (dqr_word),
+    .dqr_rvalid     (dqr_rvalid),
+    .dqr_rdata      (dqr_rdata),
     .rdb_valid      (rdb_valid),
     .rdb_ready      (rdb_ready),
     .rdb_buf        (rdb_buf),
     .rdb_word       (rdb_word),
     .rdb_rvalid     (rdb_rvalid),
-    .rdb_rdata      (rdb_rdata),
     .snd_valid      (snd_valid),
     .snd_ready      (snd_ready),
     .snd_first      (snd_first),
@@ -531,14 +534,19 @@ module link_tb;
   logic [255:0] row_memory[9][ROWS];
   int           rows_written = 0;
 
+  // The dQ read-out returns one 64-bit word two cycles after the read, as the top's select does.
+  logic        dqr_read_q = 1'b0;
+  logic [63:0] dqr_data_q;
+
   always @(posedge core_clk) begin
     dqr_ready <= $urandom_range(99) >= seq_stall;
     row_ready <= $urandom_range(99) >= seq_stall;
+    dqr_read_q <= dqr_valid && dqr_ready;
     if (dqr_valid && dqr_ready) begin
-      for (int t = 0; t < TILES; t++) begin
-        dq_rdata[t] <= dq_memory[t][dqr_index];
-      end
+      dqr_data_q <= dq_memory[dqr_word[4:2]][dqr_index][64*dqr_word[1:0] +: 64];
     end
+    dqr_rvalid <= dqr_read_q;
+    dqr_rdata <= dqr_data_q;
     if (row_valid && row_ready) begin
       row_memory[row_target][row_index] = row_wdata;
       rows_written++;
@@ -1003,6 +1011,18 @@ module link_tb;
       force u_rx.head_first = 1'b1;
       repeat (20) @(posedge core_clk);
       release u_rx.head_first;
+    end
+  end
+
+  // Run with +bad_dq_read to see the transmitter's dQ entry check fire: the FIFO reads
+  // as full when an entry's last dQ word comes back.
+  initial begin
+    if ($test$plusargs("bad_dq_read")) begin
+      wait (u_tx.dq_take && u_tx.dq_entry_end);
+      force u_tx.fifo_wready = 1'b0;
+      @(posedge core_clk);
+      @(negedge core_clk);
+      release u_tx.fifo_wready;
     end
   end
 

@@ -24,6 +24,7 @@ module softmax_grad_tb;
   int cycle = 0;
   int part_latency = 12;
   int gap_percent = 20;
+  int pair_spacing = PAIR_CYCLES;   // below PAIR_CYCLES only to see the slot checks fire
 
   always #(HALF_PERIOD) clk = !clk;
 
@@ -138,6 +139,7 @@ module softmax_grad_tb;
     end
     void'($value$plusargs("part_latency=%d", part_latency));
     void'($value$plusargs("gap_percent=%d", gap_percent));
+    void'($value$plusargs("pair_spacing=%d", pair_spacing));
 
     path = {folder, "/softmax_pairs.hex"};
     handle = $fopen(path, "r");
@@ -165,13 +167,22 @@ module softmax_grad_tb;
       while ($urandom_range(99) < gap_percent) begin
         frame++;
       end
-      issue_cycle.push_back(frame * PAIR_CYCLES);
+      issue_cycle.push_back(frame * pair_spacing);
       frame++;
     end
 
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst_n = 1'b1;
+
+    // A second product in the slot of S x SCALE_LOG2E, to see the multiplier check fire.
+    if ($test$plusargs("bad_slot")) begin
+      wait (u_dut.slot_s);
+      force u_dut.slot_u = 1'b1;
+      @(posedge clk);
+      @(negedge clk);
+      release u_dut.slot_u;
+    end
 
     while (next_check < pairs.size() && cycle < issue_cycle[issue_cycle.size() - 1] + 200) begin
       @(posedge clk);
