@@ -83,7 +83,8 @@
   "macros": [
     "fakeram7_64x256",
     "fakeram7_256x256",
-    "fakeram7_128x64"
+    "fakeram7_128x64",
+    "abe_tile"
   ],
   "platform": "asap7",
   "flow": {

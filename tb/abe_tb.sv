@@ -61,6 +61,8 @@ module abe_tb;
   localparam int BLOCK_CYCLES_TARGET = 10240;
   localparam int MARCH_ACCESSES = 10 * 256;  // March C- has ten operations an address
   localparam int BIST_LIMIT = MARCH_ACCESSES + 256;
+  localparam int CORNER_ABORT_AT = 2000;     // fabric cycles from the start to key 2 of row 2 and margin
+  localparam int CORNER_HOLD = 100;          // fabric cycles for a response to fill the transmit FIFO
 
   // DUT
   logic core_clk = 1'b0;
@@ -358,12 +360,14 @@ module abe_tb;
       end
     endtask
 
-    static task automatic load_all();
+    static task automatic load_all(input bit buffer1);
       for (int row = 0; row < ROWS; row++) begin
         send_row(row);
       end
       send_load(0);
-      send_load(1);
+      if (buffer1) begin
+        send_load(1);
+      end
     endtask
 
     static task automatic configure(input bit defaults_allowed);
@@ -784,10 +788,12 @@ module abe_tb;
       return {16'h0, 8'(steps), 8'h00} | flags;
     endfunction
 
-    static task automatic setup_case(input string name, input bit defaults_allowed);
+    // Without buffer1 the case's buffer 1 is not loaded, for a run whose
+    // checks never see it.
+    static task automatic setup_case(input string name, input bit defaults_allowed, input bit buffer1 = 1'b1);
       load_case(name);
       phase = $sformatf("load %s", name);
-      load_all();
+      load_all(buffer1);
       configure(defaults_allowed);
       status_hops = 0;
       readout_hop = 0;
@@ -858,15 +864,14 @@ module abe_tb;
 
     // Runs the basic case into step 1 and returns once the given number of
     // words of the outgoing block have been checked, with the upstream block
-    // part way in. Rows are kept by every reset, so a second call may leave
-    // them as they are.
+    // part way in. Rows and blocks are kept by every reset, so a second call
+    // finds buffer 0 as the caller reloaded it. Buffer 1 is computed only
+    // in step 1, which no check sees, so it is not loaded.
     static task automatic run_into_exchange(input int words, input bit load_rows);
       if (load_rows) begin
-        setup_case("basic", 1'b0);
+        setup_case("basic", 1'b0, 1'b0);
       end else begin
-        phase = "reload";
-        send_load(0);
-        send_load(1);
+        phase = "reconfigure";
         configure(1'b0);
       end
       out_ready_mode = 2;
@@ -919,9 +924,15 @@ module abe_tb;
       wait_accepted(taken_before + 1, READY_TIMEOUT, "word held through the core reset");
 
       phase = "after core reset";
+      out_ready_mode = 0;
       expect_padded("run block cut by the core reset", DOWN_BASE, 600, BLOCK, pad_start);
       expect_header("abort after padding", ABORT, -1, 0, 32'h0, 32'h0, REPLY_TIMEOUT);
       wait_in_drained(STEP_TIMEOUT);
+
+      // Load block as the first packet after a run block cut by the reset
+      phase = "reload after core reset";
+      send_load(0);
+      wait_in_drained(REPLY_TIMEOUT);
       status_query("status after core reset", ST_DISCARDED | ST_PADDED, ST_ALL);
       expect_quiet(100, "after core reset");
 
@@ -995,10 +1006,19 @@ module abe_tb;
 
     // BIST from reset with the link held off, then two runs back to back.
     // The second starts from the dQ left by the first, so equal results show
-    // that the first visit of each row ignores the memory.
+    // that the first visit of each row ignores the memory. Buffer 1, which a
+    // one-step run never touches, is loaded before the BIST and must read as
+    // zeros after it.
     static task automatic test_bist();
       longint unsigned released;
       longint unsigned cycles;
+
+      ring_reset(1'b0);
+      load_case("single");
+      phase = "load before the BIST";
+      send_load(1);
+      wait_in_drained(STEP_TIMEOUT);
+      expect_quiet(16, "load before the BIST");
 
       ring_reset(1'b1);
       phase = "memory BIST";
@@ -1026,7 +1046,8 @@ module abe_tb;
       fab_wait(16);
 
       ring_reset(1'b0);
-      setup_case("single", 1'b1);
+      expect_zero_buffer(1, "buffer 1 after the BIST");
+      setup_case("single", 1'b1, 1'b0);
       run_case("run after the BIST", 0, done_status(cfg_steps, 32'h0), 1'b0);
       phase = "reload";
       send_load(0);
@@ -1034,6 +1055,20 @@ module abe_tb;
       out_ready_mode = -1;
       forward_at_end = 1'b1;
       run_case("second run", 0, done_status(cfg_steps, 32'h0), 1'b0);
+    endtask
+
+    // March C- ends with down (r1, w0) and up (r0), so every word of a
+    // memory that passed holds zeros.
+    static task automatic expect_zero_buffer(input int buffer, input string what);
+      phase = what;
+      send_read(KIND_BUFFER, buffer, 0);
+      expect_header(what, READ_RESPONSE, 0, BLOCK, read_arg(KIND_BUFFER, buffer, 0), 32'hFFFF_FFFF, REPLY_TIMEOUT);
+      for (int i = 0; i < BLOCK; i++) begin
+        next_word(what, WORD_TIMEOUT);
+        if (word_value !== 64'h0) begin
+          fail($sformatf("%s: word %0d expected 0000000000000000, got %016h", what, i, word_value));
+        end
+      end
     endtask
 
     static task automatic test_reset_state();
@@ -1143,6 +1178,18 @@ module abe_tb;
       send_decoy_packet(4'd9, 0, 3, 32'h0);
       status_query("status after a packet of type 9", ST_ERROR, ST_FLAGS);
       status_clear(ST_ERROR);
+      push_word(header(4'd9, 0, 0, 32'h0));
+      status_query("status after a packet of type 9 and length 0", ST_ERROR, ST_FLAGS);
+      status_clear(ST_ERROR);
+      push_word(header(CONFIG_WRITE, 0, 0, {24'h0, REG_STATUS_CLEAR}));
+      status_query("status after a config write of length 0", ST_ERROR, ST_FLAGS);
+      status_clear(ST_ERROR);
+
+      // Read request of an unknown kind, not answered
+      phase = "unknown read kind";
+      send_read(3, 0, 0);
+      status_query("status after a read request of kind 3", ST_ERROR, ST_FLAGS);
+      status_clear(ST_ERROR);
 
       // Run block at an idle engine
       phase = "run block in idle";
@@ -1179,7 +1226,7 @@ module abe_tb;
       bit seen_status;
 
       ring_reset(1'b0);
-      setup_case("basic", 1'b0);
+      setup_case("basic", 1'b0, 1'b0);
       out_ready_mode = 2;
       wait_in_drained(STEP_TIMEOUT);
       phase = "packets dropped in a run";
@@ -1202,6 +1249,7 @@ module abe_tb;
 
       phase = "abort in a run";
       push_word(header(ABORT, 0, 0, 32'h0));
+      out_ready_mode = 0;
       expect_padded("run block cut by the abort", DOWN_BASE, 256, BLOCK, pad_start);
       seen_abort = 1'b0;
       seen_status = 1'b0;
@@ -1224,6 +1272,140 @@ module abe_tb;
       expect_quiet(200, "after the abort");
       status_clear(ST_ABORTED | ST_ERROR);
       status_query("status after clearing", 32'h0, ST_FLAGS);
+      run_after_abort();
+    endtask
+
+    // NUMERIC CORNERS
+    // Block for run_after_abort: K of lane 2 (tile dimensions 2 and 6, bits
+    // [47:32] of each K word) is 1, 2^-20, -1 for keys 0 to 2 and zero after.
+    // K is 1 in lanes 0 and 1 and 2 in lane 3 for every key. V, dK and dV
+    // are zero.
+    static function automatic logic [63:0] corner_block_word(input int w);
+      logic [15:0] lane2;
+      if (w % 96 >= 16) begin
+        return 64'h0;
+      end
+      case (w / 96)
+        0: lane2 = 16'h3F80;
+        1: lane2 = 16'h3580;
+        2: lane2 = 16'hBF80;
+        default: lane2 = 16'h0000;
+      endcase
+      return {16'h4000, lane2, 16'h3F80, 16'h3F80};
+    endfunction
+
+    // Rows with Q and dO zero, so S and dP are zero for every key.
+    static task automatic send_corner_row(input int row, input logic [31:0] l, input logic [31:0] d);
+      push_word(header(ROW_LOAD, 0, ROW_WORDS, 32'(row)));
+      for (int w = 0; w < ROW_WORDS - 1; w++) begin
+        push_word(64'h0);
+      end
+      push_word({d, l});
+    endtask
+
+    // Checks one value in the tile dimensions set in dims, in every tile.
+    // Tile t's dimensions 2d and 2d + 1 are in payload word 4t + d.
+    static task automatic expect_corner_row(input int row, input logic [31:0] value, input logic [7:0] dims);
+      string what;
+      logic [63:0] mask;
+      what = $sformatf("dQ row %0d of the corner run", row);
+      expect_header(what, READ_RESPONSE, 0, DQ_ROW_WORDS, read_arg(KIND_DQ, row, 0), 32'hFFFF_FFFF, REPLY_TIMEOUT);
+      for (int i = 0; i < DQ_ROW_WORDS; i++) begin
+        next_word(what, WORD_TIMEOUT);
+        mask = {{32{dims[2 * (i % 4) + 1]}}, {32{dims[2 * (i % 4)]}}};
+        if (((word_value ^ {value, value}) & mask) !== 64'h0) begin
+          fail($sformatf("%s: word %0d expected %016h (mask %016h), got %016h", what, i, {value, value}, mask, word_value));
+        end
+      end
+    endtask
+
+    // A run of eight steps after the abort, itself aborted in step 0 once key
+    // 2 of row 2 is done. Every row takes dq_old as +0 on its first visit.
+    // SCALE is 2, and S and dP are zero. Lanes 0, 1 and 3 are checked where
+    // K has one sign for every key, lane 2 where it cancels.
+    // Row 0: L = +inf, so x = -inf, P = +0 and every dQ is +0.
+    // Row 1: L = -inf and D = 1, so P = +inf, dS = -inf and dQ -inf.
+    // Row 2: L = 0 and D = 1/2, so P = 1 and dS = -1. In lane 2 dQ goes
+    // -1, -(1 + 2^-20), then -2^-20 with 20 bits cancelled, and stays there.
+    // Row 3: L is NaN, so P, dS and every dQ are the canonical NaN.
+    // Row 4: D = -2^127, so dP - D times SCALE overflows: dS = +inf, dQ +inf.
+    // Row 5: D = -1.5 * 2^126, so dS = 1.5 * 2^127. dQ overflows in the
+    // product where K is 2 and in the sum of keys 0 and 1 where K is 1.
+    // STEPS is 8 to set bit 3. The read-out holds the last word of row 0
+    // until the response of row 1 fills the transmit FIFO.
+    static task automatic run_after_abort();
+      bit seen_abort;
+      bit seen_status;
+      int offered;
+      int hold_at;
+      int waited;
+
+      phase = "corner load";
+      push_word(header(LOAD_BLOCK, 0, BLOCK, 32'd0));
+      for (int w = 0; w < BLOCK; w++) begin
+        push_word(corner_block_word(w));
+      end
+      send_corner_row(0, 32'h7F80_0000, 32'h0000_0000);
+      send_corner_row(1, 32'hFF80_0000, 32'h3F80_0000);
+      send_corner_row(2, 32'h0000_0000, 32'h3F00_0000);
+      send_corner_row(3, 32'h7FC0_0000, 32'h0000_0000);
+      send_corner_row(4, 32'h0000_0000, 32'hFF00_0000);
+      send_corner_row(5, 32'h0000_0000, 32'hFEC0_0000);
+      send_config(REG_SCALE_LOG2E, RESET_SCALE_LOG2E);
+      send_config(REG_SCALE, 32'h4000_0000);
+      send_config(REG_STEPS, 32'd8);
+      offered = in_total;
+      push_start(0);
+      wait_accepted(offered + 1, STEP_TIMEOUT, "start of the corner run");
+      phase = "corner run";
+      fab_wait(CORNER_ABORT_AT);
+      push_word(header(ABORT, 0, 0, 32'h0));
+      seen_abort = 1'b0;
+      seen_status = 1'b0;
+      repeat (2) begin
+        next_word("abort and status ending the corner run", REPLY_TIMEOUT);
+        if (word_value[63:60] === ABORT && word_value[51:40] === 12'd0 && !seen_abort) begin
+          seen_abort = 1'b1;
+        end else if (word_value[63:32] === {STATUS, 8'h00, 12'd1, 8'h00} && word_value[0] === 1'b1 && !seen_status) begin
+          seen_status = 1'b1;
+          next_word("status payload ending the corner run", WORD_TIMEOUT);
+          if ((word_value[31:0] & ST_ALL) !== ST_ABORTED) begin
+            fail($sformatf("status ending the corner run: expected %08h (mask %08h), got %08h", ST_ABORTED, ST_ALL, word_value[31:0]));
+          end
+        end else begin
+          fail($sformatf("after the abort of the corner run: expected an abort packet and an end-of-run status, got %016h", word_value));
+        end
+      end
+
+      phase = "corner read-out";
+      hold_at = out_count + DQ_ROW_WORDS;
+      out_hold_from = hold_at;
+      for (int row = 0; row < 6; row++) begin
+        send_read(KIND_DQ, row, 0);
+      end
+      waited = 0;
+      while (out_count < hold_at) begin
+        @(negedge fab_clk);
+        waited++;
+        if (waited > REPLY_TIMEOUT) begin
+          fail($sformatf("dQ row 0 of the corner run: %0d of %0d words before the hold within %0d fabric cycles", out_count - hold_at + DQ_ROW_WORDS, DQ_ROW_WORDS, REPLY_TIMEOUT));
+        end
+      end
+      fab_wait(CORNER_HOLD);
+      if (out_count != hold_at || link_out_valid !== 1'b1) begin
+        fail($sformatf("hold on the last word of dQ row 0: %0d words taken, expected %0d, link_out_valid %b", out_count, hold_at, link_out_valid));
+      end
+      out_hold_from = NO_HOLD;
+      expect_corner_row(0, 32'h0000_0000, 8'hFF);
+      expect_corner_row(1, 32'hFF80_0000, 8'hBB);
+      expect_corner_row(2, 32'hB580_0000, 8'h44);
+      expect_corner_row(3, 32'h7FC0_0000, 8'hFF);
+      expect_corner_row(4, 32'h7F80_0000, 8'hBB);
+      expect_corner_row(5, 32'h7F80_0000, 8'hBB);
+      status_query("status after the corner run", ST_ABORTED, ST_ALL);
+      status_clear(ST_ABORTED);
+      status_query("status at the end", 32'h0, ST_ALL);
+      expect_quiet(64, "after the corner run");
     endtask
 
     // WATCHDOG
