@@ -175,3 +175,51 @@ ICG_LIB := $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_RVT_SS_nldm_220123.lib
 comma := ,
 space := $(empty) $(empty)
 EQ_LIBS = $(foreach vt,L R SL,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))
+
+# BACK END
+# The tile's clock tree, routes and final stage, each from the database of the
+# stage before. A stage's stamp adds its own scripts to the stamp before it.
+TILE_CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/timing_report.tcl
+TILE_ROUTE_TCL := flow/common/route_report.tcl flow/common/final_timing.tcl
+# The back end's scripts stay out of the floorplan's stamp.
+FLOORPLAN_TCL := $(filter-out $(TILE_CTS_TCL) $(TILE_ROUTE_TCL) flow/common/views.tcl flow/common/picture.tcl,$(FLOORPLAN_TCL))
+
+$(TILE)/stamps/cts: FORCE $(TILE)/stamps/place
+	$(call stamp,$(TILE)/stamps/place $(TILE_CTS_TCL),)
+
+$(TILE)/stamps/route: FORCE $(TILE)/stamps/cts
+	$(call stamp,$(TILE)/stamps/cts $(TILE_ROUTE_TCL),)
+
+$(TILE)/results/4_cts.odb: $(TILE)/stamps/cts $(TILE)/results/3_place.odb
+	$(call orfs,abe_tile,do-cts)
+
+# Global routing stops on overflow, so detailed routing starts only without it.
+$(TILE)/results/5_1_grt.odb: $(TILE)/stamps/route $(TILE)/results/4_cts.odb
+	$(call orfs,abe_tile,do-5_1_grt)
+
+$(TILE)/results/5_route.odb: $(TILE)/results/5_1_grt.odb
+	$(call orfs,abe_tile,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+$(TILE)/results/6_final.gds: $(TILE)/results/5_route.odb
+	$(call orfs,abe_tile,do-finish do-gds)
+
+# ROUTED TILE VIEWS
+# They take the placed views' place, where the top reads them. Each corner is
+# written in a session of its own, from the final constraints without the
+# driving cells, which would count into every arc.
+$(TILE)/abstract/routed: $(TILE)/results/6_final.gds flow/common/views.tcl
+	mkdir -p $(TILE)/abstract
+	grep -v set_driving_cell $(TILE)/results/6_final.sdc > $(TILE)/abstract/abe_tile.sdc
+	for corner in slow typical fast; do \
+	  cd $(TILE) && ABE_CORNER=$$corner ABE_VIEWS=$(TILE)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
+	    $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/views.tcl \
+	    > $(TILE)/abstract/$$corner.log 2>&1 || { tail -20 $(TILE)/abstract/$$corner.log; exit 1; }; \
+	done
+	touch $@
+
+# LAYOUT PICTURE
+doc/images/abe_tile.png: $(TILE)/results/6_final.gds flow/common/picture.tcl
+	mkdir -p doc/images
+	cd $(TILE) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABE_DEF=results/6_final.def \
+	  ABE_IMAGE=$(CURDIR)/$@ ABE_WIDTH=540 \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
