@@ -44,3 +44,26 @@ check-floorplan: place-tile
 	    --config flow/abe_top/config.mk; fi
 
 ci: place-tile eqcheck-tile early check-floorplan
+
+# BACK END
+.PHONY: cts-tile route-tile gds-tile views-tile picture-tile signoff-tile model test-checks
+
+cts-tile: $(TILE)/results/4_cts.odb
+
+route-tile: $(TILE)/results/5_route.odb
+
+gds-tile: $(TILE)/results/6_final.gds
+
+views-tile: $(TILE)/abstract/routed
+
+picture-tile: doc/images/abe_tile.png
+
+# SIGNOFF_ARGS takes --record or --only for a run between layouts.
+signoff-tile: gds-tile
+	signoff run signoff/abe_tile.toml -j $(FLOW_THREADS) --out build/signoff/abe_tile $(SIGNOFF_ARGS)
+
+model:
+	sh scripts/install_model_tools.sh && $(MAKE) -C murphi
+
+test-checks:
+	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py

@@ -3,10 +3,13 @@ Runs
 
 Each row is one flow run. Timing is at SS with ideal clocks and placement
 parasitics unless the stage says otherwise; hold is the worst hold slack at
-the same corner. Nothing has been routed in detail, so there are no DRC
-counts. Overflow comes from a trial global route of the placed database
-(record ``top-global-route``). A record in this folder tells what each run
-decided.
+the same corner. From the clock tree on, clocks are propagated, hold is the
+worst of SS and FF (FF in every such row), and a routed row is timed on
+extracted parasitics. Overflow of a placed row comes from a trial global
+route of the placed database (record ``top-global-route``); that of a
+routed row counts tracks over the router's adjusted capacity, with free
+tracks left on every edge. DRC is the detailed router's count. A record in
+this folder tells what each run decided.
 
 =====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 Record                 Level   Stage reached             WNS (ps)    TNS (ps)      Hold (ps)  Overflow    DRC      Area (um2)
@@ -25,6 +28,20 @@ top-placement, run 6   top     placement timing repair   -11.4       -49.8      
 top-placement, run 7   top     placement timing repair   -239.7      -45,965.4     +25.8      not run     not run  12,311 cells
 top-placement, run 8   tile    placement timing repair   +83.6       0             +29.8      7           not run  4,098 cells
 top-placement, run 8   top     placement timing repair   -70.3       -5,413.9      +29.5      1,091,178   not run  11,908 cells
+tile-clock-tree, run 1 tile    clock tree                +20.9       0             +9.4       not run     not run  4,249 um2
+tile-clock-tree, run 2 tile    GDS                       +25.1       0             +8.8       13          0        4,261 um2
+tile-route, run 3      tile    GDS                       +21.8       0             +8.5       5           0        4,262 um2
+tile-route, run 4      tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
+tile-route, run 5      tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
+top-band, run 9        top     placement timing repair   +40.4       0             +18.7      297,475     not run  13,014 um2
+top-band, run 10       top     placement timing repair   +35.6       0             +36.3      226,853     not run  12,131 um2
+top-band, run 11       top     placement timing repair   -71.0       -1,569.9      +36.3      364,327     not run  12,479 um2
+top-band, run 12       top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
+top-band, run 13       top     placement timing repair   -77.1       -896.4        +36.3      360,966     not run  12,532 um2
+top-band, run 14       top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
+top-band, run 15       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+top-band, run 16       top     placement timing repair   +3.7        0             +36.3      257,113     not run  12,766 um2
+top-band, run 17       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
 =====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -47,3 +64,12 @@ Records
 * ``top-global-route``: a trial global route of both placed levels.
 * ``checks-seen-to-fail``: each check of the flow and of the floorplan
   script, run once on a bad input.
+* ``tile-clock-tree``: the tile's tree in LVT and in SLVT, and its
+  insertion against the 150 ps aim.
+* ``tile-route``: global and detailed routing of the tile, the scan port
+  buffers, the routed figures and views.
+* ``tile-signoff``: the first whole sign-off runs of the routed tile and
+  each item that failed.
+* ``top-band``: the top's die and band on the cut RTL and the flatter tile,
+  placements 9 to 17, the channels along the tile rows, the congestion and
+  what it comes from.

@@ -25,6 +25,9 @@ Supply terminals (flow)            the top's grid before its M9 pins    ``PSM-00
 ``check_floorplan.py`` chains,     the placed tile after repair put     ``chain 3 does not reach``
 through repeaters                  buffers on scan wires, before the    ``scan_out[3]``, fixed by following
                                    script followed buffers              buffers and inverters
+``check_floorplan.py`` pins, scan  the placed top of ``top-band`` (run  ``scan_in[0] on E edge``, exit 1
+ports by the configuration's       17) with ``scan_in[0]``, tile 0's
+chain counts                       first chain, moved to the east edge
 =================================  ===================================  =====================================
 
 The first four faults were made by hand in a scratch folder under

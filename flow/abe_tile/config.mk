@@ -8,6 +8,10 @@ export VERILOG_FILES = $(ABE_BUILD)/abe_tile/synth/abe_tile.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/abe_tile_func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+# Setup is repaired at the slow corner and hold at both.
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 export ABE_TILE_UTILIZATION = 0.58
@@ -36,9 +40,23 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.t
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl
 
 # CLOCK TREE
+# Large SLVT buffers on M5 keep the tile's own insertion short, since the top's
+# tree and trunk come ahead of the tile's pin. The skew bound stops the tree
+# builder from spending skew on timing.
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL} \
+  -root_buf BUFx16f_ASAP7_75t_SL -max_skew 30 -max_slew 60 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# Hold inside the tile reads 4 to 6 ps worse in the top's flat timing.
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
+
+# FINAL STAGE
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1

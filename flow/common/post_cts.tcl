@@ -4,6 +4,11 @@
 # and the timing repaired against them.
 set ::clock_tree_built 1
 read_sdc $::env(ABE_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+estimate_parasitics -placement
+
+set stage 4_cts
+source [file join [file dirname [info script]] timing_report.tcl]

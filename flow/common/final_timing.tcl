@@ -1,0 +1,7 @@
+# TIMING OF THE ROUTED TILE
+# The flow's final report reads the parasitics into one corner only.
+foreach corner [lmap scene [sta::scenes] { $scene name }] {
+  read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
+}
+set stage 6_final
+source [file join [file dirname [info script]] timing_report.tcl]
