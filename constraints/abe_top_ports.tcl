@@ -29,16 +29,16 @@ set_output_delay {*}$core -max 400 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {mbist_done mbist_fail}]
 
 # SCAN CHAINS
-# Bits 0 to 151 are the tiles' and the top's core_clk chains, bits 152 to 159 the fab_clk chains.
+# Bits 0 to 167 are the tiles' and the top's core_clk chains, bits 168 to 175 the fab_clk chains.
 set core_scan_in {}
 set core_scan_out {}
-for {set bit 0} {$bit < 152} {incr bit} {
+for {set bit 0} {$bit < 168} {incr bit} {
   lappend core_scan_in "scan_in\[$bit\]"
   lappend core_scan_out "scan_out\[$bit\]"
 }
 set fabric_scan_in {}
 set fabric_scan_out {}
-for {set bit 152} {$bit < 160} {incr bit} {
+for {set bit 168} {$bit < 176} {incr bit} {
   lappend fabric_scan_in "scan_in\[$bit\]"
   lappend fabric_scan_out "scan_out\[$bit\]"
 }

@@ -125,54 +125,62 @@ Sizes and margins
 
 The outlines follow from the synthesized cell areas. The floorplan step
 counts every flop as the scan flop that replaces it, since the swap comes
-after the floorplan and adds about a seventh to the area. The figures below
-are from the runs ``ci-timing`` and ``top-placement`` (run 8) in ``runs/``.
+after the floorplan and adds about a seventh to the area. The top's
+figures below are from run 17 of ``top-band`` in ``runs/``, and
+the tile's from the placed tile that run read. The ``LANES`` = 2 row is from
+``ci-timing``.
 
 ==============================  ============  ============  ============
 Synthesis, slow corner          Cells         Registers     Cell area
 ==============================  ============  ============  ============
-``abe_tile``, ``LANES`` = 4     20,802        6,808         3,422 um2
+``abe_tile``, ``LANES`` = 4     20,630        6,808         3,411 um2
 ``abe_tile``, ``LANES`` = 2     16,198        5,647         2,736 um2
-``abe_top``, its own cells      53,760        8,318         6,908 um2
-All levels, ``LANES`` = 4       220,176
+``abe_top``, its own cells      49,235        8,162         6,565 um2
+All levels, ``LANES`` = 4       214,275
 ==============================  ============  ============  ============
 
 ``LANES`` = 4 comes nearer the planned 28,000 cells a tile, and is the
 lane count built. Both lane counts come out below the estimate, while the
-top's own logic comes out at three times its planned 18,000 cells.
+top's own logic comes out at 2.7 times its planned 18,000 cells.
 
 Tile. The core holds the cell area with scan flops at 58%. Its height over
-its width is fixed at 0.533 (64 over 120), so that four tiles and three
+its width is fixed at 0.4667 (56 over 120), so that four tiles and three
 10 um channels span the top's die and two tile rows leave a band of about
-120 um. Width is rounded to 0.432 um (eight sites, and a common multiple of
+140 um. Width is rounded to 0.432 um (eight sites, and a common multiple of
 the M3 and M5 pitches) and height to two rows. The die adds two rows above
 and below the core and 0.432 um at each side.
 
 Top. The die is four tile widths, three 10 um channels and two margins of
-2.16 um wide, and half that tall. The band is what the two tile rows leave.
-Utilization is the top's own cells and the 20 macros over the die less the
-eight tile footprints.
+2.16 um wide, and half that tall. The band is what the two tile rows leave:
+a channel along each tile row, the two memory rows (46.8 um each) and the
+logic strip between them. Utilization is the top's own cells and the 20
+macros over the die less the eight tile footprints.
 
 ==================================  ==================================
 Item                                Value
 ==================================  ==================================
-Tile cell area with scan flops      3,918 um2
-Tile core at 58%                    112.752 x 59.94 um
-Tile die                            113.616 x 61.02 um
-Tile placed utilization             60.6%
-Top cell area with scan flops       7,514 um2
+Tile cell area with scan flops      3,907 um2
+Tile core at 58%                    120.528 x 56.16 um
+Tile die                            121.392 x 57.24 um
+Tile placed utilization             60.2%
+Top cell area with scan flops       7,160 um2
 Macro area, 20 fakerams             33,638 um2
-Top die                             489.024 x 244.62 um
-Band between the tile rows          118.26 um
-Top utilization at synthesis        64.1%
-Top placed utilization              71.0%
+Top die                             520.128 x 260.28 um
+Band between the tile rows          141.48 um
+Channels along the tile rows        23.22 um south, 14.58 um north
+Logic strip                         10.08 um
+Top utilization at synthesis        51.1%
+Top placed utilization              57.4%
 ==================================  ==================================
 
-The top's own logic does not fit the planned 52%. Its die is set by the tile
-and the 2:1 outline, so the miss shows as utilization, and the rows of the
-band are over 80% full after placement. A trial global route of the placed
-top overflows on every layer of the band, M6 most (run ``top-global-route``),
-while the tile routes. The run records name the units that hold the area.
+The top's own logic fits the planned 52% at synthesis, but placement adds
+70% to its cell area, most of it buffers on the band's long nets (the
+256-bit broadcasts of ``kv_rdata`` to the tiles and of the Q/dO write data
+to the Q/dO macros first), so the placed top reads 57.4% against the 56%
+that the check allows. Its die is set by the tile and the 2:1 outline, so
+the miss shows as utilization. A trial global route of the placed top still
+overflows by 162,275 tracks, M6 most, along the channels over the second
+and third columns' memory groups (run ``top-band``).
 
 Floorplan
 ---------
@@ -188,14 +196,24 @@ edge. The tile routes on M2 to M6.
 Top. Tile t stands in column t mod 4, counted from the west, in the north
 row for t below 4. Each tile's Q/dO macro (mirrored, pins east) and dQ macro
 (pins west) stand side by side in the band half next to the tile, with a
-16 um pin channel between them. The channel is wide enough that its rows get
-taps and hold the buffers at the macro pins. The groups of the two western
-columns are pushed against the west end of the band and those of the eastern
-columns against the east end, 4 um apart. The three block macros stand at the
-centre, spanning both halves, each with its pin channel to the west, and the
-L/D macro follows them in the logic strip. No macro is rotated, since all
-fakeram pins lie on M4 along one edge. The strip between the two macro rows
-is about 22 um tall and holds the top's logic and the east-west buses.
+16 um pin channel between them. The groups of the two western columns are
+pushed against the west end of the band and those of the eastern columns
+against the east end, 1.08 um apart. The three block macros stand at the
+centre, spanning both halves, each with a 16.25 um pin channel to the west,
+whose rows keep taps beside the halos, and the L/D macro follows them level
+with the south memory row. No macro is rotated, since all fakeram pins lie
+on M4 along one edge.
+
+The memory rows stand off the tile rows by a channel with rows of its own,
+where the tile pins leave on M2 to M4 and get their buffers: 23.22 um along
+the south tiles and 14.58 um along the north ones. The south channel is the
+wider because the fakeram's read data pins lie at the south end of its pin
+edge, so that the south row's read data all leaves into it. The logic strip
+of 10.08 um between the memory rows holds the link and test pins. Above and
+below the block macros the band is open for 28.7 um, which carries the
+east-west buses at the centre. The memory pin channels lose their rows to
+the tap rule after the macros snap to the site grid (run
+``top-band``), so they carry routing only.
 
 Placement blockages cover the 10 um channels between tiles, every gap
 under 14 um between a macro and the core edge, and gaps under 6 um between
@@ -204,15 +222,17 @@ pieces under 14 um, which would get no tap, so these gaps carry routing
 only. The top routes on M2 to M7.
 
 Top pins: the link-in ports, ``fab_clk``, both resets, ``test_mode``,
-``scan_en`` and the BIST ports stand on the west edge of the band, the
-link-out ports on the east edge. Scan ports of the tiles in the two western
-columns and of the first half of the top's own chains go west, the rest east.
+``scan_en`` and the BIST ports stand on the west edge of the logic strip,
+the link-out ports on the east edge. Scan ports of the tiles in the two
+western columns and of the first half of each group of the top's own chains
+go west, the rest east. A tile's scan ports stand in the channel along its
+row.
 ``core_clk`` stands on the south edge at the south-west corner. Pins on the
 west and east edges use M4 and M6, and on the south edge M5.
 
 Scan. Every DFFHQN becomes the SDFH of the same drive and Vt after the
 floorplan. After global placement the chains are cut per clock domain: the
-tile's 16 ``core_clk`` chains, the top's 24 ``core_clk`` and 8 ``fab_clk``
+tile's 18 ``core_clk`` chains, the top's 24 ``core_clk`` and 8 ``fab_clk``
 chains, and each tile's chains passed straight between its pins and the
 top's scan ports. Each domain's flops are split into equal columns by x, and
 a chain runs up the west half of its column and back down the east half. A

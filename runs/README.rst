@@ -42,6 +42,8 @@ top-band, run 14       top     placement timing repair   +38.2       0          
 top-band, run 15       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
 top-band, run 16       top     placement timing repair   +3.7        0             +36.3      257,113     not run  12,766 um2
 top-band, run 17       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+top-band, run 18       top     placement timing repair   +33.0       0             +36.3      182,609     not run  12,137 um2
+top-band, run 19       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
 =====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -71,5 +73,5 @@ Records
 * ``tile-signoff``: the first whole sign-off runs of the routed tile and
   each item that failed.
 * ``top-band``: the top's die and band on the cut RTL and the flatter tile,
-  placements 9 to 17, the channels along the tile rows, the congestion and
+  placements 9 to 19, the channels along the tile rows, the congestion and
   what it comes from.

@@ -245,8 +245,7 @@ class Checker:
         count = len([p for p in self.layout.pins.values() if p["use"] not in ("POWER", "GROUND")])
         self.record("pins", not faults, "%d pins as planned" % count if not faults else "; ".join(faults[:8]) + (" and %d more" % (len(faults) - 8) if len(faults) > 8 else ""))
 
-    @staticmethod
-    def top_side(name):
+    def top_side(self, name):
         if name.startswith("link_in_") or name in ("fab_clk", "fab_rst_n", "core_rst_n", "test_mode", "scan_en", "mbist_en", "mbist_done", "mbist_fail"):
             return {"W"}
         if name.startswith("link_out_"):
@@ -256,11 +255,13 @@ class Checker:
         match = re.match(r"scan_(in|out)\[(\d+)\]", name)
         if match:
             bit = int(match.group(2))
-            if bit < 128:
-                return {"W"} if (bit // 16) % 4 < 2 else {"E"}
-            if bit < 152:
-                return {"W"} if bit < 140 else {"E"}
-            return {"W"} if bit < 156 else {"E"}
+            tile_chains = int(self.settings.get("ABE_TILE_CHAINS", "0"))
+            if bit < 8 * tile_chains:
+                return {"W"} if (bit // tile_chains) % 4 < 2 else {"E"}
+            for first, count in re.findall(r"\{(\d+)\s+(\d+)\}", self.settings.get("ABE_SCAN_CHAINS", "")):
+                first, count = int(first), int(count)
+                if first <= bit < first + count:
+                    return {"W"} if bit < first + count // 2 else {"E"}
         return {"W", "E"}
 
     def macros(self):

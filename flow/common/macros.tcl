@@ -5,10 +5,15 @@
 #
 # In the band, each tile's Q/dO and dQ macros stand side by side with their
 # pin edges facing a shared channel, north tiles' macros in the north half and
-# south tiles' in the south half. The groups of the two western columns are
-# pushed west and those of the eastern columns east, which leaves the centre
-# to the three block macros and the L/D macro. No macro is rotated, since all
-# fakeram pins lie on M4 along one edge.
+# south tiles' in the south half. No macro is rotated, since all fakeram pins
+# lie on M4 along one edge.
+#
+# The memory rows stand off the tiles' pin edges by a channel with rows of its
+# own, where the tile pins leave on M2 to M4 and get their buffers. With the
+# macros against the pin edge, those pins could leave only on M5 over the
+# macros. The south channel is the wider, since the fakeram's read data pins
+# lie at the south end of its pin edge and the south row's read data all
+# leaves into it.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -19,6 +24,8 @@ set channel $::env(ABE_CHANNEL)
 set pin_channel $::env(ABE_PIN_CHANNEL)
 set group_gap $::env(ABE_GROUP_GAP)
 set band_gap $::env(ABE_BAND_GAP)
+set north_gap $::env(ABE_TILE_GAP_NORTH)
+set south_gap $::env(ABE_TILE_GAP_SOUTH)
 
 proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-9) * $grid}
@@ -87,7 +94,9 @@ for {set tile 0} {$tile < 8} {incr tile} {
 
 # MEMORY GROUPS
 # A group is the Q/dO macro, mirrored so that its pins face east, the pin
-# channel, and the dQ macro with its pins facing west.
+# channel, and the dQ macro with its pins facing west. The groups of the two
+# western columns are pushed west and those of the eastern columns east,
+# which leaves the centre to the three block macros and the L/D macro.
 lassign [size_of [dict get $qdo 0]] memory_width memory_height
 set group_width [expr {2 * $memory_width + $pin_channel}]
 set group_x [list \
@@ -98,23 +107,25 @@ set group_x [list \
 for {set tile 0} {$tile < 8} {incr tile} {
   set x [lindex $group_x [expr {$tile % 4}]]
   if {$tile < 4} {
-    set y [expr {$band_top - $band_gap - $memory_height}]
+    set y [expr {$band_top - $north_gap - $memory_height}]
   } else {
-    set y [expr {$band_bottom + $band_gap}]
+    set y [expr {$band_bottom + $south_gap}]
   }
   place [dict get $qdo $tile] $x $y MY
   place [dict get $dq $tile] [expr {$x + $memory_width + $pin_channel}] $y R0
 }
 
 # CENTRE
-# The block macros span both halves of the band, each with its pin channel
-# to the west, and the L/D macro follows them.
+# The block macros span both halves of the band, and the L/D macro follows
+# them level with the south memory row, so that the logic strip stays open.
+# Each has its pin channel to the west, wide enough for tapped rows beside
+# the halos.
 lassign [size_of [lindex $blocks 0]] block_width block_height
 lassign [size_of [lindex $ld 0]] ld_width ld_height
 set centre_start [expr {[lindex $group_x 1] + $group_width}]
 set centre_end [lindex $group_x 2]
 set used [expr {3 * $block_width + $ld_width}]
-set centre_channel [expr {($centre_end - $centre_start - $used) / 5.0}]
+set centre_channel [expr {($centre_end - $centre_start - $used) / 4.0}]
 set band_middle [expr {($band_bottom + $band_top) / 2.0}]
 set x $centre_start
 foreach macro $blocks {
@@ -122,8 +133,8 @@ foreach macro $blocks {
   place $macro $x [expr {$band_middle - $block_height / 2.0}] R0
   set x [expr {$x + $block_width}]
 }
-place [lindex $ld 0] [expr {$x + $centre_channel}] [expr {$band_middle - $ld_height / 2.0}] R0
+place [lindex $ld 0] [expr {$x + $centre_channel}] [expr {$band_bottom + $south_gap + $memory_height - $ld_height}] R0
 puts [format "macros: band %.2f to %.2f um, strip %.2f um, centre channels %.2f um" \
-  $band_bottom $band_top [expr {$band_top - $band_bottom - 2 * ($band_gap + $memory_height)}] $centre_channel]
+  $band_bottom $band_top [expr {$band_top - $band_bottom - $north_gap - $south_gap - 2 * $memory_height}] $centre_channel]
 
 source [file join [file dirname [info script]] blockages.tcl]

@@ -46,35 +46,53 @@ if {$::env(DESIGN_NAME) eq "abe_tile"} {
 } else {
   # TOP
   # Link in stands on the west edge and link out on the east edge, both in the
-  # band. Test pins share those edges: west for the western tile columns and
-  # the top's first chains, east for the rest. core_clk enters at the
-  # south-west corner, where the clock spine drops it.
+  # logic strip between the memory rows. Test pins share those edges: west for
+  # the western tile columns and the first half of each of the top's own
+  # chain groups, east for the rest. A tile's scan ports stand in the channel
+  # along that tile's pin edge. core_clk enters at the south-west corner,
+  # where the clock spine drops it.
   set tile_master [[ord::get_db] findMaster abe_tile]
+  set memory_master [[ord::get_db] findMaster fakeram7_64x256]
   set tile_height [expr {[$tile_master getHeight] / double($dbu)}]
+  set memory_height [expr {[$memory_master getHeight] / double($dbu)}]
   set band_bottom [expr {$::env(ABE_DIE_MARGIN) + $tile_height}]
   set band_top [expr {$die_height - $::env(ABE_DIE_MARGIN) - $tile_height}]
-  set west {}
-  set east {}
+  set strip_bottom [expr {$band_bottom + $::env(ABE_TILE_GAP_SOUTH) + $memory_height}]
+  set strip_top [expr {$band_top - $::env(ABE_TILE_GAP_NORTH) - $memory_height}]
+  set regions [dict create \
+    strip [format "%.3f-%.3f" $strip_bottom $strip_top] \
+    north [format "%.3f-%.3f" [expr {$band_top - $::env(ABE_TILE_GAP_NORTH)}] $band_top] \
+    south [format "%.3f-%.3f" $band_bottom [expr {$band_bottom + $::env(ABE_TILE_GAP_SOUTH)}]]]
+
+  set pins [dict create]
   foreach name [concat [ports link_in_*] [ports fab_clk] [ports fab_rst_n] [ports core_rst_n] \
                        [ports test_mode] [ports scan_en] [ports mbist_*]] {
-    lappend west $name
+    dict lappend pins "left strip" $name
   }
   foreach name [ports link_out_*] {
-    lappend east $name
+    dict lappend pins "right strip" $name
   }
+
+  # The tiles' chains come first, tile by tile, then the top's own groups.
+  set tile_chains $::env(ABE_TILE_CHAINS)
   foreach name [concat [ports scan_in*] [ports scan_out*]] {
     regexp {\[([0-9]+)\]} $name -> bit
-    if {$bit < 128} {
-      set column [expr {($bit / 16) % 4}]
-      set side [expr {$column < 2 ? "west" : "east"}]
-    } elseif {$bit < 152} {
-      set side [expr {$bit < 140 ? "west" : "east"}]
-    } else {
-      set side [expr {$bit < 156 ? "west" : "east"}]
+    if {$bit < 8 * $tile_chains} {
+      set tile [expr {$bit / $tile_chains}]
+      set side [expr {$tile % 4 < 2 ? "left" : "right"}]
+      dict lappend pins "$side [expr {$tile < 4 ? "north" : "south"}]" $name
+      continue
     }
-    lappend $side $name
+    foreach {clock spec} $::env(ABE_SCAN_CHAINS) {
+      lassign $spec first count
+      if {$bit >= $first && $bit < $first + $count} {
+        dict lappend pins "[expr {$bit < $first + $count / 2 ? "left" : "right"}] strip" $name
+      }
+    }
   }
-  set_io_pin_constraint -pin_names $west -region [format "left:%.3f-%.3f" $band_bottom $band_top]
-  set_io_pin_constraint -pin_names $east -region [format "right:%.3f-%.3f" $band_bottom $band_top]
+  dict for {key names} $pins {
+    lassign $key side region
+    set_io_pin_constraint -pin_names $names -region "$side:[dict get $regions $region]"
+  }
   set_io_pin_constraint -pin_names [ports core_clk] -region "bottom:1.0-4.0"
 }
