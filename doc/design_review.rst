@@ -5,7 +5,8 @@ The plan was reviewed against the specification before design work, and a
 second reading of the plan raised five more cases. Each row gives the failing
 case, its severity, the fix now in the plan or the interface note, and the
 test or run that covers it. "Open" in the last column means the test or run
-does not exist yet or has not passed, and the row says which.
+does not exist yet or has not passed, and the row says which. Results name
+the run that gave them.
 
 Plan review
 -----------
@@ -28,7 +29,7 @@ Plan review
        register. The tile stages every pair and issues its updates in the
        first free slots after P and dS arrive.
      - Loop latency assertion in ``abe_tile``. ``FIGURE block_cycles`` of the
-       workload run against 10,240.
+       workload run: 10,240 (bench), 10,239 in the sign-off bench check.
    * - 2
      - With one packet type for initial and run blocks, the first engine to
        start sent a block that an idle neighbour took as an initial load.
@@ -84,8 +85,9 @@ Plan review
      - serious
      - 0.3% tile and 2.1% top at virus power. M8 and M9 straps sized from
        the current, with feed points covering each bump's pad.
-     - Open: sign-off IR at both levels and the project's script summing both
-       levels at every tile placement come with the first routed layouts.
+     - Tile: sign-off IR 0.158% (VSS) and 0.146% (VDD) against 0.3%
+       (``tile-signoff``). Open: the top's IR and the project's script
+       summing both levels wait for a routed top.
    * - 10
      - Sign-off adds the macro figure to the Liberty's own clock energy, so
        memories counted about 110 mW against 64.5 mW.
@@ -106,31 +108,34 @@ Plan review
      - serious
      - The macro groups of the western columns are pushed west and of the
        eastern columns east, leaving about 200 um at the centre.
-     - CI floorplan script. First top placement with legal macros.
+     - CI floorplan script: 28 macros unrotated, placement checks clean at
+       every top placement (``top-band``).
    * - 13
      - East-west buses at the centre cut came to about 2,200 nets against
        about 1,260 usable tracks.
      - serious
      - Only the block read data is 256 bits. Write-back is 32 bits a tile,
        loads and read-out 64 or 256 bits at the link ends.
-     - Global-route overflow at the first top placement.
+     - Open: the trial global route of the placed top still overflows by
+       162,275 tracks after the buses were narrowed (``top-band``, run 19).
    * - 14
      - The fakeram inputs need 50 ps of hold, about five buffers an input.
      - minor
      - Memory clocks placed about 50 ps ahead of the registers.
-     - Open: hold slack at FF and hold-buffer count after the first clock
-       tree.
+     - Open: the memory clock offset comes with the top's clock tree, which
+       is not built yet.
    * - 15
      - About 1,400 tile pins exceed the 1,229 slots of M5 on a 120 um edge.
      - minor
      - Pins on M3 and M5.
-     - CI floorplan script (pin sides and layers).
+     - CI floorplan script: 1,207 tile pins on M3 and M5 of the south edge.
    * - 16
      - The top's utilization was undefined, and sign-off counts tiles as
        macros.
      - minor
      - Defined in the plan and measured by the project's script.
-     - CI floorplan script.
+     - Own utilization script in the floorplan check: the top reads 57.4%
+       against 52% (``top-band``, run 19), listed as pending.
    * - 17
      - Channels and margins are rows under 14 um beside macros, which get no
        taps.
@@ -163,24 +168,25 @@ Second reading of the plan
      - After the last run block of the run has arrived, other packets wait
        in the receive FIFO until idle. Every engine sends a status packet at
        the end of a run.
-     - Ring model (Murphi). Bench protocol run: packets held after the last
-       block.
+     - Ring model (Murphi). Bench virus run (a read request held until after
+       the end-of-run status) and bist run (a status to forward behind the
+       engine's own).
    * - 20
      - An engine could go idle before its last exchange ended and then drop
        the late incoming block.
      - serious
      - Idle only after the last outgoing block is sent and the last incoming
        one fully written.
-     - Ring and compute-buffer models. Bench late-block run with the late
-       block in the last step.
+     - Ring and compute-buffer models. Bench workload run: the last block ends
+       late and the status must follow its last word.
    * - 21
      - Only key 0's prefetch waited on the received-word count, so a link
        pause in mid-block fed later keys old words.
      - serious
      - Every key's fetch waits until the count exceeds the highest word it
        reads.
-     - Compute-buffer model. Bench late-block run with a long pause in
-       mid-block. Interlock assertion.
+     - Compute-buffer model. Bench workload run: a 2,000-cycle pause after
+       key 0's words of a refill. Interlock assertion in ``abe_sequencer``.
    * - 22
      - A core reset in one engine padded its outgoing block with zeros that
        the neighbour took as valid, and the ring then hung.
@@ -188,7 +194,8 @@ Second reading of the plan
      - A core reset in a run needs a ring-wide reset. The padded packet is
        followed by an abort packet, and an engine that receives one ends its
        run and sends its own abort downstream.
-     - Bench core-reset run. Ring model (abort).
+     - Bench resets run (padding, then the abort packet). Bench run_errors
+       run (abort in a run). Ring model (abort).
    * - 23
      - A one-domain reset cleared one FIFO pointer before the other domain
        had stopped, so a stale entry could be read or a word accepted in
@@ -196,4 +203,15 @@ Second reading of the plan
      - serious
      - Both domains stop their handshakes before any pointer clears and
        restart only after both saw the reset end.
-     - Bench reset runs. Link unit bench with other clock ratios.
+     - Bench resets run. Link unit bench at clock ratios up to 3:1. No test
+       yet varies the synchronizers' delay, which fixed-delay simulation
+       can miss.
+   * - 24
+     - With the downstream link held across the end of an exchange, a second
+       finished buffer waited for its hand-over while the first still
+       waited, and the sequencer dropped it (found by the bench).
+     - serious
+     - The sequencer keeps two hand-overs, oldest first, and holds fetches
+       from a buffer that waits.
+     - Bench workload run: the link held from the end of the step-2 exchange
+       until step 3 is computed.
