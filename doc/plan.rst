@@ -287,8 +287,15 @@ period with the clock trees left out, and their hold checks are dropped. The
 two asynchronous resets are bounded the same way. No clock groups or
 blanket false paths are used.
 
-The tree is the next round's work. The plan keeps its shape: an unbuffered
-M7 wire from the south-west corner up the west margin to the band, a placed
+The tile's tree is built. Its clock pin stands at the middle of the south
+edge, and SLVT buffers on M5 wire values reach the registers with 141 ps of
+mean insertion at SS (107 ps at TT, 90 ps at FF) and 22.7 ps of skew, run
+``tile-clock-tree``. That leaves the top about 450 ps of the 595 ps cap for
+its wire from the south-west corner, the trunk and the branch to each tile
+pin.
+
+The top's tree is not built yet. The plan keeps its shape: an unbuffered M7
+wire from the south-west corner up the west margin to the band, a placed
 trunk along the band, and a balanced tree below it, with the macro clock
 pins detached before the tree is built and hung on it afterwards about 50 ps
 ahead of the registers.
