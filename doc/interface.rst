@@ -76,7 +76,7 @@ exp2
 1. A NaN gives the canonical NaN. x >= 128 (+inf included) gives +inf.
    x < -126 (-inf included) gives +0.
 2. ``X = floor(x * 2^16)`` as a signed integer (exact, since x has a 24-bit
-   significand and |x| < 128).
+   significand and the magnitude of x is below 128).
 3. ``n = X >> 16`` (arithmetic shift, so n = floor(x)) and ``f = X & 0xFFFF``.
 4. ``k = f >> 10`` (6 bits) and ``r = f & 0x3FF`` (10 bits).
 5. ``T[k] = round(2^(k/64) * 2^23)``, a 24-bit table entry in [2^23, 2^24).
@@ -283,17 +283,17 @@ Registers
 
 Registers are written by config write packets and are reset by ``core_rst_n``.
 
-=======  ===============  ============  ========================================
-Address  Name             Reset         Description
-=======  ===============  ============  ========================================
-0x01     ``STEPS``        0x00000001    [7:0] steps of a run. A start with 0
-                                        sets the error bit and runs nothing.
-0x02     ``SCALE_LOG2E``  0x3E38AA3B    FP32, scale times log2(e)
-0x03     ``SCALE``        0x3E000000    FP32, scale (1/8 for 64 dimensions)
-0x04     ``STATUS_HOPS``  0x00000000    [7:0] hop count of status packets sent
-                                        at the end of a run
-0x05     ``STATUS_CLEAR`` (write only)  a 1 clears that bit of the status
-=======  ===============  ============  ========================================
+========  ================  ============  ========================================
+Address   Name              Reset         Description
+========  ================  ============  ========================================
+0x01      ``STEPS``         0x00000001    [7:0] steps of a run. A start with 0
+                                          sets the error bit and runs nothing.
+0x02      ``SCALE_LOG2E``   0x3E38AA3B    FP32, scale times log2(e)
+0x03      ``SCALE``         0x3E000000    FP32, scale (1/8 for 64 dimensions)
+0x04      ``STATUS_HOPS``   0x00000000    [7:0] hop count of status packets sent
+                                          at the end of a run
+0x05      ``STATUS_CLEAR``  (write only)  a 1 clears that bit of the status
+========  ================  ============  ========================================
 
 A write to any other address sets the error bit and changes nothing.
 

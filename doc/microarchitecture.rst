@@ -91,18 +91,25 @@ Port                   Dir    Description
                               ends; a fetch from that buffer waits for it
 ``send_buf``           out
 ``xchg_busy``          in     an exchange has not finished
-``seq_*``, ``kv_load_*``  out  to the tiles as in the interface note;
+``seq_*``              out    to the tiles as in the interface note;
+``kv_load_*``          out
                               ``seq_wb_start`` and ``kv_load_valid`` are
                               [7:0], one per tile
 ``acc_valid``          in     [7:0]
 ``acc_wdata``          in     [7:0][31:0]
 ``dq_wvalid``          in     [7:0]
-``qdo_ce``, ``qdo_addr``  out  shared by the eight Q/dO memories
+``qdo_ce``             out    shared by the eight Q/dO memories
+``qdo_addr``           out
 ``qdo_we``             out    [7:0]
 ``qdo_wdata``          out    [255:0]
-``dq_ce``, ``dq_we``, ``dq_addr``  out  shared by the eight dQ memories
+``dq_ce``              out    shared by the eight dQ memories
+``dq_we``              out
+``dq_addr``            out
                               (write data comes from each tile)
-``ld_ce``, ``ld_we``, ``ld_addr``, ``ld_wdata``  out  L/D memory,
+``ld_ce``              out    L/D memory,
+``ld_we``              out
+``ld_addr``            out
+``ld_wdata``           out
                               ``ld_addr`` [6:0], ``ld_wdata`` [63:0]
 ``ld_rdata``           in     [63:0]
 ``row_valid``          in     row-load entry from ``u_link_rx`` (idle)
@@ -129,7 +136,8 @@ compute port           in     ``cmp_*`` from the sequencer, served in its cycle
 ``kv_rdata``           out    [255:0] memory read data after the 3:1 select,
                               one cycle after a compute read
 ``buf_words``          out    [1:0][8:0]
-``send_start``, ``send_buf``  in
+``send_start``         in
+``send_buf``           in
 ``xchg_busy``          out
 ``xchg_abort``         in     ``run_abort``: ends an exchange at once
 ``blk_wr_valid``       in     block word from ``u_link_rx``
@@ -144,12 +152,13 @@ compute port           in     ``cmp_*`` from the sequencer, served in its cycle
 ``snd_data``           out    [255:0]
 ``rdb_valid``          in     read-out of a buffer word (idle)
 ``rdb_ready``          out
-``rdb_buf``, ``rdb_word``  in
+``rdb_buf``            in
+``rdb_word``           in
 ``rdb_rvalid``         out    two cycles after the accept
 ``rdb_rdata``          out    [255:0], the send register, which holds the
                               read-out word outside an exchange; the
                               transmitter takes it from ``snd_data``
-BIST and test          in/out the three wrappers' ``bist_*``, ``test_mode``,
+BIST and test          both   the three wrappers' ``bist_*``, ``test_mode``,
                               ``scan_en``; ``bist_mismatch`` [2:0]
 =====================  =====  =================================================
 

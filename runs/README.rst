@@ -11,40 +11,40 @@ routed row counts tracks over the router's adjusted capacity, with free
 tracks left on every edge. DRC is the detailed router's count. A record in
 this folder tells what each run decided.
 
-=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
-Record                 Level   Stage reached             WNS (ps)    TNS (ps)      Hold (ps)  Overflow    DRC      Area (um2)
-=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
-first-synthesis        tile    synthesis                 +6 (est.)   not given     not timed  not run     not run  3,372 cells
-first-synthesis        top     synthesis                 -3 (est.)   not given     not timed  not run     not run  8,275 cells
-first-synthesis        tile    detailed placement        +2.5        0             +28.4      not run     not run  4,026 cells
-top-floorplan-fit      top     detailed placement,       not timed   not timed     not timed  not run     not run  13,871 cells
-                               failed (four stops)
-top-timing-repair      top     detailed placement        -2,346.1    -2,319,632    +29.1      not run     not run  12,335 cells
-top-timing-repair      top     placement timing repair   -67.6       -2,377.6      +26.5      not run     not run  12,091 cells
-top-placement, run 4   top     placement timing repair   -294.9      -14,110.0     +27.5      not run     not run  12,810 cells
-ci-timing              tile    placement timing repair   +49.1       0             +30.6      not run     not run  4,000 cells
-top-placement, run 5   top     placement timing repair   -127.7      -7,745.2      +25.2      1,015,068   not run  12,427 cells
-top-placement, run 6   top     placement timing repair   -11.4       -49.8         +27.4      not run     not run  12,459 cells
-top-placement, run 7   top     placement timing repair   -239.7      -45,965.4     +25.8      not run     not run  12,311 cells
-top-placement, run 8   tile    placement timing repair   +83.6       0             +29.8      7           not run  4,098 cells
-top-placement, run 8   top     placement timing repair   -70.3       -5,413.9      +29.5      1,091,178   not run  11,908 cells
-tile-clock-tree, run 1 tile    clock tree                +20.9       0             +9.4       not run     not run  4,249 um2
-tile-clock-tree, run 2 tile    GDS                       +25.1       0             +8.8       13          0        4,261 um2
-tile-route, run 3      tile    GDS                       +21.8       0             +8.5       5           0        4,262 um2
-tile-route, run 4      tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
-tile-route, run 5      tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
-top-band, run 9        top     placement timing repair   +40.4       0             +18.7      297,475     not run  13,014 um2
-top-band, run 10       top     placement timing repair   +35.6       0             +36.3      226,853     not run  12,131 um2
-top-band, run 11       top     placement timing repair   -71.0       -1,569.9      +36.3      364,327     not run  12,479 um2
-top-band, run 12       top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
-top-band, run 13       top     placement timing repair   -77.1       -896.4        +36.3      360,966     not run  12,532 um2
-top-band, run 14       top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
-top-band, run 15       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
-top-band, run 16       top     placement timing repair   +3.7        0             +36.3      257,113     not run  12,766 um2
-top-band, run 17       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
-top-band, run 18       top     placement timing repair   +33.0       0             +36.3      182,609     not run  12,137 um2
-top-band, run 19       top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
-=====================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+Record                    Level   Stage reached             WNS (ps)    TNS (ps)      Hold (ps)  Overflow    DRC      Area (um2)
+========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
+first-synthesis           tile    synthesis                 +6 (est.)   not given     not timed  not run     not run  3,372 um2
+first-synthesis           top     synthesis                 -3 (est.)   not given     not timed  not run     not run  8,275 um2
+first-synthesis           tile    detailed placement        +2.5        0             +28.4      not run     not run  4,026 um2
+top-floorplan-fit         top     detailed placement,       not timed   not timed     not timed  not run     not run  13,871 um2
+                                  failed (four stops)
+top-timing-repair         top     detailed placement        -2,346.1    -2,319,632    +29.1      not run     not run  12,335 um2
+top-timing-repair         top     placement timing repair   -67.6       -2,377.6      +26.5      not run     not run  12,091 um2
+top-placement, run 4      top     placement timing repair   -294.9      -14,110.0     +27.5      not run     not run  12,810 um2
+ci-timing                 tile    placement timing repair   +49.1       0             +30.6      not run     not run  4,000 um2
+top-placement, run 5      top     placement timing repair   -127.7      -7,745.2      +25.2      1,015,068   not run  12,427 um2
+top-placement, run 6      top     placement timing repair   -11.4       -49.8         +27.4      not run     not run  12,459 um2
+top-placement, run 7      top     placement timing repair   -239.7      -45,965.4     +25.8      not run     not run  12,311 um2
+top-placement, run 8      tile    placement timing repair   +83.6       0             +29.8      7           not run  4,098 um2
+top-placement, run 8      top     placement timing repair   -70.3       -5,413.9      +29.5      1,091,178   not run  11,908 um2
+tile-clock-tree, run 1    tile    clock tree                +20.9       0             +9.4       not run     not run  4,249 um2
+tile-clock-tree, run 2    tile    GDS                       +25.1       0             +8.8       13          0        4,261 um2
+tile-route, run 3         tile    GDS                       +21.8       0             +8.5       5           0        4,262 um2
+tile-route, run 4         tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
+tile-route, run 5         tile    GDS                       +21.8       0             +8.3       5           0        4,262 um2
+top-band, run 9           top     placement timing repair   +40.4       0             +18.7      297,475     not run  13,014 um2
+top-band, run 10          top     placement timing repair   +35.6       0             +36.3      226,853     not run  12,131 um2
+top-band, run 11          top     placement timing repair   -71.0       -1,569.9      +36.3      364,327     not run  12,479 um2
+top-band, run 12          top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
+top-band, run 13          top     placement timing repair   -77.1       -896.4        +36.3      360,966     not run  12,532 um2
+top-band, run 14          top     placement timing repair   +38.2       0             +36.3      202,347     not run  12,120 um2
+top-band, run 15          top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+top-band, run 16          top     placement timing repair   +3.7        0             +36.3      257,113     not run  12,766 um2
+top-band, run 17          top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+top-band, run 18          top     placement timing repair   +33.0       0             +36.3      182,609     not run  12,137 um2
+top-band, run 19          top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
 standard-cell area without taps; the top's 20 macros add 33,638 um2 and its

@@ -45,7 +45,7 @@ Clock latency, TT / FF                  107.3 / 90.0 ps
 Clock skew                              22.7 ps         100 ps, top and tiles
 Clock slew at a register, TT            44.9 ps         60 ps
 Port register skew, SS                  11.2 ps         58.8 ps
-Static drop, VSS / VDD                  0.158 / 0.146%  0.3%
+Static drop, VSS / VDD                  0.158, 0.146%   0.3%
 Power, workload at TT                   7.73 mW
 Router violations, DRC markers          0, 0            0
 Cell area, utilisation                  4,262 um2, 63%
