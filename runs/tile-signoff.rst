@@ -41,7 +41,7 @@ Setup slack, func, SS                   +25.7 ps        0
 Hold slack, func, FF                    +8.0 ps         0
 Hold slack, func, SS                    +18.3 ps        0
 Clock latency, SS (mean arrival)        141.1 ps        150 ps aimed
-Clock latency, TT / FF                  107.3 / 90.0 ps
+Clock latency, TT and FF                107.3, 90.0 ps
 Clock skew                              22.7 ps         100 ps, top and tiles
 Clock slew at a register, TT            44.9 ps         60 ps
 Port register skew, SS                  11.2 ps         58.8 ps
