@@ -32,3 +32,23 @@ make 425 and 426 flops long against the specification's 400:
 The tile has 16 scan ports, so it needs 408 flops fewer or a 17th chain.
 Until one of the two lands the miss can stand in the pending list under
 ``check_floorplan.abe_tile.chains``, which the script reads.
+
+The whole CI from a clean clone
+-------------------------------
+
+Later, we ran ``.ci/run`` itself twice from a fresh clone with an empty
+``HOME`` on a lightly loaded machine. The second run, on the final commit
+of that day's work, took 15 minutes 15 seconds and exited 0:
+
+=================================================  ==========  ============
+Step                                               Seconds     Result
+=================================================  ==========  ============
+Model and own-check tests (152)                    83          passed
+Top: lock, design, bench, coverage, mutants        about 590   PARTIAL, 5
+                                                               of 5 pass
+Tile: lock, design                                 about 10    PARTIAL
+``make ci``                                        about 230   exit 0
+=================================================  ==========  ============
+
+The bench check read ``bench_block_cycles`` = 10,239, and mutants caught 27
+of 30 over all modules and 15 of 20 in control logic.
