@@ -1092,8 +1092,9 @@ module abe_tb;
       core_reset = 1'b0;
       wait_accepted(offered + 1, READY_TIMEOUT, "status request offered in the first cycle after reset");
       watch_outputs = 1'b1;
-      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0 || scan_out !== '0) begin
-        fail($sformatf("after reset: mbist_done %b mbist_fail %b scan_out %h, expected all zero", mbist_done, mbist_fail, scan_out));
+      // Scan outputs are left out: once the chains are stitched they show the last flop of each chain.
+      if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+        fail($sformatf("after reset: mbist_done %b mbist_fail %b, expected both zero", mbist_done, mbist_fail));
       end
       expect_status("status after reset", 1'b0, 3, 32'h0, ST_ALL, REPLY_TIMEOUT);
       status_query("second status after reset", 32'h0, ST_ALL);
