@@ -109,3 +109,21 @@ need changes outside the layout: the top's reset synchronizers or the
 sequencer's assertions for ``gatesim``, and new bench cases for
 ``mutants``. The next whole run without ``--record`` compares the figures
 with the recorded ones.
+
+Gate-level runs after the synchronizer change
+---------------------------------------------
+
+The reset synchronizer stages now start at zero in simulation (synthesis
+drops the start value), and the bench's reset check no longer expects the
+scan outputs low, since the stitched chains drive them. A sign-off run of
+the gate-level check alone on the routed tile of route run 5 then passed
+every run:
+
+::
+
+    gatesim      14 of 15 items passed, 339 s
+        fail pending/*: nothing fails under the pending row abe_tile:gatesim: remove the row
+
+The row was removed. Before the bench change, the final netlist's
+``reset_state`` run read the chains' last flops on ``scan_out`` after reset
+and failed; the synthesized netlist, which has no chains, already passed.
