@@ -13,7 +13,7 @@ set_input_delay {*}$core -max 750 $memory_inputs
 set_input_delay {*}$core -min 100 $memory_inputs
 
 # SEQUENCER AND OPERAND LOADS
-set sequencer_inputs [get_ports {seq_* kv_load_*}]
+set sequencer_inputs [get_ports {seq_* kv_load_* qdo_load_valid}]
 set_input_delay {*}$core -max 600 $sequencer_inputs
 set_input_delay {*}$core -min 40 $sequencer_inputs
 

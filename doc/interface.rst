@@ -209,6 +209,11 @@ read response, status      dropped, no error (it reached the end of its path)
 abort                      sets the abort bit
 =========================  ===================================================
 
+A row load takes 58 core cycles (68 ns) in the engine: seven for each Q/dO
+row, which passes through its tile in four beats, and two for L and D. Its 34
+link words take 34 ns, so while row loads arrive back to back the engine holds
+``link_in_ready`` low about half the time.
+
 A packet with a non-zero hop count is forwarded downstream with the count
 decremented, whole and in arrival order. A start packet with a non-zero hop
 count is forwarded first and then starts the run here as well, so on every
@@ -352,12 +357,14 @@ Port                Dir    Description
 ``qdo_rdata``       in     [255:0] Q/dO row, as stored
 ``dq_rdata``        in     [255:0] dQ row, as stored
 ``dq_wvalid``       out    updated dQ row valid
-``dq_wdata``        out    [255:0] updated dQ row
-``kv_rdata``        in     [255:0] block word
-``kv_load_valid``   in     take ``kv_rdata`` into an operand register
+``dq_wdata``        out    [255:0] updated dQ row, or the Q/dO row of a row
+                           load
+``kv_rdata``        in     [63:0] one beat of a block word or of a Q/dO row
+``kv_load_valid``   in     take the beat into an operand register
 ``kv_load_set``     in     operand set 0 or 1
 ``kv_load_field``   in     [1:0] 0 k, 1 v, 2 dK, 3 dV
-``kv_load_half``    in     for k and v: 0 takes [127:0], 1 takes [255:128]
+``kv_load_beat``    in     [1:0] beat b, bits [64b+63:64b] of the word or row
+``qdo_load_valid``  in     take the beat into ``dq_wdata`` (Q/dO row load)
 ``acc_valid``       out    write-back word valid
 ``acc_wdata``       out    [31:0] write-back word
 ``seq_frame``       in     first cycle of a pair frame
@@ -395,11 +402,27 @@ cycle. The top reads the Q/dO and dQ memories only for cycle 0, so the two
 never meet at the dQ memory.
 
 Operand sets. Set s holds k, v, dK and dV of one key. A key's pairs all use one
-set, and consecutive keys alternate sets. A ``kv_load_valid`` cycle writes one
-field of one set: k and v take eight BF16 values from the half that
-``kv_load_half`` selects, dK and dV take all eight FP32 values. The top may load
-set s only after the write-back of set s has ended, and loads all four fields
-before the first pair of the key issues.
+set, and consecutive keys alternate sets. The top sends each block word as four
+64-bit beats on ``kv_rdata``, beats 0 to 3 in order, with ``kv_load_valid``
+high only at the tile that takes the beat. Beats 0 and 1 of K/V word m go to
+tile 2(m mod 4) and beats 2 and 3 to tile 2(m mod 4) + 1. Every beat of the dK
+or dV word of tile t goes to tile t. A beat b writes one field of one set:
+
+* k or v: bits [64(b mod 2)+63:64(b mod 2)] of the tile's 128-bit k or v.
+* dK or dV: dim 2b takes ``kv_rdata[31:0]`` and dim 2b + 1 takes
+  ``kv_rdata[63:32]``.
+
+A set is whole after the tile's two k, two v, four dK and four dV beats. The
+top may load set s only after the write-back of set s has ended, and loads
+every beat before the first pair of the key issues.
+
+Q/dO row load. In idle the Q/dO memory of a tile is written from the tile's
+``dq_wdata``. A beat with ``qdo_load_valid`` writes ``kv_rdata`` into
+``dq_wdata[64b+63:64b]``, b = ``kv_load_beat``, and ``dq_wvalid`` stays low.
+Beat b is in ``dq_wdata`` two cycles after it is at the ports. The top sends
+the row's four beats and then writes ``dq_wdata`` to the tile's Q/dO memory.
+``kv_load_valid`` and ``qdo_load_valid`` are never high together, and a row
+load never meets a dQ row in the tile, since row loads come only in idle.
 
 Write-back. ``seq_wb_start`` for set s may come no earlier than
 ``TILE_DRAIN_CYCLES = 3 * PAIR_CYCLES`` after the ``bc_valid`` of the last pair

@@ -58,8 +58,10 @@ Port               Dir    Description
 
 The wrapper holds the BIST mux, the compare, an ``abe_clock_gate`` enabled by
 the access (functional or BIST) with its test enable on ``scan_en``, and the
-test-mode bypass. The bypass and, for block memories, the 3:1 select are the
-only gates between a macro output and a tile input register.
+test-mode bypass. The bypass is the only gate between a Q/dO or dQ macro
+output and a tile input register. Block memory read data passes the 3:1
+memory select and the beat select into the block buffer's kv bus register,
+which drives the tiles with no gate after it.
 
 Sequencer
 ---------
@@ -80,6 +82,7 @@ Port                   Dir    Description
 ``cmp_we``             out
 ``cmp_mem``            out    [1:0] 0 K/V, 1 dK, 2 dV
 ``cmp_addr``           out    [7:0] with the buffer in bit 7
+``cmp_beat``           out    [1:0] beat of a read, bits [64b+63:64b]
 ``cmp_wdata``          out    [255:0]
 ``buf_words``          in     [1:0][8:0] block words readable in each buffer:
                               the received count while it is refilled, 0
@@ -93,15 +96,17 @@ Port                   Dir    Description
 ``xchg_busy``          in     an exchange has not finished
 ``seq_*``              out    to the tiles as in the interface note;
 ``kv_load_*``          out
-                              ``seq_wb_start`` and ``kv_load_valid`` are
-                              [7:0], one per tile
+``qdo_load_valid``     out    ``seq_wb_start``, ``kv_load_valid`` and
+                              ``qdo_load_valid`` are [7:0], one per tile
+``row_beat_valid``     out    a Q/dO row beat for the kv bus register (idle)
+``row_beat_data``      out    [63:0], beat ``kv_load_beat`` of ``row_wdata``
 ``acc_valid``          in     [7:0]
 ``acc_wdata``          in     [7:0][31:0]
 ``dq_wvalid``          in     [7:0]
 ``qdo_ce``             out    shared by the eight Q/dO memories
 ``qdo_addr``           out
 ``qdo_we``             out    [7:0]
-``qdo_wdata``          out    [255:0]
+                              (write data comes from each tile)
 ``dq_ce``              out    shared by the eight dQ memories
 ``dq_we``              out
 ``dq_addr``            out
@@ -126,6 +131,30 @@ Port                   Dir    Description
 ``ld_l``, ``ld_d``     out    [31:0]
 =====================  =====  =================================================
 
+Operand fetch and row loads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The tiles take block words and Q/dO rows as 64-bit beats from the kv bus
+register, and every qualifier of a beat comes from a sequencer register in
+the same cycle as the beat.
+
+* A key's fetch reads each of its 24 block words four times in a row, one
+  read a beat, so it makes 96 reads. Every read waits on the received-word
+  count of its buffer and on a pending hand-over of that buffer. The set
+  counts as loaded after the last beat of the last word.
+* The qualifiers of a fetch beat pass two registers after the compute port
+  access, since the read data passes the memory and the kv bus register.
+* A Q/dO row load for tile t sends the four beats of ``row_wdata`` in
+  consecutive cycles with ``qdo_load_valid[t]``. Three cycles after the last
+  beat is sent the whole row is in tile t's ``dq_wdata``, which is the write
+  data of both of its memories. The sequencer then writes Q/dO memory t and
+  raises ``row_ready`` in one cycle, the seventh cycle of the row.
+
+A write-back word pair wins the compute port over a fetch read. At four lanes
+a key's fetch holds the compute port for 96 of the key's 640 cycles, 32 at
+each block memory, and the link side waits while compute holds the memory
+that it needs.
+
 Block buffer
 ------------
 
@@ -133,8 +162,12 @@ Block buffer
 Port                   Dir    Description
 =====================  =====  =================================================
 compute port           in     ``cmp_*`` from the sequencer, served in its cycle
-``kv_rdata``           out    [255:0] memory read data after the 3:1 select,
-                              one cycle after a compute read
+``row_beat_valid``     in     Q/dO row beat from the sequencer (idle)
+``row_beat_data``      in     [63:0]
+``kv_rdata``           out    [63:0] kv bus register: beat ``cmp_beat`` of
+                              the memory read data two cycles after a
+                              compute read, or the row beat one cycle after
+                              ``row_beat_valid``
 ``buf_words``          out    [1:0][8:0]
 ``send_start``         in
 ``send_buf``           in

@@ -11,8 +11,12 @@ module abe_block_buffer
   input  logic            cmp_we,
   input  logic [1:0]      cmp_mem,
   input  logic [7:0]      cmp_addr,
+  input  logic [1:0]      cmp_beat,
   input  logic [255:0]    cmp_wdata,
-  output logic [255:0]    kv_rdata,
+  // KV BUS
+  input  logic            row_beat_valid,
+  input  logic [63:0]     row_beat_data,
+  output logic [63:0]     kv_rdata,
   // EXCHANGE CONTROL
   output logic [1:0][8:0] buf_words,
   input  logic            send_start,
@@ -83,6 +87,8 @@ module abe_block_buffer
   logic [255:0] pend_data;
 
   logic [1:0] kv_select;
+  logic [1:0] kv_beat;
+  logic       kv_read;        // compute read data at the memory outputs
   logic [1:0] link_select;
   logic       prefer_write;
 
@@ -99,6 +105,7 @@ module abe_block_buffer
   logic [1:0] link_mem;
   logic [7:0] link_addr;
   logic [255:0] link_rdata;
+  logic [255:0] kv_word;
 
   // ARBITRATION
   // Compute is served in its cycle. The link side takes at most one other memory a cycle
@@ -173,18 +180,38 @@ module abe_block_buffer
   always_ff @(posedge clk) begin
     if (cmp_read) begin
       kv_select <= cmp_mem;
+      kv_beat <= cmp_beat;
     end
     if (send_go || rdb_go) begin
       link_select <= link_mem;
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kv_read <= 1'b0;
+    end else begin
+      kv_read <= cmp_read;
+    end
+  end
+
   always_comb begin
     case (kv_select)
-      2'd0: kv_rdata = mem_rdata[0];
-      2'd1: kv_rdata = mem_rdata[1];
-      default: kv_rdata = mem_rdata[2];
+      2'd0: kv_word = mem_rdata[0];
+      2'd1: kv_word = mem_rdata[1];
+      default: kv_word = mem_rdata[2];
     endcase
+  end
+
+  // KV BUS REGISTER
+  // The register drives the tile ports with no gate after it. It takes a
+  // beat of a compute read or, in idle, a Q/dO row beat from the sequencer.
+  always_ff @(posedge clk) begin
+    if (row_beat_valid) begin
+      kv_rdata <= row_beat_data;
+    end else if (kv_read) begin
+      kv_rdata <= kv_word[64 * kv_beat +: 64];
+    end
   end
 
   always_comb begin
@@ -317,6 +344,8 @@ module abe_block_buffer
   send_position: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (xchg_busy && send_issued != 9'(BLOCK_WORDS))
     |-> (send_mem == word_memory(send_issued[8:3]) && send_addr == word_address(send_issued)));
+  kv_bus_one_source: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(row_beat_valid && kv_read));
   compute_first: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(link_go && cmp_valid && cmp_mem == link_mem));
 

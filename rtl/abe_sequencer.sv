@@ -18,6 +18,7 @@ module abe_sequencer
   output logic             cmp_we,
   output logic [1:0]       cmp_mem,
   output logic [7:0]       cmp_addr,
+  output logic [1:0]       cmp_beat,
   output logic [255:0]     cmp_wdata,
   input  logic [1:0][8:0]  buf_words,
   output logic             send_start,
@@ -34,6 +35,10 @@ module abe_sequencer
   output logic [7:0]       kv_load_valid,
   output logic             kv_load_set,
   output logic [1:0]       kv_load_field,
+  output logic [1:0]       kv_load_beat,
+  output logic [7:0]       qdo_load_valid,
+  output logic             row_beat_valid,
+  output logic [63:0]      row_beat_data,
   input  logic [7:0]       acc_valid,
   input  logic [7:0][31:0] acc_wdata,
   input  logic [7:0]       dq_wvalid,
@@ -42,7 +47,6 @@ module abe_sequencer
   output logic             qdo_ce,
   output logic [5:0]       qdo_addr,
   output logic [7:0]       qdo_we,
-  output logic [255:0]     qdo_wdata,
   output logic             dq_ce,
   output logic             dq_we,
   output logic [5:0]       dq_addr,
@@ -76,8 +80,9 @@ module abe_sequencer
   localparam logic [1:0] MEM_DV = 2'd2;
 
   // ROW LOAD STATE
-  logic row_take;
-  logic row_second;                        // D write of an L/D row load
+  logic       row_take;
+  logic       row_second;                  // D write of an L/D row load
+  logic [2:0] row_step;                    // Q/dO row load: beats 0..3, then the wait for the tile
 
   // RUN STATE
   logic                  aborting;
@@ -111,6 +116,7 @@ module abe_sequencer
   logic        fetch_done;
   logic        fetch_active;
   logic [4:0]  fetch_word;                 // 0..23: eight K/V, eight dK, eight dV words
+  logic [1:0]  fetch_beat;
   logic [8:0]  fetch_block_word;
   logic        fetch_read;
   logic [11:0] written_keys;               // keys whose write-back is in the memories
@@ -244,7 +250,7 @@ module abe_sequencer
       if (issue && (issue_row == 6'd63)) begin
         set_loaded[issue_key[0]] <= 1'b0;
       end
-      if (fetch_read && (fetch_word == 5'd23)) begin
+      if (fetch_read && (fetch_word == 5'd23) && (fetch_beat == 2'd3)) begin
         set_loaded[fetch_key[0]] <= 1'b1;
       end
     end
@@ -292,26 +298,33 @@ module abe_sequencer
 
   // OPERAND PREFETCH
   // Key k loads the set of key k-2, so it waits for that key's write-back.
+  // Each block word is read four times, once for each 64-bit beat.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_key <= '0;
       fetch_done <= 1'b0;
       fetch_active <= 1'b0;
       fetch_word <= '0;
+      fetch_beat <= '0;
     end else if (start_run) begin
       fetch_key <= '0;
       fetch_done <= 1'b0;
       fetch_active <= 1'b0;
       fetch_word <= '0;
+      fetch_beat <= '0;
     end else if (aborting) begin
       fetch_active <= 1'b0;
     end else if (running) begin
       if (!fetch_active && !fetch_done && (fetch_key <= written_keys + 12'd1)) begin
         fetch_active <= 1'b1;
         fetch_word <= '0;
+        fetch_beat <= '0;
       end else if (fetch_read) begin
-        fetch_word <= fetch_word + 5'd1;
-        if (fetch_word == 5'd23) begin
+        fetch_beat <= fetch_beat + 2'd1;
+        if (fetch_beat == 2'd3) begin
+          fetch_word <= fetch_word + 5'd1;
+        end
+        if ((fetch_word == 5'd23) && (fetch_beat == 2'd3)) begin
           fetch_active <= 1'b0;
           fetch_key <= fetch_key + 12'd1;
           fetch_done <= fetch_key == last_key;
@@ -340,33 +353,62 @@ module abe_sequencer
     end else if (fetch_read) begin
       cmp_mem <= (fetch_word[4:3] == 2'd0) ? MEM_KV : (fetch_word[4:3] == 2'd1) ? MEM_DK : MEM_DV;
       cmp_addr <= {fetch_key[4], fetch_key[3:0], fetch_word[2:0]};
+      cmp_beat <= fetch_beat;
     end
   end
 
   // OPERAND LOADS
-  // Read data reaches the tiles one cycle after the compute port access.
+  // A beat reaches the tiles from the block buffer's kv bus register two
+  // cycles after the compute port access, so its qualifiers pass two
+  // registers. Beats 0 and 1 of a K/V word go to the even tile of the pair,
+  // beats 2 and 3 to the odd one.
   logic       cmp_read;
   logic [2:0] word_index;
+  logic [7:0] beat_valid;
+  logic       beat_set;
+  logic [1:0] beat_field;
+  logic [1:0] beat_number;
 
   assign cmp_read = cmp_valid && !cmp_we;
   assign word_index = cmp_addr[2:0];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      kv_load_valid <= '0;
+      beat_valid <= '0;
     end else if (!cmp_read) begin
-      kv_load_valid <= '0;
+      beat_valid <= '0;
     end else if (cmp_mem == MEM_KV) begin
-      kv_load_valid <= 8'b0000_0011 << {word_index[1:0], 1'b0};
+      beat_valid <= 8'b0000_0001 << {word_index[1:0], cmp_beat[1]};
     end else begin
-      kv_load_valid <= 8'b0000_0001 << word_index;
+      beat_valid <= 8'b0000_0001 << word_index;
     end
   end
 
   always_ff @(posedge clk) begin
     if (cmp_read) begin
-      kv_load_set <= cmp_addr[3];
-      kv_load_field <= (cmp_mem == MEM_KV) ? {1'b0, word_index[2]} : {1'b1, cmp_mem == MEM_DV};
+      beat_set <= cmp_addr[3];
+      beat_field <= (cmp_mem == MEM_KV) ? {1'b0, word_index[2]} : {1'b1, cmp_mem == MEM_DV};
+      beat_number <= cmp_beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      kv_load_valid <= '0;
+      qdo_load_valid <= '0;
+    end else begin
+      kv_load_valid <= beat_valid;
+      qdo_load_valid <= row_beat_valid ? (8'b0000_0001 << row_target[2:0]) : 8'd0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (|beat_valid) begin
+      kv_load_set <= beat_set;
+      kv_load_field <= beat_field;
+      kv_load_beat <= beat_number;
+    end else if (row_beat_valid) begin
+      kv_load_beat <= row_step[1:0];
     end
   end
 
@@ -469,9 +511,30 @@ module abe_sequencer
     end
   end
 
+  // Q/dO ROW BEATS
+  // A Q/dO row goes to tile t in four beats through the kv bus register and
+  // comes back as the tile's dq_wdata, which is also the write data of Q/dO
+  // memory t. Beat b is in dq_wdata three cycles after it is sent, so the
+  // write and the take come in step 6.
+  localparam logic [2:0] ROW_WRITE_STEP = 3'd6;
+
+  logic row_qdo;
+
+  assign row_qdo = row_valid && !running && !row_target[3];
+  assign row_beat_valid = row_qdo && !row_step[2];
+  assign row_beat_data = row_wdata[64 * row_step[1:0] +: 64];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      row_step <= '0;
+    end else if (row_qdo) begin
+      row_step <= (row_step == ROW_WRITE_STEP) ? 3'd0 : row_step + 3'd1;
+    end
+  end
+
   // MEMORY PORTS
 
-  assign row_ready = !running && !row_second;
+  assign row_ready = !running && !row_second && (row_target[3] || (row_step == ROW_WRITE_STEP));
   assign row_take = row_valid && row_ready;
   assign dqr_ready = !running;
 
@@ -485,7 +548,6 @@ module abe_sequencer
 
   assign qdo_ce = read_valid || (row_take && !row_target[3]);
   assign qdo_addr = running ? read_row : row_index;
-  assign qdo_wdata = row_wdata;
 
   always_comb begin
     qdo_we = '0;
@@ -516,6 +578,41 @@ module abe_sequencer
 
   a_dq_write_in_run: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !dq_we || (running && (dq_wvalid == 8'hFF) && (phase == PHASE_BITS'(PAIR_CYCLES / 2))));
+
+  // A beat is in the tile's dq_wdata two cycles after it is at the ports.
+  logic [7:0] qdo_beat_tile [2];
+  logic [1:0] qdo_beat_number [2];
+  logic [3:0] qdo_beat_in;
+  logic [3:0] qdo_row_beats;
+
+  assign qdo_beat_in = (qdo_beat_tile[1] == (8'b0000_0001 << row_target[2:0])) ? (4'b0001 << qdo_beat_number[1]) : 4'd0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      qdo_beat_tile[0] <= '0;
+      qdo_beat_tile[1] <= '0;
+      qdo_row_beats <= '0;
+    end else begin
+      qdo_beat_tile[0] <= qdo_load_valid;
+      qdo_beat_tile[1] <= qdo_beat_tile[0];
+      if (row_take && !row_target[3]) begin
+        qdo_row_beats <= '0;
+      end else begin
+        qdo_row_beats <= qdo_row_beats | qdo_beat_in;
+      end
+    end
+    qdo_beat_number[0] <= kv_load_beat;
+    qdo_beat_number[1] <= qdo_beat_number[0];
+  end
+
+  a_qdo_row_whole: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(row_take && !row_target[3]) || (((qdo_row_beats | qdo_beat_in) == 4'hF) && (qdo_load_valid == 8'd0) && (qdo_beat_tile[0] == 8'd0)));
+
+  a_one_load_kind: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !((kv_load_valid != 8'd0) && (qdo_load_valid != 8'd0)));
+
+  a_row_beat_idle: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    !(row_beat_valid && (cmp_valid || (beat_valid != 8'd0))));
 
   a_acc_one_tile: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (acc_valid & (acc_valid - 8'd1)) == 8'd0);

@@ -16,11 +16,12 @@ module abe_tile
   output logic [255:0]                dq_wdata,
 
   // block operands
-  input  logic [255:0]                kv_rdata,
+  input  logic [63:0]                 kv_rdata,
   input  logic                        kv_load_valid,
   input  logic                        kv_load_set,
   input  logic [1:0]                  kv_load_field,
-  input  logic                        kv_load_half,
+  input  logic [1:0]                  kv_load_beat,
+  input  logic                        qdo_load_valid,
   output logic                        acc_valid,
   output logic [31:0]                 acc_wdata,
 
@@ -53,11 +54,12 @@ module abe_tile
   logic         reset_n;
   logic [255:0] in_qdo;
   logic [255:0] in_dq;
-  logic [255:0] in_kv;
+  logic [63:0]  in_kv;
   logic         in_kv_valid;
   logic         in_kv_set;
   logic [1:0]   in_kv_field;
-  logic         in_kv_half;
+  logic [1:0]   in_kv_beat;
+  logic         in_qdo_load;
   logic         in_frame;
   logic         in_pair_valid;
   logic         in_first;
@@ -76,7 +78,8 @@ module abe_tile
     in_kv_valid <= kv_load_valid;
     in_kv_set <= kv_load_set;
     in_kv_field <= kv_load_field;
-    in_kv_half <= kv_load_half;
+    in_kv_beat <= kv_load_beat;
+    in_qdo_load <= qdo_load_valid;
     in_frame <= seq_frame;
     in_pair_valid <= seq_pair_valid;
     in_first <= seq_first;
@@ -166,7 +169,8 @@ module abe_tile
     .kv_load_valid      (in_kv_valid),
     .kv_load_set        (in_kv_set),
     .kv_load_field      (in_kv_field),
-    .kv_load_half       (in_kv_half),
+    .kv_load_beat       (in_kv_beat),
+    .qdo_load_valid     (in_qdo_load),
     .kv_rdata           (in_kv),
     .bc_p               (in_bc_p),
     .bc_ds              (in_bc_ds),
@@ -274,6 +278,9 @@ module abe_tile
 
   loop_depth: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     !((loop_count == 2'd2) && part_valid && !in_bc_valid));
+
+  one_load_kind: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+    !(in_kv_valid && in_qdo_load));
 
   slot_overflow: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
     issue |-> ((pairs_in_flight < 3'(TILE_PAIR_SLOTS)) || pair_done));

@@ -13,8 +13,9 @@ module abe_tile_operands
   input  logic                              kv_load_valid,
   input  logic                              kv_load_set,
   input  logic [1:0]                        kv_load_field,
-  input  logic                              kv_load_half,
-  input  logic [255:0]                      kv_rdata,
+  input  logic [1:0]                        kv_load_beat,
+  input  logic                              qdo_load_valid,
+  input  logic [63:0]                       kv_rdata,
   input  logic [15:0]                       bc_p,
   input  logic [15:0]                       bc_ds,
 
@@ -108,47 +109,58 @@ module abe_tile_operands
   end
 
   // OPERAND SETS
+  // Beat b of k or v fills half b mod 2. Beat b of dK or dV fills dims 2b
+  // and 2b + 1.
   logic [127:0]     set_k [2];
   logic [127:0]     set_v [2];
   logic [7:0][31:0] set_dk [2];
   logic [7:0][31:0] set_dv [2];
-  logic [127:0]     load_half;
-
-  assign load_half = kv_load_half ? kv_rdata[255:128] : kv_rdata[127:0];
 
   for (genvar s = 0; s < 2; s++) begin : g_set
-    logic         k_clk;
-    logic         v_clk;
     logic [127:0] k;
     logic [127:0] v;
     logic         load_set;
-    logic load_dk;
-    logic load_dv;
+    logic         load_k;
+    logic         load_v;
+    logic         load_dk;
+    logic         load_dv;
 
     assign load_set = kv_load_valid && (kv_load_set == 1'(s));
+    assign load_k = load_set && (kv_load_field == 2'd0);
+    assign load_v = load_set && (kv_load_field == 2'd1);
     assign load_dk = load_set && (kv_load_field == 2'd2);
     assign load_dv = load_set && (kv_load_field == 2'd3);
 
-    abe_clock_gate u_k_gate (
-      .clk         (clk),
-      .enable      (load_set && (kv_load_field == 2'd0)),
-      .test_enable (scan_en),
-      .gated_clk   (k_clk)
-    );
+    for (genvar h = 0; h < 2; h++) begin : g_half
+      logic        k_clk;
+      logic        v_clk;
+      logic [63:0] k_half;
+      logic [63:0] v_half;
 
-    abe_clock_gate u_v_gate (
-      .clk         (clk),
-      .enable      (load_set && (kv_load_field == 2'd1)),
-      .test_enable (scan_en),
-      .gated_clk   (v_clk)
-    );
+      abe_clock_gate u_k_gate (
+        .clk         (clk),
+        .enable      (load_k && (kv_load_beat[0] == 1'(h))),
+        .test_enable (scan_en),
+        .gated_clk   (k_clk)
+      );
 
-    always_ff @(posedge k_clk) begin
-      k <= load_half;
-    end
+      abe_clock_gate u_v_gate (
+        .clk         (clk),
+        .enable      (load_v && (kv_load_beat[0] == 1'(h))),
+        .test_enable (scan_en),
+        .gated_clk   (v_clk)
+      );
 
-    always_ff @(posedge v_clk) begin
-      v <= load_half;
+      always_ff @(posedge k_clk) begin
+        k_half <= kv_rdata;
+      end
+
+      always_ff @(posedge v_clk) begin
+        v_half <= kv_rdata;
+      end
+
+      assign k[64 * h +: 64] = k_half;
+      assign v[64 * h +: 64] = v_half;
     end
 
     assign set_k[s] = k;
@@ -164,29 +176,31 @@ module abe_tile_operands
       logic [31:0] dk;
       logic [31:0] dv;
       logic        result_here;
+      logic        beat_here;
 
       assign result_here = result_valid && (result_set == 1'(s)) && (result_index == TILE_INDEX_BITS'(INDEX));
+      assign beat_here = kv_load_beat == 2'(d / 2);
 
       abe_clock_gate u_dk_gate (
         .clk         (clk),
-        .enable      (load_dk || (result_here && (result_kind == 2'(KIND_DK)))),
+        .enable      ((load_dk && beat_here) || (result_here && (result_kind == 2'(KIND_DK)))),
         .test_enable (scan_en),
         .gated_clk   (dk_clk)
       );
 
       abe_clock_gate u_dv_gate (
         .clk         (clk),
-        .enable      (load_dv || (result_here && (result_kind == 2'(KIND_DV)))),
+        .enable      ((load_dv && beat_here) || (result_here && (result_kind == 2'(KIND_DV)))),
         .test_enable (scan_en),
         .gated_clk   (dv_clk)
       );
 
       always_ff @(posedge dk_clk) begin
-        dk <= load_dk ? kv_rdata[32 * d +: 32] : lane_sum[LANE];
+        dk <= load_dk ? kv_rdata[32 * (d % 2) +: 32] : lane_sum[LANE];
       end
 
       always_ff @(posedge dv_clk) begin
-        dv <= load_dv ? kv_rdata[32 * d +: 32] : lane_sum[LANE];
+        dv <= load_dv ? kv_rdata[32 * (d % 2) +: 32] : lane_sum[LANE];
       end
 
       assign set_dk[s][d] = dk;
@@ -247,7 +261,9 @@ module abe_tile_operands
   // dq_wdata is loaded dimension by dimension as the lanes finish, and is
   // written by the top only in the send cycle of a frame. A row that starts
   // while the previous one still waits for that cycle goes to the hold
-  // register and moves into dq_wdata at the end of the send cycle.
+  // register and moves into dq_wdata at the end of the send cycle. In idle,
+  // Q/dO row beats load dq_wdata a quarter at a time, since it is also the
+  // write data of the Q/dO memory.
   logic             dq_write;
   logic             row_start;
   logic             row_end;
@@ -298,16 +314,18 @@ module abe_tile_operands
     localparam int INDEX = d / LANES;
 
     logic        written;
+    logic        row_beat;
     logic        out_clk;
     logic        hold_clk;
     logic [31:0] out_word;
     logic [31:0] hold_word;
 
     assign written = dq_write && (result_index == TILE_INDEX_BITS'(INDEX));
+    assign row_beat = qdo_load_valid && (kv_load_beat == 2'(d / 2));
 
     abe_clock_gate u_out_gate (
       .clk         (clk),
-      .enable      (move || (written && !to_hold)),
+      .enable      (move || (written && !to_hold) || row_beat),
       .test_enable (scan_en),
       .gated_clk   (out_clk)
     );
@@ -320,7 +338,13 @@ module abe_tile_operands
     );
 
     always_ff @(posedge out_clk) begin
-      out_word <= (move && !written) ? hold_word : lane_sum[LANE];
+      if (qdo_load_valid) begin
+        out_word <= kv_rdata[32 * (d % 2) +: 32];
+      end else if (move && !written) begin
+        out_word <= hold_word;
+      end else begin
+        out_word <= lane_sum[LANE];
+      end
     end
 
     always_ff @(posedge hold_clk) begin
@@ -336,6 +360,9 @@ module abe_tile_operands
 
   dq_out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     move |-> !(dq_write && !to_hold));
+
+  dq_row_load_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    qdo_load_valid |-> !(move || dq_write || out_busy || hold_busy));
 
   // WRITE-BACK
   always_ff @(posedge clk) begin

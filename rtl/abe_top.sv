@@ -49,6 +49,7 @@ module abe_top
   logic                   cmp_we;
   logic [1:0]             cmp_mem;
   logic [7:0]             cmp_addr;
+  logic [1:0]             cmp_beat;
   logic [255:0]           cmp_wdata;
   logic [1:0][8:0]        buf_words;
   logic                   send_start;
@@ -63,10 +64,13 @@ module abe_top
   logic [TILES-1:0]       kv_load_valid;
   logic                   kv_load_set;
   logic [1:0]             kv_load_field;
+  logic [1:0]             kv_load_beat;
+  logic [TILES-1:0]       qdo_load_valid;
+  logic                   row_beat_valid;
+  logic [63:0]            row_beat_data;
   logic                   qdo_ce;
   logic [5:0]             qdo_addr;
   logic [TILES-1:0]       qdo_we;
-  logic [255:0]           qdo_wdata;
   logic                   dq_ce;
   logic                   dq_we;
   logic [5:0]             dq_addr;
@@ -95,7 +99,7 @@ module abe_top
   logic [TILES-1:0][255:0] dq_rdata;
   logic [TILES-1:0]        dq_wvalid;
   logic [TILES-1:0][255:0] dq_wdata;
-  logic [255:0]            kv_rdata;
+  logic [63:0]             kv_rdata;
   logic [TILES-1:0]        acc_valid;
   logic [TILES-1:0][31:0]  acc_wdata;
   logic [TILES-1:0]        part_valid;
@@ -256,45 +260,48 @@ module abe_top
 
   // BLOCK BUFFER
   abe_block_buffer u_block_buffer (
-    .clk           (core_clk),
-    .rst_n         (core_rst_sync_n),
-    .test_mode     (test_mode),
-    .scan_en       (scan_en),
-    .cmp_valid     (cmp_valid),
-    .cmp_we        (cmp_we),
-    .cmp_mem       (cmp_mem),
-    .cmp_addr      (cmp_addr),
-    .cmp_wdata     (cmp_wdata),
-    .kv_rdata      (kv_rdata),
-    .buf_words     (buf_words),
-    .send_start    (send_start),
-    .send_buf      (send_buf),
-    .xchg_busy     (xchg_busy),
-    .xchg_abort    (run_abort),
-    .blk_wr_valid  (blk_wr_valid),
-    .blk_wr_ready  (blk_wr_ready),
-    .blk_wr_run    (blk_wr_run),
-    .blk_wr_buf    (blk_wr_buf),
-    .blk_wr_word   (blk_wr_word),
-    .blk_wr_data   (blk_wr_data),
-    .snd_valid     (snd_valid),
-    .snd_ready     (snd_ready),
-    .snd_first     (snd_first),
-    .snd_data      (snd_data),
-    .rdb_valid     (rdb_valid),
-    .rdb_ready     (rdb_ready),
-    .rdb_buf       (rdb_buf),
-    .rdb_word      (rdb_word),
-    .rdb_rvalid    (rdb_rvalid),
-    .rdb_rdata     (),
-    .bist_en       (bist_en),
-    .bist_ce       (bist_ce),
-    .bist_we       (bist_we),
-    .bist_addr     (bist_addr),
-    .bist_wbit     (bist_wbit),
-    .bist_check    (bist_check),
-    .bist_ebit     (bist_ebit),
-    .bist_mismatch (bist_mismatch[19:17])
+    .clk            (core_clk),
+    .rst_n          (core_rst_sync_n),
+    .test_mode      (test_mode),
+    .scan_en        (scan_en),
+    .cmp_valid      (cmp_valid),
+    .cmp_we         (cmp_we),
+    .cmp_mem        (cmp_mem),
+    .cmp_addr       (cmp_addr),
+    .cmp_beat       (cmp_beat),
+    .cmp_wdata      (cmp_wdata),
+    .row_beat_valid (row_beat_valid),
+    .row_beat_data  (row_beat_data),
+    .kv_rdata       (kv_rdata),
+    .buf_words      (buf_words),
+    .send_start     (send_start),
+    .send_buf       (send_buf),
+    .xchg_busy      (xchg_busy),
+    .xchg_abort     (run_abort),
+    .blk_wr_valid   (blk_wr_valid),
+    .blk_wr_ready   (blk_wr_ready),
+    .blk_wr_run     (blk_wr_run),
+    .blk_wr_buf     (blk_wr_buf),
+    .blk_wr_word    (blk_wr_word),
+    .blk_wr_data    (blk_wr_data),
+    .snd_valid      (snd_valid),
+    .snd_ready      (snd_ready),
+    .snd_first      (snd_first),
+    .snd_data       (snd_data),
+    .rdb_valid      (rdb_valid),
+    .rdb_ready      (rdb_ready),
+    .rdb_buf        (rdb_buf),
+    .rdb_word       (rdb_word),
+    .rdb_rvalid     (rdb_rvalid),
+    .rdb_rdata      (),
+    .bist_en        (bist_en),
+    .bist_ce        (bist_ce),
+    .bist_we        (bist_we),
+    .bist_addr      (bist_addr),
+    .bist_wbit      (bist_wbit),
+    .bist_check     (bist_check),
+    .bist_ebit      (bist_ebit),
+    .bist_mismatch  (bist_mismatch[19:17])
   );
 
   // SEQUENCER
@@ -311,6 +318,7 @@ module abe_top
     .cmp_we         (cmp_we),
     .cmp_mem        (cmp_mem),
     .cmp_addr       (cmp_addr),
+    .cmp_beat       (cmp_beat),
     .cmp_wdata      (cmp_wdata),
     .buf_words      (buf_words),
     .send_start     (send_start),
@@ -325,13 +333,16 @@ module abe_top
     .kv_load_valid  (kv_load_valid),
     .kv_load_set    (kv_load_set),
     .kv_load_field  (kv_load_field),
+    .kv_load_beat   (kv_load_beat),
+    .qdo_load_valid (qdo_load_valid),
+    .row_beat_valid (row_beat_valid),
+    .row_beat_data  (row_beat_data),
     .acc_valid      (acc_valid),
     .acc_wdata      (acc_wdata),
     .dq_wvalid      (dq_wvalid),
     .qdo_ce         (qdo_ce),
     .qdo_addr       (qdo_addr),
     .qdo_we         (qdo_we),
-    .qdo_wdata      (qdo_wdata),
     .dq_ce          (dq_ce),
     .dq_we          (dq_we),
     .dq_addr        (dq_addr),
@@ -408,6 +419,8 @@ module abe_top
   );
 
   // Q/dO MEMORIES
+  // A row load reaches memory t through tile t's dq_wdata, which the
+  // sequencer fills beat by beat before the write.
   for (genvar t = 0; t < TILES; t++) begin : u_qdo
     abe_sram_64x256 u_qdo (
       .clk           (core_clk),
@@ -416,7 +429,7 @@ module abe_top
       .ce            (qdo_ce),
       .we            (qdo_we[t]),
       .addr          (qdo_addr),
-      .wdata         (qdo_wdata),
+      .wdata         (dq_wdata[t]),
       .rdata         (qdo_rdata[t]),
       .bist_en       (bist_en),
       .bist_ce       (bist_ce),
@@ -531,7 +544,8 @@ module abe_top
       .kv_load_valid  (kv_load_valid[t]),
       .kv_load_set    (kv_load_set),
       .kv_load_field  (kv_load_field),
-      .kv_load_half   (1'(t % 2)),
+      .kv_load_beat   (kv_load_beat),
+      .qdo_load_valid (qdo_load_valid[t]),
       .acc_valid      (acc_valid[t]),
       .acc_wdata      (acc_wdata[t]),
       .seq_frame      (seq_frame),
@@ -547,6 +561,12 @@ module abe_top
       .bc_p           (bc_p),
       .bc_ds          (bc_ds)
     );
+  end
+
+  // CHECKS
+  for (genvar t = 0; t < TILES; t++) begin : u_check
+    qdo_row_data: assert property (@(posedge core_clk) disable iff (core_rst_sync_n !== 1'b1)
+      qdo_we[t] |-> (dq_wdata[t] == row_wdata));
   end
 
   // TOP SCAN OUTPUTS

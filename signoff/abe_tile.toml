@@ -23,7 +23,7 @@ input_ns = [0.1, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["seq_*", "kv_load_*", "bc_*", "rst_n", "test_mode", "scan_en", "scan_in"]
+name = ["seq_*", "kv_load_*", "qdo_load_valid", "bc_*", "rst_n", "test_mode", "scan_en", "scan_in"]
 input_ns = [0.04, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 

@@ -28,7 +28,7 @@ if {$::env(DESIGN_NAME) eq "abe_tile"} {
     [ports dq_rdata*] \
     [concat [ports dq_wvalid] [ports dq_wdata*]] \
     [ports kv_rdata*] \
-    [concat [ports kv_load_*] [ports seq_*] [ports bc_*] [ports part_*] [ports acc_*]] \
+    [concat [ports kv_load_*] [ports qdo_load_valid] [ports seq_*] [ports bc_*] [ports part_*] [ports acc_*]] \
   ]
   set total 0
   foreach group $groups {
