@@ -16,7 +16,7 @@ TOP_RTL := $(call design_files,design.json)
 TILE_SDC_FILES := constraints/abe_tile_func.sdc constraints/abe_derates.tcl constraints/abe_tile_ports.tcl
 TOP_SDC_FILES := constraints/abe_top_func.sdc constraints/abe_derates.tcl constraints/abe_top_ports.tcl
 PLACE_TCL := flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/common/checks.tcl
-FLOORPLAN_TCL := $(filter-out $(PLACE_TCL) flow/common/abstract.tcl,$(sort $(wildcard flow/common/*.tcl)))
+FLOORPLAN_TCL := $(filter-out $(PLACE_TCL),$(sort $(wildcard flow/common/*.tcl)))
 
 # Cells with no scan twin stay out of repair as well as synthesis. The top's
 # repair buffers stay out of SLVT, which they would otherwise carry past the
@@ -84,7 +84,7 @@ TILE_VIEWS := $(TILE)/abstract/abe_tile.lef $(TILE)/abstract/abe_tile_slow.lib \
 $(TOP)/stamps/synth: FORCE $(TILE)/abstract/abe_tile.lef
 	$(call stamp,$(TOP_RTL) $(TOP_SDC_FILES) tools/synth.tcl $(TILE)/abstract/abe_tile_slow.lib,threads $(FLOW_THREADS))
 
-# The top reads the placed tile's slow view in place of its RTL.
+# The top reads the routed tile's slow view in place of its RTL.
 $(TOP)/synth/abe_top.v: $(TOP)/stamps/synth
 	rm -rf $(TOP)/synth && mkdir -p $(TOP)/synth
 	printf '%s\n' $(addprefix $(CURDIR)/,$(TOP_RTL)) > $(TOP)/synth/files.txt
@@ -128,20 +128,6 @@ $(TILE)/results/2_floorplan.odb: $(TILE)/stamps/floorplan
 $(TILE)/results/3_place.odb: $(TILE)/stamps/place $(TILE)/results/2_floorplan.odb
 	$(call place_recipe,abe_tile)
 
-# TILE VIEWS
-# Each corner's view is written in a session of its own, from the placed
-# constraints without the driving cells, which would count into every arc.
-$(TILE)/abstract/abe_tile.lef: $(TILE)/results/3_place.odb
-	rm -rf $(TILE)/abstract && mkdir -p $(TILE)/abstract
-	grep -v set_driving_cell $(TILE)/results/3_place.sdc > $(TILE)/abstract/abe_tile.sdc
-	for corner in slow typical fast; do \
-	  cd $(TILE) && ABE_CORNER=$$corner ABE_VIEWS=$(TILE)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
-	    $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/abstract.tcl \
-	    > $(TILE)/abstract/$$corner.log 2>&1 || { tail -20 $(TILE)/abstract/$$corner.log; exit 1; }; \
-	done
-
-$(TILE)/abstract/abe_tile_slow.lib $(TILE)/abstract/abe_tile_typical.lib $(TILE)/abstract/abe_tile_fast.lib: $(TILE)/abstract/abe_tile.lef
-
 $(TOP)/stamps/floorplan: FORCE $(TOP)/synth/abe_top.v $(TILE)/abstract/abe_tile.lef
 	$(call stamp,$(TOP)/synth/abe_top.v $(TOP_SDC_FILES) flow/abe_top/config.mk $(FLOORPLAN_TCL) tools/flow.mk $(TILE_VIEWS),)
 
@@ -177,49 +163,65 @@ space := $(empty) $(empty)
 EQ_LIBS = $(foreach vt,L R SL,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)VT_SS_nldm_*.lib*)))
 
 # BACK END
-# The tile's clock tree, routes and final stage, each from the database of the
-# stage before. A stage's stamp adds its own scripts to the stamp before it.
-TILE_CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/timing_report.tcl
-TILE_ROUTE_TCL := flow/common/route_report.tcl flow/common/final_timing.tcl
+# Each level's clock tree, routes and final stage, each from the database of
+# the stage before. A stage's stamp adds its own scripts to the stamp before it.
+CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/timing_report.tcl
+ROUTE_TCL := flow/common/route_report.tcl flow/common/final_timing.tcl
 # The back end's scripts stay out of the floorplan's stamp.
-FLOORPLAN_TCL := $(filter-out $(TILE_CTS_TCL) $(TILE_ROUTE_TCL) flow/common/views.tcl flow/common/picture.tcl,$(FLOORPLAN_TCL))
+FLOORPLAN_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) flow/common/views.tcl flow/common/picture.tcl,$(FLOORPLAN_TCL))
 
-$(TILE)/stamps/cts: FORCE $(TILE)/stamps/place
-	$(call stamp,$(TILE)/stamps/place $(TILE_CTS_TCL),)
+define back_end
+$(BUILD)/$(1)/stamps/cts: FORCE $(BUILD)/$(1)/stamps/place
+	$$(call stamp,$(BUILD)/$(1)/stamps/place $(CTS_TCL),)
 
-$(TILE)/stamps/route: FORCE $(TILE)/stamps/cts
-	$(call stamp,$(TILE)/stamps/cts $(TILE_ROUTE_TCL),)
+$(BUILD)/$(1)/stamps/route: FORCE $(BUILD)/$(1)/stamps/cts
+	$$(call stamp,$(BUILD)/$(1)/stamps/cts $(ROUTE_TCL),)
 
-$(TILE)/results/4_cts.odb: $(TILE)/stamps/cts $(TILE)/results/3_place.odb
-	$(call orfs,abe_tile,do-cts)
+$(BUILD)/$(1)/results/4_cts.odb: $(BUILD)/$(1)/stamps/cts $(BUILD)/$(1)/results/3_place.odb
+	$$(call orfs,$(1),do-cts)
 
 # Global routing stops on overflow, so detailed routing starts only without it.
-$(TILE)/results/5_1_grt.odb: $(TILE)/stamps/route $(TILE)/results/4_cts.odb
-	$(call orfs,abe_tile,do-5_1_grt)
+$(BUILD)/$(1)/results/5_1_grt.odb: $(BUILD)/$(1)/stamps/route $(BUILD)/$(1)/results/4_cts.odb
+	$$(call orfs,$(1),do-5_1_grt)
 
-$(TILE)/results/5_route.odb: $(TILE)/results/5_1_grt.odb
-	$(call orfs,abe_tile,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+$(BUILD)/$(1)/results/5_route.odb: $(BUILD)/$(1)/results/5_1_grt.odb
+	$$(call orfs,$(1),do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
 
-$(TILE)/results/6_final.gds: $(TILE)/results/5_route.odb
-	$(call orfs,abe_tile,do-finish do-gds)
+$(BUILD)/$(1)/results/6_final.gds: $(BUILD)/$(1)/results/5_route.odb
+	$$(call orfs,$(1),do-finish do-gds)
+endef
 
-# ROUTED TILE VIEWS
-# They take the placed views' place, where the top reads them. Each corner is
-# written in a session of its own, from the final constraints without the
-# driving cells, which would count into every arc.
-$(TILE)/abstract/routed: $(TILE)/results/6_final.gds flow/common/views.tcl
-	mkdir -p $(TILE)/abstract
+$(eval $(call back_end,abe_tile))
+$(eval $(call back_end,abe_top))
+
+# The top's final stage merges the routed tile.
+$(TOP)/results/6_final.gds: $(TILE)/results/6_final.gds
+
+# TILE VIEWS
+# The top reads the routed tile. Each corner's view is written in a session of
+# its own, from the final constraints without the driving cells, which would
+# count into every arc.
+$(TILE)/abstract/abe_tile.lef: $(TILE)/results/6_final.gds flow/common/views.tcl
+	rm -rf $(TILE)/abstract && mkdir -p $(TILE)/abstract
 	grep -v set_driving_cell $(TILE)/results/6_final.sdc > $(TILE)/abstract/abe_tile.sdc
 	for corner in slow typical fast; do \
 	  cd $(TILE) && ABE_CORNER=$$corner ABE_VIEWS=$(TILE)/abstract PLATFORM_DIR=$(PLATFORM_DIR) \
 	    $(LAYOUT_EXE) -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/views.tcl \
 	    > $(TILE)/abstract/$$corner.log 2>&1 || { tail -20 $(TILE)/abstract/$$corner.log; exit 1; }; \
 	done
-	touch $@
 
-# LAYOUT PICTURE
+$(TILE)/abstract/abe_tile_slow.lib $(TILE)/abstract/abe_tile_typical.lib $(TILE)/abstract/abe_tile_fast.lib: $(TILE)/abstract/abe_tile.lef
+
+# LAYOUT PICTURES
 doc/images/abe_tile.png: $(TILE)/results/6_final.gds flow/common/picture.tcl
 	mkdir -p doc/images
 	cd $(TILE) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABE_DEF=results/6_final.def \
-	  ABE_IMAGE=$(CURDIR)/$@ ABE_WIDTH=540 \
+	  ABE_IMAGE=$(CURDIR)/$@ ABE_WIDTH=540 ABE_LEFS= \
 	  openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/picture.tcl > $(TILE)/logs/picture.log 2>&1
+
+doc/images/abe_top.png: $(TOP)/results/6_final.gds flow/common/picture.tcl
+	mkdir -p doc/images
+	cd $(TOP) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABE_DEF=results/6_final.def \
+	  ABE_IMAGE=$(CURDIR)/$@ ABE_WIDTH=800 \
+	  ABE_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_256x256.lef fakeram7_128x64.lef) $(TILE)/abstract/abe_tile.lef" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/picture.tcl > $(TOP)/logs/picture.log 2>&1
