@@ -47,6 +47,7 @@ ci: place-tile eqcheck-tile early check-floorplan
 
 # BACK END
 .PHONY: cts-tile route-tile gds-tile views-tile picture-tile signoff-tile model test-checks
+.PHONY: cts-top route-top gds-top picture-top signoff-top
 
 cts-tile: $(TILE)/results/4_cts.odb
 
@@ -54,13 +55,27 @@ route-tile: $(TILE)/results/5_route.odb
 
 gds-tile: $(TILE)/results/6_final.gds
 
-views-tile: $(TILE)/abstract/routed
+views-tile: $(TILE)/abstract/abe_tile.lef
 
 picture-tile: doc/images/abe_tile.png
+
+cts-top: $(TOP)/results/4_cts.odb
+
+route-top: $(TOP)/results/5_route.odb
+
+gds-top: $(TOP)/results/6_final.gds
+
+picture-top: doc/images/abe_top.png
+
+# The top's sign-off reads all eight tiles, so it runs on fewer threads.
+SIGNOFF_THREADS ?= 4
 
 # SIGNOFF_ARGS takes --record or --only for a run between layouts.
 signoff-tile: gds-tile
 	signoff run signoff/abe_tile.toml -j $(FLOW_THREADS) --out build/signoff/abe_tile $(SIGNOFF_ARGS)
+
+signoff-top: gds-top $(MACRO_VIEWS)
+	signoff run signoff/abe_top.toml -j $(SIGNOFF_THREADS) --out build/signoff/abe_top $(SIGNOFF_ARGS)
 
 model:
 	sh scripts/install_model_tools.sh && $(MAKE) -C murphi

@@ -18,6 +18,12 @@ if {![info exists ::env(ABE_FREE_TEST_INPUTS)]} {
   set_case_analysis 0 [get_ports scan_en]
   # The BIST is idle in functional mode.
   set_case_analysis 0 [get_ports mbist_en]
+} else {
+  # The free test inputs count from the core clock's mean arrival, which a
+  # bound with the trees left out would charge to their fab_clk registers.
+  # Every sign-off mode holds these inputs by case analysis, so the flow
+  # leaves their fab_clk paths out too.
+  set_false_path -from [get_ports {test_mode scan_en mbist_en}] -to [get_clocks fab_clk]
 }
 
 source [file join [file dirname [info script]] abe_derates.tcl]

@@ -9,6 +9,14 @@ export VERILOG_FILES = $(ABE_BUILD)/abe_top/synth/abe_top.v
 export SDC_FILE = $(PROJECT_ROOT)/constraints/abe_top_func.sdc
 export ASAP7_USE_VT = RVT LVT SLVT
 export CORNER = WC
+# Setup is repaired at the slow corner and hold at both. The fakeram views are
+# typical only and stand in both corners.
+export CORNERS = slow fast
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                    $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/abe_tile_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(TILE_VIEWS)/abe_tile_fast.lib
 export TILE_VIEWS = $(ABE_BUILD)/abe_tile/abstract
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
@@ -60,9 +68,22 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.t
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl
 
 # CLOCK TREE
+export PRE_CTS_TCL = $(PROJECT_ROOT)/flow/common/cts.tcl
+export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
+  -root_buf BUFx16f_ASAP7_75t_L -max_skew 30 -max_slew 60 -repair_clock_nets
 export SKIP_CTS_REPAIR_TIMING = 1
 export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# ROUTING
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
+
+# FINAL STAGE
+# The tile's GDS goes into the top's. The fakerams have no GDS and stay
+# empty cells.
+export ADDITIONAL_GDS = $(ABE_BUILD)/abe_tile/results/6_final.gds
+export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
 
 # REPORTS
 export SKIP_REPORT_METRICS = 1
