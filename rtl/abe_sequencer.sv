@@ -241,6 +241,23 @@ module abe_sequencer
   end
 
   // OPERAND SETS
+  // A set counts as loaded one cycle after its last read, so that the last
+  // beat reaches the tile before the key's first pair.
+  logic fetch_last;
+  logic fetch_last_set;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fetch_last <= 1'b0;
+    end else begin
+      fetch_last <= fetch_read && (fetch_word == 5'd23) && (fetch_beat == 2'd3);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_last_set <= fetch_key[0];
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       set_loaded <= 2'b00;
@@ -250,8 +267,8 @@ module abe_sequencer
       if (issue && (issue_row == 6'd63)) begin
         set_loaded[issue_key[0]] <= 1'b0;
       end
-      if (fetch_read && (fetch_word == 5'd23) && (fetch_beat == 2'd3)) begin
-        set_loaded[fetch_key[0]] <= 1'b1;
+      if (fetch_last) begin
+        set_loaded[fetch_last_set] <= 1'b1;
       end
     end
   end
