@@ -16,8 +16,11 @@ module buffer_tb;
   logic            cmp_we = 1'b0;
   logic [1:0]      cmp_mem = '0;
   logic [7:0]      cmp_addr = '0;
+  logic [1:0]      cmp_beat = '0;
   logic [255:0]    cmp_wdata = '0;
-  logic [255:0]    kv_rdata;
+  logic            row_beat_valid = 1'b0;
+  logic [63:0]     row_beat_data = '0;
+  logic [63:0]     kv_rdata;
   logic [1:0][8:0] buf_words;
   logic            send_start = 1'b0;
   logic            send_buf = 1'b0;
@@ -50,7 +53,10 @@ module buffer_tb;
     .cmp_we       (cmp_we),
     .cmp_mem      (cmp_mem),
     .cmp_addr     (cmp_addr),
+    .cmp_beat     (cmp_beat),
     .cmp_wdata    (cmp_wdata),
+    .row_beat_valid(row_beat_valid),
+    .row_beat_data(row_beat_data),
     .kv_rdata     (kv_rdata),
     .buf_words    (buf_words),
     .send_start   (send_start),
@@ -103,46 +109,65 @@ module buffer_tb;
   int           compute_buffer = 1;  // compute stays off the exchange buffer
   bit           compute_on = 0;
   bit           compute_reads_only = 0;
+  bit           rows_on = 0;
 
-  // COMPUTE TRAFFIC
-  // Reads are checked two cycles after issue, writes go to the model at once.
-  bit           read_issued = 0;
-  bit           read_check = 0;
-  logic [255:0] read_expected;
-  logic [255:0] read_expected_q;
-  string        read_what;
-  string        read_what_q;
+  // COMPUTE TRAFFIC AND ROW BEATS
+  // kv_rdata is checked in the second cycle after a read and in the cycle
+  // after a row beat. Writes go to the model at once. Row beats come only
+  // while compute is off, as row loads do in idle.
+  int           cycle = 0;
+  bit           expect_valid [4] = '{default: 1'b0};
+  logic [63:0]  expect_value [4];
+  string        expect_what [4];
+  bit           read_before = 0;
 
-  // Prefetch of a buffer being refilled: word b is read once buf_words exceeds b.
+  // Prefetch of a buffer being refilled: word b is read once buf_words exceeds b,
+  // four times in a row for its four beats.
   int           fetch_word = -1;
+  int           fetch_beat = 0;
   int           fetch_buffer = 0;
-  bit           fetch_issued = 0;
+
+  task automatic expect_beat(int delay, logic [63:0] value, string what);
+    expect_valid[(cycle + delay) % 4] = 1'b1;
+    expect_value[(cycle + delay) % 4] = value;
+    expect_what[(cycle + delay) % 4] = what;
+  endtask
 
   always @(posedge clk) begin
+    bit read_now;
     cmp_valid <= 1'b0;
     cmp_we <= 1'b0;
-    if (read_check) begin
+    row_beat_valid <= 1'b0;
+    cmp_beat <= 2'($urandom);
+    if (expect_valid[cycle % 4]) begin
       checks++;
-      if (kv_rdata !== read_expected_q) begin
-        fail($sformatf("kv_rdata %h, expected %h (%s)", kv_rdata, read_expected_q, read_what_q));
+      if (kv_rdata !== expect_value[cycle % 4]) begin
+        fail($sformatf("kv_rdata %h, expected %h (%s)", kv_rdata, expect_value[cycle % 4], expect_what[cycle % 4]));
       end
     end
-    read_check = read_issued;
-    read_expected_q = read_expected;
-    read_what_q = read_what;
-    read_issued = 0;
-    fetch_issued = 0;
+    expect_valid[cycle % 4] = 1'b0;
+    cycle++;
+    read_now = 0;
 
     if (fetch_word >= 0 && fetch_word < BLOCK_WORDS && 32'(buf_words[fetch_buffer]) > fetch_word
         && $urandom_range(99) < 50) begin
       cmp_valid <= 1'b1;
       cmp_mem <= 2'((fetch_word / 8) % 3);
       cmp_addr <= {1'(fetch_buffer), 4'(fetch_word / 24), 3'(fetch_word % 8)};
-      read_issued = 1;
-      read_expected = incoming[fetch_word];
-      read_what = $sformatf("fetch of word %0d", fetch_word);
-      fetch_word++;
-      fetch_issued = 1;
+      cmp_beat <= 2'(fetch_beat);
+      read_now = 1;
+      expect_beat(2, incoming[fetch_word][64 * fetch_beat +: 64],
+                  $sformatf("fetch of word %0d beat %0d", fetch_word, fetch_beat));
+      fetch_beat = (fetch_beat + 1) % 4;
+      if (fetch_beat == 0) begin
+        fetch_word++;
+      end
+    end else if (rows_on && !compute_on && !read_before && $urandom_range(99) < 60) begin
+      logic [63:0] beat;
+      beat = {$urandom, $urandom};
+      row_beat_valid <= 1'b1;
+      row_beat_data <= beat;
+      expect_beat(1, beat, "row beat");
     end else if (compute_on && $urandom_range(99) < cmp_rate) begin
       int mem;
       int key;
@@ -160,11 +185,15 @@ module buffer_tb;
         cmp_we <= 1'b1;
         cmp_wdata <= model[compute_buffer][word];
       end else begin
-        read_issued = 1;
-        read_expected = model[compute_buffer][word];
-        read_what = $sformatf("read of buffer %0d word %0d", compute_buffer, word);
+        int beat;
+        beat = $urandom_range(3);
+        cmp_beat <= 2'(beat);
+        read_now = 1;
+        expect_beat(2, model[compute_buffer][word][64 * beat +: 64],
+                    $sformatf("read of buffer %0d word %0d beat %0d", compute_buffer, word, beat));
       end
     end
+    read_before = read_now;
   end
 
   // WRITE STREAM
@@ -312,6 +341,7 @@ module buffer_tb;
       model[buffer][w] = incoming[w];
     end
     fetch_word = -1;
+    fetch_beat = 0;
     write_stall = 0;
     send_stall = 0;
   endtask
@@ -321,6 +351,11 @@ module buffer_tb;
     void'($value$plusargs("cmp_rate=%d", cmp_rate));
     repeat (5) @(posedge clk);
     rst_n = 1'b1;
+
+    // row beats alone, from the first cycle after reset
+    rows_on = 1;
+    repeat (50) @(posedge clk);
+    rows_on = 0;
     repeat (5) @(posedge clk);
 
     // loads and read-out under compute reads
@@ -340,8 +375,10 @@ module buffer_tb;
     exchange(1, 70, 0, 0, "slow upstream");
     exchange(0, 0, 0, 1, "paused upstream");
     exchange(1, 30, 30, 0, "both stalling");
+    // read-out with row beats
     compute_on = 0;
     repeat (4) @(posedge clk);
+    rows_on = 1;
     read_out(0, "buffer 0 after exchanges");
     read_out(1, "buffer 1 after exchanges");
 
@@ -370,6 +407,7 @@ module buffer_tb;
     if (xchg_busy || snd_valid || buf_words[0] != 9'(BLOCK_WORDS)) begin
       fail("abort left the exchange running");
     end
+    rows_on = 0;
 
     // in-place rule broken on purpose: the check must fire
     if ($test$plusargs("bad_inplace")) begin

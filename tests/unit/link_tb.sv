@@ -101,8 +101,9 @@ module link_tb;
   logic                    cmp_we = 1'b0;
   logic [1:0]              cmp_mem = '0;
   logic [7:0]              cmp_addr = '0;
+  logic [1:0]              cmp_beat = '0;
   logic [255:0]            cmp_wdata = '0;
-  logic [255:0]            kv_rdata;
+  logic [63:0]             kv_rdata;
   logic [1:0][8:0]         buf_words;
   logic                    send_start = 1'b0;
   logic                    send_buf = 1'b0;
@@ -214,7 +215,10 @@ module link_tb;
     .cmp_we       (cmp_we),
     .cmp_mem      (cmp_mem),
     .cmp_addr     (cmp_addr),
+    .cmp_beat     (cmp_beat),
     .cmp_wdata    (cmp_wdata),
+    .row_beat_valid(1'b0),
+    .row_beat_data(64'd0),
     .kv_rdata     (kv_rdata),
     .buf_words    (buf_words),
     .send_start   (send_start),
@@ -428,9 +432,11 @@ module link_tb;
   int         settle = 0;
   int         refill_buffer = -1;
   bit         read_issued = 0;
+  bit         read_wait = 0;
   bit         read_check = 0;
-  logic [255:0] read_expected;
-  logic [255:0] read_expected_q;
+  logic [63:0] read_expected;
+  logic [63:0] read_expected_wait;
+  logic [63:0] read_expected_q;
   bit         run_seen = 0;
 
   always @(posedge core_clk) begin
@@ -438,12 +444,14 @@ module link_tb;
     cmp_valid <= 1'b0;
     cmp_we <= 1'b0;
 
-    // compute reads are checked two cycles after issue
+    // the beat of a compute read is on kv_rdata in the second cycle after the read
     if (read_check && kv_rdata !== read_expected_q) begin
       fail($sformatf("kv_rdata %h, expected %h", kv_rdata, read_expected_q));
     end
-    read_check = read_issued;
-    read_expected_q = read_expected;
+    read_check = read_wait;
+    read_expected_q = read_expected_wait;
+    read_wait = read_issued;
+    read_expected_wait = read_expected;
     read_issued = 0;
 
     if (!core_rst_n) begin
@@ -471,8 +479,11 @@ module link_tb;
           cmp_we <= 1'b1;
           cmp_wdata <= model_buffer[buffer][word];
         end else begin
+          int beat;
+          beat = $urandom_range(3);
+          cmp_beat <= 2'(beat);
           read_issued = 1;
-          read_expected = model_buffer[buffer][word];
+          read_expected = model_buffer[buffer][word][64 * beat +: 64];
         end
       end
 

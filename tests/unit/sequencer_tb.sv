@@ -13,6 +13,7 @@ module sequencer_tb;
   int errors = 0;
   int cycle = 0;
   int refill_interval = 3;
+  int refill_pause = 0;
   int steps_to_run = 3;
 
   always #(HALF_PERIOD) clk = !clk;
@@ -30,6 +31,7 @@ module sequencer_tb;
   logic             cmp_we;
   logic [1:0]       cmp_mem;
   logic [7:0]       cmp_addr;
+  logic [1:0]       cmp_beat;
   logic [255:0]     cmp_wdata;
   logic [1:0][8:0]  buf_words;
   logic             send_start;
@@ -44,13 +46,16 @@ module sequencer_tb;
   logic [7:0]       kv_load_valid;
   logic             kv_load_set;
   logic [1:0]       kv_load_field;
+  logic [1:0]       kv_load_beat;
+  logic [7:0]       qdo_load_valid;
+  logic             row_beat_valid;
+  logic [63:0]      row_beat_data;
   logic [7:0]       acc_valid;
   logic [7:0][31:0] acc_wdata;
   logic [7:0]       dq_wvalid;
   logic             qdo_ce;
   logic [5:0]       qdo_addr;
   logic [7:0]       qdo_we;
-  logic [255:0]     qdo_wdata;
   logic             dq_ce;
   logic             dq_we;
   logic [5:0]       dq_addr;
@@ -86,8 +91,12 @@ module sequencer_tb;
     return {4'hB, key[11:0], tile[2:0], index[3:0], 9'h011};
   endfunction
 
-  function automatic logic [255:0] qdo_row(int tile, int row);
-    return {8{tile[7:0], row[7:0], 16'h5A5A}};
+  function automatic logic [255:0] qdo_row(int tile, int row, int load);
+    logic [255:0] word;
+    for (int lane = 0; lane < 8; lane++) begin
+      word[32*lane +: 32] = {tile[3:0], row[5:0], lane[2:0], load[2:0], 16'h5A5A};
+    end
+    return word;
   endfunction
 
   // MEMORIES
@@ -97,13 +106,14 @@ module sequencer_tb;
   logic [255:0] block_mem[3][256];
   logic [7:0][255:0] qdo_rdata;
   logic [7:0][255:0] dq_rdata;
-  logic [7:0][255:0] dq_wdata;
-  logic [255:0] kv_rdata;
+  logic [7:0][255:0] dq_wdata;         // tile stand-ins' output registers
+  logic [255:0] block_rdata;
 
+  // Q/dO memory t takes its write data from tile t's dq_wdata.
   always @(posedge clk) begin
     for (int t = 0; t < 8; t++) begin
       if (qdo_ce && qdo_we[t]) begin
-        qdo_mem[t][qdo_addr] <= qdo_wdata;
+        qdo_mem[t][qdo_addr] <= dq_wdata[t];
       end else if (qdo_ce) begin
         qdo_rdata[t] <= qdo_mem[t][qdo_addr];
       end
@@ -121,14 +131,38 @@ module sequencer_tb;
     if (cmp_valid && cmp_we) begin
       block_mem[cmp_mem][cmp_addr] <= cmp_wdata;
     end else if (cmp_valid) begin
-      kv_rdata <= block_mem[cmp_mem][cmp_addr];
+      block_rdata <= block_mem[cmp_mem][cmp_addr];
+    end
+  end
+
+  // KV BUS REGISTER
+  // The block buffer loads the beat of a compute read in the cycle after the
+  // read, and a row beat in its own cycle. The register drives the tiles.
+  logic        block_read = 1'b0;
+  logic [1:0]  block_beat;
+  logic [63:0] kv_rdata;
+
+  always @(posedge clk) begin
+    block_read <= cmp_valid && !cmp_we;
+    block_beat <= cmp_beat;
+    if (block_read) begin
+      kv_rdata <= block_rdata[64 * block_beat +: 64];
+    end else if (row_beat_valid) begin
+      kv_rdata <= row_beat_data;
     end
   end
 
   // EXCHANGE STAND-IN
   // A sent buffer is checked whole, then refilled one word every
-  // refill_interval cycles with the next block in link order.
+  // refill_interval cycles with the next block in link order. In a run with
+  // late blocks the last word of key 0 waits at least 10,000 cycles more, so
+  // that it holds the operand fetch of key 0, and then for frame cycle e mod
+  // PAIR_CYCLES in exchange e. Over ten exchanges the last word of a key thus
+  // arrives in every cycle of a frame.
+  localparam int LATE_BLOCK_WAIT = 10000;
+
   int exchanges = 0;
+  int frame_cycle = -1;
   int refill_buf = -1;
   int refill_word = 0;
   int refill_id = 0;
@@ -173,8 +207,11 @@ module sequencer_tb;
       words_q[send_buf] <= 9'd0;
       busy_q <= 1'b1;
     end else if (refill_buf >= 0) begin
-      refill_timer--;
-      if (refill_timer == 0) begin
+      if (refill_timer > 0) begin
+        refill_timer--;
+      end
+      if (refill_timer == 0
+          && (refill_pause == 0 || refill_word != KEY_WORDS - 1 || frame_cycle == exchanges % PAIR_CYCLES)) begin
         int j;
         int f;
         int m;
@@ -185,6 +222,9 @@ module sequencer_tb;
         refill_word++;
         words_q[refill_buf] <= 9'(refill_word);
         refill_timer = refill_interval;
+        if (refill_word == KEY_WORDS - 1 && refill_pause > 0) begin
+          refill_timer += refill_pause;
+        end
         if (refill_word == 384) begin
           refill_buf = -1;
           busy_q <= 1'b0;
@@ -194,9 +234,12 @@ module sequencer_tb;
   end
 
   // TILE STAND-IN
+  // Each tile keeps the beats that it takes, and a Q/dO beat lands in its
+  // quarter of dq_wdata two cycles after it is on the tile ports.
   logic [255:0] loaded[8][2][4];
-  logic         field_loaded[8][2][4];
+  logic [3:0]   beats_loaded[8][2][4];
   logic         set_busy[8][2];
+  int           set_first_pair[2];  // cycle of the first pair of the set's key
   int           pairs = 0;
   int           issue_of_pair[$];
   int           row_of_pair[$];
@@ -206,9 +249,15 @@ module sequencer_tb;
   int           wb_tile_key[8];
   int           wb_word[8];
   int           step_start[$];
-  int           frame_cycle = -1;
   int           wb_seen = 0;
   int           rows_expected[$];
+  int           qdo_load = 0;       // Q/dO rows as of the last row loads
+  logic [7:0]   row_input_tile;     // Q/dO beat in the tile input registers
+  logic [1:0]   row_input_index;
+  logic [63:0]  row_input_word;
+  logic [7:0]   row_beat_tile;      // the same beat one cycle later, for dq_wdata
+  logic [1:0]   row_beat_index;
+  logic [63:0]  row_beat_word;
 
   function automatic int expected_id(int key);
     return key / 16 + 1;
@@ -218,6 +267,7 @@ module sequencer_tb;
     for (int t = 0; t < 8; t++) begin
       for (int field = 0; field < 4; field++) begin
         logic [255:0] expected;
+        logic [3:0]   beats;
         int j;
         int word;
         j = key % 16;
@@ -227,13 +277,16 @@ module sequencer_tb;
           default: word = 8 * j + t;
         endcase
         expected = block_word(expected_id(key), (field < 2) ? 0 : field - 1, word);
+        beats = 4'b1111;
         if (field < 2) begin
           expected = (t % 2 == 1) ? {128'd0, expected[255:128]} : {128'd0, expected[127:0]};
+          beats = 4'b0011;
         end
-        if (!field_loaded[t][set][field] || loaded[t][set][field] !== expected) begin
+        if (beats_loaded[t][set][field] !== beats || loaded[t][set][field][127:0] !== expected[127:0]
+            || (field >= 2 && loaded[t][set][field][255:128] !== expected[255:128])) begin
           if (errors < 40) begin
-            $display("ERROR cycle %0d: key %0d tile %0d set %0d field %0d not loaded or stale (%h)",
-                     cycle, key, t, set, field, loaded[t][set][field][31:0]);
+            $display("ERROR cycle %0d: key %0d tile %0d set %0d field %0d beats %b, expected %b, value %h, expected %h",
+                     cycle, key, t, set, field, beats_loaded[t][set][field], beats, loaded[t][set][field], expected);
           end
           errors++;
         end
@@ -245,6 +298,11 @@ module sequencer_tb;
     #1;
     dq_wvalid = '0;
     acc_valid = '0;
+    for (int t = 0; t < 8; t++) begin
+      if (row_beat_tile[t]) begin
+        dq_wdata[t][64 * row_beat_index +: 64] = row_beat_word;
+      end
+    end
     if (rst_n) begin
       // frames
       if (seq_frame) begin
@@ -264,19 +322,6 @@ module sequencer_tb;
         errors++;
       end
 
-      // operand loads
-      for (int t = 0; t < 8; t++) begin
-        if (kv_load_valid[t]) begin
-          if (set_busy[t][kv_load_set]) begin
-            $display("ERROR cycle %0d: tile %0d set %0d loaded before its write-back ended", cycle, t, kv_load_set);
-            errors++;
-          end
-          field_loaded[t][kv_load_set][kv_load_field] = 1'b1;
-          loaded[t][kv_load_set][kv_load_field] = (kv_load_field < 2) ?
-              ((t % 2 == 1) ? {128'd0, kv_rdata[255:128]} : {128'd0, kv_rdata[127:0]}) : kv_rdata;
-        end
-      end
-
       // pair issue
       if (seq_pair_valid) begin
         int key;
@@ -291,13 +336,14 @@ module sequencer_tb;
           errors++;
         end
         if (row == 0) begin
+          set_first_pair[key % 2] = cycle;
           check_operands(key, key % 2);
           for (int t = 0; t < 8; t++) begin
             set_busy[t][key % 2] = 1'b1;
           end
         end
         for (int t = 0; t < 8; t++) begin
-          if (qdo_rdata[t] !== qdo_row(t, row)) begin
+          if (qdo_rdata[t] !== qdo_row(t, row, qdo_load)) begin
             $display("ERROR cycle %0d: pair %0d tile %0d Q/dO row %h", cycle, pairs, t, qdo_rdata[t][31:0]);
             errors++;
           end
@@ -312,6 +358,24 @@ module sequencer_tb;
           last_bc[key % 2] = cycle + BC_DELAY;
         end
         pairs++;
+      end
+
+      // operand loads, which must come before the first pair of their key
+      for (int t = 0; t < 8; t++) begin
+        if (kv_load_valid[t]) begin
+          int part;
+          if (set_busy[t][kv_load_set] && set_first_pair[kv_load_set] == cycle) begin
+            $display("ERROR cycle %0d: tile %0d set %0d field %0d beat %0d comes with the first pair of its key", cycle, t,
+                     kv_load_set, kv_load_field, kv_load_beat);
+            errors++;
+          end else if (set_busy[t][kv_load_set]) begin
+            $display("ERROR cycle %0d: tile %0d set %0d loaded before its write-back ended", cycle, t, kv_load_set);
+            errors++;
+          end
+          part = (kv_load_field < 2) ? kv_load_beat % 2 : kv_load_beat;
+          beats_loaded[t][kv_load_set][kv_load_field][part] = 1'b1;
+          loaded[t][kv_load_set][kv_load_field][64 * part +: 64] = kv_rdata;
+        end
       end
 
       // dQ writes in frame cycle PAIR_CYCLES / 2
@@ -353,7 +417,7 @@ module sequencer_tb;
           if (wb_word[t] == 16) begin
             set_busy[t][wb_tile_key[t] % 2] = 1'b0;
             for (int field = 0; field < 4; field++) begin
-              field_loaded[t][wb_tile_key[t] % 2][field] = 1'b0;
+              beats_loaded[t][wb_tile_key[t] % 2][field] = 4'b0000;
             end
           end
         end
@@ -376,15 +440,162 @@ module sequencer_tb;
     end
   end
 
+  // BEAT AND ROW LOAD CHECKS
+  // Sampled at the clock edge, as the memories and the block buffer see them.
+  // The beat of a compute read is on the tile ports two cycles after the read,
+  // and a row beat one cycle after the sequencer sends it.
+  logic        read_at [4] = '{default: 1'b0};
+  logic [1:0]  read_mem [4];
+  logic [7:0]  read_addr [4];
+  logic [1:0]  read_beat_at [4];
+  int          read_beat = 0;       // beat expected next in the reads of one word
+  logic [1:0]  read_word_mem;
+  logic [7:0]  read_word_addr;
+  logic [3:0]  row_beats;           // beats of the current Q/dO row on the tile ports
+  bit          row_offered = 0;
+  int          row_offer_cycle;
+  int          row_loads_timed = 0;
+  int          row_cycles_least = 0;
+  int          row_cycles_most = 0;
+  int          beat_errors = 0;
+  int          beats_checked = 0;
+
+  task automatic beat_error(string text);
+    if (beat_errors < 40) begin
+      $display("ERROR cycle %0d: %s", cycle, text);
+    end
+    beat_errors++;
+    errors++;
+  endtask
+
+  always @(posedge clk) begin
+    row_input_tile <= qdo_load_valid;
+    row_input_index <= kv_load_beat;
+    row_input_word <= kv_rdata;
+    row_beat_tile <= row_input_tile;
+    row_beat_index <= row_input_index;
+    row_beat_word <= row_input_word;
+    if (!rst_n) begin
+      row_beats = 4'b0000;
+    end else begin
+      int slot;
+      int read_slot;
+      slot = cycle % 4;
+      read_slot = (cycle + 2) % 4;
+
+      // reads of a word: four in a row, beats 0 to 3
+      read_at[slot] = cmp_valid && !cmp_we;
+      read_mem[slot] = cmp_mem;
+      read_addr[slot] = cmp_addr;
+      read_beat_at[slot] = cmp_beat;
+      if (read_at[slot]) begin
+        if (read_beat != 0 && (cmp_mem != read_word_mem || cmp_addr != read_word_addr)) begin
+          beat_error($sformatf("read of memory %0d address %0d after %0d beats of memory %0d address %0d", cmp_mem,
+                               cmp_addr, read_beat, read_word_mem, read_word_addr));
+        end
+        if (cmp_beat != 2'(read_beat)) begin
+          beat_error($sformatf("read of memory %0d address %0d with beat %0d, expected beat %0d", cmp_mem, cmp_addr,
+                               cmp_beat, read_beat));
+        end
+        read_word_mem = cmp_mem;
+        read_word_addr = cmp_addr;
+        read_beat = (read_beat + 1) % 4;
+      end
+
+      // operand beat qualifiers against the read two cycles before
+      if (read_at[read_slot]) begin
+        int word;
+        int tile;
+        int field;
+        beats_checked++;
+        word = int'(read_addr[read_slot][2:0]);
+        if (read_mem[read_slot] == 2'd0) begin
+          tile = 2 * (word % 4) + int'(read_beat_at[read_slot] >= 2'd2);
+          field = (word < 4) ? 0 : 1;
+        end else begin
+          tile = word;
+          field = int'(read_mem[read_slot]) + 1;
+        end
+        if (kv_load_valid !== 8'(1 << tile) || kv_load_set !== read_addr[read_slot][3] || kv_load_field !== 2'(field)
+            || kv_load_beat !== read_beat_at[read_slot] || qdo_load_valid !== 8'd0) begin
+          beat_error($sformatf("kv_load_valid %b set %b field %0d beat %0d qdo_load_valid %b, expected %b %b %0d %0d for memory %0d address %0d",
+                               kv_load_valid, kv_load_set, kv_load_field, kv_load_beat, qdo_load_valid, 8'(1 << tile),
+                               read_addr[read_slot][3], field, read_beat_at[read_slot], read_mem[read_slot], read_addr[read_slot]));
+        end
+      end else if (kv_load_valid !== 8'd0) begin
+        beat_error($sformatf("kv_load_valid %b without a read two cycles before", kv_load_valid));
+      end
+
+      // Q/dO beats
+      if (row_beat_valid === 1'b1 && (running || read_at[(cycle + 3) % 4])) begin
+        beat_error("row beat in a run or against the beat of a read");
+      end
+      if (qdo_load_valid !== 8'd0) begin
+        if (running || kv_load_valid !== 8'd0) begin
+          beat_error($sformatf("qdo_load_valid %b in a run or with kv_load_valid %b", qdo_load_valid, kv_load_valid));
+        end else if (!row_valid || row_target >= 4'd8 || qdo_load_valid !== 8'(1 << row_target)) begin
+          beat_error($sformatf("qdo_load_valid %b with row_valid %b for target %0d", qdo_load_valid, row_valid,
+                               row_target));
+        end else begin
+          if (kv_rdata !== row_wdata[64 * kv_load_beat +: 64]) begin
+            beat_error($sformatf("Q/dO beat %0d of row %0d is %h, expected %h", kv_load_beat, row_index, kv_rdata,
+                                 row_wdata[64 * kv_load_beat +: 64]));
+          end
+          if (row_beats[kv_load_beat]) begin
+            beat_error($sformatf("Q/dO beat %0d of row %0d sent twice", kv_load_beat, row_index));
+          end
+          row_beats[kv_load_beat] = 1'b1;
+        end
+      end
+
+      // Q/dO writes: only the take of a Q/dO row, once its four beats are in dq_wdata
+      if (row_valid && !row_offered) begin
+        row_offered = 1;
+        row_offer_cycle = cycle;
+      end
+      if (row_valid && row_ready && row_target < 4'd8) begin
+        int taken;
+        if (!qdo_ce || qdo_we !== 8'(1 << row_target) || qdo_addr !== row_index) begin
+          beat_error($sformatf("Q/dO row %0d of tile %0d taken with qdo_ce %b qdo_we %b qdo_addr %0d", row_index,
+                               row_target, qdo_ce, qdo_we, qdo_addr));
+        end
+        if (row_beats != 4'b1111 || dq_wdata[row_target[2:0]] !== row_wdata) begin
+          beat_error($sformatf("Q/dO row %0d of tile %0d written after beats %b, dq_wdata %h, expected %h", row_index,
+                               row_target, row_beats, dq_wdata[row_target[2:0]], row_wdata));
+        end
+        taken = cycle - row_offer_cycle + 1;
+        if (row_loads_timed == 0 || taken < row_cycles_least) begin
+          row_cycles_least = taken;
+        end
+        if (taken > row_cycles_most) begin
+          row_cycles_most = taken;
+        end
+        row_loads_timed++;
+        row_beats = 4'b0000;
+      end else if (qdo_we !== 8'd0) begin
+        beat_error($sformatf("Q/dO write qdo_we %b outside the take of a Q/dO row", qdo_we));
+      end
+      if (row_valid && row_ready) begin
+        row_offered = 0;
+      end
+    end
+  end
+
   // HOST SIDE
-  task automatic load_rows();
+  // Rows follow each other back to back, with a gap now and then.
+  task automatic load_rows(int load);
+    qdo_load = load;
     for (int i = 0; i < 64; i++) begin
       for (int target = 0; target <= 8; target++) begin
         @(negedge clk);
+        if ($urandom_range(7) == 0) begin
+          row_valid = 1'b0;
+          repeat ($urandom_range(1, 3)) @(negedge clk);
+        end
         row_valid = 1'b1;
         row_target = 4'(target);
         row_index = 6'(i);
-        row_wdata = (target < 8) ? qdo_row(target, i) : {192'd0, 32'hC0000000 + i, 32'h40000000 + i};
+        row_wdata = (target < 8) ? qdo_row(target, i, load) : {192'd0, 32'hC0000000 + i, 32'h40000000 + i};
         @(posedge clk);
         while (!row_ready) begin
           @(posedge clk);
@@ -410,12 +621,13 @@ module sequencer_tb;
       for (int s = 0; s < 2; s++) begin
         set_busy[t][s] = 1'b0;
         for (int f = 0; f < 4; f++) begin
-          field_loaded[t][s][f] = 1'b0;
+          beats_loaded[t][s][f] = 4'b0000;
         end
       end
       wb_word[t] = 16;
     end
     pairs = 0;
+    read_beat = 0;
     dq_written = 0;
     wb_seen = 0;
     exchanges = 0;
@@ -441,7 +653,7 @@ module sequencer_tb;
         @(negedge clk);
         run_abort = 1'b0;
       end
-      if (cycle > start_cycle + steps * (12000 + 400 * refill_interval) + 2000) begin
+      if (cycle > start_cycle + steps * (12000 + 400 * refill_interval + refill_pause + PAIR_CYCLES) + 2000) begin
         $display("ERROR run of %0d steps did not end", steps);
         errors++;
         break;
@@ -496,7 +708,7 @@ module sequencer_tb;
     @(negedge clk);
     rst_n = 1'b1;
 
-    load_rows();
+    load_rows(0);
     repeat (2) @(posedge clk);
     for (int i = 0; i < 64; i++) begin
       if (ld_mem[i] !== {32'd0, 32'h40000000 + i} || ld_mem[64 + i] !== {32'd0, 32'hC0000000 + i}) begin
@@ -509,20 +721,32 @@ module sequencer_tb;
     read_out(1024 * steps_to_run - 64);
 
     run(1, 3000);
+    load_rows(1);
     run(2, 0);
     read_out(2048 - 64);
 
+    // late blocks
+    refill_pause = LATE_BLOCK_WAIT;
+    run(12, 0);
+    read_out(1024 * 12 - 64);
+    refill_pause = 0;
+
     $display("pairs of the last run %0d", pairs);
+    $display("operand beats %0d, Q/dO row loads %0d, %0d to %0d cycles each", beats_checked, row_loads_timed,
+             row_cycles_least, row_cycles_most);
+    if (row_loads_timed != 2 * 64 * 8 || beats_checked == 0) begin
+      $display("ERROR %0d Q/dO row loads taken, expected %0d", row_loads_timed, 2 * 64 * 8);
+      errors++;
+    end
     finish_bench();
   end
 
   task automatic finish_bench();
     if (errors == 0) begin
       $display("BENCH PASS");
-    end else begin
-      $display("BENCH FAIL: %0d errors", errors);
+      $finish;
     end
-    $finish;
+    $fatal(1, "BENCH FAIL: %0d errors", errors);
   endtask
 
   initial begin

@@ -6,16 +6,18 @@ module tile_tb;
   localparam int HALF_PERIOD = 5;
   localparam int MAX_PAIRS = 4096;
   localparam int MAX_SETS = 256;
+  localparam int MAX_ROWS = 64;
 
   logic         clk = 1'b0;
   logic         rst_n = 1'b0;
   logic [255:0] qdo_rdata = '0;
   logic [255:0] dq_rdata = '0;
-  logic [255:0] kv_rdata = '0;
+  logic [63:0]  kv_rdata = '0;
   logic         kv_load_valid = 1'b0;
   logic         kv_load_set = 1'b0;
   logic [1:0]   kv_load_field = 2'd0;
-  logic         kv_load_half = 1'b0;
+  logic [1:0]   kv_load_beat = 2'd0;
+  logic         qdo_load_valid = 1'b0;
   logic         seq_frame = 1'b0;
   logic         seq_pair_valid = 1'b0;
   logic         seq_first = 1'b0;
@@ -53,7 +55,8 @@ module tile_tb;
     .kv_load_valid  (kv_load_valid),
     .kv_load_set    (kv_load_set),
     .kv_load_field  (kv_load_field),
-    .kv_load_half   (kv_load_half),
+    .kv_load_beat   (kv_load_beat),
+    .qdo_load_valid (qdo_load_valid),
     .acc_valid      (acc_valid),
     .acc_wdata      (acc_wdata),
     .seq_frame      (seq_frame),
@@ -84,6 +87,9 @@ module tile_tb;
   logic [255:0] pair_dq [MAX_PAIRS];
   int          wb_start [MAX_SETS];
   logic [31:0] wb_words [MAX_SETS][16];
+  int          row_count;
+  int          row_cycle [MAX_ROWS];
+  logic [255:0] row_data [MAX_ROWS];
 
   // LOOP MODEL
   // The top returns a pair's broadcast its wait after part_valid, and never
@@ -99,6 +105,21 @@ module tile_tb;
   int acc_seen = 0;
   int issued = 0;
   int issue_cycle [MAX_PAIRS];
+  int rows_seen = 0;
+  int beats_seen = 0;
+
+  // ROW BEAT MODEL
+  // A Q/dO beat at the ports passes the input register and lands in its
+  // quarter of dq_wdata two cycles later. In idle cycles dq_wdata must match
+  // this model exactly, so a beat that lands early, late, in the wrong quarter
+  // or from an operand load shows.
+  logic        idle = 1'b0;
+  logic        idle_before = 1'b0;
+  logic        beat_valid [4];
+  logic [1:0]  beat_index [4];
+  logic [63:0] beat_data [4];
+  logic [63:0] dq_model [4];
+  logic        dq_known [4];
 
   task automatic fail(string text);
     if (errors < 30) begin
@@ -110,6 +131,37 @@ module tile_tb;
   // MONITOR
   always @(posedge clk) begin
     if (rst_n && cycle >= 0) begin
+      if (idle && !idle_before) begin
+        for (int b = 0; b < 4; b++) begin
+          dq_model[b] = dq_wdata[64 * b +: 64];
+          dq_known[b] = !$isunknown(dq_model[b]);
+        end
+      end
+      if (cycle >= 2 && beat_valid[(cycle - 2) % 4]) begin
+        dq_model[beat_index[(cycle - 2) % 4]] = beat_data[(cycle - 2) % 4];
+        dq_known[beat_index[(cycle - 2) % 4]] = 1'b1;
+      end
+      if (idle) begin
+        if (dq_wvalid) begin
+          fail("dq_wvalid in an idle cycle");
+        end
+        for (int b = 0; b < 4; b++) begin
+          if (dq_known[b] && dq_wdata[64 * b +: 64] !== dq_model[b]) begin
+            fail($sformatf("dq_wdata quarter %0d is %016x, the row beats give %016x", b, dq_wdata[64 * b +: 64],
+                           dq_model[b]));
+          end
+        end
+      end
+      idle_before = idle;
+
+      if (rows_seen < row_count && cycle == row_cycle[rows_seen]) begin
+        if (dq_wdata !== row_data[rows_seen] || dq_wvalid) begin
+          fail($sformatf("Q/dO row %0d: dq_wdata %064x dq_wvalid %b, expected %064x", rows_seen, dq_wdata, dq_wvalid,
+                         row_data[rows_seen]));
+        end
+        rows_seen++;
+      end
+
       if (part_valid) begin
         if (parts_seen >= pair_count) begin
           fail("part_valid beyond the last pair");
@@ -161,10 +213,10 @@ module tile_tb;
     string folder;
     int handle;
     int code;
-    logic [11:0] control;
+    logic [15:0] control;
     logic [255:0] qdo;
     logic [255:0] dq;
-    logic [255:0] kv;
+    logic [63:0] kv;
 
     if (!$value$plusargs("vectors=%s", folder)) begin
       folder = "build/tile";
@@ -194,12 +246,22 @@ module tile_tb;
     end
     $fclose(handle);
 
+    handle = $fopen({folder, "/tile_rows.hex"}, "r");
+    if (handle == 0) begin
+      $fatal(1, "cannot open %s/tile_rows.hex", folder);
+    end
+    row_count = 0;
+    while (row_count < MAX_ROWS && $fscanf(handle, "%h %h", row_cycle[row_count], row_data[row_count]) == 2) begin
+      row_count++;
+    end
+    $fclose(handle);
+
     handle = $fopen({folder, "/tile_stim.hex"}, "r");
     if (handle == 0) begin
       $fatal(1, "cannot open %s/tile_stim.hex", folder);
     end
     code = $fscanf(handle, "%h %h %h %h", end_cycle, code, code, frame0);
-    if (pair_count == 0 || wb_count == 0 || end_cycle == 0) begin
+    if (pair_count == 0 || wb_count == 0 || row_count == 0 || end_cycle == 0) begin
       $fatal(1, "empty tile vectors in %s", folder);
     end
 
@@ -223,10 +285,24 @@ module tile_tb;
       kv_load_valid = control[6];
       kv_load_set = control[7];
       kv_load_field = control[9:8];
-      kv_load_half = control[10];
+      kv_load_beat = control[11:10];
+      qdo_load_valid = control[12];
+      idle = control[13];
       qdo_rdata = qdo;
       dq_rdata = dq;
       kv_rdata = kv;
+      beat_valid[t % 4] = qdo_load_valid;
+      beat_index[t % 4] = kv_load_beat;
+      beat_data[t % 4] = kv;
+      if (qdo_load_valid) begin
+        beats_seen++;
+        if (kv_load_valid) begin
+          fail("stimulus has kv_load_valid and qdo_load_valid together");
+        end
+        if (!idle) begin
+          fail("stimulus has a Q/dO beat in a run");
+        end
+      end
       if (seq_pair_valid) begin
         issue_cycle[issued] = t;
         if (t != pair_issue[issued]) begin
@@ -261,8 +337,11 @@ module tile_tb;
     if (acc_seen != 16 * wb_count) begin
       fail($sformatf("%0d write-back words for %0d write-backs", acc_seen, wb_count));
     end
-    $display("tile_tb: LANES=%0d, %0d pairs, %0d dQ rows, %0d write-back words, %0d errors", LANES, parts_seen, dq_seen,
-             acc_seen, errors);
+    if (rows_seen != row_count || beats_seen != 4 * row_count) begin
+      fail($sformatf("%0d Q/dO rows checked and %0d beats sent for %0d rows", rows_seen, beats_seen, row_count));
+    end
+    $display("tile_tb: LANES=%0d, %0d pairs, %0d dQ rows, %0d write-back words, %0d Q/dO rows, %0d errors", LANES,
+             parts_seen, dq_seen, acc_seen, rows_seen, errors);
     if (errors != 0) begin
       $fatal(1, "tile_tb FAILED");
     end

@@ -134,12 +134,63 @@ def pack(values, width):
     return word
 
 
-def write_tile(folder, seed, lanes, keys, rows, delay, data, bubbles):
+# OPERAND AND ROW BEATS
+# A block word reaches a tile as four 64-bit beats. Of a K or V word the tile
+# takes two, beats 0 and 1 in an even tile and beats 2 and 3 in an odd one,
+# and the other two pass with kv_load_valid low. Of a dK or dV word it takes
+# all four. Half of the keys send their words in beat order, as the top does,
+# and the other half send only the taken beats, shuffled.
+
+BEAT_MASK = (1 << 64) - 1
+
+
+def key_beats(rng, s, k, v, dk, dv):
+    odd = rng.getrandbits(1)
+    words = []
+    for field, values in ((0, k), (1, v)):
+        position = 128 * odd
+        word = rng.getrandbits(256) & ~(((1 << 128) - 1) << position)
+        words.append((field, word | (pack(values, 16) << position)))
+    words.append((2, pack(dk, 32)))
+    words.append((3, pack(dv, 32)))
+    rng.shuffle(words)
+    beats = []
+    for field, word in words:
+        for b in range(4):
+            taken = field >= 2 or b // 2 == odd
+            beats.append(dict(kv_valid=int(taken), kv_set=s, kv_field=field, kv_beat=b,
+                              kv=(word >> (64 * b)) & BEAT_MASK))
+    if rng.random() < 0.5:
+        beats = [beat for beat in beats if beat['kv_valid']]
+        rng.shuffle(beats)
+    return beats
+
+
+def row_beats(rng, row):
+    order = list(range(4))
+    if rng.random() < 0.5:
+        rng.shuffle(order)
+    return [dict(qdo_valid=1, kv_beat=b, kv=(row >> (64 * b)) & BEAT_MASK) for b in order]
+
+
+def place_rows(rng, cycles, busy, start, count, checks):
+    t = start
+    for _ in range(count):
+        row = rng.getrandbits(256)
+        for beat in row_beats(rng, row):
+            cycles.setdefault(t, {}).update(beat)
+            busy.add(t)
+            last = t
+            t += 1 + (rng.random() < 0.4)
+        checks.append((last + 2, row))
+    return t
+
+
+def write_tile(folder, seed, lanes, keys, rows, delay, data, bubbles, row_loads):
     rng = random.Random(seed)
     frame = 40 // lanes
     part_latency = 16 // lanes + 2 + 3 * 3
     drain = 3 * frame
-    frame0 = 8
 
     # DATA
     q = [[operand_bf16(rng, data) for _ in range(8)] for _ in range(rows)]
@@ -150,41 +201,39 @@ def write_tile(folder, seed, lanes, keys, rows, delay, data, bubbles):
     dv = [[operand_fp32(rng, data) for _ in range(8)] for _ in range(keys)]
     dq = [None] * rows
 
+    # Q/dO ROWS BEFORE THE RUN
+    # Each row lands on dq_wdata two cycles after its last beat. The operand
+    # beats of the first two keys start earlier and fall between them, so a
+    # row beat can meet operands that are already loaded.
+    cycles = {}
+    load_busy = set()
+    row_checks = []
+    rows_end = place_rows(rng, cycles, load_busy, rng.randrange(8, 17), row_loads, row_checks)
+    frame0 = max(8, rows_end + 2)
+
     # SCHEDULE OF PAIRS
     # Loads of key j use set j mod 2, after the write-back of key j - 2 has
     # ended and before the first pair of key j.
-    cycles = {}
     pairs = []
     wb_end = [0, 0]
     next_frame = frame0
     last_bc = -1
-    load_busy = set()
     wb_busy = set()
     acc_words = []
     for j in range(keys):
         s = j % 2
+        beats = key_beats(rng, s, k[j], v[j], dk[j], dv[j])
         load_cycles = []
         t = wb_end[s]
-        while len(load_cycles) < 4:
+        while len(load_cycles) < len(beats):
             if t not in load_busy:
                 load_cycles.append(t)
                 load_busy.add(t)
             t += 1 + (rng.random() < 0.3)
         while next_frame <= load_cycles[-1]:
             next_frame += frame
-        half = rng.getrandbits(1)
-        kv_k = rng.getrandbits(256)
-        kv_v = rng.getrandbits(256)
-        if half:
-            kv_k = (kv_k & ((1 << 128) - 1)) | (pack(k[j], 16) << 128)
-            kv_v = (kv_v & ((1 << 128) - 1)) | (pack(v[j], 16) << 128)
-        else:
-            kv_k = (kv_k & ~((1 << 128) - 1)) | pack(k[j], 16)
-            kv_v = (kv_v & ~((1 << 128) - 1)) | pack(v[j], 16)
-        loads = [(0, kv_k), (1, kv_v), (2, pack(dk[j], 32)), (3, pack(dv[j], 32))]
-        rng.shuffle(loads)
-        for t, (field, word) in zip(load_cycles, loads):
-            cycles.setdefault(t, {}).update(kv_valid=1, kv_set=s, kv_field=field, kv_half=half, kv=word)
+        for t, beat in zip(load_cycles, beats):
+            cycles.setdefault(t, {}).update(beat)
 
         acc_dk = list(dk[j])
         acc_dv = list(dv[j])
@@ -229,20 +278,27 @@ def write_tile(folder, seed, lanes, keys, rows, delay, data, bubbles):
         wb_end[s] = start + 2 + 16
         acc_words.append((start, acc_dk + acc_dv))
 
-    end = max(max(cycles) + 40, last_bc + 80)
+    # Q/dO ROWS AFTER THE RUN
+    # Frames stop when the run ends, and dq_wdata holds the last dQ row until
+    # the first beat lands.
+    idle = max(max(cycles) + 40, last_bc + 80)
+    end = place_rows(rng, cycles, load_busy, idle + 1, row_loads, row_checks) + 8
 
     # FILES
+    # Control bit 13 marks the idle cycles, in which the bench follows
+    # dq_wdata beat by beat.
     with open(os.path.join(folder, 'tile_stim.hex'), 'w') as handle:
         handle.write('%x %x %x %x\n' % (end, len(pairs), len(acc_words), frame0))
         for t in range(end):
             c = cycles.get(t, {})
-            frame_bit = int(t >= frame0 and (t - frame0) % frame == 0)
+            frame_bit = int(frame0 <= t < idle and (t - frame0) % frame == 0)
+            idle_bit = int(t < frame0 or t >= idle)
             control = (frame_bit | c.get('pair_valid', 0) << 1 | c.get('first', 0) << 2 | c.get('set', rng.getrandbits(1)) << 3
                        | c.get('wb_start', 0) << 4 | c.get('wb_set', rng.getrandbits(1)) << 5 | c.get('kv_valid', 0) << 6
                        | c.get('kv_set', rng.getrandbits(1)) << 7 | c.get('kv_field', rng.getrandbits(2)) << 8
-                       | c.get('kv_half', rng.getrandbits(1)) << 10)
-            handle.write('%03x %064x %064x %064x\n' % (control, c.get('qdo', rng.getrandbits(256)),
-                                                      c.get('dq', rng.getrandbits(256)), c.get('kv', rng.getrandbits(256))))
+                       | c.get('kv_beat', rng.getrandbits(2)) << 10 | c.get('qdo_valid', 0) << 12 | idle_bit << 13)
+            handle.write('%04x %064x %064x %016x\n' % (control, c.get('qdo', rng.getrandbits(256)),
+                                                      c.get('dq', rng.getrandbits(256)), c.get('kv', rng.getrandbits(64))))
     with open(os.path.join(folder, 'tile_pairs.hex'), 'w') as handle:
         for pair in pairs:
             handle.write('%x %02x %04x %04x %08x %08x %064x\n' % (pair['issue'], pair['wait'], pair['p'], pair['g'],
@@ -250,6 +306,9 @@ def write_tile(folder, seed, lanes, keys, rows, delay, data, bubbles):
     with open(os.path.join(folder, 'tile_acc.hex'), 'w') as handle:
         for start, words in acc_words:
             handle.write('%x %s\n' % (start, ' '.join('%08x' % w for w in words)))
+    with open(os.path.join(folder, 'tile_rows.hex'), 'w') as handle:
+        for cycle, row in row_checks:
+            handle.write('%x %064x\n' % (cycle, row))
 
 
 def main():
@@ -264,12 +323,16 @@ def main():
     parser.add_argument('--delay', default='random', help='random, max, min or a fixed wait of 1 to 19 cycles')
     parser.add_argument('--data', default='normal', choices=['normal', 'special'])
     parser.add_argument('--bubbles', type=float, default=0.1)
+    parser.add_argument('--row-loads', type=int, default=3, help='Q/dO rows loaded before the run and again after it')
     args = parser.parse_args()
     os.makedirs(args.out, exist_ok=True)
     if args.kind == 'fp':
         write_fp(args.out, args.seed, args.count)
     else:
-        write_tile(args.out, args.seed, args.lanes, args.keys, args.rows, args.delay, args.data, args.bubbles)
+        if args.row_loads < 1:
+            parser.error('--row-loads must be at least 1')
+        write_tile(args.out, args.seed, args.lanes, args.keys, args.rows, args.delay, args.data, args.bubbles,
+                   args.row_loads)
 
 
 if __name__ == '__main__':
