@@ -1,0 +1,99 @@
+#!/bin/bash
+# Builds and runs the tile and sequencer benches with Verilator, on rtl/ or on the RTL folder given as the argument.
+set -u
+rtl=$(readlink -f "${1:-$(dirname "$0")/../../rtl}")
+cd "$(dirname "$0")/../.."
+out=build/unit
+mkdir -p $out
+passed=0
+failed=0
+
+check() {
+  if [ "$1" = 0 ]; then
+    passed=$((passed + 1))
+    echo "pass  $2"
+  else
+    failed=$((failed + 1))
+    echo "FAIL  $2"
+  fi
+}
+
+# PACKAGES FOR EACH LANE COUNT
+# The lane count is a package constant, so each build takes its own copy of the package.
+for lanes in 4 2; do
+  mkdir -p $out/lanes$lanes
+  sed "s/localparam int LANES = 4;/localparam int LANES = $lanes;/" $rtl/abe_pkg.sv > $out/lanes$lanes/abe_pkg.sv
+  grep -q "localparam int LANES = $lanes;" $out/lanes$lanes/abe_pkg.sv
+  check $? "package LANES $lanes"
+done
+
+# BUILDS
+build() {
+  local bench=$1
+  local folder=$2
+  shift 2
+  printf '%s\n' "$@" tests/unit/$bench.sv > $folder/$bench.f
+  verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --Mdir $folder/$bench \
+    -f $folder/$bench.f --top-module $bench -o $bench > $folder/$bench.build.log 2>&1
+  check $? "build $bench in $folder"
+}
+
+for lanes in 4 2; do
+  tile_files="tb/cells/ICGx1_ASAP7_75t_R.sv $out/lanes$lanes/abe_pkg.sv"
+  for unit in abe_clock_gate abe_fp32_add abe_bf16_mul abe_lane abe_partial_sum abe_tile_sched abe_tile_operands abe_tile; do
+    tile_files="$tile_files $rtl/$unit.sv"
+  done
+  build tile_tb $out/lanes$lanes $tile_files
+done
+build sequencer_tb $out $rtl/abe_pkg.sv $rtl/abe_sequencer.sv
+
+# TILE RUNS
+# Every third seed takes the special operands. The vectors differ in size and
+# in the number of Q/dO row loads from seed to seed.
+tile_run() {
+  local lanes=$1
+  local seed=$2
+  local delay=$3
+  local data=normal
+  [ $((seed % 3)) = 0 ] && data=special
+  local vectors=$out/lanes$lanes/vectors_${seed}_$delay
+  python3 tests/unit/tile_vectors.py tile --out $vectors --seed $((seed * 7 + lanes)) --lanes $lanes --delay $delay \
+    --data $data --keys $((4 + seed)) --rows $((8 + 2 * seed)) --row-loads $((1 + seed % 4)) > $vectors.log 2>&1 &&
+    $out/lanes$lanes/tile_tb/tile_tb +vectors=$vectors +verilator+seed+$seed >> $vectors.log 2>&1
+  local status=$?
+  grep -q "tile_tb PASSED" $vectors.log && [ $status = 0 ]
+  check $? "tile_tb LANES $lanes seed $seed delay $delay data $data"
+}
+
+for lanes in 4 2; do
+  for seed in 1 2 3 4 5 6; do
+    for delay in random max min 10; do
+      tile_run $lanes $seed $delay
+    done
+  done
+done
+
+# SEQUENCER RUNS
+for seed in 1 2 3; do
+  for refill in 3 1 6; do
+    $out/sequencer_tb/sequencer_tb +verilator+seed+$seed +refill_interval=$refill > $out/run.log 2>&1
+    status=$?
+    grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
+    check $? "sequencer_tb seed $seed refill_interval $refill"
+  done
+done
+
+# CHECK SEEN TO FIRE
+# One expected partial sum is changed, and the tile bench must fail on it.
+bad=$out/lanes4/vectors_bad
+rm -rf $bad
+cp -r $out/lanes4/vectors_1_random $bad
+awk 'NR == 1 { $5 = ($5 == "00000000") ? "00000001" : "00000000" } { print }' $out/lanes4/vectors_1_random/tile_pairs.hex \
+  > $bad/tile_pairs.hex
+$out/lanes4/tile_tb/tile_tb +vectors=$bad +verilator+seed+1 > $out/run.log 2>&1
+status=$?
+[ $status != 0 ] && grep -q "pair 0 partials" $out/run.log
+check $? "tile_tb fires on a wrong partial sum"
+
+echo "$passed passed, $failed failed"
+[ $failed = 0 ]
