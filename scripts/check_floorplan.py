@@ -279,10 +279,11 @@ class Checker:
                 faults.append("%s stands %s" % (name, orient))
             if master == "abe_tile":
                 north = place[1] > (self.layout.die[1] + self.layout.die[3]) / 2
-                wanted = "N" if north else "FS"
+                east = place[0] > (self.layout.die[0] + self.layout.die[2]) / 2
+                wanted = {(True, False): "N", (True, True): "FN", (False, False): "FS", (False, True): "S"}[(north, east)]
                 if orient != wanted:
                     faults.append("%s stands %s, not %s" % (name, orient, wanted))
-        self.record("macros", not faults, "%d macros unrotated, tiles R0 north and MX south" % count if not faults else "; ".join(faults))
+        self.record("macros", not faults, "%d macros unrotated, tiles R0 north and MX south, mirrored in the east" % count if not faults else "; ".join(faults))
 
     def chains(self):
         layout = self.layout

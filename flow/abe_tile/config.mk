@@ -15,11 +15,16 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
 export ABE_TILE_UTILIZATION = 0.58
-export ABE_TILE_ASPECT = 0.4667
+# The tile's height over its width sets the top's die, which is four tiles
+# and three channels wide and half as tall. At 0.43 the die less the tiles
+# holds the top's cells and macros near its 52%, and each column is wide
+# enough for a memory group and a block macro side by side.
+export ABE_TILE_ASPECT = 0.43
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/common/pins.tcl
 export IO_PLACER_H = M4
-export IO_PLACER_V = M3 M5
+# The pins stay on M5, whose tracks the mirrored tiles of the top keep too.
+export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/scan_swap.tcl
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl

@@ -32,7 +32,12 @@ foreach inst [$block getInsts] {
     puts "checks: macro $name is [$inst getPlacementStatus], not fixed"
     incr faults
   }
-  if {[$inst getOrient] ni $allowed} {
+  set orient_allowed $allowed
+  if {[[$inst getMaster] getName] eq "abe_tile"} {
+    # A tile in the south-east stands mirrored in both axes.
+    lappend orient_allowed R180
+  }
+  if {[$inst getOrient] ni $orient_allowed} {
     puts "checks: macro $name stands [$inst getOrient]"
     incr faults
   }

@@ -1,7 +1,8 @@
 # MACRO PLACEMENT
 # Tiles stand in two rows of four. Tile t is in column t mod 4, counted from
 # the west, and in the north row for t below 4. North tiles stand R0 and south
-# tiles MX, so every tile's pin edge faces the central band.
+# tiles MX, mirrored again in the eastern columns, so every tile's pin edge
+# faces the central band.
 #
 # In the band, each tile's Q/dO and dQ macros stand side by side with their
 # pin edges facing a shared channel, north tiles' macros in the north half and
@@ -22,7 +23,7 @@ set die_height [expr {[$die yMax] / double($dbu)}]
 set margin $::env(ABE_DIE_MARGIN)
 set channel $::env(ABE_CHANNEL)
 set pin_channel $::env(ABE_PIN_CHANNEL)
-set group_gap $::env(ABE_GROUP_GAP)
+set block_channel $::env(ABE_BLOCK_CHANNEL)
 set band_gap $::env(ABE_BAND_GAP)
 set north_gap $::env(ABE_TILE_GAP_NORTH)
 set south_gap $::env(ABE_TILE_GAP_SOUTH)
@@ -44,8 +45,8 @@ proc size_of {inst} {
   list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
 }
 
-proc place {inst x y orient} {
-  place_macro -macro_name [$inst getName] -location [list [snap_down $x 0.054] [snap_down $y 0.27]] -orientation $orient
+proc place {inst x y orient {grid 0.054}} {
+  place_macro -macro_name [$inst getName] -location [list [snap_down $x $grid] [snap_down $y 0.27]] -orientation $orient
   $inst setPlacementStatus FIRM
 }
 
@@ -79,62 +80,85 @@ if {[dict size $tiles] != 8 || [dict size $qdo] != 8 || [dict size $dq] != 8 || 
 set blocks [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $blocks]
 
 # TILES
+# The eastern two columns are mirrored, so that their memory pins stand at the
+# east end of the tile and the two middle columns' memory groups leave the
+# centre of the band free for the block macros.
 lassign [size_of [dict get $tiles 0]] tile_width tile_height
 set band_bottom [expr {$margin + $tile_height}]
 set band_top [expr {$die_height - $margin - $tile_height}]
+# Each column starts on a 0.432 um grid, common to the sites and the M5
+# tracks. The tile's pins lie on M5 tracks, which start 0.012 um from its
+# edge, so a mirrored tile moves 0.024 um east to keep them on the top's.
+set tile_x {}
+for {set column 0} {$column < 4} {incr column} {
+  set x [expr {$margin + [snap_down [expr {$column * ($tile_width + $channel)}] 0.432]}]
+  if {$column >= 2} {
+    set x [expr {$x + 0.024}]
+  }
+  lappend tile_x $x
+}
 for {set tile 0} {$tile < 8} {incr tile} {
   set column [expr {$tile % 4}]
-  set x [expr {$margin + $column * ($tile_width + $channel)}]
+  set east [expr {$column >= 2}]
   if {$tile < 4} {
-    place [dict get $tiles $tile] $x $band_top R0
+    place [dict get $tiles $tile] [lindex $tile_x $column] $band_top [expr {$east ? "MY" : "R0"}] 0.001
   } else {
-    place [dict get $tiles $tile] $x $margin MX
+    place [dict get $tiles $tile] [lindex $tile_x $column] $margin [expr {$east ? "R180" : "MX"}] 0.001
   }
 }
 
 # MEMORY GROUPS
-# A group is the Q/dO macro, mirrored so that its pins face east, the pin
-# channel, and the dQ macro with its pins facing west. The groups of the two
-# western columns are pushed west and those of the eastern columns east,
-# which leaves the centre to the three block macros and the L/D macro.
+# A group is the Q/dO macro and the dQ macro with their pin edges facing a
+# shared channel. Each group stands under its tile's memory pins, the Q/dO
+# macro on the side of the tile's qdo_rdata pins, so the 768 data wires of a
+# tile leave its pin channel straight towards the tile.
 lassign [size_of [dict get $qdo 0]] memory_width memory_height
 set group_width [expr {2 * $memory_width + $pin_channel}]
-set group_x [list \
-  [expr {$margin + $band_gap}] \
-  [expr {$margin + $band_gap + $group_width + $group_gap}] \
-  [expr {$die_width - $margin - $band_gap - 2 * $group_width - $group_gap}] \
-  [expr {$die_width - $margin - $band_gap - $group_width}]]
+set group_x {}
+for {set column 0} {$column < 4} {incr column} {
+  if {$column < 2} {
+    lappend group_x [expr {[lindex $tile_x $column] + $band_gap}]
+  } else {
+    lappend group_x [expr {[lindex $tile_x $column] + $tile_width - $band_gap - $group_width}]
+  }
+}
 for {set tile 0} {$tile < 8} {incr tile} {
-  set x [lindex $group_x [expr {$tile % 4}]]
+  set column [expr {$tile % 4}]
+  set x [lindex $group_x $column]
   if {$tile < 4} {
     set y [expr {$band_top - $north_gap - $memory_height}]
   } else {
     set y [expr {$band_bottom + $south_gap}]
   }
-  place [dict get $qdo $tile] $x $y MY
-  place [dict get $dq $tile] [expr {$x + $memory_width + $pin_channel}] $y R0
+  if {$column < 2} {
+    place [dict get $qdo $tile] $x $y MY
+    place [dict get $dq $tile] [expr {$x + $memory_width + $pin_channel}] $y R0
+  } else {
+    place [dict get $dq $tile] $x $y MY
+    place [dict get $qdo $tile] [expr {$x + $memory_width + $pin_channel}] $y R0
+  }
 }
 
-# CENTRE
-# The block macros span both halves of the band, and the L/D macro follows
-# them level with the south memory row, so that the logic strip stays open.
-# Each has its pin channel to the west, wide enough for tapped rows beside
-# the halos.
+# BLOCK MACROS
+# Two block macros face each other across a shared pin channel in the centre
+# of the band, between the middle columns' groups. The third stands after the
+# first group with its pin channel to the west, and the L/D macro after the
+# third group, level with the south memory row.
 lassign [size_of [lindex $blocks 0]] block_width block_height
 lassign [size_of [lindex $ld 0]] ld_width ld_height
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+set block_y [expr {$band_middle - $block_height / 2.0}]
 set centre_start [expr {[lindex $group_x 1] + $group_width}]
 set centre_end [lindex $group_x 2]
-set used [expr {3 * $block_width + $ld_width}]
-set centre_channel [expr {($centre_end - $centre_start - $used) / 4.0}]
-set band_middle [expr {($band_bottom + $band_top) / 2.0}]
-set x $centre_start
-foreach macro $blocks {
-  set x [expr {$x + $centre_channel}]
-  place $macro $x [expr {$band_middle - $block_height / 2.0}] R0
-  set x [expr {$x + $block_width}]
-}
-place [lindex $ld 0] [expr {$x + $centre_channel}] [expr {$band_bottom + $south_gap + $memory_height - $ld_height}] R0
-puts [format "macros: band %.2f to %.2f um, strip %.2f um, centre channels %.2f um" \
-  $band_bottom $band_top [expr {$band_top - $band_bottom - $north_gap - $south_gap - 2 * $memory_height}] $centre_channel]
+set pair_width [expr {2 * $block_width + $block_channel}]
+set x [expr {($centre_start + $centre_end - $pair_width) / 2.0}]
+place [lindex $blocks 0] $x $block_y MY
+place [lindex $blocks 1] [expr {$x + $block_width + $block_channel}] $block_y R0
+place [lindex $blocks 2] [expr {[lindex $group_x 0] + $group_width + $block_channel}] $block_y R0
+place [lindex $ld 0] [expr {[lindex $group_x 2] + $group_width + $block_channel}] \
+  [expr {$band_bottom + $south_gap + $memory_height - $ld_height}] R0
+puts [format "macros: band %.2f to %.2f um, strip %.2f um, centre %.2f um for the block pair of %.2f um" \
+  $band_bottom $band_top [expr {$band_top - $band_bottom - $north_gap - $south_gap - 2 * $memory_height}] \
+  [expr {$centre_end - $centre_start}] $pair_width]
 
 source [file join [file dirname [info script]] blockages.tcl]

@@ -21,12 +21,13 @@ if {$::env(DESIGN_NAME) eq "abe_tile"} {
   # TILE
   # Every pin is on the south edge, which faces the band in both rows. The
   # groups stand in sections from west to east, each as wide as its share of
-  # the pins, and keep their bit order.
+  # the pins, and keep their bit order. The memory data pins come first, over
+  # the tile's memory group in the band.
   set groups [list \
-    [concat [ports rst_n] [ports test_mode] [ports scan_en] [ports scan_in*] [ports scan_out*]] \
     [ports qdo_rdata*] \
     [ports dq_rdata*] \
     [concat [ports dq_wvalid] [ports dq_wdata*]] \
+    [concat [ports rst_n] [ports test_mode] [ports scan_en] [ports scan_in*] [ports scan_out*]] \
     [ports kv_rdata*] \
     [concat [ports kv_load_*] [ports qdo_load_valid] [ports seq_*] [ports bc_*] [ports part_*] [ports acc_*]] \
   ]
