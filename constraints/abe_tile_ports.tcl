@@ -8,12 +8,13 @@ set core [at_mean_arrival core_clk]
 # MEMORY READ DATA
 # The top's share covers the macro access with its 10% derate, the wire to
 # this edge and two gates. The tile keeps about 390 ps to its input registers.
-set memory_inputs [get_ports {qdo_rdata[*] dq_rdata[*] kv_rdata[*]}]
+set memory_inputs [get_ports {qdo_rdata[*] dq_rdata[*]}]
 set_input_delay {*}$core -max 750 $memory_inputs
 set_input_delay {*}$core -min 100 $memory_inputs
 
 # SEQUENCER AND OPERAND LOADS
-set sequencer_inputs [get_ports {seq_* kv_load_* qdo_load_valid}]
+# kv_rdata comes from the top's kv bus register, with no gate after it.
+set sequencer_inputs [get_ports {seq_* kv_load_* qdo_load_valid kv_rdata[*]}]
 set_input_delay {*}$core -max 600 $sequencer_inputs
 set_input_delay {*}$core -min 40 $sequencer_inputs
 

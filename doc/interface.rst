@@ -406,7 +406,9 @@ set, and consecutive keys alternate sets. The top sends each block word as four
 64-bit beats on ``kv_rdata``, beats 0 to 3 in order, with ``kv_load_valid``
 high only at the tile that takes the beat. Beats 0 and 1 of K/V word m go to
 tile 2(m mod 4) and beats 2 and 3 to tile 2(m mod 4) + 1. Every beat of the dK
-or dV word of tile t goes to tile t. A beat b writes one field of one set:
+or dV word of tile t goes to tile t. The beats of a key's K/V, dK and dV words
+are interleaved, so the beats of one word do not come in consecutive cycles.
+A beat b writes one field of one set:
 
 * k or v: bits [64(b mod 2)+63:64(b mod 2)] of the tile's 128-bit k or v.
 * dK or dV: dim 2b takes ``kv_rdata[31:0]`` and dim 2b + 1 takes
@@ -471,8 +473,8 @@ Collisions
 Requests that meet                         Outcome
 =========================================  ====================================
 Compute read or write-back and a link      Compute goes first. The link side
-access at one block memory                 waits a cycle, which its FIFOs
-                                           absorb.
+access at one block memory                 waits one or two cycles, which its
+                                           FIFOs absorb.
 Send read and receive write at one block   They alternate. Word w is written
 memory                                     only after word w was read.
 Operand fetch of word b and the refill     The fetch waits until the received

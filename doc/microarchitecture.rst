@@ -138,10 +138,13 @@ The tiles take block words and Q/dO rows as 64-bit beats from the kv bus
 register, and every qualifier of a beat comes from a sequencer register in
 the same cycle as the beat.
 
-* A key's fetch reads each of its 24 block words four times in a row, one
-  read a beat, so it makes 96 reads. Every read waits on the received-word
-  count of its buffer and on a pending hand-over of that buffer. The set
-  counts as loaded after the last beat of the last word.
+* A key's fetch reads each of its 24 block words once a beat, so it makes 96
+  reads. The reads take turns between the K/V, dK and dV memories. Beat b of
+  K/V word i is followed by beat b of dK word i and of dV word i, then by beat
+  b + 1 of the three words, and word i + 1 follows beat 3. Every read waits on
+  the received-word count of its buffer and on a pending hand-over of that
+  buffer. The set counts as loaded one cycle after the last read, beat 3 of dV
+  word 7.
 * The qualifiers of a fetch beat pass two registers after the compute port
   access, since the read data passes the memory and the kv bus register.
 * A Q/dO row load for tile t sends the four beats of ``row_wdata`` in
@@ -152,8 +155,10 @@ the same cycle as the beat.
 
 A write-back word pair wins the compute port over a fetch read. At four lanes
 a key's fetch holds the compute port for 96 of the key's 640 cycles, 32 at
-each block memory, and the link side waits while compute holds the memory
-that it needs.
+each block memory. The link side waits while compute holds the memory that it
+needs. Since the fetch reads a memory at most one cycle in three, this wait is
+one cycle, or two when a write-back write comes next to a fetch read of the
+same memory.
 
 Block buffer
 ------------

@@ -315,7 +315,9 @@ module abe_sequencer
 
   // OPERAND PREFETCH
   // Key k loads the set of key k-2, so it waits for that key's write-back.
-  // Each block word is read four times, once for each 64-bit beat.
+  // Each block word is read once for each 64-bit beat. The reads take turns
+  // between the K/V, dK and dV memories, so that no memory takes a fetch read
+  // more than one cycle in three and the link's block writes get through.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fetch_key <= '0;
@@ -337,9 +339,14 @@ module abe_sequencer
         fetch_word <= '0;
         fetch_beat <= '0;
       end else if (fetch_read) begin
-        fetch_beat <= fetch_beat + 2'd1;
-        if (fetch_beat == 2'd3) begin
-          fetch_word <= fetch_word + 5'd1;
+        if (fetch_word[4:3] == 2'd2) begin
+          fetch_word[4:3] <= 2'd0;
+          fetch_beat <= fetch_beat + 2'd1;
+          if (fetch_beat == 2'd3) begin
+            fetch_word[2:0] <= fetch_word[2:0] + 3'd1;
+          end
+        end else begin
+          fetch_word[4:3] <= fetch_word[4:3] + 2'd1;
         end
         if ((fetch_word == 5'd23) && (fetch_beat == 2'd3)) begin
           fetch_active <= 1'b0;

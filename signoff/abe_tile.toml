@@ -18,12 +18,12 @@ sdc = ["constraints/abe_tile_shift.sdc"]
 # The top's share of each tile path, as the constraints give it. Memory read
 # data leaves the top the macro access, the wire to the tile and two gates.
 [[timing.port]]
-name = ["qdo_rdata", "dq_rdata", "kv_rdata"]
+name = ["qdo_rdata", "dq_rdata"]
 input_ns = [0.1, 0.75]
 driver = "BUFx4_ASAP7_75t_R"
 
 [[timing.port]]
-name = ["seq_*", "kv_load_*", "qdo_load_valid", "bc_*", "rst_n", "test_mode", "scan_en", "scan_in"]
+name = ["seq_*", "kv_load_*", "qdo_load_valid", "kv_rdata", "bc_*", "rst_n", "test_mode", "scan_en", "scan_in"]
 input_ns = [0.04, 0.6]
 driver = "BUFx4_ASAP7_75t_R"
 
