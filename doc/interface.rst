@@ -232,10 +232,10 @@ run block and is refilled in place by the run block from upstream.
   read. Waiting for the whole block to leave first would deadlock the ring.
 * A buffer is handed to the send side only after the last dK and dV
   write-back of its step.
-* The operand fetch for key j of a buffer that is being refilled waits until
-  that buffer's received-word count exceeds the highest block word it reads
-  (24j + 23). This holds for every key, not only key 0, so a link that pauses
-  in mid-block stalls the compute and never feeds it old words.
+* Each read of the operand fetch for key j of a buffer that is being refilled
+  waits until that buffer's received-word count exceeds the block word it
+  reads (24j + 8f + m). This holds for every key, not only key 0, so a link
+  that pauses in mid-block stalls the compute and never feeds it old words.
 * Until the last run block of the run has been fully received, a packet other
   than a run block with hop count 0 is dropped and sets the error bit. Once it
   has been received (or at once when ``STEPS`` is 1), any other packet waits

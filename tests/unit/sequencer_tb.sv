@@ -263,6 +263,27 @@ module sequencer_tb;
     return key / 16 + 1;
   endfunction
 
+  task automatic check_reads(int key);
+    int buffer;
+    int j;
+    buffer = (key / 16) % 2;
+    j = key % 16;
+    for (int mem = 0; mem < 3; mem++) begin
+      for (int m = 0; m < 8; m++) begin
+        int address;
+        address = 128 * buffer + 8 * j + m;
+        if (reads_of_word[mem][address] != 4) begin
+          if (errors < 40) begin
+            $display("ERROR cycle %0d: key %0d memory %0d address %0d read %0d times before its first pair, expected 4",
+                     cycle, key, mem, address, reads_of_word[mem][address]);
+          end
+          errors++;
+        end
+        reads_of_word[mem][address] = 0;
+      end
+    end
+  endtask
+
   task automatic check_operands(int key, int set);
     for (int t = 0; t < 8; t++) begin
       for (int field = 0; field < 4; field++) begin
@@ -338,6 +359,7 @@ module sequencer_tb;
         if (row == 0) begin
           set_first_pair[key % 2] = cycle;
           check_operands(key, key % 2);
+          check_reads(key);
           for (int t = 0; t < 8; t++) begin
             set_busy[t][key % 2] = 1'b1;
           end
@@ -448,9 +470,10 @@ module sequencer_tb;
   logic [1:0]  read_mem [4];
   logic [7:0]  read_addr [4];
   logic [1:0]  read_beat_at [4];
-  int          read_beat = 0;       // beat expected next in the reads of one word
-  logic [1:0]  read_word_mem;
-  logic [7:0]  read_word_addr;
+  int          reads_of_word[3][256];
+  int          last_read[3];        // cycle of the last read of each block memory
+  int          fetch_reads = 0;
+  int          read_spacing_least = 0;
   logic [3:0]  row_beats;           // beats of the current Q/dO row on the tile ports
   bit          row_offered = 0;
   int          row_offer_cycle;
@@ -483,23 +506,45 @@ module sequencer_tb;
       slot = cycle % 4;
       read_slot = (cycle + 2) % 4;
 
-      // reads of a word: four in a row, beats 0 to 3
+      // reads of a word: beats 0 to 3 in order, received words only
       read_at[slot] = cmp_valid && !cmp_we;
       read_mem[slot] = cmp_mem;
       read_addr[slot] = cmp_addr;
       read_beat_at[slot] = cmp_beat;
-      if (read_at[slot]) begin
-        if (read_beat != 0 && (cmp_mem != read_word_mem || cmp_addr != read_word_addr)) begin
-          beat_error($sformatf("read of memory %0d address %0d after %0d beats of memory %0d address %0d", cmp_mem,
-                               cmp_addr, read_beat, read_word_mem, read_word_addr));
+      if (read_at[slot] && cmp_mem > 2'd2) begin
+        beat_error($sformatf("read with cmp_mem %0d", cmp_mem));
+      end else if (read_at[slot]) begin
+        int mem;
+        int reads;
+        int key_word;
+        mem = int'(cmp_mem);
+        reads = reads_of_word[mem][cmp_addr];
+        fetch_reads++;
+        if (reads >= 4) begin
+          beat_error($sformatf("read %0d of memory %0d address %0d, cmp_beat %0d, expected four reads", reads + 1, mem,
+                               cmp_addr, cmp_beat));
+        end else if (cmp_beat != 2'(reads)) begin
+          beat_error($sformatf("read %0d of memory %0d address %0d with cmp_beat %0d, expected cmp_beat %0d", reads + 1,
+                               mem, cmp_addr, cmp_beat, reads));
         end
-        if (cmp_beat != 2'(read_beat)) begin
-          beat_error($sformatf("read of memory %0d address %0d with beat %0d, expected beat %0d", cmp_mem, cmp_addr,
-                               cmp_beat, read_beat));
+        reads_of_word[mem][cmp_addr] = reads + 1;
+        key_word = KEY_WORDS * int'(cmp_addr[6:3]) + 8 * mem + int'(cmp_addr[2:0]);
+        if (int'(buf_words[cmp_addr[7]]) <= key_word) begin
+          beat_error($sformatf("read of memory %0d address %0d (word %0d of its buffer) with buf_words[%0d] %0d", mem,
+                               cmp_addr, key_word, cmp_addr[7], buf_words[cmp_addr[7]]));
         end
-        read_word_mem = cmp_mem;
-        read_word_addr = cmp_addr;
-        read_beat = (read_beat + 1) % 4;
+
+        // memories in turn
+        // A fetch read holds its block memory against the link's block writes,
+        // so one memory is read at most once in any three cycles.
+        if (last_read[mem] >= 0 && cycle - last_read[mem] < 3) begin
+          beat_error($sformatf("read of memory %0d address %0d %0d cycles after the last read of memory %0d, expected 3 or more",
+                               mem, cmp_addr, cycle - last_read[mem], mem));
+        end
+        if (last_read[mem] >= 0 && (read_spacing_least == 0 || cycle - last_read[mem] < read_spacing_least)) begin
+          read_spacing_least = cycle - last_read[mem];
+        end
+        last_read[mem] = cycle;
       end
 
       // operand beat qualifiers against the read two cycles before
@@ -626,8 +671,13 @@ module sequencer_tb;
       end
       wb_word[t] = 16;
     end
+    for (int mem = 0; mem < 3; mem++) begin
+      last_read[mem] = -1;
+      for (int a = 0; a < 256; a++) begin
+        reads_of_word[mem][a] = 0;
+      end
+    end
     pairs = 0;
-    read_beat = 0;
     dq_written = 0;
     wb_seen = 0;
     exchanges = 0;
@@ -672,6 +722,14 @@ module sequencer_tb;
       errors++;
     end
     check_finished((steps - 1) % 2, steps - 1);
+    for (int mem = 0; mem < 3; mem++) begin
+      for (int a = 0; a < 256; a++) begin
+        if (reads_of_word[mem][a] != 0) begin
+          $display("ERROR memory %0d address %0d read %0d times for no pair", mem, a, reads_of_word[mem][a]);
+          errors++;
+        end
+      end
+    end
     for (int s = 1; s < step_start.size(); s++) begin
       $display("block cycles %0d (step %0d, refill interval %0d)", step_start[s] - step_start[s - 1], s - 1,
                refill_interval);
@@ -734,6 +792,11 @@ module sequencer_tb;
     $display("pairs of the last run %0d", pairs);
     $display("operand beats %0d, Q/dO row loads %0d, %0d to %0d cycles each", beats_checked, row_loads_timed,
              row_cycles_least, row_cycles_most);
+    $display("fetch reads %0d, reads of one memory at least %0d cycles apart", fetch_reads, read_spacing_least);
+    if (fetch_reads == 0 || read_spacing_least == 0) begin
+      $display("ERROR no two fetch reads of one memory seen");
+      errors++;
+    end
     if (row_loads_timed != 2 * 64 * 8 || beats_checked == 0) begin
       $display("ERROR %0d Q/dO row loads taken, expected %0d", row_loads_timed, 2 * 64 * 8);
       errors++;
@@ -745,8 +808,9 @@ module sequencer_tb;
     if (errors == 0) begin
       $display("BENCH PASS");
       $finish;
+    end else begin
+      $fatal(1, "BENCH FAIL: %0d errors", errors);
     end
-    $fatal(1, "BENCH FAIL: %0d errors", errors);
   endtask
 
   initial begin
