@@ -77,6 +77,14 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
+# The repair after global routing buffered 28,090 nets into or over the tiles
+# for sharper edges, which no limit asks for, with 56,772 buffers, and the
+# routes then overflowed by 183,480 tracks. Timing is repaired after the tree
+# and, where needed, on the routed database instead.
+export SKIP_INCREMENTAL_REPAIR = 1
+# On the first routed top the detailed router's count stood near 400 from its
+# eighth pass on, so it stops after 30 and leaves what remains to the report.
+export DETAILED_ROUTE_END_ITERATION = 30
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
 
 # FINAL STAGE
