@@ -26,7 +26,9 @@ times under ``abe_top``. Each tile owns eight of the 64 dimensions. Its lanes
 form partial dot products of q with k and of dO with v, and update dQ, dK and
 dV by scaled accumulation. The top sums the eight partials, recomputes P,
 forms dS and broadcasts both back to every tile. The top also holds all 20
-memories, the link and the run control.
+memories, the link and the run control. Block words reach the tiles as
+64-bit beats from one kv bus register in the top, and a Q/dO row reaches its
+macro through the tile's ``dq_wdata`` (interface note, section "Tile ports").
 
 ===========================  ================================================
 Item                         Value
@@ -125,101 +127,126 @@ Sizes and margins
 
 The outlines follow from the synthesized cell areas. The floorplan step
 counts every flop as the scan flop that replaces it, since the swap comes
-after the floorplan and adds about a seventh to the area. The top's
-figures below are from run 17 of ``top-band`` in ``runs/``, and
-the tile's from the placed tile that run read. The ``LANES`` = 2 row is from
-``ci-timing``.
+after the floorplan and adds about a seventh to the area.
 
-==============================  ============  ============  ============
-Synthesis, slow corner          Cells         Registers     Cell area
-==============================  ============  ============  ============
-``abe_tile``, ``LANES`` = 4     20,630        6,808         3,411 um2
-``abe_tile``, ``LANES`` = 2     16,198        5,647         2,736 um2
-``abe_top``, its own cells      49,235        8,162         6,565 um2
-All levels, ``LANES`` = 4       214,275
-==============================  ============  ============  ============
+The tile with 64-bit kv beats synthesizes to 19,369 cells at ``LANES`` = 4.
+No run record holds this netlist's synthesis yet, so its registers and cell
+area and the top's own cells on it are not given here. Before the change
+the tile came to 20,630 cells at four lanes (the tile that run 17 of
+``top-band`` read) and 16,198 at two (``ci-timing``). Four lanes come nearer
+the planned 28,000 cells a tile and are the count built. The top's own
+logic then came to 49,235 cells (run 17 of ``top-band``), 2.7 times its
+planned 18,000.
 
-``LANES`` = 4 comes nearer the planned 28,000 cells a tile, and is the
-lane count built. Both lane counts come out below the estimate, while the
-top's own logic comes out at 2.7 times its planned 18,000 cells.
+Tile. The core holds the cell area with scan flops at 58%, and its height
+over its width is fixed at 0.43. Width is rounded to 0.432 um (eight sites,
+and a common multiple of the M3 and M5 pitches) and height to two rows. The
+die adds two rows above and below the core and 0.432 um at each side.
 
-Tile. The core holds the cell area with scan flops at 58%. Its height over
-its width is fixed at 0.4667 (56 over 120), so that four tiles and three
-10 um channels span the top's die and two tile rows leave a band of about
-140 um. Width is rounded to 0.432 um (eight sites, and a common multiple of
-the M3 and M5 pitches) and height to two rows. The die adds two rows above
-and below the core and 0.432 um at each side.
+The aspect sets the top's die, which is four tile widths, three channels
+and two margins of 2.16 um wide, and half that tall. We lowered it from
+0.4667 to 0.43 (run 22 of ``top-route``) for two reasons:
 
-Top. The die is four tile widths, three 10 um channels and two margins of
-2.16 um wide, and half that tall. The band is what the two tile rows leave:
-a channel along each tile row, the two memory rows (46.8 um each) and the
-logic strip between them. Utilization is the top's own cells and the 20
-macros over the die less the eight tile footprints.
+* Each column must be wide enough for a memory group and a block macro
+  side by side. A group (two 33.25 um macros facing a 14.5 um pin channel),
+  a 15 um pin channel and a 33.25 um block macro span 129.25 um, which with
+  the 1.08 um gap at the tile's end and the 1 um halos fits the column
+  pitch of 133.92 um.
+* A wider tile gives a larger die, so the die less the eight tiles holds
+  the top's cells and macros near the planned 52%. The placed cells of run
+  17 of ``top-band`` (12,189 um2) with the macros would fill 52.4% of it.
+
+Top. The band is what the two tile rows leave: a channel along each tile
+row, the two memory rows (46.8 um each) and the logic strip between them.
+Utilization is the top's own cells and the 20 macros over the die less the
+eight tile footprints. The figures below are those of run 24 of
+``top-route``, the placement that was routed, with the tile's size from its
+routed abstract.
 
 ==================================  ==================================
 Item                                Value
 ==================================  ==================================
-Tile cell area with scan flops      3,907 um2
-Tile core at 58%                    120.528 x 56.16 um
-Tile die                            121.392 x 57.24 um
-Tile placed utilization             60.2%
-Top cell area with scan flops       7,160 um2
-Macro area, 20 fakerams             33,638 um2
-Top die                             520.128 x 260.28 um
-Band between the tile rows          141.48 um
+Tile die                            123.984 x 54 um
+Top die                             530.496 x 265.68 um
+Band between the tile rows          153.36 um (56.16 to 209.52 um)
 Channels along the tile rows        23.22 um south, 14.58 um north
-Logic strip                         10.08 um
-Top utilization at synthesis        51.1%
-Top placed utilization              57.4%
+Logic strip                         21.96 um
+Column pitch                        133.92 um, on a 0.432 um grid
+Channels between tiles              9.936 um (9.96 um in the middle)
+Macro area, 20 fakerams             33,638 um2
+Top cell area and utilization       not in a run record yet
 ==================================  ==================================
 
-The top's own logic fits the planned 52% at synthesis, but placement adds
-70% to its cell area, most of it buffers on the band's long nets (the
-256-bit broadcasts of ``kv_rdata`` to the tiles and of the Q/dO write data
-to the Q/dO macros first), so the placed top reads 57.4% against the 56%
-that the check allows. Its die is set by the tile and the 2:1 outline, so
-the miss shows as utilization. A trial global route of the placed top still
-overflows by 162,275 tracks, M6 most, along the channels over the second
-and third columns' memory groups (run ``top-band``).
+The 64-bit kv beats and the Q/dO rows through the tiles took away the two
+256-bit broadcasts, of ``kv_rdata`` to the tiles and of the Q/dO write data
+to the Q/dO macros, which had been the largest buffer trees on the band.
+With the memory groups under their tiles as well, the trial global route of
+the placed top came down from 162,275 tracks of overflow (run 17 of
+``top-band``) to 33,874 (run 24 of ``top-route``), and no gcell edge is
+short of free tracks. What remains lies along the gaps over the middle
+columns' groups, where the tiles' memory wires meet the wires between the
+centre and the outer tiles. The 57.4% utilization of ``top-band`` belongs to
+the earlier floorplan and netlist, and this floorplan's placed utilization
+has not been recorded.
+
+Run 24 went on through the tree and routing. Global routing overflowed by
+40,736 tracks with 256 edges short. The detailed router's count fell to 404
+violations at its tenth pass and stayed near 400, and we stopped it there.
+The top is not routed clean yet. The flow's repair after global routing is
+skipped, since it buffered 28,090 nets for sharper edges, which no limit
+asks for, and the routes then overflowed by 183,480 tracks (``top-route``).
 
 Floorplan
 ---------
 
 Tile. Every pin stands on the south edge, which faces the band in both tile
-rows (north tiles are placed R0 and south tiles MX). The pins go on M3 and M5
-in six sections from west to east, each as wide as its share of the pins:
-reset and test, ``qdo_rdata``, ``dq_rdata``, ``dq_wvalid`` with ``dq_wdata``,
-``kv_rdata``, then the sequencer, broadcast, partial and write-back ports.
-Each section keeps its bit order. ``core_clk`` stands at the middle of the
-edge. The tile routes on M2 to M6.
+rows. All pins are on M5, in six sections from west to east, each as wide
+as its share of the pins: ``qdo_rdata``, ``dq_rdata``, ``dq_wvalid`` with
+``dq_wdata``, reset and test, ``kv_rdata``, then the operand load,
+sequencer, broadcast, partial and write-back ports. The memory data pins
+come first so that they stand over the tile's memory group. Each section
+keeps its bit order. ``core_clk`` stands at the middle of the edge. The
+tile routes on M2 to M6.
 
 Top. Tile t stands in column t mod 4, counted from the west, in the north
-row for t below 4. Each tile's Q/dO macro (mirrored, pins east) and dQ macro
-(pins west) stand side by side in the band half next to the tile, with a
-16 um pin channel between them. The groups of the two western columns are
-pushed against the west end of the band and those of the eastern columns
-against the east end, 1.08 um apart. The three block macros stand at the
-centre, spanning both halves, each with a 16.25 um pin channel to the west,
-whose rows keep taps beside the halos, and the L/D macro follows them level
-with the south memory row. No macro is rotated, since all fakeram pins lie
-on M4 along one edge.
+row for t below 4. In the western columns north tiles stand R0 and south
+tiles MX. The eastern columns' tiles are mirrored again (MY north, R180
+south), so that their memory pins come at their east ends. The tile's M5
+tracks start 0.012 um from its edge, so a mirrored tile moves 0.024 um east
+to keep its pins on the top's tracks. This is why every tile pin is on M5,
+since with pins on M3 as well the macro placer could not align them
+(run 24 of ``top-route``).
+
+Each tile's Q/dO and dQ macros form a group in the band half next to the
+tile, facing a 14.5 um pin channel. The group stands under the tile's
+memory pins, 1.08 um in from the tile's west end in the western columns and
+from its east end in the eastern ones. The Q/dO macro is on the side of the
+tile's ``qdo_rdata`` pins, so a tile's 768 data wires leave the pin channel
+straight towards the tile. Two block macros face one 15 um pin channel at
+the centre of the band, between the middle columns' groups. The third block
+macro follows the first column's group and the L/D macro the third
+column's, each with a 15 um pin channel to its west. The block macros
+stand at mid-band and span both halves, and the L/D macro is level with the
+south memory row. No macro is rotated, since all fakeram pins lie on M4
+along one edge.
 
 The memory rows stand off the tile rows by a channel with rows of its own,
-where the tile pins leave on M2 to M4 and get their buffers: 23.22 um along
+where the tile's wires leave its pins and get their buffers: 23.22 um along
 the south tiles and 14.58 um along the north ones. The south channel is the
 wider because the fakeram's read data pins lie at the south end of its pin
 edge, so that the south row's read data all leaves into it. The logic strip
-of 10.08 um between the memory rows holds the link and test pins. Above and
-below the block macros the band is open for 28.7 um, which carries the
-east-west buses at the centre. The memory pin channels lose their rows to
-the tap rule after the macros snap to the site grid (run
-``top-band``), so they carry routing only.
+of 21.96 um between the memory rows holds the link and test pins. Above and
+below the block macros the band is open for about 34.6 um. Run 23 of
+``top-route`` gave the strip's height to the gaps, and run 25 kept the
+logic out of the gaps with soft blockages. Both made overflow and timing
+worse and were dropped.
 
-Placement blockages cover the 10 um channels between tiles, every gap
-under 14 um between a macro and the core edge, and gaps under 6 um between
-two macros. Tap insertion drops row
-pieces under 14 um, which would get no tap, so these gaps carry routing
-only. The top routes on M2 to M7.
+Placement blockages cover the channels between tiles, every gap under
+14 um between a macro and the core edge, and gaps under 6 um between two
+macros. Tap insertion drops row pieces under 14 um, which would get no tap,
+so these gaps carry routing only. So do the memory and block pin channels,
+which are under 14 um once the 1 um halos are taken off. The top routes on
+M2 to M7.
 
 Top pins: the link-in ports, ``fab_clk``, both resets, ``test_mode``,
 ``scan_en`` and the BIST ports stand on the west edge of the logic strip,
@@ -256,27 +283,31 @@ reads the constraints again right after the tree is built, so that the
 budgets then count from a register near the mean arrival, and repairs
 timing against them.
 
-==========================================  =========  =========
-Tile port group                             Max (ps)   Min (ps)
-==========================================  =========  =========
-``qdo_rdata``, ``dq_rdata``, ``kv_rdata``   750 in     100 in
-``seq_*``, ``kv_load_*``, ``bc_*``          600 in     40 in
-``rst_n``, ``test_mode``, ``scan_en``,      600 in     40 in
-``scan_in``
-``part_*``, ``acc_*``, ``dq_w*``,           800 out    0 out
-``scan_out``
-==========================================  =========  =========
+==================================================  =========  =========
+Tile port group                                     Max (ps)   Min (ps)
+==================================================  =========  =========
+``qdo_rdata``, ``dq_rdata``                         750 in     100 in
+``kv_rdata``, ``kv_load_*``, ``qdo_load_valid``     600 in     40 in
+``seq_*``, ``bc_*``                                 600 in     40 in
+``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``  600 in     40 in
+``part_*``, ``acc_*``, ``dq_w*``, ``scan_out``      800 out    0 out
+==================================================  =========  =========
 
-The memory read data reaches the tile's input registers in one cycle. The
-top's share of that path is the macro access (218 ps in the typical view,
-240 ps with its 10% derate), at most two gates (the test bypass and the 3:1
-block select), and the wire from the band to the tile edge, which we
-estimate at about 520 ps in all with the macro clock at the register clock. The tile's inputs therefore
-arrive at 750 ps, which leaves the top about 230 ps of margin and the tile
-391 ps from its pin to its input register. Inputs from the top's registers
-arrive at 600 ps, and the tile's register outputs leave it 341 ps to reach
-its pins, since the top takes 800 ps to its flight registers and the dQ
-macros.
+The Q/dO and dQ read data reaches the tile's input registers in one cycle.
+The top's share of that path is the macro access (218 ps in the typical
+view, 240 ps with its 10% derate), the test bypass, which is the only gate,
+and the wire from the band to the tile edge. We estimated about 520 ps in
+all, with the macro clock at the register clock, when the 3:1 block select
+was on the path as well. The tile's inputs therefore arrive at 750 ps, which
+leaves the top about 230 ps of margin or more and the tile 391 ps from its
+pin to its input register.
+
+Block read data no longer goes from a macro to the tiles. It passes the
+3:1 memory select and the beat select into the top's kv bus register, which
+drives ``kv_rdata`` with no gate after it, so ``kv_rdata`` takes the budget
+of the other inputs from the top's registers. These arrive at 600 ps, and
+the tile's register outputs leave it 341 ps to reach its pins, since the
+top takes 800 ps to its flight registers and to the Q/dO and dQ macros.
 
 The link ports carry the specification's budgets: 450 ps at the inputs and
 500 ps at the outputs, against ``fab_clk``. The top's test and BIST ports
@@ -287,18 +318,27 @@ period with the clock trees left out, and their hold checks are dropped. The
 two asynchronous resets are bounded the same way. No clock groups or
 blanket false paths are used.
 
-The tile's tree is built. Its clock pin stands at the middle of the south
-edge, and SLVT buffers on M5 wire values reach the registers with 141 ps of
-mean insertion at SS (107 ps at TT, 90 ps at FF) and 22.7 ps of skew, run
-``tile-clock-tree``. That leaves the top about 450 ps of the 595 ps cap for
-its wire from the south-west corner, the trunk and the branch to each tile
-pin.
+The tile's tree runs from its clock pin at the middle of the south edge,
+with SLVT buffers on M5 wire values. On the tile before the kv beat change
+and the 0.43 aspect, sign-off read 141 ps of mean insertion at SS (107 ps
+at TT, 90 ps at FF) and 22.7 ps of skew (record ``tile-signoff``). The
+present tile has no such record yet. That figure leaves the top about
+450 ps of the 595 ps cap for its part of the tree.
 
-The top's tree is not built yet. The plan keeps its shape: an unbuffered M7
-wire from the south-west corner up the west margin to the band, a placed
-trunk along the band, and a balanced tree below it, with the macro clock
-pins detached before the tree is built and hung on it afterwards about 50 ps
-ahead of the registers.
+The top's tree is built by the tree builder alone, with LVT buffers on M5
+wire values, from the clock pin at the south-west corner of the south edge.
+After the tree, run 24 of ``top-route`` read a mean register clock arrival
+of 465.5 ps at SS on placement parasitics, with setup at +57.9 ps at SS and
+hold at +10.2 ps at FF. On the parasitics of global routing the mean arrival
+was 545.0 ps, setup -54.9 ps and hold -27.0 ps. That record gives neither
+the worst insertion nor the skew across top and tiles, so the 595 ps and
+100 ps caps are not checked yet.
+
+The planned tree is not built yet. It keeps an unbuffered M7 wire from the
+south-west corner up the west margin to the band, a placed trunk along the
+band, and a balanced tree below it, with the macro clock pins detached
+before the tree is built and hung on it afterwards about 50 ps ahead of the
+registers.
 
 Power
 -----

@@ -44,6 +44,17 @@ top-band, run 16          top     placement timing repair   +3.7        0       
 top-band, run 17          top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
 top-band, run 18          top     placement timing repair   +33.0       0             +36.3      182,609     not run  12,137 um2
 top-band, run 19          top     placement timing repair   +28.9       0             +36.3      162,275     not run  12,189 um2
+top-route, run 20         top     placement timing repair   +38.6       0             +33.3      187,056     not run  not read
+top-route, run 21         top     placement timing repair   -69.5       -340.1        +12.5      132,074     not run  not read
+top-route, run 22         top     placement timing repair   -29.9       -203.1        +17.8      40,390      not run  not read
+top-route, run 23         top     placement timing repair   -53.3       -5,121.9      +15.3      56,288      not run  not read
+top-route, run 24         top     clock tree                +57.9       not read      +10.2      not run     not run  not read
+top-route, run 24         top     global route, stopped     -54.9       not read      -27.0      40,736      404      not read
+                                  in detailed routing
+top-route, run 25         top     placement timing repair   -267.1      -55,885.5     +16.2      725,055     not run  not read
+top-route, run 26         top     placement timing repair   -100.4      -2,147.1      +15.9      not run     not run  11,961 um2
+top-route, run 26         top     clock tree                +24.2       not read      +10.1      not run     not run  not read
+top-route, run 26         top     global route              -73.9       not read      -17.2      46,522      not run  not read
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -75,3 +86,6 @@ Records
 * ``top-band``: the top's die and band on the cut RTL and the flatter tile,
   placements 9 to 19, the channels along the tile rows, the congestion and
   what it comes from.
+* ``top-route``: the 64-bit kv beats, memory groups under their tiles and
+  the mirrored eastern tiles (runs 20 to 26), the first clock tree and
+  routes of the top, and the block move time after the review.

@@ -1,0 +1,113 @@
+Top floorplan for routing, and the first routed top
+====================================================
+
+The top of record ``top-band`` did not route: its trial global route
+overflowed by 162,275 tracks. We took it from there in two steps, the RTL
+first and then the floorplan, and judged each step by the trial global
+route of record ``top-global-route`` (layer adjustment 0.25, signal layers
+M2 to M7) on the placed database. Runs 20 to 25 below are placements of
+the top, each through the placement's timing repair. Overflow counts tracks
+over the router's adjusted capacity after its extra iterations. Timing is at
+SS with ideal clocks.
+
+Where the overflow came from
+----------------------------
+
+Run 20 repeated run 19 on this session's routed tile views (187,056
+tracks, M6 at 69.9%). Summing the congested edges in 20 um squares put
+most of it in the gaps between the tile rows and the memory rows, over the
+second and third columns, and in the pin channel of the middle block
+macro. Two causes stood out:
+
+* The two 256-bit broadcasts, ``kv_rdata`` to all eight tiles and the Q/dO
+  write data to all eight Q/dO macros, each ran the length of both gaps.
+* The second and third columns' memory groups stood 66 um from their tiles'
+  memory pins, since the block macros held the centre. Each of those tiles'
+  768 data wires jogged along a gap of 14.58 or 23.22 um.
+
+Fixes
+-----
+
+* RTL (run 21): a block word now reaches the tiles as four 64-bit beats from
+  one register, and Q/dO rows go through the same bus into the tile's
+  ``dq_wdata`` register, whose wires reach the Q/dO macro's pin channel
+  already. The tile lost 192 input registers and 192 pins.
+* Floorplan (run 22): each tile's memory pins come first on its pin edge,
+  and its group stands under them. The block macros take the gaps between
+  the groups. A column then needs a group and a block macro side by side,
+  so the tile's aspect went from 0.4667 to 0.43 (tile 123.98 x 54 um, die
+  530.5 x 265.7 um, band 153.36 um).
+* Floorplan (run 24): the eastern columns' tiles stand mirrored (MY north,
+  R180 south), which puts their memory pins at their east ends. The two
+  middle groups then leave 93.8 um in the centre, where two block macros
+  face one pin channel. The third block macro follows the first group and
+  the L/D macro the third group. A mirrored tile keeps its pins on the top's
+  tracks only with all of them on M5 (tracks 0.012 um from the tile's edge)
+  and the tile moved 0.024 um east. With pins on M3 and M5 the placer
+  stopped: ``MPL-0005 Couldn't align pin u_tile[2].u_tile/kv_rdata[63]
+  from the RightWayOnGridOnly layer M5 with the track-grid``.
+
+=====  ================================================  ========  =========  ==========
+Run    Change                                            WNS (ps)  TNS (ps)   Overflow
+=====  ================================================  ========  =========  ==========
+20     run 19 again, routed tile views                   +38.6     0          187,056
+21     64-bit kv beats, Q/dO rows through the tile       -69.5     -340.1     132,074
+22     groups under the tiles, tile aspect 0.43          -29.9     -203.1     40,390
+23     run 22 with gaps of 20.52 and 27.54 um            -53.3     -5,121.9   56,288
+24     eastern tiles mirrored, block pair in the centre  -59.1     -618.1     33,874
+25     run 24, gaps under soft blockages of 40%          -267.1    -55,885.5  725,055
+=====  ================================================  ========  =========  ==========
+
+Run 23 took the band's spare height from the strip between the memory rows
+(21.96 to 11.70 um) and gave it to the gaps. The top's logic then moved
+into the gaps, and both overflow and timing got worse. Run 25 tried to keep
+the logic in the strip with partial blockages over the gaps. A partial
+blockage stopped the detailed placer on the tap cells beneath it
+(``DPL-9532``), and as a soft blockage it kept every cell but buffers out,
+which wrecked both timing and routing. Both settings were dropped.
+
+In run 24 the router reports no gcell edge short of free tracks, and the
+overflow lies along the gaps over the middle columns' groups, where the
+tiles' memory wires meet the wires between the centre and the outer tiles
+(the kv bus, the broadcast, partials and scan).
+
+The first clock tree and routes
+-------------------------------
+
+Run 24 went on through the clock tree. After the tree, setup was +57.9 ps
+at SS and hold +10.2 ps at FF, with a mean register clock arrival of
+465.5 ps at SS on placement parasitics.
+
+The flow's repair after global routing then found ``28090 net(s) into or
+over blocks that need sharper edges`` and put in 56,772 buffers. The routes
+were rebuilt and overflowed by 183,480 tracks, and global routing stopped
+(``GRT-0232``). That repair answers no limit of the specification, so the
+top now skips it (``SKIP_INCREMENTAL_REPAIR``) and repairs timing after the
+tree and on the routed database. Global routing then overflowed by 40,736
+tracks with 256 edges short, and timing on its parasitics read -54.9 ps of
+setup at SS and -27.0 ps of hold at FF, with the mean clock arrival at
+545.0 ps. Detailed routing fell from 7,115 shorts in its first pass to 404
+violations at its tenth and stayed near 400. We stopped it there, since a
+review of the kv beat change had found the fetch order that the next
+netlist changes (record entry below).
+
+Review of the kv beat change
+----------------------------
+
+A review of the kv beat change worked the block move through the virus run
+and found it slower than the specification's 1,536 fabric cycles: 1,585 at
+the bench's timing and up to 1,591 with the upstream block delayed, against
+1,537 before. A key's fetch read one memory for 32 cycles in a row, and the
+link's block writes into that memory waited until the receive FIFO filled.
+Fetch reads now take turns between the three block memories, and a move
+takes 1,537 cycles again at seven upstream delays. This costs two core
+cycles a block in the workload run (``block_cycles`` 10,241 against the
+goal of 10,240), which stays listed until the fetch can skip a memory whose
+next word has not arrived.
+
+Not done
+--------
+
+* No placement between runs 20 and 25 was routed in detail except run 24.
+* The soft and partial blockages were tried only over the full length of
+  both gaps.
