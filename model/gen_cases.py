@@ -11,14 +11,14 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from abe_model import (DIMS, KEYS, RESET_SCALE, RESET_SCALE_LOG2E, ROWS, Block, Row,  # noqa: E402
                        block_payload, block_schedule, dq_row_payload, finite_operands,
                        row_payload, run_ring)
-from abe_numerics import (bf16_from_float, float_from_bf16, float_from_fp32,  # noqa: E402
-                          fp32_from_float, is_finite)
+from abe_numerics import (bf16_from_float, bmul, fadd, float_from_bf16, float_from_fp32,  # noqa: E402
+                          fp32_from_float, is_finite, tile_partial)
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
 CASES = {
     'basic': dict(engines=2, steps=2, data='attention', seed=1, initial='small'),
-    'workload': dict(engines=2, steps=5, data='attention', seed=2, initial='zero'),
+    'workload': dict(engines=2, steps=6, data='attention', seed=2, initial='zero', corners=True),
     'virus': dict(engines=2, steps=2, data='virus', seed=3, initial='virus'),
     'single': dict(engines=1, steps=1, data='attention', seed=4, initial='small'),
 }
@@ -67,12 +67,30 @@ runs the other engines itself.
 Case      N    STEPS  Data
 ========  ===  =====  ==========================================================
 basic     2    2      attention-shaped, small random initial dK and dV
-workload  2    5      attention-shaped, zero initial dK and dV
+workload  2    6      attention-shaped, zero initial dK and dV
 virus     2    2      random signs and mantissas in a finite exponent band
 single    1    1      attention-shaped, no exchange
 ========  ===  =====  ==========================================================
 
 All cases use the reset values of ``SCALE_LOG2E`` and ``SCALE``.
+
+In ``workload``, rows 4, 12, ..., 60 of each engine are corner rows. Each
+attends to one key almost alone (q is four times that key's K), and its dO
+lies in tile 0, so the partial sums of that tile decide dS:
+
+=========  ====  ===============================================================
+Kind       Rows  What tile 0 does for the dominant key
+=========  ====  ===============================================================
+round      4,    dims 2 and 3 of dO are about 2^-12 of dims 0 and 1, and the
+           28,   sum of the two halves of dims 0 to 3 rounds away from zero.
+           52    D is the row's own, so dP - D keeps only that rounding.
+cancel     12,   V repeats dims 0 and 1 in dims 2 and 3, and dO has opposite
+           36,   signs there, so the halves cancel 20 to 23 bits.
+           60
+underflow  20,   one product of the smallest normal exponent is the tile's
+           44    partial. D is -2^-122, so that dP - D stays normal after
+                 ``SCALE``.
+=========  ====  ===============================================================
 """
 
 
@@ -141,6 +159,21 @@ def dot(a, b):
 
 # ROWS
 
+def softmax_row(q, do, keys, scale_log2e):
+    """L and D of the softmax that a row sees over the keys of the run."""
+    # base-2 log-sum-exp over the keys of the whole run
+    q_values = [float_from_bf16(x) for x in q]
+    z = [dot(q_values, k) * scale_log2e for k, _ in keys]
+    top = max(z)
+    lse = top + math.log2(math.fsum(2.0 ** (x - top) for x in z))
+    p = [2.0 ** (x - lse) for x in z]
+
+    # D is the row sum of dO * O
+    o = [math.fsum(p[j] * keys[j][1][n] for j in range(len(keys))) for n in range(DIMS)]
+    d = dot([float_from_bf16(x) for x in do], o)
+    return fp32_from_float(lse), fp32_from_float(d)
+
+
 def attention_rows(rng, keys, scale_log2e):
     """Queries aimed at a few keys each, with L and D of the softmax they see."""
     rows = []
@@ -151,18 +184,7 @@ def attention_rows(rng, keys, scale_log2e):
             q_float = [q_float[n] + keys[j][0][n] for n in range(DIMS)]
         q = [bf16_from_float(x) for x in q_float]
         do = [gauss_bf16(rng, 0.1) for _ in range(DIMS)]
-
-        # base-2 log-sum-exp over the keys of the whole run
-        q_values = [float_from_bf16(x) for x in q]
-        z = [dot(q_values, k) * scale_log2e for k, _ in keys]
-        top = max(z)
-        lse = top + math.log2(math.fsum(2.0 ** (x - top) for x in z))
-        p = [2.0 ** (x - lse) for x in z]
-
-        # D is the row sum of dO * O
-        o = [math.fsum(p[j] * keys[j][1][n] for j in range(len(keys))) for n in range(DIMS)]
-        d = dot([float_from_bf16(x) for x in do], o)
-        rows.append(Row(q, do, fp32_from_float(lse), fp32_from_float(d)))
+        rows.append(Row(q, do, *softmax_row(q, do, keys, scale_log2e)))
     return rows
 
 
@@ -185,15 +207,130 @@ def virus_rows(rng, keys, scale_log2e):
     return rows
 
 
+# CORNER ROWS
+# Rows that make tile 0's FP32 adders round, cancel deeply and reach the
+# smallest normal exponent, where the sum of many rows would hide a wrong
+# last bit.
+
+CORNER_ROWS = list(range(4, ROWS, 8))
+CORNER_KINDS = ('round', 'cancel', 'underflow')
+UNDERFLOW_DELTA = fp32_from_float(-2.0 ** -122)
+
+
+def exponent(x):
+    return (x >> 23) & 0xFF
+
+
+def seen_places(schedule):
+    """(engine, buffer, key) of every key in the order of seen_keys."""
+    return [origin + (key,) for origin in schedule for key in range(KEYS)]
+
+
+def round_half(rng, v):
+    """dO of tile 0 whose first half rounds away from zero against v."""
+    for _ in range(1000):
+        do = [gauss_bf16(rng, 0.1), gauss_bf16(rng, 0.1),
+              gauss_bf16(rng, 0.1 * 2.0 ** -12), gauss_bf16(rng, 0.1 * 2.0 ** -12)]
+        products = [bmul(do[d], v[d]) for d in range(4)]
+        first = fadd(products[0], products[1])
+        second = fadd(products[2], products[3])
+        exact = float_from_fp32(first) + float_from_fp32(second)
+        if abs(float_from_fp32(fadd(first, second))) > abs(exact):
+            return do
+    raise ValueError('no rounding dO found')
+
+
+def cancel_half(rng, v):
+    """dO of tile 0 whose halves cancel 20 to 23 bits against v."""
+    for _ in range(1000):
+        large = gauss_bf16(rng, 0.1)
+        small = bf16_from_float(float_from_bf16(large) * 2.0 ** -rng.randint(10, 18) * (1.0 + rng.random()))
+        nudged = small + 1
+        do = [large, small, large ^ 0x8000, nudged ^ 0x8000]
+        products = [bmul(do[d], v[d]) for d in range(4)]
+        first = fadd(products[0], products[1])
+        second = fadd(products[2], products[3])
+        total = fadd(first, second)
+        if exponent(total) != 0 and 20 <= max(exponent(first), exponent(second)) - exponent(total) <= 23:
+            return do
+    raise ValueError('no cancelling dO found')
+
+
+def underflow_dim(v):
+    """dO of tile 0 with one product of the smallest normal exponent against v."""
+    for d in range(8):
+        if v[d] & 0x7FFF == 0:
+            continue
+        do = [0] * 8
+        do[d] = bf16_from_float(1.5 * 2.0 ** -126 / abs(float_from_bf16(v[d])))
+        if exponent(do[d] << 16) != 0 and exponent(tile_partial(do, v[:8])) == 1:
+            return do
+    return None
+
+
+def plan_corners(rng, loads, schedule, taken):
+    """Kind and dominant key (index into seen_keys) of each corner row.
+
+    Cancel rows need V to repeat dims 0 and 1 in dims 2 and 3 of their key,
+    so that is set here, before any row sees the keys.
+    """
+    places = seen_places(schedule)
+    plan = []
+    for n, _ in enumerate(CORNER_ROWS):
+        kind = CORNER_KINDS[n % len(CORNER_KINDS)]
+        while True:
+            j = rng.randrange(len(places))
+            engine, buffer, key = places[j]
+            block = loads[engine][buffer]
+            if (engine, buffer, key) in taken:
+                continue
+            if kind == 'underflow' and underflow_dim(block.v[key]) is None:
+                continue
+            break
+        taken.add((engine, buffer, key))
+        if kind == 'cancel':
+            block.v[key][2] = block.v[key][0]
+            block.v[key][3] = block.v[key][1]
+        plan.append((kind, j))
+    return plan
+
+
+def corner_rows(rng, rows, keys, plan, scale_log2e):
+    for index, (kind, j) in zip(CORNER_ROWS, plan):
+        k = [bf16_from_float(x) for x in keys[j][0]]
+        v = [bf16_from_float(x) for x in keys[j][1]]
+        q = [bf16_from_float(4.0 * float_from_bf16(x)) for x in k]
+        do = [0] * DIMS
+        if kind == 'round':
+            do[0:4] = round_half(rng, v)
+        elif kind == 'cancel':
+            do[0:4] = cancel_half(rng, v)
+        else:
+            do[0:8] = underflow_dim(v)
+        lse, delta = softmax_row(q, do, keys, scale_log2e)
+        if kind == 'underflow':
+            delta = UNDERFLOW_DELTA
+        rows[index] = Row(q, do, lse, delta)
+
+
 # CASE
 
-def build_case(name, engines, steps, data, seed, initial):
+def build_case(name, engines, steps, data, seed, initial, corners=False):
     rng = random.Random(seed)
     scale_log2e = float_from_fp32(RESET_SCALE_LOG2E)
     loads = [[make_block(rng, data, initial) for _ in range(2)] for _ in range(engines)]
     schedule = block_schedule(engines, steps)
+
+    # Corner rows draw from a stream of their own, so the other rows keep
+    # their values.
+    corner_rng = random.Random(seed + 1000)
+    taken = set()
+    plans = [plan_corners(corner_rng, loads, schedule[e], taken) if corners else [] for e in range(engines)]
+
     make_rows = attention_rows if data == 'attention' else virus_rows
     rows = [make_rows(rng, seen_keys(loads, schedule[e]), scale_log2e) for e in range(engines)]
+    for e in range(engines):
+        corner_rows(corner_rng, rows[e], seen_keys(loads, schedule[e]), plans[e], scale_log2e)
     assert finite_operands(rows, loads)
 
     result = run_ring(rows, loads, steps, trace=True, check_finite=True)

@@ -188,13 +188,15 @@ module abe_tb;
   // RESETS AND RUNS
   longint unsigned core_release = 0;
   longint unsigned block_header_core [1:MAX_STEPS-1];
+  longint unsigned block_header_fab [1:MAX_STEPS-1];
   real block_header_ns [1:MAX_STEPS-1];
   real run_start_ns = 0.0;
   real run_end_ns = 0.0;
   int start_ordinal = 0;
 
   // RUN PLAN
-  // figure_step: block_cycles ends at the run block header of this step.
+  // figure_first, figure_last: block_cycles is taken between the run block
+  // headers of these steps.
   // hold_step: link_out_ready falls once hold_word payload words of the
   // outgoing block of that step have gone, and rises hold_core_cycles after
   // its header.
@@ -202,7 +204,8 @@ module abe_tb;
   // own end-of-run status is part way out. end_slack_fab: the end-of-run
   // status follows the last upstream word within this many fabric cycles.
   // held_read: the first read-out request must be taken during the run.
-  int figure_step = 0;
+  int figure_first = 0;
+  int figure_last = 0;
   int hold_step = 0;
   int hold_word = 0;
   int hold_core_cycles = 0;
@@ -628,7 +631,8 @@ module abe_tb;
         late_pause_cycles[s] = 0;
       end
       pause_end_fab[0] = 0;
-      figure_step = 0;
+      figure_first = 0;
+      figure_last = 0;
       hold_step = 0;
       hold_word = 0;
       hold_core_cycles = 0;
@@ -699,9 +703,10 @@ module abe_tb;
         block_name = $sformatf("run block of step %0d", s);
         expect_header(block_name, RUN_BLOCK, 0, BLOCK, 32'h0, 32'h0, STEP_TIMEOUT);
         block_header_core[s] = word_core;
+        block_header_fab[s] = word_fab;
         block_header_ns[s] = $realtime;
         header_fab = word_fab;
-        if (s == figure_step) begin
+        if (s == figure_last) begin
           print_figure();
         end
         if (s == hold_step) begin
@@ -801,19 +806,20 @@ module abe_tb;
     endtask
 
     // TESTS
-    // Steps 0 to 2 run with both neighbours at full rate and give the figure.
-    // The end of the step-2 block then waits on link_out_ready until step 3
-    // has been computed, so the buffer finished in step 2 is not yet handed
-    // over when step 3 finishes the other one. The block of step 3 pauses
-    // after the words of key 0 and step 4 stalls at key 1. The block of step
-    // 4 ends after the last compute if each key waits only for its own words,
-    // and before it if step 4 waits for the whole block.
+    // Steps 0 to 3 run with both neighbours at full rate, and steps 1 and 2
+    // give the figure. The end of the step-3 block then waits on
+    // link_out_ready until step 4 has been computed, so the buffer finished
+    // in step 3 is not yet handed over when step 4 finishes the other one.
+    // The block of step 4 pauses after the words of key 0 and step 5 stalls
+    // at key 1. The block of step 5 ends after the last compute if each key
+    // waits only for its own words, and before it if step 5 waits for the
+    // whole block.
     static task automatic test_workload();
       ring_reset(1'b0);
       out_ready_mode = 0;
       setup_case("workload", 1'b0);
-      if (cfg_steps < 5) begin
-        fail("the workload case needs five steps or more");
+      if (cfg_steps < 6) begin
+        fail("the workload case needs six steps or more");
       end
 
       // Later write of a register wins
@@ -823,26 +829,44 @@ module abe_tb;
       status_hops = cfg_engines - 1;
       send_config(REG_STATUS_HOPS, 32'(status_hops));
 
-      figure_step = 2;
-      hold_step = 2;
+      figure_first = 1;
+      figure_last = 3;
+      hold_step = 3;
       hold_word = 1500;
       hold_core_cycles = 2 * BLOCK_CYCLES_TARGET + 2560;
-      late_pause_at[3] = 96;
-      late_pause_cycles[3] = 2000;
-      late_delay[4] = 10860;
+      late_pause_at[4] = 96;
+      late_pause_cycles[4] = 2000;
+      late_delay[5] = 10860;
       end_slack_fab = 600;
       run_case("workload run", cfg_engines - 1, done_status(cfg_steps, 32'h0), 1'b0);
     endtask
 
-    // One steady step: from the first word of the run block of step
-    // figure_step - 1 to that of step figure_step, both neighbours at full
-    // rate. The figure is printed at once, so that a later failure of the
-    // run does not lose it.
+    // Steady steps from the run block header of step figure_first to that of
+    // step figure_last, both neighbours at full rate. The engine releases a
+    // header at a core edge, and the bench sees it a fixed number of fabric
+    // cycles after the next fabric edge, so the gap seen is within one fabric
+    // period of the true one. Over two steps or more that leaves at most one
+    // whole number of core cycles a step. The figure is printed at once, so
+    // that a later failure of the run does not lose it.
     static task automatic print_figure();
+      int steps;
+      real gap_ns;
+      real low;
+      real high;
       int block_cycles;
-      block_cycles = int'(block_header_core[figure_step] - block_header_core[figure_step - 1]);
-      $display("FIGURE steady_start_ns %0d", longint'(block_header_ns[figure_step - 1]));
-      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[figure_step]));
+      steps = figure_last - figure_first;
+      gap_ns = real'(block_header_fab[figure_last] - block_header_fab[figure_first]) * FAB_PERIOD_NS;
+      low = (gap_ns - FAB_PERIOD_NS) / (real'(steps) * core_period_ns);
+      high = (gap_ns + FAB_PERIOD_NS) / (real'(steps) * core_period_ns);
+      $display("FIGURE steady_start_ns %0d", longint'(block_header_ns[figure_first]));
+      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[figure_last]));
+      $display("block_cycles: headers of steps %0d and %0d %0.0f ns apart, %0.3f to %0.3f core cycles a step",
+               figure_first, figure_last, gap_ns, low, high);
+      if ($floor(high) != $ceil(low)) begin
+        fail($sformatf("block_cycles: %0d steps in %0.0f ns give %0.3f to %0.3f core cycles a step, not one whole number",
+                       steps, gap_ns, low, high));
+      end
+      block_cycles = int'($ceil(low));
       $display("FIGURE block_cycles %0d", block_cycles);
       if (block_cycles > BLOCK_CYCLES_TARGET * 5 / 4) begin
         fail($sformatf("block_cycles %0d is more than 1.25 times the target of %0d", block_cycles, BLOCK_CYCLES_TARGET));

@@ -513,7 +513,7 @@ def test_case_replays_on_one_engine(name):
     config = read_hex(os.path.join(folder, 'config.hex'))
     assert len(config) == 4
     steps, scale_log2e, scale, engines = config
-    expected = {'basic': (2, 2), 'workload': (5, 2), 'virus': (2, 2), 'single': (1, 1)}[name]
+    expected = {'basic': (2, 2), 'workload': (6, 2), 'virus': (2, 2), 'single': (1, 1)}[name]
     assert (steps, engines) == expected
     assert (scale_log2e, scale) == (model.RESET_SCALE_LOG2E, model.RESET_SCALE)
 
