@@ -7,7 +7,8 @@ set core [at_mean_arrival core_clk]
 
 # MEMORY READ DATA
 # The top's share covers the macro access with its 10% derate, the wire to
-# this edge and two gates. The tile keeps about 390 ps to its input registers.
+# this edge and the test bypass. The tile keeps about 390 ps to its input
+# registers.
 set memory_inputs [get_ports {qdo_rdata[*] dq_rdata[*]}]
 set_input_delay {*}$core -max 750 $memory_inputs
 set_input_delay {*}$core -min 100 $memory_inputs

@@ -100,10 +100,13 @@ the bench's timing and up to 1,591 with the upstream block delayed, against
 1,537 before. A key's fetch read one memory for 32 cycles in a row, and the
 link's block writes into that memory waited until the receive FIFO filled.
 Fetch reads now take turns between the three block memories, and a move
-takes 1,537 cycles again at seven upstream delays. This costs two core
-cycles a block in the workload run (``block_cycles`` 10,241 against the
-goal of 10,240), which stays listed until the fetch can skip a memory whose
-next word has not arrived.
+takes 1,537 cycles again at seven upstream delays. The workload run then
+read ``block_cycles`` 10,241. A probe of the engine's hand-overs put them
+exactly 10,240 core cycles apart both before and after the change, with no
+issue slot lost. The bench takes the figure at the fabric clock's edges, and
+moving the fabric clock's start between 0.1 and 0.9 ns gave 10,239 to
+10,241 on both netlists, so the figure moved with the header's phase, not
+with the step.
 
 Not done
 --------

@@ -82,9 +82,8 @@ export HOLD_SLACK_MARGIN = 10
 # routes then overflowed by 183,480 tracks. Timing is repaired after the tree
 # and, where needed, on the routed database instead.
 export SKIP_INCREMENTAL_REPAIR = 1
-# On the first routed top the detailed router's count stood near 400 from its
-# eighth pass on, so it stops after 30 and leaves what remains to the report.
-export DETAILED_ROUTE_END_ITERATION = 30
+# A second call of the detailed router goes on from the first one's wires.
+export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_again.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
 
 # FINAL STAGE

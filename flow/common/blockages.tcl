@@ -2,8 +2,8 @@
 # The channels between tiles and the die margins beside the band are narrower
 # than 14 um, where rows beside a macro get no taps, so they carry routing
 # only. So do gaps under 6 um between two macros, which hold no useful row.
-# The memory pin channels are 16 um wide and keep their rows for the buffers
-# at the macro pins.
+# The memory pin channels keep too few rows for taps once the halos are
+# taken, so they carry routing only.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]

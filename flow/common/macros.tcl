@@ -9,10 +9,9 @@
 # south tiles' in the south half. No macro is rotated, since all fakeram pins
 # lie on M4 along one edge.
 #
-# The memory rows stand off the tiles' pin edges by a channel with rows of its
-# own, where the tile pins leave on M2 to M4 and get their buffers. With the
-# macros against the pin edge, those pins could leave only on M5 over the
-# macros. The south channel is the wider, since the fakeram's read data pins
+# The memory rows stand off the tiles' pin edges by a gap with rows of its
+# own, where the tile pins leave and get their buffers. With the macros
+# against the pin edge, those pins could leave only over the macros. The south channel is the wider, since the fakeram's read data pins
 # lie at the south end of its pin edge and the south row's read data all
 # leaves into it.
 set block [ord::get_db_block]
@@ -154,7 +153,10 @@ set pair_width [expr {2 * $block_width + $block_channel}]
 set x [expr {($centre_start + $centre_end - $pair_width) / 2.0}]
 place [lindex $blocks 0] $x $block_y MY
 place [lindex $blocks 1] [expr {$x + $block_width + $block_channel}] $block_y R0
-place [lindex $blocks 2] [expr {[lindex $group_x 0] + $group_width + $block_channel}] $block_y R0
+# The third block macro stands mirrored, so that its read data pins face
+# the strip and not the south row. Its read data runs to the centre, and
+# along the south row it met the south tiles' memory wires.
+place [lindex $blocks 2] [expr {[lindex $group_x 0] + $group_width + $block_channel}] $block_y MX
 place [lindex $ld 0] [expr {[lindex $group_x 2] + $group_width + $block_channel}] \
   [expr {$band_bottom + $south_gap + $memory_height - $ld_height}] R0
 puts [format "macros: band %.2f to %.2f um, strip %.2f um, centre %.2f um for the block pair of %.2f um" \
