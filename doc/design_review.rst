@@ -215,3 +215,41 @@ Second reading of the plan
        from a buffer that waits.
      - Bench workload run: the link held from the end of the step-2 exchange
        until step 3 is computed.
+
+Review of the kv beats and the routed floorplan
+-----------------------------------------------
+
+The 64-bit kv beats, the Q/dO rows through the tile and the floorplan with
+the mirrored eastern tiles were reviewed in the same way after they were
+built (runs ``top-route``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 25
+     - Reading each block word four times in a row held one block memory for
+       32 cycles, so the link's block writes into it waited, the receive
+       FIFO filled and a block move took up to 1,591 fabric cycles against
+       1,536 (virus run, upstream block delayed 0 to 736 cycles).
+     - serious
+     - Fetch reads take turns between the K/V, dK and dV memories, beat by
+       beat, so no memory is read in two cycles out of three.
+     - Bench virus and workload runs: every full-rate block move at most
+       1,537 fabric cycles from header to last word, each way (1,537 now;
+       the earlier fetch order fails with 1,546 and 1,585). Sequencer unit
+       bench: reads of one memory at least three cycles apart, each word
+       read four times in beat order.
+   * - 26
+     - ``kv_rdata`` kept the memory read data's input budget (750 ps late,
+       100 ps early), though it now leaves a top register with no gate after
+       it, about 100 um from the nearest tiles.
+     - minor
+     - ``kv_rdata`` takes the register inputs' budget (600 ps, 40 ps) in the
+       tile's constraints and sign-off configuration.
+     - The tile's sign-off slack and port budget checks.

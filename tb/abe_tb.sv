@@ -57,7 +57,7 @@ module abe_tb;
   localparam int REPLY_TIMEOUT = 8000;       // fabric cycles from a request to its reply
   localparam int RESET_SETTLE = 16;          // fabric cycles for a reset to cross into the other domain
   localparam int READY_TIMEOUT = 200;        // fabric cycles from reset release to link_in_ready
-  localparam int RATE_SLACK = 64;            // fabric cycles over 1,536 allowed for one block at full rate
+  localparam int MOVE_LIMIT = BLOCK + 1;     // fabric cycles for a block at full rate, header included
   localparam int BLOCK_CYCLES_TARGET = 10240;
   localparam int MARCH_ACCESSES = 10 * 256;  // March C- has ten operations an address
   localparam int BIST_LIMIT = MARCH_ACCESSES + 256;
@@ -190,6 +190,7 @@ module abe_tb;
   longint unsigned block_header_core [1:MAX_STEPS-1];
   longint unsigned block_header_fab [1:MAX_STEPS-1];
   real block_header_ns [1:MAX_STEPS-1];
+  int block_move_out [1:MAX_STEPS-1];        // fabric cycles from header to last word
   real run_start_ns = 0.0;
   real run_end_ns = 0.0;
   int start_ordinal = 0;
@@ -676,9 +677,8 @@ module abe_tb;
     // Starts a run of the loaded case, plays both neighbours and checks every
     // packet the engine sends: the forwarded start, the run block of each step,
     // the end-of-run status, then the read-out queued behind the last block.
-    static task automatic run_case(input string what, input int start_hop, input logic [31:0] end_status, input bit check_rate);
+    static task automatic run_case(input string what, input int start_hop, input logic [31:0] end_status, input bit timed);
       int in_goal;
-      longint unsigned header_fab;
       string block_name;
 
       wait_in_drained(STEP_TIMEOUT);
@@ -705,7 +705,6 @@ module abe_tb;
         block_header_core[s] = word_core;
         block_header_fab[s] = word_fab;
         block_header_ns[s] = $realtime;
-        header_fab = word_fab;
         if (s == figure_last) begin
           print_figure();
         end
@@ -722,14 +721,7 @@ module abe_tb;
           send_upstream(step, last && !forward_at_end);
         join_none
         expect_payload(block_name, DOWN_BASE + (s - 1) * BLOCK, BLOCK, 1'b1);
-        if (check_rate) begin
-          int cycles;
-          cycles = int'(word_fab - header_fab) + 1;
-          $display("%s: sent in %0d fabric cycles", block_name, cycles);
-          if (cycles > BLOCK + 1 + RATE_SLACK) begin
-            fail($sformatf("%s: %0d fabric cycles from header to last word, limit %0d", block_name, cycles, BLOCK + 1 + RATE_SLACK));
-          end
-        end
+        block_move_out[s] = int'(word_fab - block_header_fab[s]) + 1;
       end
 
       if (forward_at_end) begin
@@ -760,6 +752,9 @@ module abe_tb;
           fail($sformatf("end-of-run status %0d fabric cycles after the last upstream word, limit %0d", gap, end_slack_fab));
         end
       end
+      if (timed) begin
+        time_moves();
+      end
       if (readout_first >= 0) begin
         $display("first read request taken %s the end-of-run status", (word_inacc > readout_first) ? "before" : "after");
         if (held_read && word_inacc <= readout_first) begin
@@ -774,19 +769,66 @@ module abe_tb;
       expect_readout();
       send_read(KIND_STATUS, 0, readout_hop);
       expect_status("status after the run", 1'b0, readout_hop, end_status, ST_ALL, REPLY_TIMEOUT);
-
-      if (check_rate) begin
-        for (int s = 1; s < cfg_steps; s++) begin
-          int cycles;
-          cycles = int'(in_accept_fab[up_first[s] + BLOCK] - in_accept_fab[up_first[s]]) + 1;
-          $display("upstream block of step %0d taken in %0d fabric cycles", s, cycles);
-          if (cycles > BLOCK + 1 + RATE_SLACK) begin
-            fail($sformatf("upstream block of step %0d: %0d fabric cycles from header to last word, limit %0d", s, cycles, BLOCK + 1 + RATE_SLACK));
-          end
-        end
-      end
       expect_quiet(64, what);
       $display("%s: passed", what);
+    endtask
+
+    // BLOCK MOVES
+    // A step's moves are timed only when the bench neither holds link_out
+    // nor pauses the upstream block during that step. A late upstream block
+    // starts late but then moves at full rate, so it is timed.
+    static function automatic string move_stall(input int step);
+      if (step == hold_step) begin
+        return $sformatf("link_out held after word %0d", hold_word);
+      end
+      if (late_pause_at[step] >= 0) begin
+        return $sformatf("upstream block paused after word %0d", late_pause_at[step]);
+      end
+      return "";
+    endfunction
+
+    // Each direction from the header taken to the last word taken. The
+    // worst of each is printed before any move over the limit fails the run.
+    static task automatic time_moves();
+      int out_cycles;
+      int in_cycles;
+      int worst_out;
+      int worst_in;
+      string stall;
+      string over;
+      worst_out = 0;
+      worst_in = 0;
+      over = "";
+      for (int s = 1; s < cfg_steps; s++) begin
+        out_cycles = block_move_out[s];
+        in_cycles = int'(in_accept_fab[up_first[s] + BLOCK] - in_accept_fab[up_first[s]]) + 1;
+        stall = move_stall(s);
+        if (stall != "") begin
+          $display("step %0d: blocks moved in %0d fabric cycles out and %0d in, not timed (%s)", s, out_cycles, in_cycles, stall);
+          continue;
+        end
+        $display("step %0d: blocks moved in %0d fabric cycles out and %0d in", s, out_cycles, in_cycles);
+        if (out_cycles > worst_out) begin
+          worst_out = out_cycles;
+        end
+        if (in_cycles > worst_in) begin
+          worst_in = in_cycles;
+        end
+        if (out_cycles > MOVE_LIMIT) begin
+          over = {over, (over == "") ? "" : ", ", $sformatf("outgoing block of step %0d in %0d", s, out_cycles)};
+        end
+        if (in_cycles > MOVE_LIMIT) begin
+          over = {over, (over == "") ? "" : ", ", $sformatf("upstream block of step %0d in %0d", s, in_cycles)};
+        end
+      end
+      if (worst_out == 0) begin
+        fail("no block move was timed: the run has no step without a hold or a pause");
+      end
+      $display("FIGURE block_move_out %0d", worst_out);
+      $display("FIGURE block_move_in %0d", worst_in);
+      if (over != "") begin
+        fail($sformatf("block moves over %0d fabric cycles from header to last word: %s", MOVE_LIMIT, over));
+      end
     endtask
 
     static function automatic logic [31:0] done_status(input int steps, input logic [31:0] flags);
@@ -838,7 +880,7 @@ module abe_tb;
       late_pause_cycles[4] = 2000;
       late_delay[5] = 10860;
       end_slack_fab = 600;
-      run_case("workload run", cfg_engines - 1, done_status(cfg_steps, 32'h0), 1'b0);
+      run_case("workload run", cfg_engines - 1, done_status(cfg_steps, 32'h0), 1'b1);
     endtask
 
     // Steady steps from the run block header of step figure_first to that of
