@@ -14,7 +14,9 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
 
 # FLOORPLAN
-export ABE_TILE_UTILIZATION = 0.58
+# Placement at 56% lands the routed tile near the specification's 58%, since
+# the tree and the hold repair add about two points.
+export ABE_TILE_UTILIZATION = 0.56
 # The tile's height over its width sets the top's die, which is four tiles
 # and three channels wide and half as tall. At 0.43 the die less the tiles
 # holds the top's cells and macros near its 52%, and each column is wide

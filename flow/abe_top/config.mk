@@ -57,10 +57,15 @@ export REMOVE_ABC_BUFFERS = 1
 
 # PLACEMENT
 export PLACE_DENSITY = 0.60
+# A site of padding on each side of every cell leaves M2 room between the
+# buffers in the gaps, where the detailed router's last violations stood.
+export CELL_PAD_IN_SITES_GLOBAL_PLACEMENT = 1
+export CELL_PAD_IN_SITES_DETAIL_PLACEMENT = 1
 export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export ABE_SCAN_CHAINS = core_clk {144 24} fab_clk {168 8}
 export ABE_TILE_CHAINS = 18
+export ABE_TILE_CHAIN_LIST = $(ABE_BUILD)/abe_tile/results/scan_chains.txt
 export ABE_SCAN_MAX_LENGTH = 400
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
 export TNS_END_PERCENT = 100
@@ -77,10 +82,10 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # ROUTING
-# The repair after global routing buffered 28,090 nets into or over the tiles
-# for sharper edges, which no limit asks for, with 56,772 buffers, and the
-# routes then overflowed by 183,480 tracks. Timing is repaired after the tree
-# and, where needed, on the routed database instead.
+# The flow's repair after global routing buffered 28,090 nets into or over
+# the tiles for sharper edges, which no limit asks for, with 56,772 buffers,
+# and the routes then overflowed by 183,480 tracks. It is skipped, and the
+# global route hook repairs setup and hold alone.
 export SKIP_INCREMENTAL_REPAIR = 1
 # A second call of the detailed router goes on from the first one's wires.
 export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_again.tcl
@@ -90,6 +95,7 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
 # The tile's GDS goes into the top's. The fakerams have no GDS and stay
 # empty cells.
 export ADDITIONAL_GDS = $(ABE_BUILD)/abe_tile/results/6_final.gds
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
 
 # REPORTS

@@ -146,6 +146,7 @@ foreach flop $flops {
 }
 
 set chain_count 0
+set chain_list {}
 foreach {clock spec} $::env(ABE_SCAN_CHAINS) {
   if {![dict exists $domains $clock]} {
     utl::error FLW 903 "scan stitch: no flops on $clock"
@@ -220,6 +221,7 @@ foreach {clock spec} $::env(ABE_SCAN_CHAINS) {
       }
     }
     connect_output "scan_out\[$bit\]" $previous
+    lappend chain_list "scan_in\[$bit\] scan_out\[$bit\] [llength $chain] $clock"
     puts "scan stitch: chain $bit on $clock, [llength $chain] flops"
     if {[llength $chain] > $::env(ABE_SCAN_MAX_LENGTH)} {
       utl::warn FLW 904 "scan stitch: chain $bit holds [llength $chain] flops, over $::env(ABE_SCAN_MAX_LENGTH)"
@@ -264,4 +266,22 @@ if {[info exists ::env(ABE_TILE_CHAINS)]} {
     }
   }
   puts "scan stitch: tile chains joined to the top's ports"
+
+  # Each tile's chain k is the top's chain 18t + k, with the tile's length.
+  set file [open $::env(ABE_TILE_CHAIN_LIST)]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^scan_in\[(\d+)\] scan_out\[\d+\] (\d+) (\S+)$} $line -> chain length clock]} continue
+    for {set tile 0} {$tile < 8} {incr tile} {
+      set bit [expr {$tile * $::env(ABE_TILE_CHAINS) + $chain}]
+      lappend chain_list "scan_in\[$bit\] scan_out\[$bit\] $length $clock"
+    }
+  }
+  close $file
 }
+
+# CHAIN LIST
+# One chain a line: scan input, scan output, flops and clock port, for the
+# scan shift simulation.
+set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
+puts $file [join [lsort -dictionary $chain_list] \n]
+close $file
