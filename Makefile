@@ -82,3 +82,116 @@ model:
 
 test-checks:
 	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py
+
+# OWN CHECKS
+# Each check reads the sign-off command's outputs of both levels and keeps its
+# log and exit status in $(CHECKS)/NAME/. Every check runs before the target
+# fails, so that each verdict is printed. A missing input fails its check.
+.PHONY: own-checks signoff
+
+CHECKS ?= build/checks
+OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels power_ratio scan_shift reset_known mbist
+OWN_CHECKS ?= $(OWN_CHECK_RUNS)
+.PHONY: $(addprefix own-check-,$(OWN_CHECK_RUNS))
+SIGNOFF_TILE := build/signoff/abe_tile
+SIGNOFF_TOP := build/signoff/abe_top
+FINAL_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
+TILE_LEF := build/abe_tile/abstract/abe_tile.lef
+
+# Drop and power ratio are judged at virus power, so they read a power and drop
+# run of each level on the bench's virus run, each in a folder of its own.
+VIRUS_TILE := build/signoff/abe_tile.virus
+VIRUS_TOP := build/signoff/abe_top.virus
+VIRUS_ARGS := -D power_run=test=virus -D power_from=run_start_ns -D power_to=run_end_ns
+
+.PHONY: power-virus-tile power-virus-top
+
+# VIRUS POWER RUNS
+# These read the layouts as built and build nothing, like the checks. A run
+# that fails its own drop limit still writes the files that the checks judge,
+# so its status is ignored here and the other checks still run.
+power-virus-tile:
+	-signoff run signoff/abe_tile.toml $(VIRUS_ARGS) --only power,ir -j $(SIGNOFF_THREADS) --out $(VIRUS_TILE)
+
+# Each tile copy counts the power of the tile's virus run.
+power-virus-top: $(MACRO_VIEWS) power-virus-tile
+	-signoff run signoff/abe_top.toml $(VIRUS_ARGS) -D tile_run=$(VIRUS_TILE) --only power,ir -j $(SIGNOFF_THREADS) \
+	  --out $(VIRUS_TOP)
+
+SCAN_CHAINS ?= build/abe_top/results/scan_chains.txt
+
+# Two timer sessions of two threads each.
+CHECK_JOBS ?= 2
+CHECK_THREADS ?= 2
+
+# One check: $(1) name, $(2) command.
+define own_check
+	@rm -rf $(CHECKS)/$(1) && mkdir -p $(CHECKS)/$(1)
+	{ $(2); echo $$? > $(CHECKS)/$(1)/status; } 2>&1 | tee $(CHECKS)/$(1)/check.log
+endef
+
+own-check-vt_mix:
+	$(call own_check,vt_mix,python3 scripts/check_vt_mix.py --tile $(SIGNOFF_TILE)/layout/final.v \
+	  --top $(SIGNOFF_TOP)/layout/final.v)
+
+own-check-utilization_tile:
+	$(call own_check,utilization_tile,python3 scripts/check_utilization.py --level abe_tile \
+	  --def $(SIGNOFF_TILE)/layout/final.def)
+
+own-check-utilization_top:
+	$(call own_check,utilization_top,python3 scripts/check_utilization.py --level abe_top \
+	  --def $(SIGNOFF_TOP)/layout/final.def --tile-lef $(TILE_LEF))
+
+own-check-flat_timing:
+	$(call own_check,flat_timing,python3 scripts/check_flat_timing.py \
+	  --top-netlist $(SIGNOFF_TOP)/layout/final.v --tile-netlist $(SIGNOFF_TILE)/layout/final.v \
+	  --top-spef '$(SIGNOFF_TOP)/parasitics/{corner}.spef' --tile-spef '$(SIGNOFF_TILE)/parasitics/{corner}.spef' \
+	  --jobs $(CHECK_JOBS) --threads $(CHECK_THREADS) --out $(CHECKS)/flat_timing)
+
+own-check-ir_levels: power-virus-tile power-virus-top
+	$(call own_check,ir_levels,python3 scripts/check_ir_levels.py --top-ir $(VIRUS_TOP)/ir --tile-ir $(VIRUS_TILE)/ir \
+	  --top-def $(SIGNOFF_TOP)/layout/final.def --tile-lef $(TILE_LEF) --out $(CHECKS)/ir_levels)
+
+# The workload side is the top's whole run, whose power window is the
+# workload's steady steps by default.
+own-check-power_ratio: power-virus-top
+	$(call own_check,power_ratio,python3 scripts/check_power_ratio.py \
+	  --virus $(VIRUS_TOP)/power/instances.tsv --virus-activity $(VIRUS_TOP)/activity/activity.tcl \
+	  --workload $(SIGNOFF_TOP)/power/instances.tsv --workload-activity $(SIGNOFF_TOP)/activity/activity.tcl)
+
+own-check-scan_shift:
+	$(call own_check,scan_shift,python3 scripts/check_scan_shift.py --netlist $(FINAL_NETLISTS) --top abe_top \
+	  --chains $(SCAN_CHAINS) --out $(CHECKS)/scan_shift)
+
+own-check-reset_known:
+	$(call own_check,reset_known,python3 scripts/check_top_sim.py --check reset --netlist $(FINAL_NETLISTS) \
+	  --out $(CHECKS)/reset_known)
+
+own-check-mbist:
+	$(call own_check,mbist,python3 scripts/check_top_sim.py --check mbist --netlist $(FINAL_NETLISTS) \
+	  --out $(CHECKS)/mbist)
+
+# A run passes with exit status 0, a verdict line and no FAIL among its
+# verdicts. The count is of runs, two of which give two verdicts.
+own-checks: $(addprefix own-check-,$(OWN_CHECKS))
+	@echo "OWN CHECKS"
+	@passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  verdicts=$$(grep -h -E '^[a-z_]+ (PASS|FAIL):' $(CHECKS)/$$check/check.log); \
+	  if [ -n "$$verdicts" ]; then echo "$$verdicts"; else echo "$$check FAIL: no verdict, see $(CHECKS)/$$check/check.log"; fi; \
+	  if [ "$$(cat $(CHECKS)/$$check/status)" = 0 ] && [ -n "$$verdicts" ] && ! echo "$$verdicts" | grep -q ' FAIL:'; then \
+	    passed=$$((passed + 1)); else failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# FULL SIGN-OFF
+# Both levels are built to GDS from their sources and signed off whole, the
+# tile first, since the top's run reads the tile's verdict. The own checks
+# follow. Each step runs even when one before it failed, and the target then
+# fails on any of them.
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS= || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS= || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

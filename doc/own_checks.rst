@@ -72,13 +72,16 @@ Checks
        unparsed voltage
    * - ``power_ratio``
      - ``check_power_ratio.py``
-     - Two per-instance power tables in the sign-off command's format and a
-       SAIF of each run. Each macro's power is replaced by its specified
-       figure times its access rate, counted as rising edges of its gated
-       clock per core cycle.
+     - The per-instance power table (``power/instances.tsv``) and the pin
+       activity (``activity/activity.tcl``) of a virus run and a workload
+       run. Each macro's power is replaced by its specified figure times its
+       access rate, which is the toggle rate of its clock pin over that of
+       ``core_clk`` in the same run. The tile has no macros and is run with
+       ``--macro-count 0``.
      - Virus at least 1.2 times the sustained workload
-     - A workload at 153.05 mW against a virus at 164.50 mW (1.075), and an
-       activity file that lacks one macro
+     - A workload at 153.05 mW against a virus at 164.50 mW (1.075), a tile
+       at 1.143, an activity file that lacks one macro and an unparsed
+       activity line
    * - ``macro_power``
      - ``check_power_ratio.py``
      - Each memory macro's total in the virus run's power table.
@@ -115,10 +118,69 @@ kit's Verilog cell models exist for RVT only, so the netlist runs use copies
 renamed for LVT and SLVT in the build folder, with the project's own model of
 the ICGx1 clock gate.
 
+``make own-checks`` runs every check on the sign-off command's outputs of
+both levels in ``build/signoff/abe_tile`` and ``build/signoff/abe_top``,
+with the two simulations on the final netlists. The drop and the power ratio
+read a power and drop run of each level on the bench's virus run, which
+``make power-virus-tile`` and ``make power-virus-top`` write to
+``build/signoff/abe_tile.virus`` and ``build/signoff/abe_top.virus`` from the
+layouts as built. The scan shift reads the top's chain list from
+``build/abe_top/results/scan_chains.txt``. Each run keeps its log and exit
+status in ``build/checks/NAME/``, and the target fails only after all of
+them have run. ``make signoff`` builds both levels to GDS, runs the sign-off
+command whole on the tile and then on the top, and then runs
+``make own-checks``.
+
+Power windows
+-------------
+
+Power, and the drop that follows from it, is taken on one bench run over a
+window of it. The configuration of each level sets the run and the window in
+``[power]``, from entries of ``[vars]``, and both ends of the window are
+figures that the bench prints. The workload is the default, and the virus run
+is chosen with ``-D``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 22 36
+
+   * - Run
+     - Selected by
+     - Window
+     - What it holds
+   * - ``workload``
+     - The defaults: ``power_run=test=workload``,
+       ``power_from=steady_start_ns``, ``power_to=steady_end_ns``
+     - 20,085 to 44,170 ns
+     - The outgoing run block headers of steps 1 and 3, so two steady steps
+       with both neighbours at full rate. It is the interval over which the
+       bench measures ``block_cycles`` (10,240). The loading before the
+       start, step 0, the held hand-over of step 3, the pause of step 4, the
+       late block of step 5 and the read-out are left out.
+   * - ``virus``
+     - ``-D power_run=test=virus -D power_from=run_start_ns
+       -D power_to=run_end_ns``
+     - 7,651 to 32,111 ns
+     - From the start packet to the end-of-run status, so both steps of the
+       run with random operands in every lane, the block exchange at full
+       rate on both links and the read-out that overlaps step 1. The loading
+       of rows and blocks before the start (7.6 us) and the rest of the
+       read-out after the status (6.0 us) are left out.
+
+The times are those of the current bench at 1.176 ns. Over the whole runs the
+tile drew 7.27 mW on the workload (91.8 us) and 6.57 mW on the virus
+(38.1 us), because a third of the virus run is loading and read-out with idle
+lanes.
+
+At the top each tile copy counts the power of the tile's run named by
+``tile_run`` (its ``report.json``). ``make power-virus-top`` passes the tile's
+virus run there, so that the top's virus power and drop hold eight tiles at
+virus power.
+
 Results on the current design
 -----------------------------
 
-The layouts are placed, not routed, so only some checks can run on the design
+The top is not routed yet, so only some checks can run on the design
 itself. These are the figures of the runs listed.
 
 .. list-table::
@@ -154,10 +216,22 @@ itself. These are the figures of the runs listed.
      - Not run on the design
      - The chains are not stitched at the top, and no chain list is written
        yet.
-   * - ``ir_levels``, ``power_ratio``, ``macro_power``
+   * - ``power_ratio``
+     - The routed tile alone (``--macro-count 0``), on a virus run and a
+       workload run of power and drop with the windows above, in
+       ``build/signoff/abe_tile.virus`` and ``build/signoff/abe_tile.workload``
+     - FAIL: virus 8.28 mW over workload 8.31 mW is 0.995. The two runs
+       toggle the tile's pins alike (10,686 against 10,808 transitions a
+       core cycle over all pins), since the lanes take new operands once a
+       pair in both. Clock and registers draw 1.23 and 4.14 mW of each.
+   * - ``ir_levels``
      - Not run on the design
-     - FAIL: the sign-off command's drop and power files do not exist before
-       routing.
+     - FAIL: the top has no routed layout and so no drop files. The tile's
+       own drop on the virus run is 0.158% on ``VDD`` and 0.165% on ``VSS``
+       (0.197% and 0.207% at 1.25 times) against its share of 0.3%.
+   * - ``macro_power``
+     - Not run on the design
+     - FAIL: the top has no power run.
 
 Limits of these checks
 ----------------------
@@ -172,8 +246,12 @@ Limits of these checks
 * ``ir_levels`` is only as good as its inputs: both levels' drop runs must be
   taken at the power virus's power.
 * ``power_ratio`` needs two power runs measured alike. The sign-off command
-  computes one workload's power a run, so the virus and the workload each
-  need a run of their own, and their SAIF files.
+  computes one run's power at a time, so the virus and the workload each
+  need a run of their own. The check reads neither run's window, so both
+  must come from the configurations above.
+* ``power_ratio`` counts a macro access as a rising edge of its clock pin.
+  That holds for macros behind their own clock gates and would not for a
+  macro on a free-running clock.
 * ``mbist`` shows that the BIST passes and that it fails on a stuck bit in
   the 64x256 macros. It does not show that a fault in each of the 20 macros
   is found.

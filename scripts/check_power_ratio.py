@@ -31,126 +31,96 @@ def read_instances(path):
 
 
 def normal(name):
-    return re.sub(r"[./]+", "/", name.replace("\\", "")).strip("/")
+    return name.replace("\\", "").replace("/", ".")
 
 
-def read_saif(path):
-    """Toggle counts by full net path, and the duration in seconds."""
+def read_activity(path):
+    """Transitions per second of each pin, from the sign-off command's activity annotation."""
+    pattern = re.compile(r'set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+    transitions = {}
     with open(path) as stream:
-        tokens = re.findall(r'\(|\)|"[^"]*"|[^\s()]+', stream.read())
-    toggles = {}
-    scale = {"s": 1.0, "ms": 1e-3, "us": 1e-6, "ns": 1e-9, "ps": 1e-12, "fs": 1e-15}
-    timescale = None
-    duration = None
-    scopes = []
-    depth_of_scope = []
-    depth = 0
-    section = None
-    index = 0
-    while index < len(tokens):
-        token = tokens[index]
-        if token == "(":
-            depth += 1
-            keyword = tokens[index + 1] if index + 1 < len(tokens) else ""
-            if keyword == "TIMESCALE":
-                value, unit = tokens[index + 2], tokens[index + 3]
-                match = re.match(r"(\d+)\s*([a-z]+)?$", value)
-                if match.group(2):
-                    timescale = int(match.group(1)) * scale[match.group(2)]
-                else:
-                    timescale = int(value) * scale[unit]
-            elif keyword == "DURATION":
-                duration = float(tokens[index + 2])
-            elif keyword == "INSTANCE":
-                scopes.append(tokens[index + 2])
-                depth_of_scope.append(depth)
-                index += 2
+        for number, line in enumerate(stream, start=1):
+            line = line.strip()
+            if not line:
                 continue
-            elif keyword in ("NET", "PORT"):
-                section = depth
-            elif section is not None and depth == section + 1:
-                net = keyword
-                counts = {}
-                probe = index + 2
-                while tokens[probe] == "(":
-                    counts[tokens[probe + 1]] = tokens[probe + 2]
-                    probe += 4
-                toggles[normal("/".join(scopes + [net]))] = float(counts.get("TC", "nan"))
-                index = probe + 1
-                depth -= 1
-                continue
-        elif token == ")":
-            if section is not None and depth == section:
-                section = None
-            if depth_of_scope and depth == depth_of_scope[-1]:
-                scopes.pop()
-                depth_of_scope.pop()
-            depth -= 1
-        index += 1
-    if timescale is None or duration is None:
-        raise ValueError("%s has no TIMESCALE or DURATION" % path)
-    return toggles, duration * timescale
+
+            # The annotation ends with the loop that applies it.
+            if line.startswith("foreach "):
+                break
+            match = pattern.match(line)
+            try:
+                transitions[normal(re.sub(r"\\(.)", r"\1", match.group(1)))] = float(match.group(2))
+            except (AttributeError, ValueError):
+                raise ValueError("%s line %d unparsed" % (path, number))
+    if not transitions:
+        raise ValueError("%s holds no pins" % path)
+    return transitions
 
 
-def access_rates(saif, macros, clock_pin, period_s):
-    toggles, seconds = read_saif(saif)
-    cycles = seconds / period_s
+def access_rates(path, macros, clock, clock_pin):
+    """Rising edges of each macro's clock pin per core clock cycle, and the core clock in Hz."""
+    transitions = read_activity(path)
+    if transitions.get(clock, 0.0) <= 0.0:
+        raise ValueError("%s: %s does not toggle" % (path, clock))
     rates = {}
     for instance in macros:
-        suffix = "/" + normal(instance) + "/" + clock_pin
-        found = [count for path, count in toggles.items() if ("/" + path).endswith(suffix)]
-        if len(found) != 1:
-            raise ValueError("%s: %d entries for %s" % (saif, len(found), suffix.lstrip("/")))
-        rates[instance] = found[0] / 2 / cycles
-    return rates, cycles
+        pin = normal(instance) + "." + clock_pin
+        if pin not in transitions:
+            raise ValueError("%s: no activity for %s" % (path, pin))
+        rates[instance] = transitions[pin] / transitions[clock]
+    return rates, transitions[clock] / 2
 
 
-def run_power(table, saif, clock_pin, period_s):
+def run_power(table, activity, macro_count, clock, clock_pin):
     rows = read_instances(table)
     macros = {instance: cell for instance, cell, _ in rows if cell in MACRO_MW}
-    if len(macros) != MACRO_COUNT:
-        raise ValueError("%s lists %d memory macros, not %d" % (table, len(macros), MACRO_COUNT))
-    rates, cycles = access_rates(saif, macros, clock_pin, period_s)
+    if len(macros) != macro_count:
+        raise ValueError("%s lists %d memory macros, not %d" % (table, len(macros), macro_count))
+    rates, clock_hz = access_rates(activity, macros, clock, clock_pin)
     logic_w = sum(total for _, cell, total in rows if cell not in MACRO_MW)
     memory_w = sum(MACRO_MW[cell] * 1e-3 * rates[instance] for instance, cell in macros.items())
-    return logic_w, memory_w, rates, cycles, rows
+    return logic_w, memory_w, rates, clock_hz, rows
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--virus", required=True, help="per-instance power table of the virus run")
-    parser.add_argument("--virus-activity", required=True, help="SAIF of the virus run")
+    parser.add_argument("--virus-activity", required=True, help="activity.tcl of the virus run")
     parser.add_argument("--workload", required=True, help="per-instance power table of the workload run")
-    parser.add_argument("--workload-activity", required=True, help="SAIF of the workload run")
+    parser.add_argument("--workload-activity", required=True, help="activity.tcl of the workload run")
+    parser.add_argument("--macro-count", type=int, default=MACRO_COUNT, help="memory macros of the level, 0 for the tile")
+    parser.add_argument("--clock", default="core_clk", help="the core clock port")
     parser.add_argument("--clock-pin", default="clk", help="the macro's clock pin, gated by each access")
-    parser.add_argument("--period-ns", type=float, default=1.176)
     args = parser.parse_args()
 
+    checks = ["power_ratio", "macro_power"] if args.macro_count else ["power_ratio"]
     inputs = [args.virus, args.virus_activity, args.workload, args.workload_activity]
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
-        print("power_ratio FAIL: missing %s" % ", ".join(missing))
-        print("macro_power FAIL: missing %s" % ", ".join(missing))
+        for check in checks:
+            print("%s FAIL: missing %s" % (check, ", ".join(missing)))
         return 1
-    period = args.period_ns * 1e-9
     try:
-        virus = run_power(args.virus, args.virus_activity, args.clock_pin, period)
-        workload = run_power(args.workload, args.workload_activity, args.clock_pin, period)
-    except (ValueError, KeyError, IndexError, AttributeError) as error:
-        print("power_ratio FAIL: %s" % error)
-        print("macro_power FAIL: %s" % error)
+        virus = run_power(args.virus, args.virus_activity, args.macro_count, args.clock, args.clock_pin)
+        workload = run_power(args.workload, args.workload_activity, args.macro_count, args.clock, args.clock_pin)
+    except (ValueError, KeyError, IndexError) as error:
+        for check in checks:
+            print("%s FAIL: %s" % (check, error))
         return 1
 
-    for name, (logic_w, memory_w, rates, cycles, _) in (("virus", virus), ("workload", workload)):
-        mean_rate = sum(rates.values()) / len(rates)
-        print("%-8s logic %8.2f mW, memories %6.2f mW at a mean access rate of %.3f over %.0f cycles" % (
-            name, 1e3 * logic_w, 1e3 * memory_w, mean_rate, cycles))
+    for name, (logic_w, memory_w, rates, clock_hz, _) in (("virus", virus), ("workload", workload)):
+        memories = "no memory macros"
+        if rates:
+            memories = "memories %.3f mW at a mean access rate of %.3f" % (1e3 * memory_w, sum(rates.values()) / len(rates))
+        print("%-8s logic %.3f mW, %s, %s at %.1f MHz" % (name, 1e3 * logic_w, memories, args.clock, 1e-6 * clock_hz))
     virus_w = virus[0] + virus[1]
     workload_w = workload[0] + workload[1]
     ratio = virus_w / workload_w if workload_w > 0 else 0.0
     ratio_ok = ratio >= RATIO_LIMIT
     print("power_ratio %s: virus %.2f mW over workload %.2f mW is %.3f, limit at least %.2f" % (
         "PASS" if ratio_ok else "FAIL", 1e3 * virus_w, 1e3 * workload_w, ratio, RATIO_LIMIT))
+    if not args.macro_count:
+        return 0 if ratio_ok else 1
 
     # Each macro's figure in the sign-off table against the specification's, from the virus run.
     faults = []

@@ -2,6 +2,24 @@ include = "signoff/abe_top.limits.toml"
 design = "design.json"
 patience = 3
 
+# POWER RUN
+# As at the tile, power and drop are taken on the workload's two steady steps
+# by default, and on the virus run from its start packet to its end-of-run
+# status with -D power_run=test=virus -D power_from=run_start_ns
+# -D power_to=run_end_ns. Each tile copy counts the power of the tile's run
+# in the folder tile_run, so the virus run also names the tile's virus run
+# there.
+[vars]
+power_run = "test=workload"
+power_from = "steady_start_ns"
+power_to = "steady_end_ns"
+tile_run = "build/signoff/abe_tile"
+
+[power]
+workload = "$power_run"
+from_ns = "$power_from"
+to_ns = "$power_to"
+
 [files]
 synth = "build/abe_top/synth/abe_top.v"
 def = "build/abe_top/results/6_final.def"
@@ -73,6 +91,7 @@ name = "abe_tile"
 lef = "build/abe_tile/abstract/abe_tile.lef"
 gds = "build/abe_tile/results/6_final.gds"
 lib = { slow = "build/abe_tile/abstract/abe_tile_slow.lib", typical = "build/abe_tile/abstract/abe_tile_typical.lib", fast = "build/abe_tile/abstract/abe_tile_fast.lib" }
+report = "$tile_run/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }

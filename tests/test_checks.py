@@ -127,25 +127,25 @@ def test_ir_levels_unparsed(tmp_path):
 
 
 # POWER RATIO
-def power_case(folder, name, logic_mw, access_rate, macro_mw=None):
-    """A power table and a SAIF of 1,000 core cycles in which each macro clock pulses at the given rate."""
+def power_case(folder, name, logic_mw, access_rate, macro_mw=None, macros=MACROS):
+    """A power table and an activity annotation in which each macro clock pulses at the given rate."""
     lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
              "u_logic\tBUFx2_ASAP7_75t_R\t0\t0\t0\t%.6e" % (logic_mw * 1e-3)]
-    nets = []
+    pins = ['set "::so::activity(core_clk)" {1.70068e+09 0.5}',
+            'set "::so::activity(u_logic.A)" {4.2e+08 0.31}']
     index = 0
-    for cell, count in MACROS:
+    for cell, count in macros:
         for _ in range(count):
-            instance = "u_mem\\[%d\\].u_sram/u_macro" % index
+            instance = "u_mem[%d].u_sram.u_macro" % index
             figure = SPECIFIED_MW[cell] if macro_mw is None else macro_mw
             lines.append("%s\t%s\t0\t0\t0\t%.6e" % (instance, cell, figure * 1e-3))
-            nets.append("(INSTANCE \\u_mem[%d].u_sram (INSTANCE u_macro (NET (clk (T0 1) (T1 1) (TC %d)))))"
-                        % (index, int(2 * 1000 * access_rate)))
+            pins.append('set "::so::activity(u_mem\\[%d\\].u_sram.u_macro.clk)" {%.6g 0.5}'
+                        % (index, 1.70068e9 * access_rate))
             index += 1
+    pins.append("foreach {objects setter} [list [get_pins -hierarchical *] sta::set_power_pin_activity] {\n}")
     (folder / (name + ".tsv")).write_text("\n".join(lines) + "\n")
-    (folder / (name + ".saif")).write_text(
-        '(SAIFILE (SAIFVERSION "2.0") (DIRECTION "backward") (DIVIDER / ) (TIMESCALE 1 ps) (DURATION 1176000)\n'
-        "(INSTANCE abe_tb (INSTANCE dut\n%s\n)))\n" % "\n".join(nets))
-    return ["--" + name, folder / (name + ".tsv"), "--%s-activity" % name, folder / (name + ".saif")]
+    (folder / (name + ".tcl")).write_text("\n".join(pins) + "\n")
+    return ["--" + name, folder / (name + ".tsv"), "--%s-activity" % name, folder / (name + ".tcl")]
 
 
 def test_power_ratio_good(tmp_path):
@@ -164,6 +164,14 @@ def test_power_ratio_bad(tmp_path):
         output, "power_ratio"), output
 
 
+def test_power_ratio_tile(tmp_path):
+    status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 8.0, 0.0, macros=[]),
+                         *power_case(tmp_path, "workload", 7.0, 0.0, macros=[]), "--macro-count", 0)
+    assert status == 1 and "power_ratio FAIL: virus 8.00 mW over workload 7.00 mW is 1.143" in verdict(
+        output, "power_ratio"), output
+    assert "macro_power" not in output, output
+
+
 def test_macro_power_bad(tmp_path):
     status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 100.0, 1.0, macro_mw=5.3),
                          *power_case(tmp_path, "workload", 50.0, 0.5))
@@ -172,10 +180,18 @@ def test_macro_power_bad(tmp_path):
 
 def test_power_ratio_unmatched(tmp_path):
     arguments = power_case(tmp_path, "virus", 100.0, 1.0) + power_case(tmp_path, "workload", 50.0, 0.5)
-    text = (tmp_path / "workload.saif").read_text().replace("u_mem[19]", "u_other[19]")
-    (tmp_path / "workload.saif").write_text(text)
+    text = (tmp_path / "workload.tcl").read_text().replace("u_mem\\[19\\]", "u_other\\[19\\]")
+    (tmp_path / "workload.tcl").write_text(text)
     status, output = run("check_power_ratio.py", *arguments)
-    assert status == 1 and "0 entries for" in verdict(output, "power_ratio"), output
+    assert status == 1 and "no activity for u_mem[19].u_sram.u_macro.clk" in verdict(output, "power_ratio"), output
+
+
+def test_power_ratio_unparsed(tmp_path):
+    arguments = power_case(tmp_path, "virus", 100.0, 1.0) + power_case(tmp_path, "workload", 50.0, 0.5)
+    text = (tmp_path / "virus.tcl").read_text().replace("{1.70068e+09 0.5}", "{1.7GHz 0.5}", 1)
+    (tmp_path / "virus.tcl").write_text(text)
+    status, output = run("check_power_ratio.py", *arguments)
+    assert status == 1 and "virus.tcl line 1 unparsed" in verdict(output, "power_ratio"), output
 
 
 # FLAT TIMING AND CLOCK TREE
