@@ -54,7 +54,15 @@ top-route, run 24         top     global route, stopped     -54.9       not read
 top-route, run 25         top     placement timing repair   -267.1      -55,885.5     +16.2      725,055     not run  not read
 top-route, run 26         top     placement timing repair   -100.4      -2,147.1      +15.9      not run     not run  11,961 um2
 top-route, run 26         top     clock tree                +24.2       not read      +10.1      not run     not run  not read
-top-route, run 26         top     global route              -73.9       not read      -17.2      46,522      not run  not read
+top-route, run 26         top     detailed route, stopped   -73.9       not read      -17.2      46,522      86       not read
+                                  at extraction
+top-route, run 27         top     placement timing repair   -10.7       -41.7         +16.3      33,264      not run  not read
+top-route, run 27         top     detailed route, stopped   -107.4      not read      -22.6      33,264      40       not read
+                                  at extraction
+top-route, run 28         top     placement timing repair   -126.1      -1,022.3      +13.6      not run     not run  not read
+top-route, run 28         top     clock tree                +150.0      not read      +10.0      not run     not run  not read
+top-route, run 28         top     global route, repaired    +109.4      not read      +6.6       12,703      not run  not read
+top-route, run 28         top     GDS, extracted            +121.4      not read      +12.2      12,703      0        not read
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are

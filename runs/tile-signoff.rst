@@ -127,3 +127,35 @@ every run:
 The row was removed. Before the bench change, the final netlist's
 ``reset_state`` run read the chains' last flops on ``scan_out`` after reset
 and failed; the synthesized netlist, which has no chains, already passed.
+
+Sign-off of the tile with 64-bit kv beats
+-----------------------------------------
+
+The tile of run 28 (``top-route``) takes ``kv_rdata`` in 64-bit beats,
+stands at aspect 0.43, is placed at 56% and has its pins on M5. Its whole
+run (``signoff run signoff/abe_tile.toml -j 4 --record``, 27 minutes)
+passed every item:
+
+::
+
+    PASS  mutants      2 of 2 items passed, 1604 s
+    SIGNOFF PASS abe_tile: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+=====================================  ====================================
+Figure                                 Value
+=====================================  ====================================
+Size                                   126.144 x 55.08 um, 19,369 cells at
+                                       synthesis, 61.4% utilization
+Setup WNS, func, SS / TT / FF          +57.6 / +168.8 / +222.1 ps
+Hold WNS, func, SS / TT / FF           +22.8 / +16.0 / +6.2 ps
+Clock insertion at SS, skew            142.6 ps, 21.0 ps
+Static drop                            1.32 mV (0.188%), limit 0.3%
+Power, workload's steady steps at TT   8.37 mW
+Mutants, all / control logic           90% / 95% caught
+Coverage of the tile                   97.8% of lines, 98.7% of branches
+DRC, LVS                               no violation, clean
+=====================================  ====================================
+
+The earlier run of this session on the same netlist, before the pending
+row of the mutants came out, stopped only on that row: ``nothing fails
+under the pending row abe_tile:mutants:all: remove the row``.

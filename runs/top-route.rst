@@ -108,6 +108,95 @@ moving the fabric clock's start between 0.1 and 0.9 ns gave 10,239 to
 10,241 on both netlists, so the figure moved with the header's phase, not
 with the step.
 
+Routing the fetch-order netlist
+-------------------------------
+
+Run 26 is the netlist with the fetch reads in turns (placed WNS -100.4 ps,
+TNS -2,147.1 ps, 52.2% utilization by the floorplan check). After the tree
+setup was +24.2 ps and hold +10.1 ps. Global routing overflowed by 46,522
+tracks with no edge short of free tracks, and read -73.9 ps of setup and
+-17.2 ps of hold on its parasitics. The detailed router, stopped after 30
+passes, left 86 violations, 65 of them shorts, and extraction then refused
+the layout (``RCX-0577 65 faults of the layout; no parasitics are kept``),
+so the final stage stopped.
+
+The violations lay in a 60 um square of the south gap over the second
+column's group. A picture of the routes there showed the gap and both
+memory macros of that group covered by wires on M5 to M7, where the first
+column's group stands almost bare. The third block macro's read data pins
+stood at the height of the south memory row, and its 256 read wires ran
+east to the centre across that group. Run 27 mirrors that macro, so that
+its read pins face the strip.
+
+Three ways of clearing the last violations were tried on run 26's routed
+database, each in a scratch session:
+
+=============================================  ===========  ============
+Trial                                          Violations   Wall time
+=============================================  ===========  ============
+Wires of the 94 nets removed, incremental      1,388, then  3.4 min,
+global route, detailed route (three rounds)    rising       stopped
+A second detailed route call, starting from    73           4.2 min
+the first call's wires
+=============================================  ===========  ============
+
+Removing wires let the incremental global route move the neighbouring nets
+as well, and each round started from thousands of violations. The second
+call keeps every sound wire, and the flow now makes it whenever the first
+leaves violations.
+
+Run 27 (placed WNS -10.7 ps, TNS -41.7 ps) overflowed by 33,264 tracks at
+global routing. The first detailed route call left 51 violations and the
+second 40, all in a 20 um square of the north gap over the third column's
+pin channel, 28 of them shorts. Removing only those nets' wires and
+calling the router again left 33. The nets there are the third column
+tile's memory wires with the write data gates of its two macros, the
+broadcast from the softmax unit and the kv bus to the fourth column.
+Global routing read -107.4 ps of setup and -22.6 ps of hold, so the top
+now repairs setup and hold on the global routes (without the repair of slew
+and load, record above).
+
+Run 28 pads every top cell by a site on each side, since most of the last
+violations were M2 shorts between dense cells in the gaps, and places the
+tile at 56%, since the routed tile stood at 62.6% against 58% within 4
+points (the own utilization check on the tile's sign-off layout).
+
+The first routed top
+--------------------
+
+Run 28 routed clean. With the padding, global routing overflowed by 12,703
+tracks, against 33,264 in run 27, and the detailed router's first call ended
+with no violation. The tile is now 126.144 x 55.08 um and its routed layout
+reads 61.0% by the own utilization check.
+
+::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    route again: 0 violations after the first call
+
+=============================  ========  ========  ========  ========
+Top, run 28                    Placed    Tree      Global    Final,
+                                                   route     extracted
+=============================  ========  ========  ========  ========
+Setup WNS at SS (ps)           -126.1    +150.0    +109.4    +121.4
+Hold WNS at FF (ps)            +13.6     +10.0     +6.6      +12.2
+Mean clock arrival, SS (ps)    ideal     481.5     536.4     467.5
+Overflow (tracks)              not run   not run   12,703    none left
+=============================  ========  ========  ========  ========
+
+The placed figure is at ideal clocks. From the tree on, the repairs after
+the tree and on the global routes closed setup and hold at both corners.
+The final figures are the flow's own report on extracted parasitics. The
+flow's total negative slack at the end (-3,648.8 ps) counts a group that
+the worst-slack figures above leave out, and was not traced further here;
+the sign-off run's timing checks judge it.
+
+The final stage stopped once more, on the platform's M8 and M9 without
+resistance (``PSM-0021``), before it gave them the extraction rules' values.
+That run's finish and GDS merge were made by calling the flow's final
+targets on the routed database with the new setting, in place of the
+project's make rule, whose stamps would have rebuilt both levels.
+
 Not done
 --------
 

@@ -125,6 +125,11 @@ from = ["u_link_rx.u_fifo.u_wflush.req", "u_link_rx.u_fifo.u_wflush.ack", "u_lin
 reason = "level handshake that flushes both sides of a FIFO after a reset"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_link_tx.pad_flag"]
+reason = "the padded flag of the transmit side reaches the core side through the flush handshake's info synchronizer, and is taken there only with the handshake's acknowledge, after it has been held for the whole handshake"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_link_rx.u_fifo.storage", "u_link_tx.u_fifo.storage"]
 reason = "FIFO entries, read only behind the synchronized write pointer"
