@@ -8,7 +8,7 @@ import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from abe_model import (DIMS, KEYS, RESET_SCALE, RESET_SCALE_LOG2E, ROWS, Block, Row,  # noqa: E402
+from abe_model import (DIMS, KEYS, TILES, RESET_SCALE, RESET_SCALE_LOG2E, ROWS, Block, Row,  # noqa: E402
                        block_payload, block_schedule, dq_row_payload, finite_operands,
                        row_payload, run_ring)
 from abe_numerics import (bf16_from_float, bmul, fadd, float_from_bf16, float_from_fp32,  # noqa: E402
@@ -68,7 +68,7 @@ Case      N    STEPS  Data
 ========  ===  =====  ==========================================================
 basic     2    2      attention-shaped, small random initial dK and dV
 workload  2    6      attention-shaped, zero initial dK and dV
-virus     2    2      random signs and mantissas in a finite exponent band
+virus     2    2      random complement pairs in each lane, x in [-32, -8]
 single    1    1      attention-shaped, no exchange
 ========  ===  =====  ==========================================================
 
@@ -103,15 +103,6 @@ def gauss(rng, sigma=1.0):
     return sigma * math.sqrt(-2.0 * math.log(u1)) * math.cos(2.0 * math.pi * u2)
 
 
-def random_bf16(rng, low, high):
-    """Random sign and fraction, exponent field uniform in [low, high]."""
-    return (rng.getrandbits(1) << 15) | (rng.randint(low, high) << 7) | rng.getrandbits(7)
-
-
-def random_fp32(rng, low, high):
-    return (rng.getrandbits(1) << 31) | (rng.randint(low, high) << 23) | rng.getrandbits(23)
-
-
 def gauss_bf16(rng, sigma):
     return bf16_from_float(gauss(rng, sigma))
 
@@ -120,15 +111,52 @@ def gauss_fp32(rng, sigma):
     return fp32_from_float(gauss(rng, sigma))
 
 
+# VIRUS VALUES
+# At four lanes, lane l takes dims l and l + 4 of its tile in consecutive
+# cycles, and dim l + 4 of one vector meets dim l of the next. Dim l gets a
+# random sign and fraction with the exponent field 128, and dim l + 4 its
+# bitwise complement, whose exponent field is 127. So half of each vector is
+# drawn at random and every bit of a lane operand flips inside a pair, the
+# exponent bits between vectors as well.
+
+VIRUS_X_LOW = -32.0
+VIRUS_X_HIGH = -8.0
+
+
+def virus_bf16(rng, signs=None):
+    """Random BF16 vector of complement pairs, low dims in +-[2, 4)."""
+    vector = [0] * DIMS
+    for tile in range(TILES):
+        for lane in range(4):
+            d = 8 * tile + lane
+            sign = rng.getrandbits(1) if signs is None else signs[d]
+            low = (sign << 15) | (128 << 7) | rng.getrandbits(7)
+            vector[d] = low
+            vector[d + 4] = low ^ 0xFFFF
+    return vector
+
+
+def virus_fp32(rng):
+    """Random FP32 vector of complement pairs, low dims in +-[2, 4)."""
+    vector = [0] * DIMS
+    for tile in range(TILES):
+        for lane in range(4):
+            d = 8 * tile + lane
+            low = (rng.getrandbits(1) << 31) | (128 << 23) | rng.getrandbits(23)
+            vector[d] = low
+            vector[d + 4] = low ^ 0xFFFFFFFF
+    return vector
+
+
 # BLOCKS
 
-def make_block(rng, data, initial):
+def make_block(rng, data, initial, signs=None):
     if data == 'attention':
         k = [[gauss_bf16(rng, 1.0) for _ in range(DIMS)] for _ in range(KEYS)]
         v = [[gauss_bf16(rng, 1.0) for _ in range(DIMS)] for _ in range(KEYS)]
     else:
-        k = [[random_bf16(rng, 125, 127) for _ in range(DIMS)] for _ in range(KEYS)]
-        v = [[random_bf16(rng, 124, 128) for _ in range(DIMS)] for _ in range(KEYS)]
+        k = [virus_bf16(rng, signs[0]) for _ in range(KEYS)]
+        v = [virus_bf16(rng, signs[1]) for _ in range(KEYS)]
 
     if initial == 'zero':
         dk = [[0] * DIMS for _ in range(KEYS)]
@@ -137,8 +165,8 @@ def make_block(rng, data, initial):
         dk = [[gauss_fp32(rng, 0.01) for _ in range(DIMS)] for _ in range(KEYS)]
         dv = [[gauss_fp32(rng, 0.01) for _ in range(DIMS)] for _ in range(KEYS)]
     else:
-        dk = [[random_fp32(rng, 120, 127) for _ in range(DIMS)] for _ in range(KEYS)]
-        dv = [[random_fp32(rng, 120, 127) for _ in range(DIMS)] for _ in range(KEYS)]
+        dk = [virus_fp32(rng) for _ in range(KEYS)]
+        dv = [virus_fp32(rng) for _ in range(KEYS)]
     return Block(k, v, dk, dv)
 
 
@@ -189,21 +217,24 @@ def attention_rows(rng, keys, scale_log2e):
 
 
 def virus_rows(rng, keys, scale_log2e):
-    """Random rows with L set so that every x of the run lies in [-16, 0]."""
+    """Random rows with every x of the run in the band and D near dP."""
     rows = []
     for _ in range(ROWS):
-        q = [random_bf16(rng, 125, 127) for _ in range(DIMS)]
-        do = [random_bf16(rng, 124, 128) for _ in range(DIMS)]
+        q = virus_bf16(rng)
+        do = virus_bf16(rng)
         q_values = [float_from_bf16(x) for x in q]
+        do_values = [float_from_bf16(x) for x in do]
         z = [dot(q_values, k) * scale_log2e for k, _ in keys]
-        slack = min(z) + 16.0 - max(z)
-        if slack < 1.0:
-            raise ValueError('x of a virus row spans more than 15 over the run')
+        dp = [dot(do_values, v) for _, v in keys]
 
-        # A small offset keeps x below zero after FP32 rounding.
-        lse = max(z) + 0.05 + rng.random() * min(2.0, slack - 0.5)
-        d = random_fp32(rng, 127, 131)
-        rows.append(Row(q, do, fp32_from_float(lse), d))
+        # P below 2^-8 and D within a unit of dP keep the updates below the
+        # eighth bit of the accumulators, so dK and dV keep their complement
+        # pairs through the run.
+        lse = max(z) - VIRUS_X_HIGH + 0.05 + rng.random() * 2.0
+        if max(z) - min(z) > VIRUS_X_HIGH - VIRUS_X_LOW - 3.0:
+            raise ValueError('x of a virus row spans more than its band')
+        d = math.fsum(dp) / len(dp) + 2.0 * rng.random() - 1.0
+        rows.append(Row(q, do, fp32_from_float(lse), fp32_from_float(d)))
     return rows
 
 
@@ -318,7 +349,11 @@ def corner_rows(rng, rows, keys, plan, scale_log2e):
 def build_case(name, engines, steps, data, seed, initial, corners=False):
     rng = random.Random(seed)
     scale_log2e = float_from_fp32(RESET_SCALE_LOG2E)
-    loads = [[make_block(rng, data, initial) for _ in range(2)] for _ in range(engines)]
+
+    # The K of all virus keys share the signs of their dims, and so do their
+    # V. That keeps S and dP of a row within a few units over the run.
+    signs = [[rng.getrandbits(1) for _ in range(DIMS)] for _ in range(2)] if data == 'virus' else None
+    loads = [[make_block(rng, data, initial, signs) for _ in range(2)] for _ in range(engines)]
     schedule = block_schedule(engines, steps)
 
     # Corner rows draw from a stream of their own, so the other rows keep
@@ -360,7 +395,8 @@ def check_trace(name, data, result, steps):
             worst = max(abs(total - 1.0) for total in p_sum)
             assert worst < 1.0e-2, f'{name}: P of a row sums to 1 +- {worst:.3g}'
         else:
-            assert -16.0 <= x_low and x_high <= 0.0, f'{name}: x outside [-16, 0]'
+            assert VIRUS_X_LOW <= x_low and x_high <= VIRUS_X_HIGH, \
+                f'{name}: x outside [{VIRUS_X_LOW:g}, {VIRUS_X_HIGH:g}]'
     return (f'The run has {pairs} pairs over all engines. {100.0 * small_p / pairs:.1f}% '
             f'of P are below 1e-3 and {100.0 * zero_ds / pairs:.1f}% of bc_ds are below 1e-4 '
             f'in magnitude. x lies in [{x_low:.2f}, {x_high:.2f}].')
