@@ -307,21 +307,43 @@ module abe_link_tx
   fab_state_t  fab_state;
   logic [11:0] words_left;
   logic [1:0]  slot;
-  logic        load;
-
-  assign load = !link_out_valid || link_out_ready;
+  logic        send;
+  logic [63:0] send_word;
+  logic        ready_q;        // link_out_ready of the previous cycle
+  logic        offered_q;      // link_out_valid of the previous cycle
+  logic        taken;          // the word offered in the previous cycle was transferred
+  logic        out_full;
+  logic [63:0] out_word;
+  logic        skid_full;
+  logic [63:0] skid_word;
+  logic        room;
 
   // A header leaves only with its first payload entry behind it, so the payload follows
   // without a gap.
   always_comb begin
     pop = 1'b0;
-    if (load && fifo_rvalid && !core_flush) begin
-      if (fab_state == F_HEADER) begin
-        pop = fifo_rdata[51:40] == '0 || fifo_rsecond;
-      end else if (fab_state == F_PAYLOAD) begin
-        pop = slot == 2'd3 || words_left == 12'd1;
+    send = 1'b0;
+    send_word = fifo_rdata[{slot, 6'd0} +: 64];
+    case (fab_state)
+      F_HEADER: begin
+        pop = room && fifo_rvalid && !core_flush && (fifo_rdata[51:40] == '0 || fifo_rsecond);
+        send = pop;
+        send_word = fifo_rdata[63:0];
       end
-    end
+      F_PAYLOAD: begin
+        send = room && fifo_rvalid && !core_flush;
+        pop = send && (slot == 2'd3 || words_left == 12'd1);
+      end
+      F_PAD: begin
+        send = room;
+        send_word = '0;
+      end
+      F_ABORT: begin
+        send = room;
+        send_word = ABORT_HEADER;
+      end
+      default: ;
+    endcase
   end
 
   // After a core reset the packet being sent is completed with zero words and followed
@@ -329,7 +351,6 @@ module abe_link_tx
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       fab_state <= F_HEADER;
-      link_out_valid <= 1'b0;
       words_left <= '0;
       slot <= '0;
       pad_flag <= 1'b0;
@@ -337,14 +358,9 @@ module abe_link_tx
       if (fifo_ropen) begin
         pad_flag <= 1'b0;
       end
-      if (load) begin
-        link_out_valid <= 1'b0;
-      end
       case (fab_state)
         F_HEADER: begin
           if (pop) begin
-            link_out_valid <= 1'b1;
-            link_out_data <= fifo_rdata[63:0];
             words_left <= fifo_rdata[51:40];
             slot <= '0;
             if (fifo_rdata[51:40] != '0) begin
@@ -356,9 +372,7 @@ module abe_link_tx
           if (core_flush) begin
             pad_flag <= 1'b1;
             fab_state <= F_PAD;
-          end else if (load && fifo_rvalid) begin
-            link_out_valid <= 1'b1;
-            link_out_data <= fifo_rdata[{slot, 6'd0} +: 64];
+          end else if (send) begin
             words_left <= words_left - 12'd1;
             slot <= slot + 2'd1;
             if (words_left == 12'd1) begin
@@ -367,9 +381,7 @@ module abe_link_tx
           end
         end
         F_PAD: begin
-          if (load) begin
-            link_out_valid <= 1'b1;
-            link_out_data <= '0;
+          if (send) begin
             words_left <= words_left - 12'd1;
             if (words_left == 12'd1) begin
               fab_state <= F_ABORT;
@@ -377,14 +389,50 @@ module abe_link_tx
           end
         end
         F_ABORT: begin
-          if (load) begin
-            link_out_valid <= 1'b1;
-            link_out_data <= ABORT_HEADER;
+          if (send) begin
             fab_state <= F_HEADER;
           end
         end
         default: fab_state <= F_HEADER;
       endcase
+    end
+  end
+
+  // OUTPUT BUFFER
+  // link_out_ready only feeds ready_q, which keeps the port's input delay off the FIFO
+  // pop. A transfer is thus seen one cycle late, so the port shows the skid word in the
+  // cycle after it, and the out and skid words together keep the full rate.
+  assign taken = offered_q && ready_q;
+  assign link_out_valid = taken ? skid_full : out_full;
+  assign link_out_data = taken ? skid_word : out_word;
+  assign room = !skid_full || taken;
+
+  // ready_q has no reset, so that the port drives nothing but the flop. offered_q is
+  // cleared by the reset and masks it.
+  always_ff @(posedge fab_clk) begin
+    ready_q <= link_out_ready;
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (!fab_rst_n) begin
+      offered_q <= 1'b0;
+      out_full <= 1'b0;
+      skid_full <= 1'b0;
+    end else begin
+      offered_q <= link_out_valid;
+      out_full <= link_out_valid || send;
+      skid_full <= (skid_full && !taken) || (link_out_valid && send);
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (link_out_valid) begin
+      out_word <= link_out_data;
+    end else if (send) begin
+      out_word <= send_word;
+    end
+    if (send) begin
+      skid_word <= send_word;
     end
   end
 
