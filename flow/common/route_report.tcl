@@ -5,6 +5,11 @@
 if {$::env(SKIP_INCREMENTAL_REPAIR)} {
   estimate_parasitics -global_routing
   repair_timing_helper
+  # The timing repair's new buffers can drive long nets (568 um at 0.75 ns
+  # of slew on the first routed top). Slew and load are repaired on
+  # placement estimates, where nets over the tiles take no tighter edges.
+  estimate_parasitics -placement
+  repair_design_helper
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
