@@ -267,22 +267,38 @@ module abe_tile
     end
   end
 
-  pair_only_in_frame: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  // CHECKS
+  // The checks start once the tile has seen its reset. In the top's
+  // gate-level runs the register that drives the tile's reset starts from a
+  // random value, so the tile can run a cycle of random state before it.
+  logic reset_seen;  // simulation only
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (!reset_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  pair_only_in_frame: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     in_pair_valid |-> in_frame);
 
-  broadcast_expected: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  broadcast_expected: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     in_bc_valid |-> (loop_count != 2'd0));
 
-  loop_latency: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  loop_latency: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     (loop_count != 2'd0) |-> (loop_age_first <= 5'(LOOP_LIMIT)));
 
-  loop_depth: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  loop_depth: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !((loop_count == 2'd2) && part_valid && !in_bc_valid));
 
-  one_load_kind: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  one_load_kind: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     !(in_kv_valid && in_qdo_load));
 
-  slot_overflow: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1)
+  slot_overflow: assert property (@(posedge core_clk) disable iff (reset_n !== 1'b1 || !reset_seen)
     issue |-> ((pairs_in_flight < 3'(TILE_PAIR_SLOTS)) || pair_done));
 
 endmodule

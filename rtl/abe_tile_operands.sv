@@ -355,13 +355,26 @@ module abe_tile_operands
   end
 
   // DQ STAGING CHECKS
-  dq_hold_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  // As in the tile, the checks start once the reset has been seen.
+  logic reset_seen;  // simulation only
+
+  initial begin
+    reset_seen = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  dq_hold_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     row_start |-> !hold_busy);
 
-  dq_out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dq_out_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     move |-> !(dq_write && !to_hold));
 
-  dq_row_load_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  dq_row_load_alone: assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !reset_seen)
     qdo_load_valid |-> !(move || dq_write || out_busy || hold_busy));
 
   // WRITE-BACK
