@@ -29,6 +29,12 @@ if {$::env(ABE_FLAT_TOP_SPEF) ne ""} {
 }
 
 # CONSTRAINTS
+# With extracted parasitics the trees are built, so the port budgets count
+# from the mean clock arrival, as in sign-off. The helper that the
+# constraints source reads that from this flag.
+if {$::env(ABE_FLAT_TOP_SPEF) ne ""} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(ABE_FLAT_SDC)
 if {$::env(ABE_FLAT_TOP_SPEF) ne ""} {
   set_propagated_clock [all_clocks]

@@ -21,7 +21,8 @@ def rtl_files():
 
 def cell_models(folder):
     """The kit's models exist for RVT only. Copies renamed for LVT and SLVT are written to the build folder,
-    without the primitives, which the RVT copy defines once, and without ICGx1, whose model is the project's."""
+    without the primitives, which the RVT copy defines once, and without ICGx1, whose model is the project's
+    and is copied for each flavour."""
     os.makedirs(folder, exist_ok=True)
     written = []
     for name in CELL_FILES:
@@ -38,6 +39,15 @@ def cell_models(folder):
             with open(target, "w") as stream:
                 stream.write(copy)
             written.append(target)
+    # The clock gates of the layout are SLVT and may be LVT, so the project's
+    # model is copied under those names too.
+    with open(CLOCK_GATE_MODEL) as stream:
+        gate = stream.read()
+    for flavour in ("L", "SL"):
+        target = os.path.join(folder, "ICGx1_ASAP7_75t_%s.sv" % flavour)
+        with open(target, "w") as stream:
+            stream.write(gate.replace("ICGx1_ASAP7_75t_R", "ICGx1_ASAP7_75t_" + flavour))
+        written.append(target)
     return [CLOCK_GATE_MODEL] + written
 
 
