@@ -138,8 +138,9 @@ the planned 28,000 cells a tile and are the count built. The top's own
 logic then came to 49,235 cells (run 17 of ``top-band``), 2.7 times its
 planned 18,000.
 
-Tile. The core holds the cell area with scan flops at 58%, and its height
-over its width is fixed at 0.43. Width is rounded to 0.432 um (eight sites,
+Tile. The core holds the cell area with scan flops at 56%, which the tree
+and the hold repair bring to about 61% routed against the 58% target, and
+its height over its width is fixed at 0.43. Width is rounded to 0.432 um (eight sites,
 and a common multiple of the M3 and M5 pitches) and height to two rows. The
 die adds two rows above and below the core and 0.432 um at each side.
 
@@ -151,7 +152,7 @@ and two margins of 2.16 um wide, and half that tall. We lowered it from
   side by side. A group (two 33.25 um macros facing a 14.5 um pin channel),
   a 15 um pin channel and a 33.25 um block macro span 129.25 um, which with
   the 1.08 um gap at the tile's end and the 1 um halos fits the column
-  pitch of 133.92 um.
+  pitch (136.08 um in run 28).
 * A wider tile gives a larger die, so the die less the eight tiles holds
   the top's cells and macros near the planned 52%. The placed cells of run
   17 of ``top-band`` (12,189 um2) with the macros would fill 52.4% of it.
@@ -159,22 +160,22 @@ and two margins of 2.16 um wide, and half that tall. We lowered it from
 Top. The band is what the two tile rows leave: a channel along each tile
 row, the two memory rows (46.8 um each) and the logic strip between them.
 Utilization is the top's own cells and the 20 macros over the die less the
-eight tile footprints. The figures below are those of run 24 of
-``top-route``, the placement that was routed, with the tile's size from its
+eight tile footprints. The figures below are those of run 28 of
+``top-route``, the first top routed clean, with the tile's size from its
 routed abstract.
 
 ==================================  ==================================
 Item                                Value
 ==================================  ==================================
-Tile die                            123.984 x 54 um
-Top die                             530.496 x 265.68 um
-Band between the tile rows          153.36 um (56.16 to 209.52 um)
+Tile die                            126.144 x 55.08 um
+Top die                             539.136 x 270.0 um
+Band between the tile rows          155.52 um (57.24 to 212.76 um)
 Channels along the tile rows        23.22 um south, 14.58 um north
-Logic strip                         21.96 um
-Column pitch                        133.92 um, on a 0.432 um grid
-Channels between tiles              9.936 um (9.96 um in the middle)
+Logic strip                         24.12 um
+Column pitch                        136.08 um, on a 0.432 um grid
+Channels between tiles              9.936 um
 Macro area, 20 fakerams             33,638 um2
-Top cell area and utilization       not in a run record yet
+Top cell area, utilization          12,376 um2 routed, 51.1%
 ==================================  ==================================
 
 The 64-bit kv beats and the Q/dO rows through the tiles took away the two
@@ -186,15 +187,15 @@ the placed top came down from 162,275 tracks of overflow (run 17 of
 short of free tracks. What remains lies along the gaps over the middle
 columns' groups, where the tiles' memory wires meet the wires between the
 centre and the outer tiles. The 57.4% utilization of ``top-band`` belongs to
-the earlier floorplan and netlist, and this floorplan's placed utilization
-has not been recorded.
+the earlier floorplan and netlist.
 
-Run 24 went on through the tree and routing. Global routing overflowed by
-40,736 tracks with 256 edges short. The detailed router's count fell to 404
-violations at its tenth pass and stayed near 400, and we stopped it there.
-The top is not routed clean yet. The flow's repair after global routing is
-skipped, since it buffered 28,090 nets for sharper edges, which no limit
-asks for, and the routes then overflowed by 183,480 tracks (``top-route``).
+Runs 24, 26 and 27 left 40 to 404 violations after detailed routing, in
+the gaps over the middle columns' groups. Run 28 pads every top cell by a
+site on each side; its global route overflowed by 12,703 tracks and the
+detailed router ended with no violation. The flow's own repair after global
+routing is skipped, since it buffered 28,090 nets for sharper edges, which
+no limit asks for. Setup and hold are repaired on the global routes, and
+slew and load on placement estimates (``top-route``).
 
 Floorplan
 ---------
@@ -235,8 +236,9 @@ where the tile's wires leave its pins and get their buffers: 23.22 um along
 the south tiles and 14.58 um along the north ones. The south channel is the
 wider because the fakeram's read data pins lie at the south end of its pin
 edge, so that the south row's read data all leaves into it. The logic strip
-of 21.96 um between the memory rows holds the link and test pins. Above and
-below the block macros the band is open for about 34.6 um. Run 23 of
+of 24.12 um between the memory rows holds the link and test pins. Above and
+below the block macros the band is open for about 35.8 um. The third block
+macro stands mirrored (MX), so that its read data pins face the strip. Run 23 of
 ``top-route`` gave the strip's height to the gaps, and run 25 kept the
 logic out of the gaps with soft blockages. Both made overflow and timing
 worse and were dropped.
@@ -319,26 +321,28 @@ two asynchronous resets are bounded the same way. No clock groups or
 blanket false paths are used.
 
 The tile's tree runs from its clock pin at the middle of the south edge,
-with SLVT buffers on M5 wire values. On the tile before the kv beat change
-and the 0.43 aspect, sign-off read 141 ps of mean insertion at SS (107 ps
-at TT, 90 ps at FF) and 22.7 ps of skew (record ``tile-signoff``). The
-present tile has no such record yet. That figure leaves the top about
-450 ps of the 595 ps cap for its part of the tree.
+with SLVT buffers on M5 wire values. The signed-off tile reads 142.6 ps of
+mean insertion at SS (110 ps at TT, 94 ps at FF) and 21.0 ps of skew
+(record ``tile-signoff``), which leaves the top about 450 ps of the 595 ps
+cap for its part of the tree.
 
 The top's tree is built by the tree builder alone, with LVT buffers on M5
 wire values, from the clock pin at the south-west corner of the south edge.
-After the tree, run 24 of ``top-route`` read a mean register clock arrival
-of 465.5 ps at SS on placement parasitics, with setup at +57.9 ps at SS and
-hold at +10.2 ps at FF. On the parasitics of global routing the mean arrival
-was 545.0 ps, setup -54.9 ps and hold -27.0 ps. That record gives neither
-the worst insertion nor the skew across top and tiles, so the 595 ps and
-100 ps caps are not checked yet.
+The tiles' clock pins are sinks with the tile views' insertion delay, so the
+builder brings them about 140 ps ahead of the top's registers. On the
+routed top of run 28 the flow's final report reads a mean register clock
+arrival of 467.5 ps at SS. On placement parasitics after the tree, the
+top's registers arrived at 474 to 484 ps, the tiles' registers (clock pin
+plus the view's 144 ps) at 467 to 474 ps and the macros at 474 to 489 ps
+(a scratch study on run 26, ``top-route``). The flat figure across top and
+tiles is the own clock tree check's.
 
-The planned tree is not built yet. It keeps an unbuffered M7 wire from the
-south-west corner up the west margin to the band, a placed trunk along the
-band, and a balanced tree below it, with the macro clock pins detached
-before the tree is built and hung on it afterwards about 50 ps ahead of the
-registers.
+The plan's corner wire and trunk were tried in that study as a root buffer
+at the band's west end, with the tree built below it. The registers then
+arrived 90 ps later (562 to 581 ps), so the tree builder's own tree from
+the corner pin is kept. The macro clock pins stay on the register tree
+through their clock gates, and arrive with the registers rather than 50 ps
+ahead of them.
 
 Power
 -----

@@ -197,6 +197,29 @@ That run's finish and GDS merge were made by calling the flow's final
 targets on the routed database with the new setting, in place of the
 project's make rule, whose stamps would have rebuilt both levels.
 
+Clock tree study
+----------------
+
+The plan's clock tree has an unbuffered M7 wire from the south-west corner
+to the band and a placed trunk along it. On the placed database of run 26
+we built the tree twice in a scratch session, at SS on placement
+parasitics: once as the flow does, from the corner pin, and once from a
+root buffer placed at the west end of the strip, fed by the pin's wire
+alone. The tiles' registers are counted as the tile's clock pin plus the
+144 ps that its view gives.
+
+=====================  ==================  ==================
+Arrival at SS (ps)     From the pin        From a root buffer
+=====================  ==================  ==================
+Top registers          474.3 to 484.3      562.8 to 581.2
+Tile registers         467.1 to 474.3      549.0 to 572.2
+Macro clock pins       473.7 to 488.7      566.2 to 586.1
+=====================  ==================  ==================
+
+The root buffer added a stage and the builder's tree below it came out no
+shorter, so the flow's own tree from the corner pin is kept. Spread over
+top registers, tiles and macros was 17 ps in the first case.
+
 Not done
 --------
 

@@ -1,0 +1,50 @@
+Top sign-off
+============
+
+We ran the sign-off command on the routed top as a whole
+(``signoff run signoff/abe_top.toml -j 4 --record``), on the final DEF and
+GDS of a run of ``top-route``, with the tile's views and the tile's own
+sign-off run beside it. The eight tiles enter as their abstract, Liberty
+and GDS; each copy counts the power of the tile's run.
+
+Sign-off run 1, on route run 28
+-------------------------------
+
+We stopped this run after 50 minutes, at its routing check, once route run
+29 had the fixes for what it had found. Every check up to then:
+
+::
+
+    FAIL  crossings    7 of 9 items passed, 208 s
+    FAIL  electrical   10 of 19 items passed, 1249 s
+        fail slew/func/SS: 14 pins over; worst rebuffer1715/A 0.7494 ns (at most 0.32)
+    FAIL  slack        52 of 54 items passed, 1253 s
+        fail setup/func/SS: -0.097054 ns (at least 0), link_out_ready to u_link_tx.link_out_data[59]$_DFFE_PP_/D; 110 of 26763 endpoints miss, by 2.974 ns in all
+    FAIL  gatesim      0 of 14 items passed, 1991 s
+    FAIL  routing      6 of 7 items passed, 2987 s
+        fail pending/*: nothing fails under the pending row abe_top:routing: remove the row
+
+Lock, size, design, structure, placement, grid, equivalence, coverage,
+bench, LVS, RTL, parasitics, corners, power, the top's own drop, macros,
+clocks, exceptions, constraints and SDC passed. The DRC deck, mutants,
+levels and goals had not run.
+
+=================  ==============================================  ==============================================
+Check              Cause                                           Fix, in route run 29
+=================  ==============================================  ==============================================
+crossings          The transmit side's padded flag crosses to      A ``[[crossing]]`` entry: the flag is taken
+                   the core side through the flush handshake's     only with the handshake's acknowledge.
+                   info synchronizer, with no entry.
+electrical         The timing repair on the global routes left a   Slew and load are repaired on placement
+                   BUFx5 driving 568 um to 14 loads (0.75 ns of    estimates after that repair.
+                   slew against 0.32 ns).
+slack              ``link_out_ready`` reached the enables of the   The port feeds one flop, and a two-word
+                   64 output registers through the FIFO's pop      output buffer keeps the valid/ready rule.
+                   logic within the link's 550 ps.
+gatesim            The register that drives each tile's reset      The tile's checks start once it has seen its
+                   starts from a random value in the top's         reset (simulation only; the tile's netlist is
+                   netlist, so ``dq_row_load_alone`` fired in a    the same).
+                   tile before its reset arrived, in all 12 runs.
+routing            The routes are clean, so the pending row of     The row goes.
+                   the earlier top no longer matches.
+=================  ==============================================  ==============================================
