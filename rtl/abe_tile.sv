@@ -268,17 +268,24 @@ module abe_tile
   end
 
   // CHECKS
-  // The checks start once the tile has seen its reset. In the top's
-  // gate-level runs the register that drives the tile's reset starts from a
-  // random value, so the tile can run a cycle of random state before it.
-  logic reset_seen;  // simulation only
+  // The checks start once the tile has been held in reset for four cycles.
+  // In the top's gate-level runs the registers ahead of the tile's reset
+  // start from random values, so the reset can fall and rise again before
+  // the real one arrives, with the tile's state still random.
+  logic [1:0] reset_cycles;  // simulation only
+  logic       reset_seen;    // simulation only
 
   initial begin
+    reset_cycles = '0;
     reset_seen = 1'b0;
   end
 
   always_ff @(posedge core_clk) begin
-    if (!reset_n) begin
+    if (reset_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end

@@ -355,15 +355,21 @@ module abe_tile_operands
   end
 
   // DQ STAGING CHECKS
-  // As in the tile, the checks start once the reset has been seen.
-  logic reset_seen;  // simulation only
+  // As in the tile, the checks start after four cycles of reset.
+  logic [1:0] reset_cycles;  // simulation only
+  logic       reset_seen;    // simulation only
 
   initial begin
+    reset_cycles = '0;
     reset_seen = 1'b0;
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (rst_n) begin
+      reset_cycles <= '0;
+    end else if (reset_cycles != 2'd3) begin
+      reset_cycles <= reset_cycles + 2'd1;
+    end else begin
       reset_seen <= 1'b1;
     end
   end
