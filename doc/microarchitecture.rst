@@ -241,7 +241,9 @@ buffer, start and abort pulses, read requests and forwarded packets to
 ``u_link_tx``, and error events to ``u_cfg``. It applies the phase rules of
 the interface note (drop, forward, hold). Link words pass an input register
 before the packing, and row entries leave from a register of their own; the
-next packet's header waits until that register is empty.
+next packet's header waits until that register is empty. ``link_in_ready``
+leaves a register, so a word can still arrive in the cycle after the FIFO
+fills; a skid register behind the input register keeps it.
 
 ``abe_link_tx`` (both clocks) sends, one packet at a time, forwarded packets,
 read responses (from the sequencer's dQ read port or the block buffer's
@@ -259,12 +261,17 @@ with the link.
 A dQ row response reads the dQ memories once for each of its 32 payload
 words: ``dqr_word`` [4:0] (tile in [4:2], word in [1:0]) goes with each
 accepted ``dqr_valid``. Beside each memory the top selects that word of the
-read data, gated by the tile's select, ORs the eight results and registers
-them, so ``dqr_rvalid`` and ``dqr_rdata`` [63:0] arrive two cycles after the
-accept. The transmitter shifts three words into its assembly register and
+read data under a select register of its own. The four western tiles
+(columns 0 and 1) and the four eastern tiles each OR their results into a
+64-bit register, and the two registers are ORed into ``dqr_rdata`` a cycle
+later, so ``dqr_rvalid`` and ``dqr_rdata`` [63:0] arrive three cycles after
+the accept. The transmitter shifts three words into its assembly register and
 pushes the entry with the fourth. It reads a word only while the FIFO has
 room, and only this state pushes, so the room seen at the read of an entry's
-last word is still there when the word arrives.
+last word is still there when the word arrives. This holds for a read-out
+latency of at most three cycles, because the previous entry's push must reach
+the FIFO's full flag before the read of the next entry's last word, four
+reads later.
 
 The block read-out returns each word through the block buffer's send
 register, two cycles after the accept, and the transmitter takes it from

@@ -470,31 +470,44 @@ module abe_top
   end
 
   // dQ READ-OUT
-  // Each memory's read data narrows to the selected 64-bit word beside it, so only
-  // the 64-bit result crosses the band to the transmitter.
-  logic                   dqr_read;
-  logic                   dqr_read_q;
-  logic [TILES-1:0]       dqr_tile_select;
-  logic [3:0]             dqr_word_select;
-  logic [TILES-1:0][63:0] dqr_tile_word;
-  logic [63:0]            dqr_merged;
+  // Each memory's read data narrows to the selected 64-bit word beside it, so only 64-bit
+  // words travel along the band. The western tiles (columns 0 and 1) and the eastern tiles
+  // are merged into registers of their own a cycle before dqr_rdata, so no path from the
+  // select to a register spans the die.
+  localparam logic [TILES-1:0] WEST_TILES = 8'b0011_0011;  // tiles 0, 1, 4 and 5
+
+  logic                        dqr_read;
+  logic                        dqr_read_q;
+  logic                        dqr_half_valid;
+  logic [TILES-1:0][3:0]       dqr_select;
+  logic [TILES-1:0][63:0]      dqr_tile_word;
+  logic [63:0]                 dqr_west_merged;
+  logic [63:0]                 dqr_east_merged;
+  logic [63:0]                 dqr_west;
+  logic [63:0]                 dqr_east;
 
   assign dqr_read = dqr_valid && dqr_ready;
 
   always_ff @(posedge core_clk) begin
     if (!core_rst_sync_n) begin
       dqr_read_q <= 1'b0;
+      dqr_half_valid <= 1'b0;
       dqr_rvalid <= 1'b0;
     end else begin
       dqr_read_q <= dqr_read;
-      dqr_rvalid <= dqr_read_q;
+      dqr_half_valid <= dqr_read_q;
+      dqr_rvalid <= dqr_half_valid;
     end
   end
 
+  // word select for each memory
   always_ff @(posedge core_clk) begin
     if (dqr_read) begin
-      dqr_tile_select <= TILES'(1) << dqr_word[4:2];
-      dqr_word_select <= 4'(1) << dqr_word[1:0];
+      for (int t = 0; t < TILES; t++) begin
+        for (int w = 0; w < 4; w++) begin
+          dqr_select[t][w] <= dqr_word == 5'(4 * t + w);
+        end
+      end
     end
   end
 
@@ -502,23 +515,36 @@ module abe_top
     always_comb begin
       dqr_tile_word[t] = '0;
       for (int w = 0; w < 4; w++) begin
-        if (dqr_tile_select[t] && dqr_word_select[w]) begin
+        if (dqr_select[t][w]) begin
           dqr_tile_word[t] = dqr_tile_word[t] | dq_rdata[t][64*w +: 64];
         end
       end
     end
   end
 
+  // west and east halves
   always_comb begin
-    dqr_merged = '0;
+    dqr_west_merged = '0;
+    dqr_east_merged = '0;
     for (int t = 0; t < TILES; t++) begin
-      dqr_merged = dqr_merged | dqr_tile_word[t];
+      if (WEST_TILES[t]) begin
+        dqr_west_merged = dqr_west_merged | dqr_tile_word[t];
+      end else begin
+        dqr_east_merged = dqr_east_merged | dqr_tile_word[t];
+      end
     end
   end
 
   always_ff @(posedge core_clk) begin
     if (dqr_read_q) begin
-      dqr_rdata <= dqr_merged;
+      dqr_west <= dqr_west_merged;
+      dqr_east <= dqr_east_merged;
+    end
+  end
+
+  always_ff @(posedge core_clk) begin
+    if (dqr_half_valid) begin
+      dqr_rdata <= dqr_west | dqr_east;
     end
   end
 
