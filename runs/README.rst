@@ -63,6 +63,9 @@ top-route, run 28         top     placement timing repair   -126.1      -1,022.3
 top-route, run 28         top     clock tree                +150.0      not read      +10.0      not run     not run  not read
 top-route, run 28         top     global route, repaired    +109.4      not read      +6.6       12,703      not run  not read
 top-route, run 28         top     GDS, extracted            +121.4      not read      +12.2      12,703      0        not read
+top-route, run 29         top     GDS, extracted            -4.8        -11,897.9     +10.3      29,321      0        not read
+top-route, run 30         top     placement timing repair   -72.6       -403.9        +10.6      not run     not run  not read
+top-route, run 30         top     GDS, extracted            -82.8       -5,779.9      +11.0      14,110      0        12,468 um2
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -95,5 +98,8 @@ Records
   placements 9 to 19, the channels along the tile rows, the congestion and
   what it comes from.
 * ``top-route``: the 64-bit kv beats, memory groups under their tiles and
-  the mirrored eastern tiles (runs 20 to 26), the first clock tree and
-  routes of the top, and the block move time after the review.
+  the mirrored eastern tiles (runs 20 to 30), the first clock tree and
+  routes of the top, the first top routed clean, and the block move time
+  after the review.
+* ``top-signoff``: the whole sign-off runs of the routed top, each failure
+  and its fix.

@@ -197,6 +197,20 @@ That run's finish and GDS merge were made by calling the flow's final
 targets on the routed database with the new setting, in place of the
 project's make rule, whose stamps would have rebuilt both levels.
 
+Runs 29 and 30
+--------------
+
+Run 29 is run 28 with the fixes of the top's first sign-off run (the
+registered ``link_out_ready`` and the repair of slew and load after the
+timing repair on global routes), and run 30 adds the fixes of the second
+(the dQ read-out in two halves and the registered ``link_in_ready``). Both
+routed with no router violation. The flow's final reports read -4.8 ps and
+-82.8 ps of setup at SS, on paths from ``core_rst_n`` and ``fab_rst_n``
+under the bound of one fabric period that the constraints give the reset
+ports, which charges a port the clock's mean arrival. Sign-off run 2 of
+``top-signoff`` did not report such a path on run 29; why the flow's
+report and sign-off differ there was not traced.
+
 Clock tree study
 ----------------
 

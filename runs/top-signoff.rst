@@ -48,3 +48,43 @@ gatesim            The register that drives each tile's reset      The tile's ch
 routing            The routes are clean, so the pending row of     The row goes.
                    the earlier top no longer matches.
 =================  ==============================================  ==============================================
+
+Sign-off run 2, on route run 29
+-------------------------------
+
+Route run 29 has the fixes above. We stopped this run after 57 minutes,
+during the DRC deck and the mutants, once route run 30 had the fixes for
+what it had found:
+
+::
+
+    FAIL  gatesim      0 of 14 items passed, 1594 s
+        fail final/test=workload: fails from seed1, seed2, seed3: %Error: abe_tile.sv:289: Assertion failed in abe_tb.dut.u_u_tile[5].u_tile.broadcast_expected
+    FAIL  slack        50 of 54 items passed, 1826 s
+        fail setup/func/SS: -0.14673 ns (at least 0), dqr_word_select[3]$_DFFE_PP_/QN to dqr_rdata[51]$_DFFE_PP_/D; 252 of 26897 endpoints miss, by 8.487 ns in all
+        fail output_setup/func/SS: -0.032603 ns (at least 0), u_fab_reset.u_sync.q$_DFF_P_/QN to link_in_ready; 1 of 244 endpoints miss, by 0.0326 ns in all
+
+Every other check that finished passed: lock, size, design, structure,
+placement, grid, crossings, equivalence, coverage, LVS, bench, RTL, power,
+the top's own drop, electrical, parasitics, macros, corners, routing,
+exceptions, clocks, constraints and SDC. The slew misses of run 1 are gone.
+
+=================  ==============================================  ==============================================
+Check              Cause                                           Fix, in route run 30
+=================  ==============================================  ==============================================
+gatesim            The registers ahead of a tile's reset start     The tile's checks start after four cycles of
+                   from random values, so the tile's reset could   reset. ``--only gatesim`` on route run 29
+                   fall and rise again before the real one         then passed 14 of 14 runs.
+                   arrived, with its state still random.
+slack (dQ          One shared word select fanned out to the eight  One select register for each memory, the
+read-out)          dQ macros across the die, and their words were  halves' words registered beside them, and
+                   OR-ed into ``dqr_rdata`` in one cycle.          ``dqr_rdata`` a cycle later.
+slack (link        ``link_in_ready`` came through logic from the   ``link_in_ready`` leaves one flop, with a skid
+ready)             fabric reset synchronizer.                      register for the word after the FIFO fills.
+=================  ==============================================  ==============================================
+
+Sign-off run 3, on route run 30
+-------------------------------
+
+Route run 30 routed clean (global route 14,110 tracks over, no router
+violation) at 51.2% utilization. Its whole run started at 16:34.

@@ -8,14 +8,16 @@ engines. One logic-only compute tile (`abe_tile`) is hardened once and placed
 eight times under the top (`abe_top`), with 20 SRAM macros in the top's
 central band.
 
-![The placed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
+![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the placed top of run 19 in `runs/top-band.rst` (tiles as
+The picture is the routed top of run 28 in `runs/top-route.rst` (tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The design is **not signed off**. The tile is routed to GDS and its sign-off
-is open on two items; the top is placed but does not route yet. The open
-items stand in `signoff/pending` with their figures.
+The tile is signed off (SIGNOFF PASS, `runs/tile-signoff.rst`). The top is
+routed to GDS with no router violation and has had two whole sign-off runs
+(`runs/top-signoff.rst`); it is not signed off. Its open items stand in
+`signoff/pending` with their figures, and the misses of the project's own
+checks are listed below.
 
 ## Targets and results
 
@@ -24,23 +26,31 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +25.7 ps after extraction, hold +8.0 ps at FF | `tile-signoff`, sign-off run 2 |
-| Core clock 850 MHz at SS, top | setup +28.9 ps, hold +36.3 ps, placed, ideal clocks | `top-band`, run 19 |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | constrained; met at top placement | `top-band`, run 19 |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | tile alone: 141 ps mean insertion, 22.7 ps skew; top tree not built | `tile-clock-tree` |
-| SLVT at most 28% of cells | tile 4.74% (routed), top 3.06% (placed), 4.18% of all 294,135 cells | own SLVT check on `tile-route` and `top-band` run 19 |
-| Utilization: tiles 58%, top 52% | tile 60.2% placed, 63% routed; top 57.4% placed | `top-band`, `tile-route` |
-| Channels between tiles at most 10 um | 10 um, under placement blockages | floorplan check on `top-band` run 19 |
-| Static IR drop at most 3% at 1.25 x virus power, both levels | tile alone 0.158% (limit 0.3%); top not routed | `tile-signoff` |
-| Virus power at least 1.2 x workload | not measured yet | |
-| Chains of at most 400 flops | 176 chains; longest 379 in the tile, 308 in the top's own logic | floorplan check on `top-band` run 19 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240` | bench, workload run |
+| Core clock 850 MHz at SS, tile | setup +57.6 ps, hold +6.2 ps at FF, extracted; SIGNOFF PASS | `tile-signoff` |
+| Core clock 850 MHz at SS, top | setup -146.7 ps on the dQ read-out (252 endpoints) at sign-off; hold met | `top-signoff`, run 2 on route run 29 |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | `link_in_ready` misses its 500 ps output budget by 32.6 ps; the rest met | `top-signoff`, run 2 |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 516.8 ps, 35.4 ps skew over 58,742 register clock pins (flat, func, SS) | own clock tree check on route run 28 |
+| SLVT at most 28% of cells | tile 5.3%, top 5.9%, 5.5% of all 281,366 routed cells | own SLVT check on run 28 |
+| Utilization: tiles 58%, top 52% | tile 61.0% routed (58.2% placed); top 51.1% routed (50.5% placed) | own utilization check on run 28 |
+| Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on run 28 |
+| Static IR drop at most 3% at 1.25 x virus power, both levels | tile 0.188% and top passed alone at the workload's power; the sum at virus power not run | `tile-signoff`, `top-signoff` |
+| Virus power at least 1.2 x workload | tile: 8.75 mW against 8.31 mW (1.05); fails | own power ratio check on the tile |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile, 317 in the top's own logic | floorplan check on run 29 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | bench, workload run |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | bench, virus and workload runs |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Memory BIST of all 20 macros | passes on the RTL in 2,570 core cycles; netlist run not done | bench, bist run |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 20,630 at `LANES` = 4; top own 49,235 | `doc/plan.rst`, Sizes and margins |
-| Global route of the top | overflows by 162,275 tracks (M6 at 68%) | `top-band`, run 19 |
+| Memory BIST of all 20 macros | passes on the RTL and in the sign-off's gate-level runs; own netlist run not yet on a passing setup | bench, bist run |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 49,722 at synthesis | synthesis of run 28 |
 
-The figures of this table come from commit 14c6588 and the runs named.
+## RTL freeze
+
+The RTL is frozen at the commit that registers `link_in_ready` and splits
+the dQ read-out ("dQ read-out in two halves; link_in_ready from a
+register"). The outline that the measured cell areas and the
+specification's utilization give is a die of 539.136 x 270.0 um (2:1), with
+tiles of 126.144 x 55.08 um: the tile placed at 56% reads 61.0% routed
+against 58%, and the top 51.2% routed against 52%. Later RTL changes need a
+reason from a report, a review or a failing test, and are recorded with it.
 
 ## Layout of the repository
 
@@ -71,8 +81,10 @@ installs.
 
     bash .ci/run
 
-runs the model tests and the project's own check tests, the sign-off of
-the sources, the testbench, coverage and mutants, the tile's flow through
-placement, equivalence of that netlist with the RTL, the early sign-off of
-both levels and the floorplan check. `make signoff-tile` runs the tile's
-whole sign-off on its routed layout.
+runs the model tests, the project's own check tests and the unit benches,
+the sign-off of the sources, the testbench, coverage and mutants, the tile's
+flow through placement, equivalence of that netlist with the RTL, the early
+sign-off of both levels and the floorplan check. `make signoff` builds both
+levels to GDS, runs the whole sign-off of the tile and then of the top, and
+runs the project's own checks (`make own-checks`, listed in
+`doc/own_checks.rst`).
