@@ -241,9 +241,7 @@ buffer, start and abort pulses, read requests and forwarded packets to
 ``u_link_tx``, and error events to ``u_cfg``. It applies the phase rules of
 the interface note (drop, forward, hold). Link words pass an input register
 before the packing, and row entries leave from a register of their own; the
-next packet's header waits until that register is empty. ``link_in_ready``
-leaves a register, so a word can still arrive in the cycle after the FIFO
-fills; a skid register behind the input register keeps it.
+next packet's header waits until that register is empty.
 
 ``abe_link_tx`` (both clocks) sends, one packet at a time, forwarded packets,
 read responses (from the sequencer's dQ read port or the block buffer's

@@ -197,8 +197,8 @@ routing is skipped, since it buffered 28,090 nets for sharper edges, which
 no limit asks for. Setup and hold are repaired on the global routes, and
 slew and load on placement estimates (``top-route``).
 
-RTL freeze. The RTL is frozen at the commit that registers
-``link_in_ready`` and splits the dQ read-out. The outline is a die of
+RTL freeze. The RTL is frozen at the commit that takes the registered
+``link_in_ready`` back out, with the dQ read-out in two halves. The outline is a die of
 539.136 x 270.0 um, four tiles of 126.144 x 55.08 um and three channels
 wide and half as tall, the size at which the tile's measured cells (3,935
 um2 with scan flops, placed at 56%) reach 61.0% routed and the top's 51.2%

@@ -45,14 +45,9 @@ module abe_link_rx
   localparam int ENTRY = 257;  // first-word mark and four link words
 
   // FABRIC SIDE
-  logic               fab_late_rst_n;
   logic               mbist_fab;
-  logic               in_take;
   logic               in_valid;    // link word held for the packing below
   logic [63:0]        in_data;
-  logic               skid_valid;  // word taken while in_valid could not move on
-  logic [63:0]        skid_data;
-  logic               skid_valid_next;
   logic [11:0]        words_left;  // payload words still to come, zero at a header
   logic [1:0]         slot;        // position of the next payload word in its entry
   logic [2:0][63:0]   pack;
@@ -60,16 +55,6 @@ module abe_link_rx
   logic               fab_push;
   logic [ENTRY-1:0]   entry_in;
   logic               fifo_wready;
-  logic               fifo_wopen;
-  logic               fifo_remote_reset;
-
-  // FABRIC RESET
-  // link_in_ready is a register and falls a cycle after the reset reaches it. The logic
-  // behind the port takes the reset a cycle later, so the word that can still arrive in
-  // that cycle is taken before the reset clears it with the framing.
-  always_ff @(posedge fab_clk) begin
-    fab_late_rst_n <= fab_rst_n;
-  end
 
   abe_sync u_mbist_sync (
     .clk  (fab_clk),
@@ -78,47 +63,27 @@ module abe_link_rx
     .q    (mbist_fab)
   );
 
-  // INPUT REGISTERS
-  // The link word waits in in_data a cycle, so the 450 ps input delay reaches only this
-  // register and not the FIFO's write decode. link_in_ready comes from a register, so it
-  // can only fall a cycle after the FIFO fills. The word that arrives in that cycle goes
-  // to the skid register, and ready is high only while the skid register will be empty.
-  assign in_take = link_in_valid && link_in_ready;
+  // INPUT REGISTER
+  // The link word waits here a cycle, so the 450 ps input delay reaches only this register
+  // and not the FIFO's write decode. link_in_ready still follows the FIFO, so a word can
+  // wait here one cycle more while the FIFO is full.
+  assign link_in_ready = fifo_wready && !mbist_fab;
   assign fab_accept = in_valid && fifo_wready;
   assign fab_push = fab_accept && (words_left == '0 || slot == 2'd3 || words_left == 12'd1);
-  assign skid_valid_next = (in_valid && !fab_accept) ? (skid_valid || in_take) : (skid_valid && in_take);
 
-  always_ff @(posedge fab_clk) begin
-    if (!fab_late_rst_n) begin
-      in_valid <= 1'b0;
-      skid_valid <= 1'b0;
-    end else begin
-      if (!in_valid || fab_accept) begin
-        in_valid <= skid_valid || in_take;
-      end
-      skid_valid <= skid_valid_next;
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    if (!in_valid || fab_accept) begin
-      in_data <= skid_valid ? skid_data : link_in_data;
-    end
-  end
-
-  always_ff @(posedge fab_clk) begin
-    if (in_take && (skid_valid || (in_valid && !fab_accept))) begin
-      skid_data <= link_in_data;
-    end
-  end
-
-  // A flush request closes the FIFO's write side at the next edge, and ready falls at
-  // that edge too.
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
-      link_in_ready <= 1'b0;
-    end else begin
-      link_in_ready <= fifo_wopen && !fifo_remote_reset && !skid_valid_next && !mbist_fab;
+      in_valid <= 1'b0;
+    end else if (link_in_ready) begin
+      in_valid <= link_in_valid;
+    end else if (fab_accept) begin
+      in_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge fab_clk) begin
+    if (link_in_ready) begin
+      in_data <= link_in_data;
     end
   end
 
@@ -145,7 +110,7 @@ module abe_link_rx
   // The framing survives a core reset: after the flush the rest of the packet is still
   // counted here, so the core side can find the next header.
   always_ff @(posedge fab_clk) begin
-    if (!fab_late_rst_n) begin
+    if (!fab_rst_n) begin
       words_left <= '0;
       slot <= '0;
     end else if (fab_accept) begin
@@ -179,13 +144,13 @@ module abe_link_rx
     .DEPTH_LOG2(LINK_FIFO_DEPTH_LOG2)
   ) u_fifo (
     .wclk         (fab_clk),
-    .wrst_n       (fab_late_rst_n),
+    .wrst_n       (fab_rst_n),
     .push         (fab_push),
     .wdata        (entry_in),
     .wready       (fifo_wready),
-    .wopen        (fifo_wopen),
+    .wopen        (),
     .winfo        (1'b0),
-    .wremote_reset(fifo_remote_reset),
+    .wremote_reset(),
     .wflush_done  (),
     .wremote_info (),
     .rclk         (core_clk),

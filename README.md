@@ -44,9 +44,9 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 
 ## RTL freeze
 
-The RTL is frozen at the commit that registers `link_in_ready` and splits
-the dQ read-out ("dQ read-out in two halves; link_in_ready from a
-register"). The outline that the measured cell areas and the
+The RTL is frozen at the commit that takes the registered `link_in_ready`
+back out ("Receive side: link_in_ready as before"), with the dQ read-out in
+two halves. The outline that the measured cell areas and the
 specification's utilization give is a die of 539.136 x 270.0 um (2:1), with
 tiles of 126.144 x 55.08 um: the tile placed at 56% reads 61.0% routed
 against 58%, and the top 51.2% routed against 52%. Later RTL changes need a
