@@ -87,4 +87,22 @@ Sign-off run 3, on route run 30
 -------------------------------
 
 Route run 30 routed clean (global route 14,110 tracks over, no router
-violation) at 51.2% utilization. Its whole run started at 16:34.
+violation) at 51.2% utilization. We stopped its whole run after the timing
+checks:
+
+::
+
+    FAIL  crossings    9 of 10 items passed, 584 s
+        fail reset/core_rst_n: fab_rst_n to u_link_rx.fab_late_rst_n: stage 1 of 2 (u_link_rx.fab_late_rst_n) must feed one flip-flop of its own clock and nothing else, and feeds u_link_rx.in_data[0], u_link_rx.in_data[10], u_link_rx.in_data[11] and 2411 more
+    PASS  electrical   19 of 19 items passed, 1261 s
+    FAIL  slack        52 of 54 items passed, 1264 s
+        fail setup/func/SS: -0.081954 ns (at least 0), fab_rst_n to u_link_tx.out_word[38]$_DFFE_PP_/D; 187 of 27330 endpoints miss, by 5.217 ns in all
+
+The dQ read-out and ``link_in_ready`` met. The registered ``link_in_ready``
+brought a late reset flop and a ready flop that the crossings check does
+not accept as a synchronizer's structure, so the receive side went back to
+its earlier form (route run 31), with ``link_in_ready``'s 32.6 ps miss
+pending. The new miss runs from the ``fab_rst_n`` port through the reset
+synchronizer's test-mode bypass, which synthesis merged into the transmit
+side's output buffer logic, so that the case analysis of ``test_mode`` does
+not cut it. It is pending.
