@@ -53,10 +53,10 @@ set_output_delay {*}$fabric -min 0 [get_ports $fabric_scan_out]
 
 # RESETS
 # Both resets are asynchronous and enter through synchronizers. Each starts
-# at its clock's edge and is bounded to one fabric period with the tree left
-# out, without a hold check.
-set_input_delay {*}$core 0 [get_ports core_rst_n]
-set_input_delay {*}$fabric 0 [get_ports fab_rst_n]
+# at its clock's edge, not at the mean arrival of the registers, and is
+# bounded to one fabric period with the tree left out, without a hold check.
+set_input_delay -clock core_clk 0 [get_ports core_rst_n]
+set_input_delay -clock fab_clk 0 [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports fab_rst_n]
