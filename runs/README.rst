@@ -66,6 +66,8 @@ top-route, run 28         top     GDS, extracted            +121.4      not read
 top-route, run 29         top     GDS, extracted            -4.8        -11,897.9     +10.3      29,321      0        not read
 top-route, run 30         top     placement timing repair   -72.6       -403.9        +10.6      not run     not run  not read
 top-route, run 30         top     GDS, extracted            -82.8       -5,779.9      +11.0      14,110      0        12,468 um2
+top-route, run 31         top     placement timing repair   -0.9        -0.9          +15.8      not run     not run  not read
+top-route, run 31         top     GDS, extracted            +195.4      -59.8         +13.0      10,205      0        12,529 um2
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are

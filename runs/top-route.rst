@@ -211,6 +211,12 @@ ports, which charges a port the clock's mean arrival. Sign-off run 2 of
 ``top-signoff`` did not report such a path on run 29; why the flow's
 report and sign-off differ there was not traced.
 
+Run 31 takes the registered ``link_in_ready`` of run 30 back out (record
+``top-signoff``, run 3). It routed clean, with 10,205 tracks of overflow at
+global routing and the flow's final report at +195.4 ps of setup at SS and
++13.0 ps of hold at FF, a mean register clock arrival of 437.0 ps at SS and
+51.3% utilization.
+
 Clock tree study
 ----------------
 

@@ -106,3 +106,25 @@ pending. The new miss runs from the ``fab_rst_n`` port through the reset
 synchronizer's test-mode bypass, which synthesis merged into the transmit
 side's output buffer logic, so that the case analysis of ``test_mode`` does
 not cut it. It is pending.
+
+Sign-off run 4, on route run 31
+-------------------------------
+
+Route run 31 takes the registered ``link_in_ready`` back out, and the reset
+ports now start at their clock's edge. We stopped this run after its timing
+checks, once route run 32 had the fix for its crossings failure:
+
+::
+
+    FAIL  crossings    9 of 10 items passed, 233 s
+        fail synchroniser/u_link_rx.u_fifo.wgray: u_link_tx.u_fifo.rgray[3] to u_link_tx.u_fifo.u_rgray_sync.meta[3]: stage 1 of 2 (u_link_tx.u_fifo.u_rgray_sync.meta[3]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[162], u_link_tx.u_fifo.u_rgray_sync.q[3], ...
+    FAIL  electrical   16 of 19 items passed, 1091 s
+        fail slew/func/SS: 2 pins over; worst _087406_/B 0.4649 ns (at most 0.32), _069851_/Y 0.4455 ns (at most 0.32)
+    OPEN  slack        52 of 54 items passed, 1105 s
+        fail setup/func/SS: -0.052285 ns (at least 0), dqr_select[1]$_DFFE_PP_/QN to dqr_west[55]$_DFFE_PP_/D; 1 of 27196 endpoints miss, by 0.05228 ns in all
+
+The reset port paths and ``link_in_ready`` met. Two of the top's chains
+ended on a synchronizer's first stage, which then drove a scan output in
+the functional modes. The stitch now moves such a flop to the front of its
+chain (route run 32). The slew misses and the one read-out endpoint are
+new on this placement and stand in the pending list.

@@ -208,6 +208,12 @@ foreach {clock spec} $::env(ABE_SCAN_CHAINS) {
     foreach item $ordered {
       lappend chain {*}[lindex $item 2]
     }
+    # A synchronizer's first stage may feed nothing but its second stage in
+    # the functional modes, so it never ends a chain, where it would drive
+    # the scan output. It moves to the front of the chain instead.
+    if {[llength $chain] > 1 && [string match {*sync.meta*} [[lindex $chain end] getName]]} {
+      set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+    }
 
     # STITCH
     set bit [expr {$first + $index}]
