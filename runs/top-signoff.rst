@@ -128,3 +128,17 @@ ended on a synchronizer's first stage, which then drove a scan output in
 the functional modes. The stitch now moves such a flop to the front of its
 chain (route run 32). The slew misses and the one read-out endpoint are
 new on this placement and stand in the pending list.
+
+Sign-off run 5, on route run 32
+-------------------------------
+
+We stopped this run after its crossings check, which failed again:
+
+::
+
+    FAIL  crossings    9 of 10 items passed, 1087 s
+        fail synchroniser/u_link_rx.u_fifo.wgray: u_link_tx.u_fifo.wgray[3] to u_link_tx.u_fifo.u_wgray_sync.meta[3]: stage 1 of 2 (u_link_tx.u_fifo.u_wgray_sync.meta[3]) must feed one flip-flop of its own clock and nothing else, and feeds scan_out[175], u_link_tx.u_fifo.u_wgray_sync.q[3]
+
+A synchronizer's four first stages stand together, so moving the last one
+to the front left another at the end. The stitch now moves every trailing
+first stage (route run 33).

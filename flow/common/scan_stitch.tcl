@@ -210,9 +210,11 @@ foreach {clock spec} $::env(ABE_SCAN_CHAINS) {
     }
     # A synchronizer's first stage may feed nothing but its second stage in
     # the functional modes, so it never ends a chain, where it would drive
-    # the scan output. It moves to the front of the chain instead.
-    if {[llength $chain] > 1 && [string match {*sync.meta*} [[lindex $chain end] getName]]} {
+    # the scan output. Such flops, which stand together, move to the front.
+    set moved 0
+    while {$moved < [llength $chain] - 1 && [string match {*sync.meta*} [[lindex $chain end] getName]]} {
       set chain [linsert [lrange $chain 0 end-1] 0 [lindex $chain end]]
+      incr moved
     }
 
     # STITCH
