@@ -14,10 +14,11 @@ The picture is the routed top of run 28 in `runs/top-route.rst` (tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
 The tile is signed off (SIGNOFF PASS, `runs/tile-signoff.rst`). The top is
-routed to GDS with no router violation and has had two whole sign-off runs
-(`runs/top-signoff.rst`); it is not signed off. Its open items stand in
-`signoff/pending` with their figures, and the misses of the project's own
-checks are listed below.
+routed to GDS with no router violation and has had five whole sign-off
+runs, each stopped once its failures were understood and fixed in the next
+route (`runs/top-signoff.rst`); it is not signed off. Its open items stand
+in `signoff/pending` with the run that last judged each, and the misses of
+the project's own checks are listed below.
 
 ## Targets and results
 
@@ -27,19 +28,19 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 850 MHz at SS, tile | setup +57.6 ps, hold +6.2 ps at FF, extracted; SIGNOFF PASS | `tile-signoff` |
-| Core clock 850 MHz at SS, top | setup -146.7 ps on the dQ read-out (252 endpoints) at sign-off; hold met | `top-signoff`, run 2 on route run 29 |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | `link_in_ready` misses its 500 ps output budget by 32.6 ps; the rest met | `top-signoff`, run 2 |
+| Core clock 850 MHz at SS, top | setup -52.3 ps at SS on one endpoint of the dQ read-out, two pins over the slew limit; hold met | `top-signoff`, run 4 on route run 31 |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met, `link_in_ready` included | `top-signoff`, run 4 |
 | Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 516.8 ps, 35.4 ps skew over 58,742 register clock pins (flat, func, SS) | own clock tree check on route run 28 |
 | SLVT at most 28% of cells | tile 5.3%, top 5.9%, 5.5% of all 281,366 routed cells | own SLVT check on run 28 |
 | Utilization: tiles 58%, top 52% | tile 61.0% routed (58.2% placed); top 51.1% routed (50.5% placed) | own utilization check on run 28 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on run 28 |
 | Static IR drop at most 3% at 1.25 x virus power, both levels | tile 0.188% and top passed alone at the workload's power; the sum at virus power not run | `tile-signoff`, `top-signoff` |
 | Virus power at least 1.2 x workload | tile: 8.75 mW against 8.31 mW (1.05); fails | own power ratio check on the tile |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile, 317 in the top's own logic | floorplan check on run 29 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile, 317 in the top's own logic; none ends on a synchronizer's first stage from route run 33 | floorplan check on run 29 |
 | Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | bench, workload run |
 | Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | bench, virus and workload runs |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Memory BIST of all 20 macros | passes on the RTL and in the sign-off's gate-level runs; own netlist run not yet on a passing setup | bench, bist run |
+| Memory BIST of all 20 macros | passes on the RTL, and in the sign-off's gate-level check of route run 29 (`--only gatesim`, 14 of 14 runs) | bench, bist run |
 | Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 49,722 at synthesis | synthesis of run 28 |
 
 ## RTL freeze
