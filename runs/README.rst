@@ -68,6 +68,9 @@ top-route, run 30         top     placement timing repair   -72.6       -403.9  
 top-route, run 30         top     GDS, extracted            -82.8       -5,779.9      +11.0      14,110      0        12,468 um2
 top-route, run 31         top     placement timing repair   -0.9        -0.9          +15.8      not run     not run  not read
 top-route, run 31         top     GDS, extracted            +195.4      -59.8         +13.0      10,205      0        12,529 um2
+top-route, run 32         top     GDS, extracted            +239.2      not read      +12.5      10,677      0        not read
+top-route, run 33         top     placement timing repair   -2.9        -2.9          +14.7      not run     not run  not read
+top-route, run 33         top     GDS, extracted            +220.9      0             +10.7      11,443      0        12,359 um2
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are

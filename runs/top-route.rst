@@ -217,6 +217,13 @@ global routing and the flow's final report at +195.4 ps of setup at SS and
 +13.0 ps of hold at FF, a mean register clock arrival of 437.0 ps at SS and
 51.3% utilization.
 
+Runs 32 and 33 change only the order of the scan chains, so that none ends
+on a synchronizer's first stage (record ``top-signoff``, runs 4 and 5).
+Both routed clean. Run 33 reads +220.9 ps of setup at SS and +10.7 ps of
+hold at FF in the flow's final report, 51.1% utilization, and no chain
+ends on a synchronizer's first stage (a scratch trace from every scan
+output back through its buffers).
+
 Clock tree study
 ----------------
 
