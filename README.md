@@ -30,18 +30,35 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 | Core clock 850 MHz at SS, tile | setup +57.6 ps, hold +6.2 ps at FF, extracted; SIGNOFF PASS | `tile-signoff` |
 | Core clock 850 MHz at SS, top | setup -52.3 ps at SS on one endpoint of the dQ read-out, two pins over the slew limit; hold met | `top-signoff`, run 4 on route run 31 |
 | Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met, `link_in_ready` included | `top-signoff`, run 4 |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 516.8 ps, 35.4 ps skew over 58,742 register clock pins (flat, func, SS) | own clock tree check on route run 28 |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.0 ps, 48.9 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check on route run 33 |
 | SLVT at most 28% of cells | tile 5.3%, top 5.9%, 5.5% of all 281,366 routed cells | own SLVT check on run 28 |
 | Utilization: tiles 58%, top 52% | tile 61.0% routed (58.2% placed); top 51.1% routed (50.5% placed) | own utilization check on run 28 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on run 28 |
-| Static IR drop at most 3% at 1.25 x virus power, both levels | tile 0.188% and top passed alone at the workload's power; the sum at virus power not run | `tile-signoff`, `top-signoff` |
-| Virus power at least 1.2 x workload | tile: 8.75 mW against 8.31 mW (1.05); fails | own power ratio check on the tile |
+| Static IR drop at most 3% at 1.25 x virus power, both levels | 0.256% by the own check, which finds no top node over the tiles and so counts the top's drop there near zero; bounded by hand at 0.757% with the top's worst drop (2.81 mV) and the tile's (1.43 mV) | own drop check and virus runs on route run 33 |
+| Virus power at least 1.2 x workload | tile 8.75 mW against 8.31 mW (1.05); top's own logic and memories 31.5 mW against 33.2 mW (0.95); fails | own power ratio check on route run 33 |
 | Chains of at most 400 flops | 176 chains; longest 368 in the tile, 317 in the top's own logic; none ends on a synchronizer's first stage from route run 33 | floorplan check on run 29 |
 | Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | bench, workload run |
 | Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | bench, virus and workload runs |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Memory BIST of all 20 macros | passes on the RTL, and in the sign-off's gate-level check of route run 29 (`--only gatesim`, 14 of 14 runs) | bench, bist run |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check on route run 33 |
 | Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 49,722 at synthesis | synthesis of run 28 |
+
+## Own checks
+
+`make own-checks` on route run 33 and its sign-off outputs:
+
+| Check | Verdict |
+|---|---|
+| Flat timing, 3 modes at SS and FF | pass, worst +6.2 ps (hold, func, FF); func SS setup +33.4 ps, hold +25.9 ps |
+| Clock tree across top and tiles | pass, 514.0 ps insertion, 48.9 ps skew |
+| SLVT share | pass, 5.3% tile, 5.9% top |
+| Utilization | pass, tile 61.0%, top 51.1% |
+| Scan shift | pass, 176 of 176 chains, longest 368 flops |
+| Reset, no unknown control output | pass, 516 core cycles on the netlists |
+| Memory BIST on the netlists | pass, 2,570 core cycles |
+| Drop over both levels at 1.25 x virus power | pass at 0.256%, with the weakness in the table above |
+| Virus to workload power | fails, 0.95 at the top and 1.05 at the tile |
+| Macro power against the specification's figures | fails: the memories' power at their access rates (0.13 to 0.18 mW) is far under the figures, which the check reads as at most 5% off; not traced yet |
 
 ## RTL freeze
 
