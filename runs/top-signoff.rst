@@ -142,3 +142,24 @@ We stopped this run after its crossings check, which failed again:
 A synchronizer's four first stages stand together, so moving the last one
 to the front left another at the end. The stitch now moves every trailing
 first stage (route run 33).
+
+Sign-off run 6, on route run 33
+-------------------------------
+
+Route run 33 has the stitch that moves every trailing synchronizer first
+stage. This run passed crossings, slack in all three modes at all three
+corners, the gate-level runs and routing, each of which failed only on its
+now stale pending row, and failed on slew:
+
+::
+
+    FAIL  crossings    10 of 11 items passed, 232 s
+        fail pending/*: nothing fails under the pending row abe_top:crossings: remove the row
+    FAIL  gatesim      14 of 15 items passed, 1883 s
+        fail pending/*: nothing fails under the pending row abe_top:gatesim: remove the row
+    OPEN  electrical   13 of 19 items passed, 1947 s
+        fail slew/func/SS: 2 pins over; worst _087406_/B 0.4983 ns (at most 0.32), _069851_/Y 0.4845 ns (at most 0.32)
+    FAIL  slack        54 of 55 items passed, 1950 s
+        fail pending/*: nothing fails under the pending row abe_top:slack: remove the row
+
+The three stale rows were removed. The slew item stays pending.

@@ -14,9 +14,9 @@ The picture is the routed top of run 28 in `runs/top-route.rst` (tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
 The tile is signed off (SIGNOFF PASS, `runs/tile-signoff.rst`). The top is
-routed to GDS with no router violation and has had five whole sign-off
-runs, each stopped once its failures were understood and fixed in the next
-route (`runs/top-signoff.rst`); it is not signed off. Its open items stand
+routed to GDS with no router violation and has had six whole sign-off
+runs, the first five stopped once their failures were understood and fixed
+in the next route (`runs/top-signoff.rst`); it is not signed off. Its open items stand
 in `signoff/pending` with the run that last judged each, and the misses of
 the project's own checks are listed below.
 
@@ -28,8 +28,8 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 | Target (specification) | Measured | Run |
 |---|---|---|
 | Core clock 850 MHz at SS, tile | setup +57.6 ps, hold +6.2 ps at FF, extracted; SIGNOFF PASS | `tile-signoff` |
-| Core clock 850 MHz at SS, top | setup -52.3 ps at SS on one endpoint of the dQ read-out, two pins over the slew limit; hold met | `top-signoff`, run 4 on route run 31 |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met, `link_in_ready` included | `top-signoff`, run 4 |
+| Core clock 850 MHz at SS, top | setup and hold met in all three modes at SS, TT and FF at sign-off; two pins over the slew limit (0.498 ns against 0.32 ns) | `top-signoff`, run 6 on route run 33 |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at sign-off | `top-signoff`, run 6 |
 | Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.0 ps, 48.9 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check on route run 33 |
 | SLVT at most 28% of cells | tile 5.3%, top 5.9%, 5.5% of all 281,366 routed cells | own SLVT check on run 28 |
 | Utilization: tiles 58%, top 52% | tile 61.0% routed (58.2% placed); top 51.1% routed (50.5% placed) | own utilization check on run 28 |
