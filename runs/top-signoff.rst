@@ -162,4 +162,7 @@ now stale pending row, and failed on slew:
     FAIL  slack        54 of 55 items passed, 1950 s
         fail pending/*: nothing fails under the pending row abe_top:slack: remove the row
 
-The three stale rows were removed. The slew item stays pending.
+The three stale rows were removed. The slew item stays pending. Clocks,
+constraints, exceptions and SDC passed at 3,425 s. The DRC deck, the
+mutants and the levels and goals checks were still running at the time of
+this record.
