@@ -2,10 +2,10 @@ name,figure,value
 abe_tile,bench_block_cycles,10240
 abe_tile,bench_block_move_in,1537
 abe_tile,bench_block_move_out,1537
-abe_tile,bench_run_end_ns,32112
-abe_tile,bench_run_start_ns,7652
-abe_tile,bench_steady_end_ns,44171
-abe_tile,bench_steady_start_ns,20087
+abe_tile,bench_run_end_ns,32111
+abe_tile,bench_run_start_ns,7651
+abe_tile,bench_steady_end_ns,44170
+abe_tile,bench_steady_start_ns,20085
 abe_tile,cell_area_um2,4124.32
 abe_tile,core_area_um2,6765.12
 abe_tile,die_area_um2,6948.01
@@ -13,7 +13,7 @@ abe_tile,excepted_endpoints,0
 abe_tile,exceptions,5
 abe_tile,hold_slack_ns,0.006192
 abe_tile,period_ns,1.176
-abe_tile,power_mw,8.36869
+abe_tile,power_mw,8.36878
 abe_tile,setup_slack_ns,0.057609
 abe_tile,synth_cells,19369
 abe_tile,timed_endpoints,27313
