@@ -20,3 +20,9 @@ name = ["core_clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
+
+# Outline at RTL freeze: 126.144 x 55.08 um, within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 6878
+max = 7018

@@ -49,3 +49,9 @@ output_ns = [0.0, 0.5]
 [[goal]]
 figure = "bench_block_cycles"
 max = 10240
+
+# Outline at RTL freeze: 539.136 x 270.0 um (2:1), within 1%.
+[[goal]]
+figure = "die_area_um2"
+min = 144111
+max = 147022
