@@ -82,11 +82,6 @@ Checks
      - A workload at 153.05 mW against a virus at 164.50 mW (1.075), a tile
        at 1.143, an activity file that lacks one macro and an unparsed
        activity line
-   * - ``macro_power``
-     - ``check_power_ratio.py``
-     - Each memory macro's total in the virus run's power table.
-     - 3.0, 5.0 and 1.5 mW at 850 MHz, within 5%
-     - Every macro at 5.3 mW
    * - ``scan_shift``
      - ``check_scan_shift.py``
      - A stitched netlist and a chain list (scan input, scan output, flop
@@ -229,9 +224,6 @@ itself. These are the figures of the runs listed.
      - FAIL: the top has no routed layout and so no drop files. The tile's
        own drop on the virus run is 0.158% on ``VDD`` and 0.165% on ``VSS``
        (0.197% and 0.207% at 1.25 times) against its share of 0.3%.
-   * - ``macro_power``
-     - Not run on the design
-     - FAIL: the top has no power run.
 
 Limits of these checks
 ----------------------

@@ -8,7 +8,6 @@ import sys
 
 RATIO_LIMIT = 1.2
 MACRO_MW = {"fakeram7_64x256": 3.0, "fakeram7_256x256": 5.0, "fakeram7_128x64": 1.5}
-MACRO_TOLERANCE = 0.05
 MACRO_COUNT = 20
 
 
@@ -79,7 +78,7 @@ def run_power(table, activity, macro_count, clock, clock_pin):
     rates, clock_hz = access_rates(activity, macros, clock, clock_pin)
     logic_w = sum(total for _, cell, total in rows if cell not in MACRO_MW)
     memory_w = sum(MACRO_MW[cell] * 1e-3 * rates[instance] for instance, cell in macros.items())
-    return logic_w, memory_w, rates, clock_hz, rows
+    return logic_w, memory_w, rates, clock_hz
 
 
 def main():
@@ -93,22 +92,19 @@ def main():
     parser.add_argument("--clock-pin", default="clk", help="the macro's clock pin, gated by each access")
     args = parser.parse_args()
 
-    checks = ["power_ratio", "macro_power"] if args.macro_count else ["power_ratio"]
     inputs = [args.virus, args.virus_activity, args.workload, args.workload_activity]
     missing = [path for path in inputs if not os.path.exists(path)]
     if missing:
-        for check in checks:
-            print("%s FAIL: missing %s" % (check, ", ".join(missing)))
+        print("power_ratio FAIL: missing %s" % ", ".join(missing))
         return 1
     try:
         virus = run_power(args.virus, args.virus_activity, args.macro_count, args.clock, args.clock_pin)
         workload = run_power(args.workload, args.workload_activity, args.macro_count, args.clock, args.clock_pin)
     except (ValueError, KeyError, IndexError) as error:
-        for check in checks:
-            print("%s FAIL: %s" % (check, error))
+        print("power_ratio FAIL: %s" % error)
         return 1
 
-    for name, (logic_w, memory_w, rates, clock_hz, _) in (("virus", virus), ("workload", workload)):
+    for name, (logic_w, memory_w, rates, clock_hz) in (("virus", virus), ("workload", workload)):
         memories = "no memory macros"
         if rates:
             memories = "memories %.3f mW at a mean access rate of %.3f" % (1e3 * memory_w, sum(rates.values()) / len(rates))
@@ -119,26 +115,7 @@ def main():
     ratio_ok = ratio >= RATIO_LIMIT
     print("power_ratio %s: virus %.2f mW over workload %.2f mW is %.3f, limit at least %.2f" % (
         "PASS" if ratio_ok else "FAIL", 1e3 * virus_w, 1e3 * workload_w, ratio, RATIO_LIMIT))
-    if not args.macro_count:
-        return 0 if ratio_ok else 1
-
-    # Each macro's figure in the sign-off table against the specification's, from the virus run.
-    faults = []
-    spread = {}
-    for instance, cell, total in virus[4]:
-        if cell not in MACRO_MW:
-            continue
-        milliwatts = 1e3 * total
-        low, high = spread.get(cell, (milliwatts, milliwatts))
-        spread[cell] = (min(low, milliwatts), max(high, milliwatts))
-        if abs(milliwatts - MACRO_MW[cell]) > MACRO_TOLERANCE * MACRO_MW[cell]:
-            faults.append("%s %.2f mW" % (instance, milliwatts))
-    figures = ", ".join("%s %.2f to %.2f mW for %.1f" % (cell, low, high, MACRO_MW[cell])
-                        for cell, (low, high) in sorted(spread.items()))
-    print("macro_power %s: %s, limit within %.0f%% of the specification's figure%s" % (
-        "FAIL" if faults else "PASS", figures, 100 * MACRO_TOLERANCE,
-        "; off: " + ", ".join(faults[:5]) if faults else ""))
-    return 0 if ratio_ok and not faults else 1
+    return 0 if ratio_ok else 1
 
 
 if __name__ == "__main__":

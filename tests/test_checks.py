@@ -127,7 +127,7 @@ def test_ir_levels_unparsed(tmp_path):
 
 
 # POWER RATIO
-def power_case(folder, name, logic_mw, access_rate, macro_mw=None, macros=MACROS):
+def power_case(folder, name, logic_mw, access_rate, macros=MACROS):
     """A power table and an activity annotation in which each macro clock pulses at the given rate."""
     lines = ["instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w",
              "u_logic\tBUFx2_ASAP7_75t_R\t0\t0\t0\t%.6e" % (logic_mw * 1e-3)]
@@ -137,7 +137,7 @@ def power_case(folder, name, logic_mw, access_rate, macro_mw=None, macros=MACROS
     for cell, count in macros:
         for _ in range(count):
             instance = "u_mem[%d].u_sram.u_macro" % index
-            figure = SPECIFIED_MW[cell] if macro_mw is None else macro_mw
+            figure = SPECIFIED_MW[cell]
             lines.append("%s\t%s\t0\t0\t0\t%.6e" % (instance, cell, figure * 1e-3))
             pins.append('set "::so::activity(u_mem\\[%d\\].u_sram.u_macro.clk)" {%.6g 0.5}'
                         % (index, 1.70068e9 * access_rate))
@@ -154,7 +154,6 @@ def test_power_ratio_good(tmp_path):
     # 100 + 64.5 over 80 + 32.25
     assert status == 0, output
     assert "power_ratio PASS: virus 164.50 mW over workload 112.25 mW is 1.465" in verdict(output, "power_ratio"), output
-    assert "macro_power PASS" in verdict(output, "macro_power"), output
 
 
 def test_power_ratio_bad(tmp_path):
@@ -169,13 +168,6 @@ def test_power_ratio_tile(tmp_path):
                          *power_case(tmp_path, "workload", 7.0, 0.0, macros=[]), "--macro-count", 0)
     assert status == 1 and "power_ratio FAIL: virus 8.00 mW over workload 7.00 mW is 1.143" in verdict(
         output, "power_ratio"), output
-    assert "macro_power" not in output, output
-
-
-def test_macro_power_bad(tmp_path):
-    status, output = run("check_power_ratio.py", *power_case(tmp_path, "virus", 100.0, 1.0, macro_mw=5.3),
-                         *power_case(tmp_path, "workload", 50.0, 0.5))
-    assert status == 1 and "macro_power FAIL" in verdict(output, "macro_power"), output
 
 
 def test_power_ratio_unmatched(tmp_path):

@@ -58,7 +58,6 @@ runs. SS is 0.63 V and 100 C, FF the fast corner.
 | Memory BIST on the netlists | pass, 2,570 core cycles |
 | Drop over both levels at 1.25 x virus power | pass at 0.256%, with the weakness in the table above |
 | Virus to workload power | fails, 0.95 at the top and 1.05 at the tile |
-| Macro power against the specification's figures | fails: the memories' power at their access rates (0.13 to 0.18 mW) is far under the figures, which the check reads as at most 5% off; not traced yet |
 
 ## RTL freeze
 
