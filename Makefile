@@ -1,7 +1,7 @@
 # Muar-ABE build. Tool commands live in tools/flow.mk.
 include tools/flow.mk
 
-.PHONY: synth-tile synth-tile-lanes2 place-tile tile-views synth-top place-top eqcheck-tile early check-floorplan ci
+.PHONY: synth-tile synth-tile-lanes2 place-tile tile-views synth-top place-top equivalence-tile early check-floorplan ci
 
 synth-tile: $(TILE)/synth/abe_tile.v
 
@@ -15,7 +15,7 @@ synth-top: $(TOP)/synth/abe_top.v
 
 place-top: $(TOP)/results/3_place.odb
 
-eqcheck-tile: $(TILE)/eqcheck/result
+equivalence-tile: $(TILE_EQ)/result
 
 # MACRO VIEWS FOR SIGN-OFF
 # Sign-off adds each macro's specified power to its Liberty's own, so it reads
@@ -43,7 +43,7 @@ check-floorplan: place-tile
 	  python3 scripts/check_floorplan.py --level abe_top --def build/abe_top/results/3_place.def \
 	    --config flow/abe_top/config.mk; fi
 
-ci: place-tile eqcheck-tile early check-floorplan
+ci: place-tile equivalence-tile early check-floorplan
 
 # BACK END
 .PHONY: cts-tile route-tile gds-tile views-tile picture-tile signoff-tile model test-checks

@@ -12,7 +12,7 @@ Target                     Seconds     Result
 ``place-tile``             41.2        placed, checks clean, WNS +49.1 ps
 ``tile-views``             47.8        LEF and three Liberty views
 ``synth-top``              22.3        62,517 own cells, 8,257 registers
-``eqcheck-tile``           12.6        EQUIVALENT (exit 0), ``scan_en`` held at 0
+``equivalence-tile``       12.6        proved equal (exit 0), ``scan_en`` held at 0
 ``early``                  314.7       tile PARTIAL (5 passed), top PARTIAL
                                        (4 passed, placement N/A on a netlist)
 ``check-floorplan``        1.7         tile: 5 passed, chains failed
