@@ -144,7 +144,7 @@ $(TOP)/results/3_place.odb: $(TOP)/stamps/place $(TOP)/results/2_floorplan.odb
 # The reference is the RTL without scan_out, which the RTL ties low and the
 # layout drives from the chains. The placed netlist loses the same port and the
 # tap cells in a copy one folder below the check's folder.
-TILE_EQ := $(TILE)/eqcheck
+TILE_EQ := $(TILE)/equivalence
 $(TILE_EQ)/result: $(TILE)/results/3_place.odb
 	rm -rf $(TILE_EQ) && mkdir -p $(TILE_EQ)/in
 	gatesyn ref --top abe_tile --lib $(ICG_LIB) --remove-port scan_out --findings $(TILE_EQ)/in/ref.findings \
