@@ -1,5 +1,8 @@
-# Muar-ABE build. Tool commands live in tools/flow.mk.
+# Muar-ABE build. Tool commands live in tools/flow.mk and tools/handoff.mk.
+# The hand-off views have an include of their own, since the floorplan stamp
+# of each level hashes tools/flow.mk.
 include tools/flow.mk
+include tools/handoff.mk
 
 .PHONY: synth-tile synth-tile-lanes2 place-tile tile-views synth-top place-top equivalence-tile early check-floorplan ci
 
@@ -82,6 +85,13 @@ model:
 
 test-checks:
 	python3 -m pytest -q -p no:cacheprovider tests/test_checks.py
+
+# HAND-OFF
+# The views of both levels for chip integration, into HANDOFF_DIR.
+.PHONY: handoff
+
+handoff: $(HANDOFF_VIEWS)
+	@ls -l $(HANDOFF_VIEWS)
 
 # OWN CHECKS
 # Each check reads the sign-off command's outputs of both levels and keeps its

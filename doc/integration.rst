@@ -1,22 +1,93 @@
 Integration notes
 =================
 
-These notes are for the team that places Muar-ABE engines on the die and
-connects them into a ring. The ports, packets and registers are in the
-interface note.
+Muar-ABE is one hard block, ``abe_top``, of 539.136 x 270.0 um, placed 32
+times on the die, one engine for each attention core. Inside it stand eight
+copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
+as part of the block. The engines are joined into a ring by their links on
+``fab_clk``, fed from bumps over their whole outline, and clocked by the
+chip's core clock at their south-west corner. The ports, packets and
+registers are in the interface note. Figures below come from route run 33
+of the top (record ``top-route``), its sign-off run 6 (record
+``top-signoff``) and the project's own checks on that layout. The top is
+not signed off yet, and the README lists what is open.
+
+Placement and pins
+------------------
+
+The block routes signals on M1 to M7 and carries its supply on M8 and M9.
+Its abstract blocks every layer from M1 to M9 over the whole outline, so the
+chip routes nothing over an engine and reaches it only at its pins. Pins on
+the west and east edges alternate between M4 and M6, and ``core_clk`` is on
+M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 8 30
+
+   * - Ports
+     - Edge
+     - Layer
+     - Place (um from the south-west corner)
+   * - ``link_in_valid``, ``link_in_data``, ``link_in_ready``
+     - west
+     - M4, M6
+     - y 127.3 to 151.4
+   * - ``link_out_valid``, ``link_out_data``, ``link_out_ready``
+     - east
+     - M4, M6
+     - y 127.3 to 150.5
+   * - ``fab_clk``
+     - west
+     - M4
+     - y 129.3
+   * - ``core_rst_n``, ``fab_rst_n``
+     - west
+     - M6, M4
+     - y 145.2, y 133.4
+   * - ``test_mode``, ``scan_en``
+     - west
+     - M6
+     - y 130.5, y 129.1
+   * - ``mbist_en``, ``mbist_done``, ``mbist_fail``
+     - west
+     - M4
+     - y 149.6 to 150.2
+   * - ``scan_in``, ``scan_out`` bits 0-35, 72-107, 144-155, 168-171
+     - west
+     - M4, M6
+     - y 57.3 to 212.7
+   * - ``scan_in``, ``scan_out`` bits 36-71, 108-143, 156-167, 172-175
+     - east
+     - M4, M6
+     - y 57.3 to 212.7
+   * - ``core_clk``
+     - south
+     - M5
+     - x 4.0
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - bump map below
+
+The link pins of both edges stand at the same height, so engines placed side
+by side in a row face each other's links. A tile's scan ports stand in the
+channel along its row.
 
 Ring connection
 ---------------
 
 Each engine's ``link_out`` drives the next engine's ``link_in`` on
-``fab_clk``. The link is a plain valid/ready stream with no pipeline
-registers required between engines. The host sits on one link of the ring
-and sends packets between the packets that pass it. It keeps to the host
-rules of the interface note: read requests only into an idle ring, one at a
-time, ``STATUS_HOPS`` set to the number of engines minus one, and the same
-``STEPS`` everywhere.
+``fab_clk``. The link is a valid/ready stream, and each end was signed off
+against the budgets below. The chip times the link between two engines with
+both engines' Liberty views, the wire between the east and west pins and the
+``fab_clk`` skew between the two engines.
 
-A run is set up in this order:
+The host sits on one link of the ring and sends packets between the packets
+that pass it. It keeps to the host rules of the interface note: read
+requests only into an idle ring, one at a time, ``STATUS_HOPS`` set to the
+number of engines minus one, and the same ``STEPS`` everywhere. A run is set
+up in this order:
 
 1. Configuration writes (``STEPS``, ``SCALE_LOG2E``, ``SCALE``,
    ``STATUS_HOPS``) to every engine, by hop count.
@@ -27,36 +98,263 @@ A run is set up in this order:
 The host then waits for every engine's end-of-run status packet before it
 reads results.
 
-Clocks and resets
------------------
+Clocks
+------
 
-``core_clk`` enters at the south-west corner of the block, where the chip's
-clock spine drops it, and ``fab_clk`` on the west edge of the central band.
-The two clocks are asynchronous. Both resets are asynchronous inputs and are
-synchronized inside. A reset of either domain alone in a run breaks the
-packet in flight on the neighbouring links, so it must be followed by a
-ring-wide reset of both domains.
+``core_clk`` runs at 850 MHz and enters on the south edge at the south-west
+corner, where the chip's clock spine drops it. One tree from that pin
+reaches the registers and macros of the top and the registers of all eight
+tiles. ``fab_clk`` runs at 1.0 GHz, enters on the west edge of the central
+band and is balanced between the link-in and link-out ends. The two clocks
+are asynchronous to each other.
 
-Test
-----
+For balancing ``core_clk`` with the neighbouring engines, the figures are:
 
-``test_mode`` is static and high in scan shift and capture. ``scan_en``
-selects shift. Scan chains never mix the two clocks and never cross between
-a tile and the top. The chain map is in the interface note. Memory BIST runs
-with ``mbist_en`` high after a reset and ends with ``mbist_done``; memory
-contents are undefined afterwards, so rows and blocks are loaded after it.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Figure
+     - Value
+     - Source
+   * - ``core_clk`` latest register arrival, flat over top and tiles, and its
+       spread (limits 595 ps and 100 ps)
+     - 514.0 ps, 48.9 ps over 58,891 register clock pins
+     - own clock tree check, route run 33
+   * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
+     - 393.1 to 459.1 ps
+     - hand-off views of route run 33
+   * - ``core_clk`` clock tree path at TT and FF
+     - 313.0 to 364.0 ps, 268.2 to 313.2 ps
+     - hand-off views of route run 33
+   * - ``fab_clk`` clock tree path at SS, TT and FF
+     - 278.9 to 297.7 ps, 215.6 to 231.8 ps, 179.6 to 195.4 ps
+     - hand-off views of route run 33
+
+The flat figure is the late arrival with the constraints' 5% derate and
+their driver at the clock pin, at SS. The Liberty's clock tree paths are
+nominal and taken from an ideal edge at the pin, so they read lower. The flat
+figure is the one to balance on.
+
+Port budgets
+------------
+
+Every port is timed with a ``BUFx4_ASAP7_75t_R`` driver and a 4 fF load,
+with 5% early and late derates on cells and wires. Budgets count from the
+mean clock arrival at the engine's own registers, not from the clock pin.
+The clocks run at 1,176 ps (``core_clk``) and 1,000 ps (``fab_clk``) in
+``func`` and ``mbist``, and both at 10 ns in ``shift``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 12 25 25
+
+   * - Ports
+     - Clock
+     - ``func``, ``mbist``
+     - ``shift``
+   * - ``link_in_valid``, ``link_in_data``, ``link_out_ready``
+     - fab_clk
+     - input 0 to 450 ps
+     - input 0 to 450 ps
+   * - ``link_out_valid``, ``link_out_data``, ``link_in_ready``
+     - fab_clk
+     - output 0 to 500 ps
+     - output 0 to 500 ps
+   * - ``test_mode``, ``scan_en``, ``mbist_en``
+     - core_clk
+     - static, input 20 to 200 ps
+     - static, input 20 to 200 ps
+   * - ``scan_in`` bits 0-167
+     - core_clk
+     - input 20 to 200 ps
+     - input 20 to 200 ps
+   * - ``scan_in`` bits 168-175
+     - fab_clk
+     - input 20 to 200 ps
+     - input 20 to 200 ps
+   * - ``scan_out`` bits 0-167, ``mbist_done``, ``mbist_fail``
+     - core_clk
+     - output 0 to 400 ps
+     - output 0 to 400 ps
+   * - ``scan_out`` bits 168-175
+     - fab_clk
+     - output 0 to 400 ps
+     - output 0 to 400 ps
+   * - ``core_rst_n``, ``fab_rst_n``
+     - own clock
+     - at most 1,000 ps from the clock's edge, no hold check
+     - held high
+
+Every mode holds ``test_mode``, ``scan_en`` and ``mbist_en`` at a constant,
+so sign-off does not time them. Their budget is what the chip must meet when
+it drives them. Sign-off run 6 met every other budget at SS, TT and FF in all
+three modes.
+
+Resets
+------
+
+Both resets are active low. Each is taken by a two-flop synchronizer of its
+own clock, which takes assertion as well as release, so both clocks must run
+while a reset is low. In ``test_mode`` the synchronizers are bypassed and the
+ports act directly.
+
+We reset a ring as the testbench and the reset check on the final netlists
+do:
+
+1. Both clocks run, ``test_mode`` and ``scan_en`` are low, and ``mbist_en``
+   is set for the run that follows (low for function).
+2. ``core_rst_n`` and ``fab_rst_n`` go low together at every engine of the
+   ring.
+3. Both stay low for at least 16 core cycles, as in the reset check.
+4. ``fab_rst_n`` rises first and ``core_rst_n`` a few cycles later.
+5. With ``mbist_en`` low, ``link_in_ready`` rises once both FIFOs have
+   restarted. The testbench allows it 200 fabric cycles. A word offered
+   earlier is held and taken then.
+
+A reset of one domain alone during a run ends that engine's part of the
+run and cuts packets on its links. After a core reset the engine pads the
+packet that it was sending with zero words and follows it with an abort
+packet, and after a fabric reset its neighbours hold a cut packet. A core
+reset or a fabric reset of one engine during a run must therefore be
+followed by a ring-wide reset of both domains at every engine. A core reset
+also returns the registers to their reset values and keeps the memory
+contents. The interface note, section "Resets", gives what each reset
+does.
 
 Power
 -----
 
-The block is fed from bumps at 50 um pitch over its whole outline, VDD and
-VSS alternating, through its M8 and M9 straps. Tiles connect to M7 straps of
-the top over their M6 pins.
+The supply pins are the M9 shapes where the bumps land, as the routed
+database holds them. In route run 33 they are the M9 straps themselves: 82
+``VDD`` and 83 ``VSS`` straps, 2 um wide and running the height of the
+block, in pairs of a ``VSS`` and a ``VDD`` strap every 6.25 um. The M8
+straps below them run east to west in the same pairs. The tiles take their
+supply from the top's M7 straps over their M6 pins.
+
+Bumps stand at 50 um pitch over the whole outline, with ``VDD`` and ``VSS``
+in a checkerboard, and every bump row and column lies over an M8 and M9
+strap pair. In route run 33 the first pair, and with it the first bump row
+and column, is centred 24.0 um from the south and west edges, which gives 11
+columns and 5 rows, 55 bumps in all. Each engine is placed so that the
+chip's bump grid falls on these positions, and the rail of each bump is
+that of the supply pin under it in the abstract.
+
+The specification's limit for static drop is 3% per rail at 1.25 times the
+power virus's power, at every tile placement. The plan shares it at virus
+power as 0.3% inside the tile and 2.1% in the top, measured from the bumps.
+The drop that the engine takes, and the share of the 3% that it leaves to
+the chip's bumps and package, are given in the README's table of targets
+for the final run.
+
+Test
+----
+
+The design has full scan: every flop is an ``SDFH`` scan flop, in 176
+chains. Chains never mix the two clocks and never cross between a tile and
+the top, so they need no lockup latch. Scan chain k of tile t is
+``scan_in[18t + k]`` to ``scan_out[18t + k]``.
+
+========================  ==============  ========  ============  ======
+Chains                    Bits            Clock     Flops each    Count
+========================  ==============  ========  ============  ======
+Tiles, 18 each            0-143           core_clk  367 or 368    144
+Top                       144-167         core_clk  247 or 248    24
+Top                       168-175         fab_clk   316 or 317    8
+========================  ==============  ========  ============  ======
+
+These are the lengths of route run 33's chain list, 61,421 flops in all.
+The ``SDFH`` output is inverted, so a chain inverts once a flop and a chain
+of odd length gives its data out inverted. The own scan shift check shifted
+all 176 chains through the final netlists with these lengths and
+polarities.
+
+In shift, ``test_mode`` and ``scan_en`` are high, both resets are held high,
+``mbist_en`` is low and both clocks run at 100 MHz. In capture ``test_mode``
+stays high and ``scan_en`` is low. The resets then act from their ports, and
+the memory read data is bypassed, so no unknown from a macro reaches a
+capture flop. Test time is set by the longest chain of 368 flops: a pattern
+takes 368 shift cycles, 3.68 us at 100 MHz, and N patterns with the unload
+of each overlapped with the next load take (N + 1) x 3.68 us plus the
+capture cycles.
+
+Memory BIST
+-----------
+
+The BIST tests all 20 macros at once with March C-, at core speed. We raise
+``mbist_en`` during or after the reset and hold it high, since it is
+static. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
+valid. On the final netlists of route run 33 ``mbist_done`` rose after
+2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
+``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
+memory contents are not defined afterwards, so we take ``mbist_en`` low,
+reset the ring and then load rows and blocks, as the testbench does.
 
 Hand-off views
 --------------
 
-``make`` builds the views of both levels into ``build/``: the GDS, the
-netlists, the tile's LEF and its Liberty views at the slow, typical and fast
-corners, the parasitics and the constraints by mode. Figures that rest on
-the typical-only memory views are estimates.
+``make handoff`` writes the views of both levels into ``build/handoff``, or
+into the folder that ``HANDOFF_DIR`` names. It reads each level's routed
+database (``build/abe_tile/results``, ``build/abe_top/results``), the tile's
+abstract and the sign-off outputs in ``build/signoff``, and builds nothing,
+so a missing input stops it. It is run after the sign-off of both levels on
+the same layout. On route run 33 it took 52 s at 4 threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - File
+     - Contents
+   * - ``abe_top.gds``
+     - The top with the eight tile copies merged.
+   * - ``abe_tile.gds``
+     - The tile alone.
+   * - ``abe_top.lef``
+     - The top's abstract: pins, supply pins, and obstructions on M1 to M9
+       over the outline.
+   * - ``abe_tile.lef``
+     - The tile's abstract that the top was built with: pins on the south edge
+       on M5, supply pins on M6, obstructions on M1 to M6.
+   * - ``abe_top_slow.lib``, ``abe_top_typical.lib``, ``abe_top_fast.lib``
+     - Liberty at SS, TT and FF, each written in a session of its own with one
+       corner loaded, from the final constraints without driving cells, with
+       the clock pins' insertion delay.
+   * - ``abe_tile_slow.lib``, ``abe_tile_typical.lib``, ``abe_tile_fast.lib``
+     - The tile's Liberty views that the top was built and signed off with,
+       written the same way.
+   * - ``abe_top.v``, ``abe_tile.v``
+     - Netlists with the stitched scan chains. The top instantiates
+       ``abe_tile`` and the ``fakeram7_*`` macros.
+   * - ``abe_top_slow.spef``, ``abe_top_fast.spef``, ``abe_tile_slow.spef``,
+       ``abe_tile_fast.spef``
+     - Parasitics of each level at the slow and fast extraction corners, from
+       sign-off.
+   * - ``abe_top_func.sdc``, ``abe_top_shift.sdc``, ``abe_top_mbist.sdc``,
+       ``abe_tile_func.sdc``, ``abe_tile_shift.sdc``
+     - Constraints of each mode, read from ``constraints/`` on the routed
+       level and written out whole, with every port budget referred to a
+       register near the mean clock arrival.
+
+What the views leave out
+------------------------
+
+* The memory macros' views are typical only. Timing at SS and FF uses them
+  with a 10% derate, and drop uses the specification's power for each macro,
+  so every figure that rests on them (timing through a macro, the top's
+  power and drop) is an estimate.
+* The macros have no GDS in the kit. They stay empty cells in
+  ``abe_top.gds``, and nothing inside them is checked for DRC or LVS.
+* The kit's extraction rules hold one model, so the slow and fast SPEF files
+  of a level are the same file.
+* The Liberty views hold nominal delays. The 5% derates of sign-off, and the
+  10% of the macros, are for the chip's own timing to apply.
+* The Liberty views come from the functional constraints with ``scan_en``
+  and ``mbist_en`` left free, so they hold the shift paths as well. Capture
+  with ``test_mode`` high is not in them. The model leaves out the
+  exceptions that name an end point, so the views also keep arcs from
+  ``scan_en`` and ``mbist_en`` to ``fab_clk`` registers, which the
+  constraints drop. These arcs only add pessimism.
+* The netlists leave out the cells without signal pins (taps and fillers)
+  and the supply connections.
+* The constraints keep the sign-off driver, which names the slow library.

@@ -245,11 +245,11 @@ run block and is refilled in place by the run block from upstream.
   been sent and the last incoming one fully written. It then sends a status
   packet (arg[0] = 1) with hop count ``STATUS_HOPS``. A read in the first idle
   cycle sees the final contents.
-* An abort packet in the run, also after the last run block has arrived,
-  sets the abort bit and ends the run: the engine
-  stops computing, pads a run block that it is sending with zero words, sends
-  an abort packet downstream and a status packet, and goes idle. Every engine
-  of the ring then stops in turn.
+* An abort packet that arrives in the run before its last run block sets
+  the abort bit and ends the run: the engine stops computing, pads a run
+  block that it is sending with zero words, sends an abort packet downstream
+  and then its status packet (``abe_link_tx``), and goes idle. Every engine
+  of the ring then stops in turn. A later abort waits like any other packet.
 
 Host rules
 ~~~~~~~~~~
@@ -272,8 +272,9 @@ Further rules
   packet with a hop count is dropped with the error bit.
 * A read request of an unknown kind sets the error bit and is not answered.
 * An abort packet with a hop count is consumed like one without.
-* An abort that arrives after the last run block of a run waits until idle
-  and then only sets the aborted bit.
+* An abort that arrives after the last run block of a run, or in a run of
+  one step, waits until idle and then only sets the aborted bit
+  (``abe_link_rx``).
 * A fabric reset in a run ends it like an abort packet: the engine sends an
   abort packet and then its status packet.
 * The end-of-run status packet is sent when the run ends for any reason,
@@ -297,7 +298,9 @@ Address   Name              Reset         Description
 0x03      ``SCALE``         0x3E000000    FP32, scale (1/8 for 64 dimensions)
 0x04      ``STATUS_HOPS``   0x00000000    [7:0] hop count of status packets sent
                                           at the end of a run
-0x05      ``STATUS_CLEAR``  (write only)  a 1 clears that bit of the status
+0x05      ``STATUS_CLEAR``  (write only)  a 1 in [4:1] clears that sticky
+                                          status bit. Running and steps done
+                                          are not changed.
 ========  ================  ============  ========================================
 
 A write to any other address sets the error bit and changes nothing.
@@ -481,12 +484,18 @@ Operand fetch of word b and the refill     The fetch waits until the received
 of the same buffer                         count exceeds b.
 dQ read (cycle 0) and dQ write (cycle      Never meet (different cycles).
 PAIR_CYCLES / 2)
-Forwarded packet, read response, status    Sent whole, one at a time, in the
-packet and run block on the link out       order their first word reached the
-                                           transmit side. A packet is never
-                                           interleaved with another.
+Forwarded packet, read response, status    Sent whole, one at a time, and never
+packet, abort packet and run block on the  interleaved with another. When more
+link out                                   than one waits, the transmit side
+                                           takes an abort packet first, then
+                                           the end-of-run status packet, the
+                                           answer to a read request, a
+                                           forwarded packet and a run block
+                                           (``abe_link_tx``).
 Two writes of one register in a packet     The later wins.
 stream
+``STATUS_CLEAR`` write and an event that   The bit stays set (``abe_cfg``).
+sets the same status bit, in one cycle
 Row load of row i and a dQ read            Cannot meet: row loads and reads are
                                            handled only in idle.
 Memory BIST and function                   ``mbist_en`` is static. While it is
