@@ -71,6 +71,9 @@ top-route, run 31         top     GDS, extracted            +195.4      -59.8   
 top-route, run 32         top     GDS, extracted            +239.2      not read      +12.5      10,677      0        not read
 top-route, run 33         top     placement timing repair   -2.9        -2.9          +14.7      not run     not run  not read
 top-route, run 33         top     GDS, extracted            +220.9      0             +10.7      11,443      0        12,359 um2
+top-timing-trace          top     GDS of run 33, timed      +33.5       0             +10.9      not run     not run  12,359 um2
+                                  again on sign-off's
+                                  extraction
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -108,3 +111,6 @@ Records
   after the review.
 * ``top-signoff``: the whole sign-off runs of the routed top, each failure
   and its fix.
+* ``top-timing-trace``: why the flow's final timing differed from sign-off's,
+  the report and extraction that follow it, and the margin left at the last
+  repair.

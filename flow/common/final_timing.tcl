@@ -1,5 +1,5 @@
-# TIMING OF THE ROUTED TILE
-# The flow's final report reads the parasitics into one corner only.
+# TIMING OF THE ROUTED LEVEL
+# Each corner reads the final parasitics.
 foreach corner [lmap scene [sta::scenes] { $scene name }] {
   read_spef -corner $corner $::env(RESULTS_DIR)/6_final.spef
 }

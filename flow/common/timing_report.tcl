@@ -8,7 +8,9 @@ set corners [lmap scene [sta::scenes] { $scene name }]
 set lines {}
 foreach corner $corners {
   foreach {side check} {max setup min hold} {
-    set path [lindex [find_timing_paths -path_delay $side -scenes $corner] 0]
+    # The search gives one path for each path group, in the order of the
+    # groups, so the paths are sorted to take the worst of all groups.
+    set path [lindex [find_timing_paths -path_delay $side -scenes $corner -sort_by_slack] 0]
     lappend lines [format "%-5s %-6s worst slack %8.1f" $corner $check [sta::time_sta_ui [$path slack]]]
   }
 }
