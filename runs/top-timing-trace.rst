@@ -31,8 +31,8 @@ route report of this database read +201.3 ps beside a TNS of -216.0 ps,
 and its estimate in fact misses by 49.4 ps on ``u_link_tx.out_word[19]``.
 The routed rows of the run table take their WNS from the final report
 (route run 31 shows +195.4 ps beside a TNS of -59.8 ps). We did not time
-the earlier databases again. The proposed report sorts the paths by slack
-(``-sort_by_slack``).
+the earlier databases again. The reports now sort the paths by slack
+(``-sort_by_slack``), from route run 35 on.
 
 Parasitics
 ----------
@@ -47,11 +47,13 @@ gave 11% less. The largest effect is on the nets into the tiles. At
 and sign-off 318.1 ps, because the data arrive 17 ps later and the tile's
 clock pin 10.7 ps earlier on the heavier extraction.
 
-The proposed change runs the extraction in openroad on ``6_final.def``
-(``flow/common/final_extract.tcl``, with the platform's via values from
-``setRC.tcl``), and the final report reads that SPEF. Its nets are equal to
-sign-off's ``SS.spef`` byte for byte after the header. The extraction took
-96 s at four threads, and the whole hook 126 s.
+We tried the extraction in openroad on ``6_final.def`` in the final stage's
+hook, with the platform's via values from ``setRC.tcl``, and the final
+report read that SPEF. Its nets were equal to sign-off's ``SS.spef`` byte for
+byte after the header. The extraction took 96 s at four threads, and the
+whole hook 126 s. It changes only the final report, not any repair, so it
+was not taken into the flow. The repairs work on estimates, whose gap is
+given below with the margin that covers it.
 
 What remains
 ------------
@@ -98,9 +100,8 @@ one for each corner. Derates, loads and driving cells are the same in both.
 Figures
 -------
 
-The proposed change was run as the final stage's hook in a session of the
-layout tool on route run 33's database, after the same loading as the
-final stage.
+The trial hook was run in a session of the layout tool on route run 33's
+database, after the same loading as the final stage.
 
 ===========  ============  ==============  ======================  ========
 Check        Flow report   Flow, worst of  Flow, worst of all on   Sign-off
