@@ -3,48 +3,14 @@
 set -u
 cd "$(dirname "$0")/../.."
 out=build/link
-mkdir -p $out/standin
+mkdir -p $out
 passed=0
 failed=0
 
-# BLOCK MEMORY STAND-IN
-# The benches take this model of the block memory wrapper, without BIST, clock gate or macro.
-cat > $out/standin/abe_sram_256x256.sv <<'MODEL'
-module abe_sram_256x256 (
-  input  logic         clk,
-  input  logic         test_mode,
-  input  logic         scan_en,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
-  input  logic [255:0] wdata,
-  output logic [255:0] rdata,
-  input  logic         bist_en,
-  input  logic         bist_ce,
-  input  logic         bist_we,
-  input  logic [7:0]   bist_addr,
-  input  logic         bist_wbit,
-  input  logic         bist_check,
-  input  logic         bist_ebit,
-  output logic         bist_mismatch
-);
-  logic [255:0] memory [256];
-  logic [255:0] read_word;
-  always_ff @(posedge clk) begin
-    if (ce) begin
-      read_word <= memory[addr];
-      if (we) memory[addr] <= wdata;
-    end
-  end
-  assign rdata = test_mode ? wdata : read_word;
-  assign bist_mismatch = 1'b0;
-  wire unused = &{scan_en, bist_en, bist_ce, bist_we, bist_addr, bist_wbit, bist_check, bist_ebit};
-endmodule
-MODEL
-
+# The benches take a model of the block memory wrapper without BIST, clock gate or macro.
 fifo_files="rtl/abe_sync.sv rtl/abe_reset_sync.sv rtl/abe_fifo_flush.sv rtl/abe_async_fifo.sv"
-link_files="rtl/abe_pkg.sv $fifo_files rtl/abe_cfg.sv rtl/abe_link_rx.sv rtl/abe_link_tx.sv rtl/abe_block_buffer.sv $out/standin/abe_sram_256x256.sv"
-buffer_files="rtl/abe_pkg.sv rtl/abe_block_buffer.sv $out/standin/abe_sram_256x256.sv"
+link_files="rtl/abe_pkg.sv $fifo_files rtl/abe_cfg.sv rtl/abe_link_rx.sv rtl/abe_link_tx.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
+buffer_files="rtl/abe_pkg.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
 
 check() {
   if [ "$1" = 0 ]; then

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the tile and sequencer benches with Verilator, on rtl/ or on the RTL folder given as the argument.
+# Builds and runs the tile and sequencer benches and the synchronizer jitter runs with Verilator, on rtl/ or on the RTL folder given as the argument.
 set -u
 rtl=$(readlink -f "${1:-$(dirname "$0")/../../rtl}")
 cd "$(dirname "$0")/../.."
@@ -94,6 +94,13 @@ $out/lanes4/tile_tb/tile_tb +vectors=$bad +verilator+seed+1 > $out/run.log 2>&1
 status=$?
 [ $status != 0 ] && grep -q "pair 0 partials" $out/run.log
 check $? "tile_tb fires on a wrong partial sum"
+
+# SYNCHRONIZER JITTER RUNS
+# The reset runs again with every synchronizer bit taken a cycle late at random.
+bash tests/unit/jitter_run.sh "$rtl" > $out/jitter.log 2>&1
+status=$?
+sed 's/^/  /' $out/jitter.log
+check $status "jitter runs (tests/unit/jitter_run.sh)"
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
