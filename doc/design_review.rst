@@ -29,7 +29,8 @@ Plan review
        register. The tile stages every pair and issues its updates in the
        first free slots after P and dS arrive.
      - Loop latency assertion in ``abe_tile``. ``FIGURE block_cycles`` of the
-       workload run: 10,240 (bench), 10,239 in the sign-off bench check.
+       workload run: 10,240 in the bench and in the bench check of the
+       tile's last sign-off run (``tile-signoff``).
    * - 2
      - With one packet type for initial and run blocks, the first engine to
        start sent a block that an idle neighbour took as an initial load.
@@ -46,13 +47,15 @@ Plan review
        side discards to the next packet start and the transmit side pads,
        then sends an abort packet. A fabric reset needs a ring-wide reset.
      - Bench runs resetting each domain alone in mid-packet, with a word in
-       the first cycle after each reset.
+       the first cycle after each reset. The same runs with synchronizers
+       that resolve a cycle late at random (row 23).
    * - 4
      - A core side moving one 64-bit word a core cycle took 1,807 fabric
        cycles a block, not 1,536.
      - serious
      - FIFO entries of 256 bits, packed on the fabric side.
-     - Virus run at full link rate.
+     - Bench virus and workload runs: every full-rate block move takes
+       1,537 fabric cycles from header to last word, each way.
    * - 5
      - dQ was never cleared, so a second run added onto the first one's dQ.
      - serious
@@ -85,62 +88,80 @@ Plan review
      - serious
      - 0.3% tile and 2.1% top at virus power. M8 and M9 straps sized from
        the current, with feed points covering each bump's pad.
-     - Tile: sign-off IR 0.158% (VSS) and 0.146% (VDD) against 0.3%
-       (``tile-signoff``). Open: the top's IR and the project's script
-       summing both levels wait for a routed top.
+     - Drop on the virus power runs of route run 33: tile 0.205% (1.43 mV)
+       against 0.3%, top 0.401% (2.81 mV) against 2.1%. Open: the own drop
+       check (``check_ir_levels.py``) passes at 0.256% on those runs, but
+       it finds no node of the top's drop over the tiles and so adds nearly
+       nothing for the top there. The two levels' worst drops added by
+       hand give 0.757% at 1.25 times virus power.
    * - 10
      - Sign-off adds the macro figure to the Liberty's own clock energy, so
        memories counted about 110 mW against 64.5 mW.
      - minor
      - A run-time copy of the fakeram Liberty without internal power.
-     - Open: the project's script comparing each macro's power with its
-       figure comes with the first power run.
+     - Top virus power run on route run 33: the 20 memories count 67.5 mW,
+       the specified 64.5 mW and 3.0 mW of leakage and pin switching from
+       their views (0.13 to 0.14 mW a macro in its power table).
    * - 11
      - With all lanes busy in both runs the virus reached only about 1.1
        times the workload.
      - serious
      - Attention-shaped workload data, memory clocks gated by their access,
        the ratio computed alike for both runs.
-     - Open: the project's power-ratio script comes with the first power run.
+     - Open: the own power ratio check (``check_power_ratio.py``) on the
+       virus and workload runs of route run 33 fails, 0.951 at the top
+       (31.54 mW against 33.17 mW, own logic and memories) and 1.046 at
+       the tile (8.75 mW against 8.37 mW), against 1.2.
    * - 12
      - A 256x256 macro spans both macro rows, and only about 101 um remained
        for the three block macros.
      - serious
      - The macro groups of the western columns are pushed west and of the
        eastern columns east, leaving about 200 um at the centre.
-     - CI floorplan script: 28 macros unrotated, placement checks clean at
-       every top placement (``top-band``).
+     - CI floorplan script: 28 blocks unrotated (20 memories and 8 tiles)
+       and the placement checks clean on the placed top of route run 33
+       (``top-route``), 7 of 7 items.
    * - 13
      - East-west buses at the centre cut came to about 2,200 nets against
        about 1,260 usable tracks.
      - serious
      - Only the block read data is 256 bits. Write-back is 32 bits a tile,
-       loads and read-out 64 or 256 bits at the link ends.
-     - Open: the trial global route of the placed top still overflows by
-       162,275 tracks after the buses were narrowed (``top-band``, run 19).
+       loads and read-out 64 or 256 bits at the link ends. Since run 21 of
+       ``top-route`` the block data also reaches the tiles as 64-bit beats.
+     - Route runs 28 to 33 of ``top-route`` end with no router violation.
+       Run 33 leaves 11,443 tracks of overflow after global routing, and
+       detailed routing ends with no violation.
    * - 14
      - The fakeram inputs need 50 ps of hold, about five buffers an input.
      - minor
-     - Memory clocks placed about 50 ps ahead of the registers.
-     - Open: the memory clock offset comes with the top's clock tree, which
-       is not built yet.
+     - No offset. The memory clocks stay on the register tree behind their
+       wrappers' clock gates and arrive with the registers. Hold into the
+       macros is met by the launching register and the select logic in
+       front of the macro, with 113 hold buffers where that is short.
+     - Top sign-off run 6 on route run 33: hold met at FF, worst +21.1 ps
+       into a macro (``u_block_buffer.g_port[1]``, ``addr_in[6]``).
    * - 15
      - About 1,400 tile pins exceed the 1,229 slots of M5 on a 120 um edge.
      - minor
-     - Pins on M3 and M5.
-     - CI floorplan script: 1,207 tile pins on M3 and M5 of the south edge.
+     - Pins on M3 and M5 at first. Since the kv beats the tile has 1,017
+       pins, all on M5, which a mirrored tile needs to keep its pins on the
+       top's tracks (run 24 of ``top-route``).
+     - CI floorplan script: 1,017 tile pins on the south edge as planned,
+       on the placed tile of route run 33.
    * - 16
      - The top's utilization was undefined, and sign-off counts tiles as
        macros.
      - minor
      - Defined in the plan and measured by the project's script.
-     - Own utilization script in the floorplan check: the top reads 57.4%
-       against 52% (``top-band``, run 19), listed as pending.
+     - Own utilization check on the sign-off layout of route run 33: 51.1%
+       (12,359 um2 of cells and 33,638 um2 of macros over 89,983 um2 of die
+       less tiles) against 52% within 4 points.
    * - 17
      - Channels and margins are rows under 14 um beside macros, which get no
        taps.
      - minor
-     - Placement blockages there. The clock's first stretch is unbuffered M7.
+     - Placement blockages there. The clock's first net runs unbuffered on
+       M7 from the corner pin to the root buffer at the band's west end.
      - ``signoff run --early`` tap rule in CI.
    * - 18
      - The tile's summation order depended on ``LANES``.
@@ -203,9 +224,13 @@ Second reading of the plan
      - serious
      - Both domains stop their handshakes before any pointer clears and
        restart only after both saw the reset end.
-     - Bench resets run. Link unit bench at clock ratios up to 3:1. No test
-       yet varies the synchronizers' delay, which fixed-delay simulation
-       can miss.
+     - Bench resets run. Link unit bench at clock ratios up to 3:1. Jitter
+       runs (``tests/unit/jitter_run.sh``), in which a synchronizer bit that
+       changes may be taken one destination cycle late, at random: the FIFO
+       bench with a reset of each side, the link bench's core and fabric
+       resets at two clock ratios, and the bench's ``resets`` and
+       ``reset_state`` runs, all passed with seeds 1 to 16. Delays of more
+       than one extra cycle are not run.
    * - 24
      - With the downstream link held across the end of an exchange, a second
        finished buffer waited for its hand-over while the first still

@@ -129,14 +129,75 @@ The outlines follow from the synthesized cell areas. The floorplan step
 counts every flop as the scan flop that replaces it, since the swap comes
 after the floorplan and adds about a seventh to the area.
 
-The tile with 64-bit kv beats synthesizes to 19,369 cells at ``LANES`` = 4.
-No run record holds this netlist's synthesis yet, so its registers and cell
-area and the top's own cells on it are not given here. Before the change
-the tile came to 20,630 cells at four lanes (the tile that run 17 of
-``top-band`` read) and 16,198 at two (``ci-timing``). Four lanes come nearer
-the planned 28,000 cells a tile and are the count built. The top's own
-logic then came to 49,235 cells (run 17 of ``top-band``), 2.7 times its
-planned 18,000.
+The specification estimated 28,000 cells a tile and 18,000 of the top's
+own. As built, the tile synthesizes to 19,369 cells at ``LANES`` = 4 (6,618
+registers, 3,278 um2 before the scan swap) and the top's own logic to 50,539
+cells (8,477 registers, 6,764 um2), both on the RTL at its freeze (below).
+These counts are the planned sizes from here on. The top's own logic is 2.8
+times its estimate, mostly in the memory wrappers, the link FIFOs and the
+softmax unit, and the tile is about 70% of its estimate.
+
+The tables split the synthesized netlists by unit. Tiles, macros, fill and
+tap cells are left out. A register or clock gate counts with the unit that
+its name gives. The synthesized netlist is flat, so every other cell counts
+with the unit of the nearest register or macro that it feeds, except that a
+cell fed straight from a macro's read data counts with the memory wrappers.
+
+===========================================  ========  ==========  ======
+Tile unit                                    Cells     Registers   Gates
+===========================================  ========  ==========  ======
+Lanes, four (``g_lane``)                     7,458     1,032       0
+Partial sums (``u_partial_sum``)             3,936     636         0
+Pair slots, four (``u_operands.g_slot``)     2,741     2,176       8
+Operand sets, two (``u_operands.g_set``)     2,204     1,536       40
+dQ write-back words (``u_operands.g_dq``)    1,258     512         16
+Operand selects (``u_operands``)             651       39          0
+Input registers                              622       622         0
+Schedule (``u_sched``)                       210       64          0
+Output logic and the reset register          289       1           0
+Total                                        19,369    6,618       64
+===========================================  ========  ==========  ======
+
+The gates column counts clock gates, which are in the cells too. A pair slot
+holds the pair's q, dO and dQ rows with its P and dS, and an operand set
+the k, v, dK and dV of one key.
+
+=================================================  ========  ==========
+Top unit                                           Cells     Registers
+=================================================  ========  ==========
+Memory wrappers, 20                                13,344    60
+Softmax and broadcast (``u_softmax``)              10,015    1,577
+Transmit FIFO storage, 8 entries of 256 bits       6,389     2,048
+Receive FIFO storage, 8 entries of 257 bits        4,992     2,056
+Block buffer control (``u_block_buffer``)          4,964     649
+Transmit side, rest (``u_link_tx``)                3,239     506
+Receive side, rest (``u_link_rx``)                 3,133     695
+Sequencer (``u_sequencer``)                        2,116     529
+dQ read-out, tile resets, reset synchronizers      1,571     239
+Configuration (``u_cfg``)                          354       84
+Memory BIST (``u_mbist``)                          168       34
+Tile and port drive, other                         254       0
+Total                                              50,539    8,477
+=================================================  ========  ==========
+
+The memory wrappers' 13,344 cells are 5,903 whose nearest sink is a macro
+pin (the BIST select and the address, data and enable logic after the last
+register), 4,896 fed from the read data (the test bypass and the first gate
+of each read select), 2,465 in the BIST compare, 60 registers and 20 clock
+gates. Each FIFO entry bit is a flop with a hold mux in front of it, since
+the kit has no flop with an enable.
+
+The routed netlists are larger by their buffers. The routed tile has 23,366
+cells: 19,326 of its synthesized logic, 1,697 hold buffers, 1,047 timing
+buffers, 1,009 port buffers, 271 clock buffers and 16 slew buffers. The
+routed top has 97,711 cells of its own: 50,740 of logic, 41,802 timing
+buffers, 3,135 slew and wire-length buffers, 1,479 hold buffers, 302 clock
+buffers and 253 port buffers. The placed top of route run 33 already holds
+42,659 timing buffers. The timing repair after placement removed 9,375 and
+inserted 9,327, so nearly all of them come from the repair inside
+timing-driven global placement, which added 61% (5,382 um2) to the top's
+cell area. Over the die, with each tile placement counted, the routed
+design has 284,639 cells and 20 macros.
 
 Tile. The core holds the cell area with scan flops at 56%, which the tree
 and the hold repair bring to about 61% routed against the 58% target, and
@@ -278,8 +339,8 @@ or buffer, is kept just ahead of it, so a synchronizer's first stage feeds
 nothing but its second stage. ``scripts/check_floorplan.py`` traces the
 chains in the placed layout.
 
-Clock
------
+Timing
+------
 
 ``core_clk`` runs at 1,176 ps with 35 ps of setup and 8 ps of hold
 uncertainty, and ``fab_clk`` at 1,000 ps with 30 ps and 8 ps. Both run at
@@ -328,29 +389,143 @@ period with the clock trees left out, and their hold checks are dropped. The
 two asynchronous resets are bounded the same way. No clock groups or
 blanket false paths are used.
 
-The tile's tree runs from its clock pin at the middle of the south edge,
-with SLVT buffers on M5 wire values. The signed-off tile reads 142.6 ps of
-mean insertion at SS (110 ps at TT, 94 ps at FF) and 21.0 ps of skew
-(record ``tile-signoff``), which leaves the top about 450 ps of the 595 ps
-cap for its part of the tree.
+Hold at the fast corner
+~~~~~~~~~~~~~~~~~~~~~~~
 
-The top's tree is built by the tree builder alone, with LVT buffers on M5
-wire values, from the clock pin at the south-west corner of the south edge.
-The tiles' clock pins are sinks with the tile views' insertion delay, so the
-builder brings them about 140 ps ahead of the top's registers. On the
-routed top of run 28 the flow's final report reads a mean register clock
-arrival of 467.5 ps at SS. On placement parasitics after the tree, the
-top's registers arrived at 474 to 484 ps, the tiles' registers (clock pin
-plus the view's 144 ps) at 467 to 474 ps and the macros at 474 to 489 ps
-(a scratch study on run 26, ``top-route``). The flat figure across top and
-tiles is the own clock tree check's.
+The worst hold slack of the flat ``func`` run at FF is +6.2 ps (own flat
+timing check on route run 33). It lies in every tile, on a scan hop from
+``u_partial_sum.g_serial[1].have_first`` to the ``SI`` pin of
+``u_operands.g_slot[0].dq[247]``. The launching flop sits on an ungated
+leaf and the capturing flop behind the slot's row clock gate, so the
+capture clock comes 23 ps later, and the flop's clock to output of 41.6 ps
+is all that the path has. The tile's own sign-off reads the same path at
++6.2 ps, and the top's own worst at FF is +10.9 ps, also a scan hop (in
+``u_softmax``).
 
-The plan's corner wire and trunk were tried in that study as a root buffer
-at the band's west end, with the tree built below it. The registers then
-arrived 90 ps later (562 to 581 ps), so the tree builder's own tree from
-the corner pin is kept. The macro clock pins stay on the register tree
-through their clock gates, and arrive with the registers rather than 50 ps
-ahead of them.
+We compared the hold slack of each of the 127,794 register and macro data
+inputs at FF in a flat session on the check's inputs, which gives the
+check's figures again, against each level's own sign-off. Every endpoint
+whose two figures lie more than 0.1 ps apart is fed from the other level or
+from a port:
+
+=================================================  ========  ==============
+Endpoints                                          Count     Flat less
+                                                             alone (ps)
+=================================================  ========  ==============
+Tiles, fed from the tile's input pins, apart       5,127     -4.0 to +325.6
+Tiles, the rest                                    100,633   -0.07 to +0.07
+Top, fed from a tile's outputs, apart              4,412     -5.7 to -0.1
+Top, first flops of the east scan inputs           24        +4.7
+Top, the rest                                      17,598    -0.1 to +0.1
+=================================================  ========  ==============
+
+The 24 scan input paths gain because their budgets count from the mean
+clock arrival, which the flat run takes over the tiles' registers as well.
+
+Hold inside a block thus reads the same flat as alone. The flat run reads
+up to 4 to 6 ps worse only on paths that cross a tile's pins. Alone, the
+tile times its inputs against the minimum input delays of its port budgets
+(40 ps, or 100 ps for the memory read data), and the top times the tile's
+outputs through the tile's timing view. Three tile inputs come out worse
+flat, by up to 4.0 ps (``in_qdo_load`` of ``u_tile[1]``, +43.0 ps flat), and
+4,412 top inputs fed from the tiles, by up to 5.7 ps (the Q/dO and dQ macro
+write data from ``dq_wdata``, +44.5 ps flat). Every crossing path keeps at
+least +23.9 ps flat (``in_kv[9]`` of ``u_tile[0]``) and +37.3 ps on the top
+side (``u_softmax.in_dp``). The own flat check covers these paths, since it
+times both netlists together with their extracted parasitics, and a miss
+on them fails it even where both levels pass alone.
+
+Clock tree
+----------
+
+``core_clk`` enters on M5 at the south edge, 4 um from the south-west
+corner. Its first net runs unbuffered on M7, with the tree's non-default
+rule, 56 um north over the west end of the south-west tile to the root
+buffer at the band's west end (6.1, 58.3 um). The margins and the
+channels between tiles carry no buffer, since they stand under placement
+blockages. The rest of the top's tree is the tree builder's own, built on
+M5's wire values with LVT buffers and a skew bound of 30 ps, and every
+buffer stands in the band:
+
+* A trunk of three buffers runs east along the south channel and across
+  the south memory row to the logic strip, east of the centre (122.0, 58.3
+  um, then 222.2, 84.5 um, then 311.6, 128.8 um).
+* From the strip the tree splits west and east and reaches the channels
+  along both tile rows. The top's registers are 10 or 11 buffers below the
+  pin, the tiles' clock pins 7 or 8, and the macros' clock pins 11 or 12,
+  counting the memory wrapper's clock gate.
+* It holds 229 buffers (181 BUFx8, 18 BUFx12f and 30 BUFx16f) and the 20
+  wrapper clock gates in SLVT. ``fab_clk`` has a tree of its own from the
+  west edge of the strip, 73 buffers in six levels.
+
+The far north-east tile (``u_tile[3]``) is reached through seven buffers:
+the root and the trunk, a BUFx16f and a BUFx12f in the strip (325.2, 129.1
+and 378.4, 132.6 um), and a BUFx8 leaf in the north channel (451.4, 209.3
+um) beside the tile's clock pin, about 680 um from the corner pin in
+Manhattan distance between the buffers. Since the builder balances every
+sink, this tile's pin is the earliest of the eight rather than the latest.
+
+The tile's own tree starts at an SLVT BUFx16f just above its clock pin at
+the middle of the south edge. It holds 271 SLVT buffers and the tile's 64
+clock gates, swapped to SLVT before the tree is built, and puts every
+register 3 to 5 buffers and gates below the pin. The signed-off tile reads
+142.6 ps of mean insertion at SS (110 ps at TT, 94 ps at FF) and 21.0 ps
+of skew (``tile-signoff``). The tile's view gives the builder its
+insertion, so the top brings the tile pins that much ahead of its own
+registers.
+
+The split at SS on the sign-off parasitics of route run 33, with the 5%
+late derate, is below. The first three rows come from the top timed
+alone, with the tiles as their timing views, and the last from the own
+clock tree check, which times top and tiles flat.
+
+=========================================  =====================
+Clock pins                                 Arrival at SS (ps)
+=========================================  =====================
+Tile clock pins (top's share)              329.3 to 355.8
+Top registers                              490.0 to 507.1
+Macro clock pins                           494.1 to 516.5
+Registers of top and tiles, flat           465.0 to 514.0
+=========================================  =====================
+
+The flat check reads 514.0 ps of insertion and 48.9 ps of skew over 58,891
+register clock pins, against 595 ps and 100 ps. The latest registers are in
+``u_tile[1]`` (its pin at 355.8 ps and its own tree adding up to 158 ps),
+the earliest in ``u_tile[3]`` (465.0 ps).
+
+The first plan's corner wire and trunk were tried on the placed top of run
+26 as a root buffer at the band's west end, with the tree built below it.
+The registers then arrived 90 ps later (562 to 581 ps), so the builder's
+own tree from the corner pin is kept (``top-route``, clock tree study). Its
+first net takes the place of the corner wire, and the router puts it on M7.
+
+The memories' clock pins are not clocked early. They hang on the register
+tree behind their wrappers' clock gates and a BUFx16f and arrive with the
+registers, a few ps later on average. The fakerams' 50 ps input hold is met
+without the offset. The macro inputs come from registers through the
+select logic in front of the macro (the wrapper's BIST select, and for the
+block memories the port select), and at FF the register's clock to output
+and that logic cover the hold time and the macro clock's lag. The
+worst hold into a macro at FF in top sign-off run 6 is +21.1 ps, at
+``u_block_buffer.g_port[1]`` ``addr_in[6]`` from ``u_sequencer.cmp_addr[6]``:
+
+======================================================  ===========
+Path at FF, ``func``                                    ps
+======================================================  ===========
+Launch register clock (early)                           283.3
+Clock to output, inverter, timing buffer                +63.0
+Address select in front of the pin (AO221), wire        +29.9
+Data at the macro pin                                   376.2
+Macro clock (late), behind the wrapper's gate           332.3
+Uncertainty, less the common path's credit              +8.0, -35.2
+Hold time of the fakeram view                           +50.0
+Required                                                355.1
+======================================================  ===========
+
+The hold repair put 1,479 hold buffers into the top, and only 113 of them
+stand in the buffer chains right before a macro pin (96 of the 5,095 driven
+macro inputs), against the 25,000 or so that the plan feared without the
+offset.
 
 Power
 -----
@@ -423,3 +598,9 @@ sign-off bench may not reach inside the design:
 * the refill interlock and the in-place rule (``abe_sequencer``,
   ``abe_block_buffer``),
 * FIFO overflow and underflow (``abe_async_fifo``).
+
+Fixed synchronizer delays can hide a crossing fault, so the reset runs are
+run again with synchronizers that take a changed bit one cycle late at
+random. Only those runs set the define that turns this on in the
+synchronizer wrapper (testbench README, section "Synchronizer jitter
+runs").

@@ -1,11 +1,13 @@
-# CLOCK WIRES
-# The platform prices clock wires at 51 ohm/um. The tree is routed on M4 to
-# M6, mostly M5, at 19 ohm/um, and is built and timed with that layer's values.
+# CLOCK WIRE VALUES
+# The tree is built and timed with M5's values (19 ohm/um) in place of the
+# platform's 51 ohm/um for clock wires. The routed tree takes M2 to M6 in the
+# tile and M2 to M7 in the top, about 22 and 24 ohm/um over its length.
 set_wire_rc -clock -layer M5
 
-# CLOCK GATES
+# CLOCK GATES IN SLVT
 # The RTL's clock gates come as RVT ICGx1, which repair may not touch. Their
-# SLVT twins take 14 ps off every gated branch at the slow corner.
+# SLVT twins take 14 ps off every gated branch at the slow corner. In the top
+# these are the memory wrappers' gates, which carry the macros' clocks.
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]
@@ -17,6 +19,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "cts: $gates clock gates in SLVT"
 
 # SCAN PORT BUFFERS
+# This step and the next mend the stitched netlist, not the tree.
 # The chains are stitched after the flow has buffered the ports, so a scan
 # port can meet a flop pin or an inverter directly. Each such port gets a
 # buffer of its own, kept by dont_touch, as every other port has one. The
