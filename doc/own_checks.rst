@@ -45,7 +45,7 @@ Checks
      - ``check_flat_timing.py``
      - The late rise arrival of ``core_clk`` at every register clock pin of
        the top and of all eight tiles in the flat ``func`` run at SS. Macro
-       clock pins are left out, since the plan places them about 50 ps early.
+       clock pins are left out, since the limits are the registers'.
        Skew is the spread of those arrivals.
      - Insertion delay at most 595 ps, skew at most 100 ps
      - A clock with 600 ps of source latency (669.2 ps)

@@ -47,8 +47,8 @@ report_worst_slack -min
 report_tns -min
 
 # CLOCK ARRIVALS
-# Macro clock pins are left out because the plan places them ahead of the
-# registers on purpose.
+# The insertion and skew limits are the registers', so macro clock pins are
+# left out.
 if {$::env(ABE_FLAT_ARRIVALS) ne ""} {
   set clock [get_clocks $::env(ABE_FLAT_CLOCK)]
   set out [open $::env(ABE_FLAT_ARRIVALS) w]
