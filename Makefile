@@ -20,6 +20,12 @@ place-top: $(TOP)/results/3_place.odb
 
 equivalence-tile: $(TILE_EQ)/result
 
+# TILE GDS FOR THE TOP'S MERGE
+$(TILE)/results/abe_tile_merge.gds: $(TILE)/results/6_final.gds flow/common/tile_gds.py
+	python3 flow/common/tile_gds.py $< $@
+
+$(TOP)/results/6_final.gds: $(TILE)/results/abe_tile_merge.gds
+
 # MACRO VIEWS FOR SIGN-OFF
 # Sign-off adds each macro's specified power to its Liberty's own, so it reads
 # a copy of each fakeram view without internal power.
@@ -120,8 +126,10 @@ VIRUS_ARGS := -D power_run=test=virus -D power_from=run_start_ns -D power_to=run
 # These read the layouts as built and build nothing, like the checks. A run
 # that fails its own drop limit still writes the files that the checks judge,
 # so its status is ignored here and the other checks still run.
+# The top counts a tile copy's power only from a run that read the tile's
+# GDS, so the tile's virus run takes its LVS as well.
 power-virus-tile:
-	-signoff run signoff/abe_tile.toml $(VIRUS_ARGS) --only power,ir -j $(SIGNOFF_THREADS) --out $(VIRUS_TILE)
+	-signoff run signoff/abe_tile.toml $(VIRUS_ARGS) --only power,ir,lvs -j $(SIGNOFF_THREADS) --out $(VIRUS_TILE)
 
 # Each tile copy counts the power of the tile's virus run.
 power-virus-top: $(MACRO_VIEWS) power-virus-tile
@@ -160,7 +168,8 @@ own-check-flat_timing:
 
 own-check-ir_levels: power-virus-tile power-virus-top
 	$(call own_check,ir_levels,python3 scripts/check_ir_levels.py --top-ir $(VIRUS_TOP)/ir --tile-ir $(VIRUS_TILE)/ir \
-	  --top-def $(SIGNOFF_TOP)/layout/final.def --tile-lef $(TILE_LEF) --out $(CHECKS)/ir_levels)
+	  --tile-report $(VIRUS_TILE)/report.json --top-def $(SIGNOFF_TOP)/layout/final.def --tile-lef $(TILE_LEF) \
+	  --out $(CHECKS)/ir_levels)
 
 # The workload side is the top's whole run, whose power window is the
 # workload's steady steps by default.

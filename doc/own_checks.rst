@@ -61,15 +61,19 @@ Checks
    * - ``ir_levels``
      - ``check_ir_levels.py``
      - Each level's ``VDD`` and ``VSS`` voltage files from the sign-off
-       command's drop analysis, the tile placements from the top's DEF and
-       the tile's size from its LEF. The top's drop and the tile's own drop
-       are binned on a 2 um grid over each footprint and added bin by bin.
-       It writes a map of each rail (CSV and PNG) and a table of the worst
-       bin of each placement.
+       command's drop analysis, the top's current files, the tile's power
+       from its run's report, the tile placements from the top's DEF and
+       the tile's size from its LEF. Each tile copy must draw the tile's
+       current, within 10%, through the M6 to M7 vias over it. The top's
+       drop at the copy's terminal is added to the tile's own drop on a
+       2 um grid over each footprint. It writes a map of each rail (CSV and
+       PNG) and a table of the worst bin of each placement with its joins
+       and their current.
      - Drop of both levels, times 1.25, at most 3% per rail at every tile
        placement
-     - A top drop of 0.5 mV per um (3.411%), a missing voltage file and an
-       unparsed voltage
+     - A top drop of 0.6 mV per um (3.500%), tiles that draw 0.4 mA at
+       their joins, a missing voltage file and an unparsed voltage and
+       current file
    * - ``power_ratio``
      - ``check_power_ratio.py``
      - The per-instance power table (``power/instances.tsv``) and the pin
@@ -228,13 +232,17 @@ itself. These are the figures of the runs listed.
 Limits of these checks
 ----------------------
 
-* ``ir_levels`` takes the top's drop at a point of a tile from the top's
-  nodes in the same 2 um bin, or from the nearest bin that has one. The
-  tile's supply pins are not traced to the strap that feeds them. The table
-  also gives the sum of both levels' worst drops as a bound. The voltage
-  files are read by their ``X location``, ``Y location`` and ``Voltage``
-  columns in um and V, and the supply is given on the command line (0.70 V,
-  the typical corner that the drop analysis uses by default).
+* ``ir_levels`` takes the top's share at a tile from the tile's terminal in
+  the top's voltage file, since the analysis writes no voltage at the joins.
+  In the top's run each tile draws its current at one point of each M6 pin,
+  so the terminal lies behind every join and its drop bounds the top's
+  share. It also holds the drop along the tile's pins to that point, which
+  the tile's own run counts again, up to about 10 mV in run ``top-ir``.
+  One tile run, fed at the crossings of one column, stands for all eight
+  placements. The voltage files are read by their ``Instance``,
+  ``X location``, ``Y location`` and ``Voltage`` columns in um and V, and
+  the supply is given on the command line (0.70 V, the typical corner that
+  the drop analysis uses by default).
 * ``ir_levels`` is only as good as its inputs: both levels' drop runs must be
   taken at the power virus's power.
 * ``power_ratio`` needs two power runs measured alike. The sign-off command

@@ -530,59 +530,61 @@ offset.
 Power
 -----
 
-The grid is sized for the virus current before it is built. The figure used
-is 35.1 mW a tile (run ``grid-sizing``), the timer's power estimate of the
-placed tile at TT with every input toggling on half of the cycles. That is
-about 5 W/mm2 over the tile's die, and we take it as the virus power until
-the virus run measures it. The
-top's own cells are taken at the same density, and the 20 macros at the
-specification's 64.5 mW in all. At 0.7 V that is about 50 mA a tile and
-about 640 mA for the die.
+The grid was sized before it was built for 35.1 mW a tile (run
+``grid-sizing``), the timer's estimate of the placed tile with every input
+toggling on half of the cycles, which gave about 50 mA a tile and 640 mA
+for the die at 0.7 V. The virus run on route run 33 measured 8.75 mW a
+tile (12.5 mA) and 90.6 mW for the top's own cells and memories, 160.6 mW
+in all, so the grid carries about a quarter of the current that it was
+sized for. The figures below are the drop runs of run ``top-ir`` on that
+layout, at virus power.
 
 The limit of 3% at 1.25 times virus power is 2.4% at virus power, shared
-as 0.3% (2.1 mV) in the tile and 2.1% (14.7 mV) in the top. Resistances are
-the platform's per-um figures for minimum-width wires (M1 70, M2 46, M5 19,
-M6 12, M7 12.5 ohm/um; V2 to V4 17.2 and 11.8 ohm a cut) and 0.34 ohm a
-square on M8 and M9.
+as 0.3% (2.1 mV) in the tile and 2.1% (14.7 mV) in the top.
 
-Tile grid, at 7.4 uA/um2:
-
-==============================  =====================  ==========
-Part                            Choice                 Drop (mV)
-==============================  =====================  ==========
-M1 and M2 rails                 0.018 um, every row    0.10
-M2 to M5 via stacks             one cut a level        0.50
-M5 straps                       0.12 um, pitch 2.7     0.28
-M6 straps (the tile's pins)     0.288 um, pitch 5.4    fed as pins
-Sum                                                    0.88
-==============================  =====================  ==========
-
-The sum is 0.13%, under the tile's 0.3%. M5 straps every 5.4 um would have
-given 1.96 mV, too near the share to keep.
+Tile grid. Rails on M1 and M2, M5 straps of 0.12 um every 2.7 um and M6
+straps of 0.288 um every 5.4 um, which are the tile's supply pins. The top
+joins each M6 pin only where one of its M7 straps crosses it, every 10.8 um,
+so the tile's drop run is fed at those crossings alone. Over ``u_tile[2]``
+and ``u_tile[6]`` a pin has 11 crossings, over the other columns 12, and a
+pin runs on for up to 10.2 um beyond its outermost crossing.
 
 Top grid. The bumps stand at 50 um pitch over the die, VDD and VSS in a
-checkerboard, so each rail has a bump every 5,000 um2 and each VDD bump
-carries about 26 mA. M8 and M9 straps are 2 um wide, the widest these
-layers take, with VDD and VSS in pairs every 6.25 um, so a pair runs under
-every bump row and column. M7 straps of 0.544 um every 10.8 um run over the
-whole die and join the tiles' M6 pins. The band has the tile's M5 and M6
-straps, and the memory macros' M4 supply pins meet M5 straps over each
-macro.
+checkerboard. M8 and M9 straps are 2 um wide, the widest these layers take,
+with VDD and VSS in pairs every 6.25 um. The first pair is centred 24.0 um
+from the south and west edges, and the bumps stand over it and over every
+eighth pair after it, 28 for VDD and 27 for VSS. The supply pins are the
+pieces of the M9 straps that lie across a 16 um pad at each bump, two a pad
+(one at the three VDD pads of the west column, which have no VDD strap
+west of them), so the top is fed at 53 VDD and 54 VSS shapes. M7 straps of
+0.544 um every 10.8 um run over the whole die and join the tiles' M6 pins.
+The band has the tile's M5 and M6 straps, and the memory macros' M4 supply
+pins meet M5 straps over each macro.
 
-==============================  ==========
-Part                            Drop (mV)
-==============================  ==========
-M8 and M9 mesh to each bump     2.3
-M7 straps between M8 straps     1.1
-Tile M6 between M7 straps       0.8
-Vias M6 to M9                   0.5
-Sum                             4.7
-==============================  ==========
+=====================================  ==========  ==========
+Drop at virus power                    VDD (mV)    VSS (mV)
+=====================================  ==========  ==========
+Tile, fed at its crossings             1.61        1.36
+Top, worst cell in the band            4.26        3.38
+Top, at the worst tile's terminal      9.80        8.66
+Both levels at the worst tile          11.41       10.02
+The same times 1.25                    2.04%       1.79%
+=====================================  ==========  ==========
 
-The sum is 0.67%, a third of the top's 2.1%. The mesh figure comes from a
-uniform sheet fed at discs of the pad's size and is the least certain part,
-which is why the margin is kept. These are estimates before any IR run. The
-sign-off feed points will cover each bump's pad on the strap beneath it.
+The tile's figures are those of its run fed at the crossings of
+``u_tile[2]``, which the tile's sign-off uses. Fed at the crossings of the
+other columns it gave 1.54 to 1.61 mV on VDD and 1.35 to 1.38 mV on VSS, and
+fed along the whole of its pins 1.43 and 1.21 mV. Both levels stay inside
+their shares, the tile at 0.23% against 0.3% and the top at 1.40% against
+2.1%.
+
+The drop analysis draws each tile's current from one point of each of its
+M6 pins, under the tile's centre, so the current runs along the pins from
+the crossings to that point. The top's figure at a tile's terminal therefore
+includes a drop along the tile's own pins that the tile's run counts again.
+From the branch currents of the same run this part is up to about 10 mV
+on VDD and 9 mV on VSS, so the sum above is an upper bound. The project's drop check
+adds the two levels at every placement in the same way.
 
 Verification plan
 -----------------

@@ -114,3 +114,6 @@ Records
 * ``top-timing-trace``: why the flow's final timing differed from sign-off's,
   the report and extraction that follow it, and the margin left at the last
   repair.
+* ``top-ir``: the top fed at its bumps, the tiles' power in the top's drop
+  run, the tile fed where the top's straps cross its pins, and the drop of
+  both levels added at each tile placement.

@@ -75,40 +75,73 @@ def test_utilization_top(tmp_path):
 
 
 # IR DROP OVER BOTH LEVELS
-def voltage_file(path, nodes):
+# Tiles of 10 x 8 um on a 40 x 20 um die. Each draws 10 mA (7 mW at 0.7 V)
+# through four joins, and the top's voltage file holds each tile's terminal.
+TERMINALS = {"u_tile0": (7.0, 15.0), "u_tile1": (30.0, 5.0)}
+
+
+def voltage_file(path, nodes, terminals=()):
     lines = ["Instance,Terminal,Layer,X location,Y location,Voltage"]
     lines += [",,M1,%.3f,%.3f,%.6f" % node for node in nodes]
+    lines += ["%s,,M1,%.3f,%.3f,%.6f" % terminal for terminal in terminals]
     path.write_text("\n".join(lines) + "\n")
 
 
-def ir_case(folder, top_slope_v):
+def current_file(path, join_amps):
+    lines = ["Node0 Layer,Node0 X location,Node0 Y location,Node1 Layer,Node1 X location,Node1 Y location,Current"]
+    lines.append("M1,1.000,1.000,M2,1.000,1.000,2.000e-05")
+    for x, y in TERMINALS.values():
+        for dx, dy in ((-3, -2), (-3, 2), (3, -2), (3, 2)):
+            lines.append("M6,%.3f,%.3f,M7,%.3f,%.3f,%.4e" % (x + dx, y + dy, x + dx, y + dy, join_amps))
+    path.write_text("\n".join(lines) + "\n")
+
+
+def ir_case(folder, top_slope_v, join_amps=2.5e-3):
     (folder / "top").mkdir()
     (folder / "tile").mkdir()
     grid = [(float(x), float(y)) for x in range(41) for y in range(21)]
-    voltage_file(folder / "top" / "VDD.voltage.csv", [(x, y, 0.7 - top_slope_v * x) for x, y in grid])
-    voltage_file(folder / "top" / "VSS.voltage.csv", [(x, y, 1e-4 * y) for x, y in grid])
+
+    def top_vdd(x, y):
+        return 0.7 - top_slope_v * x
+
+    def top_vss(x, y):
+        return 1e-4 * y
+
+    for rail, field in (("VDD", top_vdd), ("VSS", top_vss)):
+        voltage_file(folder / "top" / (rail + ".voltage.csv"), [(x, y, field(x, y)) for x, y in grid],
+                     [(name, x, y, field(x, y)) for name, (x, y) in TERMINALS.items()])
+        current_file(folder / "top" / (rail + ".current.csv"), join_amps)
     tile_grid = [(0.5 * x, 0.5 * y) for x in range(21) for y in range(17)]
     voltage_file(folder / "tile" / "VDD.voltage.csv", [(x, y, 0.7 - 2e-4 * y) for x, y in tile_grid])
     voltage_file(folder / "tile" / "VSS.voltage.csv", [(x, y, 2e-4 * x) for x, y in tile_grid])
+    (folder / "tile" / "report.json").write_text('{"figures": {"power_mw": 7.0}}\n')
     (folder / "abe_tile.lef").write_text("MACRO abe_tile\n  CLASS BLOCK ;\n  SIZE 10 BY 8 ;\nEND abe_tile\n")
     (folder / "top.def").write_text(
         "VERSION 5.8 ;\nDESIGN abe_top ;\nUNITS DISTANCE MICRONS 1000 ;\nDIEAREA ( 0 0 ) ( 40000 20000 ) ;\n"
         "COMPONENTS 2 ;\n    - u_tile0 abe_tile + FIXED ( 2000 11000 ) N ;\n"
         "    - u_tile1 abe_tile + FIXED ( 25000 1000 ) FS ;\nEND COMPONENTS\nEND DESIGN\n")
-    return ["--top-ir", folder / "top", "--tile-ir", folder / "tile", "--top-def", folder / "top.def",
-            "--tile-lef", folder / "abe_tile.lef", "--tile-count", 2, "--out", folder / "out"]
+    return ["--top-ir", folder / "top", "--tile-ir", folder / "tile", "--tile-report", folder / "tile" / "report.json",
+            "--top-def", folder / "top.def", "--tile-lef", folder / "abe_tile.lef", "--tile-count", 2,
+            "--out", folder / "out"]
 
 
 def test_ir_levels_good(tmp_path):
     status, output = run("check_ir_levels.py", *ir_case(tmp_path, 1e-4))
-    # 3.5 mV of the top and 1.6 mV of the tile at the flipped tile's south-east corner
-    assert status == 0 and "ir_levels PASS: 0.911% (u_tile1 VDD" in verdict(output, "ir_levels"), output
+    # 3.0 mV of the top at the flipped tile's terminal and 1.6 mV of the tile
+    assert status == 0 and "ir_levels PASS: 0.821% (u_tile1 VDD" in verdict(output, "ir_levels"), output
     assert (tmp_path / "out" / "VDD.map.csv").exists() and (tmp_path / "out" / "VSS.map.png").exists()
 
 
 def test_ir_levels_bad(tmp_path):
-    status, output = run("check_ir_levels.py", *ir_case(tmp_path, 5e-4))
-    assert status == 1 and "ir_levels FAIL: 3.411% (u_tile1 VDD" in verdict(output, "ir_levels"), output
+    status, output = run("check_ir_levels.py", *ir_case(tmp_path, 6e-4))
+    assert status == 1 and "ir_levels FAIL: 3.500% (u_tile1 VDD" in verdict(output, "ir_levels"), output
+
+
+def test_ir_levels_tile_without_current(tmp_path):
+    # A top run in which the tiles drew no power passes only the top grid's
+    # own current through their joins.
+    status, output = run("check_ir_levels.py", *ir_case(tmp_path, 1e-4, join_amps=1e-4))
+    assert status == 1 and "u_tile0 draws 0.400 mA of VDD at its 4 joins" in verdict(output, "ir_levels"), output
 
 
 def test_ir_levels_missing(tmp_path):
@@ -124,6 +157,14 @@ def test_ir_levels_unparsed(tmp_path):
         stream.write(",,M1,1.0,2.0,nan-volts\n")
     status, output = run("check_ir_levels.py", *arguments)
     assert status == 1 and "unparsed" in verdict(output, "ir_levels"), output
+
+
+def test_ir_levels_unparsed_current(tmp_path):
+    arguments = ir_case(tmp_path, 1e-4)
+    with open(tmp_path / "top" / "VSS.current.csv", "a") as stream:
+        stream.write("M6,1.0,2.0,M7,1.0\n")
+    status, output = run("check_ir_levels.py", *arguments)
+    assert status == 1 and "VSS.current.csv line 11 unparsed" in verdict(output, "ir_levels"), output
 
 
 # POWER RATIO

@@ -48,9 +48,11 @@ export MACRO_PLACE_HALO = 1.0 1.0
 export TAPCELL_TCL = $(PROJECT_ROOT)/flow/common/tapcell.tcl
 export PDN_TCL = $(PROJECT_ROOT)/flow/common/pdn.tcl
 # The first M8 and M9 pairs are centred on the first bump row and column,
-# 25 um from the die's edge, which lies 2.16 um outside the core.
+# 24.0 um from the die's edge, which lies 2.16 um outside the core. The
+# supply pins are then cut down to the strap pieces under each bump's pad.
 export ABE_BUMP_OFFSET_X = 20.278
 export ABE_BUMP_OFFSET_Y = 20.278
+export POST_PDN_TCL = $(PROJECT_ROOT)/flow/common/bump_pins.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export REMOVE_ABC_BUFFERS = 1
@@ -92,9 +94,10 @@ export POST_DETAIL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_again.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl
 
 # FINAL STAGE
-# The tile's GDS goes into the top's. The fakerams have no GDS and stay
+# The tile's GDS goes into the top's, with its library cells emptied, since
+# the merge adds them to the library's own. The fakerams have no GDS and stay
 # empty cells.
-export ADDITIONAL_GDS = $(ABE_BUILD)/abe_tile/results/6_final.gds
+export ADDITIONAL_GDS = $(ABE_BUILD)/abe_tile/results/abe_tile_merge.gds
 export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_rc.tcl
 export POST_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/common/final_timing.tcl
 
