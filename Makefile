@@ -205,12 +205,12 @@ own-checks: $(addprefix own-check-,$(OWN_CHECKS))
 
 # FULL SIGN-OFF
 # Both levels are built to GDS from their sources and signed off whole, the
-# tile first, since the top's run reads the tile's verdict. The own checks
-# follow. Each step runs even when one before it failed, and the target then
+# tile first, since the top's run reads the tile's verdict, and each run's
+# figures go into runs/signoff.csv. The own checks follow. Each step runs even when one before it failed, and the target then
 # fails on any of them.
 signoff:
 	@status=0; \
-	$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS= || status=1; \
-	$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS= || status=1; \
+	$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS=--record || status=1; \
+	$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS=--record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
