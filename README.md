@@ -98,10 +98,15 @@ installs.
 
     bash .ci/run
 
-runs the model tests, the project's own check tests and the unit benches,
-the sign-off of the sources, the testbench, coverage and mutants, the tile's
-flow through placement, equivalence of that netlist with the RTL, the early
-sign-off of both levels and the floorplan check. `make signoff` builds both
+runs the model tests, the project's own check tests and the unit benches
+(with the synchronizer jitter runs), the sign-off of the sources, the
+testbench, coverage and mutants at the top, the tile's flow through
+placement, equivalence of that netlist with the RTL, the early sign-off of
+both levels and the floorplan check. The top's bench runs all eight tile
+copies as RTL. The tile's own bench, coverage and mutants are left to
+`make signoff`: in the tile's last whole sign-off run at eight threads they
+ended 18, 17 and 25 minutes in, which would take CI from about 13 minutes
+to well over the 20 that it is kept near. `make signoff` builds both
 levels to GDS, runs the whole sign-off of the tile and then of the top, and
 runs the project's own checks (`make own-checks`, listed in
 `doc/own_checks.rst`).
