@@ -278,3 +278,47 @@ built (runs ``top-route``).
      - ``kv_rdata`` takes the register inputs' budget (600 ps, 40 ps) in the
        tile's constraints and sign-off configuration.
      - The tile's sign-off slack and port budget checks.
+
+Review of the clock, read-out, link and supply changes
+------------------------------------------------------
+
+The later changes were reviewed in the same way, on the plan as it now
+stands, the run records and the build tree: the memory clocks without the
+early offset, the builder's clock tree with its first net over the
+south-west tile, the kv beats with fetch reads that take turns between the
+block memories, the Q/dO rows through the tile's ``dq_wdata``, the dQ
+read-out in two halves, the registered ``link_out_ready`` with its skid
+buffer, and the supply fed at the bumps (run ``top-ir``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - Each bump pad carries pins of one rail only, set by the block's own
+       checkerboard (VDD where row and column add up to an even number).
+       Engines side by side along the ring step east by at least 550 um on
+       the chip's 50 um bump grid, which is 11 bump columns, so at the
+       second engine every bump meets a pad of the other rail and its 53
+       VDD pin shapes lie under VSS bumps.
+     - minor
+     - None made yet. Either every pad takes the strap pieces of both rails
+       as pins, so that the chip's checkerboard may fall either way, with a
+       drop run of the other phase, or the integration note requires an
+       engine's first bump to be a chip bump whose row and column add up
+       to an even number, so that engines step by 600 um, or by 550 um with
+       every second engine moved one bump row north or south.
+     - Open: no check or run places two engines, and the integration note
+       states no such rule.
+
+The memory clocks without the offset, the builder's clock tree and its
+first net on M7 over ``u_tile[4]``, the kv beats and their fetch order, the
+Q/dO rows through ``dq_wdata``, the dQ read-out in two halves, also with a
+core reset part way through a response, the skid buffer behind the
+registered ``link_out_ready`` and the drop of both levels added at the tile
+joins were worked through without a fault.
