@@ -88,12 +88,13 @@ Plan review
      - serious
      - 0.3% tile and 2.1% top at virus power. M8 and M9 straps sized from
        the current, with feed points covering each bump's pad.
-     - Drop on the virus power runs of route run 33: tile 0.205% (1.43 mV)
-       against 0.3%, top 0.401% (2.81 mV) against 2.1%. Open: the own drop
-       check (``check_ir_levels.py``) passes at 0.256% on those runs, but
-       it finds no node of the top's drop over the tiles and so adds nearly
-       nothing for the top there. The two levels' worst drops added by
-       hand give 0.757% at 1.25 times virus power.
+     - Run ``top-ir``: the top fed at its bump pads with the tiles drawing
+       their virus power, and the tile fed where the top's M7 straps cross
+       its pins. Top 9.80 mV (1.40%) and tile 1.61 mV (0.231%) on ``VDD``
+       at virus power; the own drop check (``check_ir_levels.py``) adds
+       them at each placement and passes at 2.038% at 1.25 times virus
+       power. Both levels stay inside their shares at virus power (top
+       1.40% of 2.1%, tile 0.231% of 0.3%).
    * - 10
      - Sign-off adds the macro figure to the Liberty's own clock energy, so
        memories counted about 110 mW against 64.5 mW.

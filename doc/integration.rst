@@ -225,20 +225,25 @@ does.
 Power
 -----
 
-The supply pins are the M9 shapes where the bumps land, as the routed
-database holds them. In route run 33 they are the M9 straps themselves: 82
-``VDD`` and 83 ``VSS`` straps, 2 um wide and running the height of the
-block, in pairs of a ``VSS`` and a ``VDD`` strap every 6.25 um. The M8
-straps below them run east to west in the same pairs. The tiles take their
-supply from the top's M7 straps over their M6 pins.
+The supply pins are the M9 shapes where the bumps land. Under each bump's
+16 um pad they are the pieces of that rail's M9 straps that cross the whole
+pad (``flow/common/bump_pins.tcl``), 53 ``VDD`` and 54 ``VSS`` shapes from
+route run 35 on. The straps are 2 um wide and run the height of the block,
+in pairs of a ``VSS`` and a ``VDD`` strap every 6.25 um, and the M8 straps
+below them run east to west in the same pairs. The tiles take their supply
+from the top's M7 straps over their M6 pins.
 
 Bumps stand at 50 um pitch over the whole outline, with ``VDD`` and ``VSS``
 in a checkerboard, and every bump row and column lies over an M8 and M9
-strap pair. In route run 33 the first pair, and with it the first bump row
-and column, is centred 24.0 um from the south and west edges, which gives 11
-columns and 5 rows, 55 bumps in all. Each engine is placed so that the
-chip's bump grid falls on these positions, and the rail of each bump is
-that of the supply pin under it in the abstract.
+strap pair. The first bump row and column are centred 24.0 um from the
+south and west edges, which gives 11 columns and 5 rows, 55 bumps in all:
+28 ``VDD`` bumps, where row plus column is even counting from the
+south-west bump, and 27 ``VSS``. Each engine is placed so that the chip's
+bump grid falls on these positions, with the chip's ``VDD`` bumps on the
+engine's ``VDD`` pads. Since 11 columns is an odd count, two engines side
+by side at 550 um would see opposite rails under the same pads. Neighbours
+must therefore step by an even number of bump pitches (600 um), or by 550
+um with every second engine moved one bump row north or south.
 
 The specification's limit for static drop is 3% per rail at 1.25 times the
 power virus's power, at every tile placement. The plan shares it at virus
