@@ -71,6 +71,7 @@ top-route, run 31         top     GDS, extracted            +195.4      -59.8   
 top-route, run 32         top     GDS, extracted            +239.2      not read      +12.5      10,677      0        not read
 top-route, run 33         top     placement timing repair   -2.9        -2.9          +14.7      not run     not run  not read
 top-route, run 33         top     GDS, extracted            +220.9      0             +10.7      11,443      0        12,359 um2
+top-route, run 35         top     GDS, extracted            +40.2       not read      +10.7      11,443      0        not read
 top-timing-trace          top     GDS of run 33, timed      +33.5       0             +10.9      not run     not run  12,359 um2
                                   again on sign-off's
                                   extraction

@@ -224,6 +224,34 @@ hold at FF in the flow's final report, 51.1% utilization, and no chain
 ends on a synchronizer's first stage (a scratch trace from every scan
 output back through its buffers).
 
+Runs 34 and 35: slew behind test_mode, bump pins
+-------------------------------------------------
+
+Sign-off run 6 left two pins over the 320 ps slew limit, both on one net:
+an ``INVx1`` at (94.7, 148.5) um driving an ``AO21x2`` at (190.6, 201.2) um,
+in the reset bypass behind ``test_mode`` and ``core_rst_n``::
+
+    fail slew/func/SS: 2 pins over; worst _087406_/B 0.4983 ns (at most 0.32), _069851_/Y 0.4845 ns (at most 0.32)
+
+The net was 150 um long from placement on. Under the functional case
+analysis (``test_mode`` at 0) it is constant, and the layout tool then
+gives it neither a wire estimate nor a slew, so no repair saw it. With
+``test_mode`` released before the estimate, the placement estimate reads
+446 ps at SS on the same database. Run 34 released it after the estimate
+and repaired nothing (the debug run printed 0 fF of wire on the net). Run
+35 releases it before the estimate in the global route hook: the repair
+found one slew violation and three long wires and added five buffers, and
+a scratch timer session on run 35's final database at SS, with
+``test_mode`` free and the flow's parasitics, reports no pin over the slew
+or capacitance limits.
+
+Run 35 also cuts the supply pins down to the bump pads (record ``top-ir``),
+merges the tile's GDS without its library cells, whose shapes the merge had
+added a second time to the kit's own cells, and sorts the flow's timing
+reports by slack (record ``top-timing-trace``). It routed with no router
+violation and 11,443 tracks of global-route overflow, as run 33. The flow's
+final report reads +40.2 ps of setup at SS and +10.7 ps of hold at FF.
+
 Clock tree study
 ----------------
 
