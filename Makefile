@@ -115,10 +115,11 @@ FINAL_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
 TILE_LEF := build/abe_tile/abstract/abe_tile.lef
 
 # Drop and power ratio are judged at virus power, so they read a power and drop
-# run of each level on the bench's virus run, each in a folder of its own.
+# run of each level on the bench's virus run, each in a folder of its own. The
+# virus is windowed over its steps 1 and 2, as the workload is.
 VIRUS_TILE := build/signoff/abe_tile.virus
 VIRUS_TOP := build/signoff/abe_top.virus
-VIRUS_ARGS := -D power_run=test=virus -D power_from=run_start_ns -D power_to=run_end_ns
+VIRUS_ARGS := -D power_run=test=virus -D power_from=steady_start_ns -D power_to=steady_end_ns
 
 .PHONY: power-virus-tile power-virus-top
 

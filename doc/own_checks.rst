@@ -157,14 +157,15 @@ is chosen with ``-D``.
        start, step 0, the held hand-over of step 3, the pause of step 4, the
        late block of step 5 and the read-out are left out.
    * - ``virus``
-     - ``-D power_run=test=virus -D power_from=run_start_ns
-       -D power_to=run_end_ns``
-     - 7,651 to 32,111 ns
-     - From the start packet to the end-of-run status, so both steps of the
-       run with random operands in every lane, the block exchange at full
-       rate on both links and the read-out that overlaps step 1. The loading
-       of rows and blocks before the start (7.6 us) and the rest of the
-       read-out after the status (6.0 us) are left out.
+     - ``-D power_run=test=virus -D power_from=steady_start_ns
+       -D power_to=steady_end_ns``
+     - 20,070 to 44,155 ns
+     - The outgoing run block headers of steps 1 and 3 of the virus run, so
+       two steps with random operands in every lane and a block exchange at
+       full rate on both links in each, measured as the workload is. Step 0,
+       which moves no block, the drain and the read-out are left out. The
+       run also prints ``run_start_ns`` and ``run_end_ns`` (7,651 to
+       56,196 ns), from the start packet to the end-of-run status.
 
 The times are those of the current bench at 1.176 ns. Over the whole runs the
 tile drew 7.27 mW on the workload (91.8 us) and 6.57 mW on the virus

@@ -16,10 +16,15 @@ from abe_numerics import (bf16_from_float, bmul, fadd, float_from_bf16, float_fr
 
 REPO = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
+# Virus rows reach 2^7 times the magnitude of the others, so the virus sets
+# SCALE_LOG2E to 2^-7 of its reset value to keep x in its band.
+VIRUS_SCALE_LOG2E = RESET_SCALE_LOG2E - (7 << 23)
+
 CASES = {
     'basic': dict(engines=2, steps=2, data='attention', seed=1, initial='small'),
     'workload': dict(engines=2, steps=6, data='attention', seed=2, initial='zero', corners=True),
-    'virus': dict(engines=2, steps=2, data='virus', seed=3, initial='virus'),
+    'virus': dict(engines=2, steps=4, data='virus', seed=3, initial='virus',
+              config_scale_log2e=VIRUS_SCALE_LOG2E),
     'single': dict(engines=1, steps=1, data='attention', seed=4, initial='small'),
 }
 
@@ -68,11 +73,14 @@ Case      N    STEPS  Data
 ========  ===  =====  ==========================================================
 basic     2    2      attention-shaped, small random initial dK and dV
 workload  2    6      attention-shaped, zero initial dK and dV
-virus     2    2      random complement pairs in each lane, x in [-32, -8]
+virus     2    4      random complement pairs in each lane and in consecutive
+                      rows, x in [-32, -8]
 single    1    1      attention-shaped, no exchange
 ========  ===  =====  ==========================================================
 
-All cases use the reset values of ``SCALE_LOG2E`` and ``SCALE``.
+All cases use the reset value of ``SCALE``, and all but ``virus`` that of
+``SCALE_LOG2E``. The virus rows spread their exponents over seven values, so
+its ``SCALE_LOG2E`` is 2^-7 of the reset value (``3ab8aa3b``).
 
 In ``workload``, rows 4, 12, ..., 60 of each engine are corner rows. Each
 attends to one key almost alone (q is four times that key's K), and its dO
@@ -117,20 +125,24 @@ def gauss_fp32(rng, sigma):
 # random sign and fraction with the exponent field 128, and dim l + 4 its
 # bitwise complement, whose exponent field is 127. So half of each vector is
 # drawn at random and every bit of a lane operand flips inside a pair, the
-# exponent bits between vectors as well.
+# exponent bits between vectors as well. Rows add up to VIRUS_SPREAD to the
+# exponent field of dim l, which takes that of dim l + 4 as far below 127,
+# so that the adders of the partial sums and of the top align and normalise
+# by varying amounts.
 
 VIRUS_X_LOW = -32.0
 VIRUS_X_HIGH = -8.0
+VIRUS_SPREAD = 6
 
 
-def virus_bf16(rng, signs=None):
-    """Random BF16 vector of complement pairs, low dims in +-[2, 4)."""
+def virus_bf16(rng, signs=None, spread=0):
+    """Random BF16 vector of complement pairs, low dims in +-[2, 4) times up to 2^spread."""
     vector = [0] * DIMS
     for tile in range(TILES):
         for lane in range(4):
             d = 8 * tile + lane
             sign = rng.getrandbits(1) if signs is None else signs[d]
-            low = (sign << 15) | (128 << 7) | rng.getrandbits(7)
+            low = (sign << 15) | ((128 + rng.randint(0, spread)) << 7) | rng.getrandbits(7)
             vector[d] = low
             vector[d + 4] = low ^ 0xFFFF
     return vector
@@ -219,17 +231,22 @@ def attention_rows(rng, keys, scale_log2e):
 def virus_rows(rng, keys, scale_log2e):
     """Random rows with every x of the run in the band and D near dP."""
     rows = []
-    for _ in range(ROWS):
-        q = virus_bf16(rng)
-        do = virus_bf16(rng)
+    for index in range(ROWS):
+        # Rows are read in order, so each odd row is the bitwise complement
+        # of the row before it and every bit of the Q/dO read data flips.
+        if index % 2 == 0:
+            q = virus_bf16(rng, spread=VIRUS_SPREAD)
+            do = virus_bf16(rng, spread=VIRUS_SPREAD)
+        else:
+            q = [x ^ 0xFFFF for x in rows[-1].q]
+            do = [x ^ 0xFFFF for x in rows[-1].do]
         q_values = [float_from_bf16(x) for x in q]
         do_values = [float_from_bf16(x) for x in do]
         z = [dot(q_values, k) * scale_log2e for k, _ in keys]
         dp = [dot(do_values, v) for _, v in keys]
 
-        # P below 2^-8 and D within a unit of dP keep the updates below the
-        # eighth bit of the accumulators, so dK and dV keep their complement
-        # pairs through the run.
+        # P below 2^-8 and D within a unit of dP keep every accumulator of
+        # the run finite.
         lse = max(z) - VIRUS_X_HIGH + 0.05 + rng.random() * 2.0
         if max(z) - min(z) > VIRUS_X_HIGH - VIRUS_X_LOW - 3.0:
             raise ValueError('x of a virus row spans more than its band')
@@ -346,9 +363,9 @@ def corner_rows(rng, rows, keys, plan, scale_log2e):
 
 # CASE
 
-def build_case(name, engines, steps, data, seed, initial, corners=False):
+def build_case(name, engines, steps, data, seed, initial, corners=False, config_scale_log2e=RESET_SCALE_LOG2E):
     rng = random.Random(seed)
-    scale_log2e = float_from_fp32(RESET_SCALE_LOG2E)
+    scale_log2e = float_from_fp32(config_scale_log2e)
 
     # The K of all virus keys share the signs of their dims, and so do their
     # V. That keeps S and dP of a row within a few units over the run.
@@ -368,7 +385,7 @@ def build_case(name, engines, steps, data, seed, initial, corners=False):
         corner_rows(corner_rng, rows[e], seen_keys(loads, schedule[e]), plans[e], scale_log2e)
     assert finite_operands(rows, loads)
 
-    result = run_ring(rows, loads, steps, trace=True, check_finite=True)
+    result = run_ring(rows, loads, steps, scale_log2e=config_scale_log2e, trace=True, check_finite=True)
     summary = check_trace(name, data, result, steps)
     return rows, loads, result, summary
 
@@ -410,14 +427,14 @@ def write_hex(path, words):
             handle.write(f'{word & 0xFFFFFFFFFFFFFFFF:016x}\n')
 
 
-def write_case(folder, name, engines, steps, rows, loads, result, summary):
+def write_case(folder, name, engines, steps, config_scale_log2e, rows, loads, result, summary):
     os.makedirs(folder, exist_ok=True)
     for entry in os.listdir(folder):
         if entry.endswith('.hex'):
             os.remove(os.path.join(folder, entry))
 
     write_hex(os.path.join(folder, 'config.hex'),
-              [steps, RESET_SCALE_LOG2E, RESET_SCALE, engines])
+              [steps, config_scale_log2e, RESET_SCALE, engines])
     write_hex(os.path.join(folder, 'rows.hex'), sum((row_payload(row) for row in rows[0]), []))
     for buffer in range(2):
         write_hex(os.path.join(folder, f'load{buffer}.hex'), block_payload(loads[0][buffer]))
@@ -448,7 +465,7 @@ def main():
         start = time.time()
         rows, loads, result, summary = build_case(name, **case)
         write_case(os.path.join(args.out, name), name, case['engines'], case['steps'],
-                   rows, loads, result, summary)
+                   case.get('config_scale_log2e', RESET_SCALE_LOG2E), rows, loads, result, summary)
         print(f'{name}: {summary} ({time.time() - start:.1f} s)')
 
 

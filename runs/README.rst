@@ -118,3 +118,5 @@ Records
 * ``top-ir``: the top fed at its bumps, the tiles' power in the top's drop
   run, the tile fed where the top's straps cross its pins, and the drop of
   both levels added at each tile placement.
+* ``virus-power``: the power virus against the workload unit by unit, three
+  stimuli, and why the ratio stays under 1.2.

@@ -3,9 +3,9 @@ design = "designs/abe_tile.json"
 
 # POWER RUN
 # Power and drop are taken on the workload's two steady steps by default. The
-# virus run is chosen with -D power_run=test=virus -D power_from=run_start_ns
-# -D power_to=run_end_ns, which windows it from its start packet to its
-# end-of-run status. Both windows are figures that the bench prints.
+# virus run is chosen with -D power_run=test=virus -D power_from=steady_start_ns
+# -D power_to=steady_end_ns, which windows it over its own steps 1 and 2. Both
+# windows are figures that the bench prints.
 [vars]
 power_run = "test=workload"
 power_from = "steady_start_ns"

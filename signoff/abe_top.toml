@@ -4,9 +4,9 @@ patience = 3
 
 # POWER RUN
 # As at the tile, power and drop are taken on the workload's two steady steps
-# by default, and on the virus run from its start packet to its end-of-run
-# status with -D power_run=test=virus -D power_from=run_start_ns
-# -D power_to=run_end_ns. Each tile copy counts the power of the tile's run
+# by default, and on the virus run's own steps 1 and 2 with
+# -D power_run=test=virus -D power_from=steady_start_ns
+# -D power_to=steady_end_ns. Each tile copy counts the power of the tile's run
 # in the folder tile_run, so the virus run also names the tile's virus run
 # there.
 [vars]

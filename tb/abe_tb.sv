@@ -916,16 +916,24 @@ module abe_tb;
     endtask
 
     // Both links at full rate, so the upstream block is written while the
-    // compute reads and writes back at the same block memories.
+    // compute reads and writes back at the same block memories. The steady
+    // window runs from the run block header of step 1 to that of step 3, as
+    // in the workload, so every step in it moves a block each way. The run
+    // from the start packet has step 0, which moves none, and the drain.
     static task automatic test_virus();
       ring_reset(1'b0);
       out_ready_mode = 0;
       check_finite = 1'b1;
       setup_case("virus", 1'b0);
+      if (cfg_steps < 4) begin
+        fail("the virus case needs four steps or more");
+      end
       held_read = 1'b1;
       run_case("virus run", 0, done_status(cfg_steps, 32'h0), 1'b1);
       $display("FIGURE run_start_ns %0d", longint'(run_start_ns));
       $display("FIGURE run_end_ns %0d", longint'(run_end_ns));
+      $display("FIGURE steady_start_ns %0d", longint'(block_header_ns[1]));
+      $display("FIGURE steady_end_ns %0d", longint'(block_header_ns[3]));
     endtask
 
     // Runs the basic case into step 1 and returns once the given number of

@@ -513,9 +513,10 @@ def test_case_replays_on_one_engine(name):
     config = read_hex(os.path.join(folder, 'config.hex'))
     assert len(config) == 4
     steps, scale_log2e, scale, engines = config
-    expected = {'basic': (2, 2), 'workload': (6, 2), 'virus': (2, 2), 'single': (1, 1)}[name]
+    expected = {'basic': (2, 2), 'workload': (6, 2), 'virus': (4, 2), 'single': (1, 1)}[name]
     assert (steps, engines) == expected
-    assert (scale_log2e, scale) == (model.RESET_SCALE_LOG2E, model.RESET_SCALE)
+    expected_scale_log2e = 0x3AB8AA3B if name == 'virus' else model.RESET_SCALE_LOG2E
+    assert (scale_log2e, scale) == (expected_scale_log2e, model.RESET_SCALE)
 
     row_words = read_hex(os.path.join(folder, 'rows.hex'))
     assert len(row_words) == 64 * 33

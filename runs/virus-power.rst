@@ -1,0 +1,89 @@
+Power virus against the workload
+================================
+
+The own power ratio check (``check_power_ratio.py``) failed on route run 33
+at 0.951 at the top (own logic and memories, 31.54 mW against 33.17 mW) and
+1.046 at the tile (8.75 mW against 8.37 mW), against 1.2. We compared the
+per-instance power tables and the pin activity of the virus and workload
+runs unit by unit, and tried three stimuli.
+
+Where the virus fell short
+--------------------------
+
+* The old virus window covered idle time. Its two-step run moves no block in
+  step 0, so the window from the start packet to the end-of-run status held
+  one block each way instead of two. The outgoing link was busy 6.3% of the
+  window against the workload's 12.8%, and the block memories were accessed
+  0.070 times a cycle against 0.083.
+* Q and dO rows had fixed exponents, so the memories' read data toggled 0.024
+  of their bits a cycle against the workload's 0.043.
+* All products had similar magnitudes, so the tile's partial sums and the
+  top's softmax adders toggled less than on the workload's Gaussian data.
+* The rest is alike in both runs and does not follow the data. Every lane is
+  busy every cycle in both. The memories' access rates are set by the pair
+  schedule (Q/dO 0.1, dQ 0.2, L/D 0.2, block memories 0.083 a cycle), and
+  each link carries one block a step, 12.8% of the cycles each way.
+
+Attempts
+--------
+
+Each attempt was measured with power runs of both levels on the virus and on
+the workload (``--only power``), on route run 33's tile and on route run 35's
+top, and with the check as ``make own-check-power_ratio`` runs it.
+
+=================================================  ======  ======
+Virus stimulus                                      Tile    Top
+=================================================  ======  ======
+Two steps, start packet to end-of-run status         1.046   0.951
+1: four steps, windowed on steps 1 and 2 as the      1.060   0.983
+workload
+2: and each odd row the bitwise complement of the    1.060   0.995
+row before
+3: and row exponents spread over 7 values, with      1.071   0.999
+``SCALE_LOG2E`` at 2^-7 of its reset value
+=================================================  ======  ======
+
+The third is kept: the virus case now has four steps, and its power window is
+its own steps 1 and 2 (``steady_start_ns`` to ``steady_end_ns``), so that
+memories and links match the workload exactly. x lies in [-12.3, -8.1],
+inside the plan's [-16, 0].
+
+=========================================  ========  ===========  ==========
+mW, steady window                          Workload  Virus, old   Virus, 3
+=========================================  ========  ===========  ==========
+Tile lanes, registers and logic            3.31      3.76         3.76
+Tile partial sums                          1.66      1.49         1.66
+Tile clock tree / input registers          1.21 /    same         same
+                                           0.67
+Tile total                                 8.37      8.75         8.96
+Top softmax logic                          3.07      2.64         2.84
+Top logic driving the tile inputs          1.97      1.83         2.06
+Top block memories                         1.25      1.05         1.25
+Top link and block buffer logic            0.94      0.67         0.95
+Top clock tree / link FIFO registers       4.38 /    4.38 / 4.56  as the
+                                           4.50                   workload
+Memories, access-weighted                  8.75      8.43         8.75
+=========================================  ========  ===========  ==========
+
+Why 1.2 is out of reach
+-----------------------
+
+From each flop's clock cost, the clock tree, the clock gates and leakage, we
+estimate the power that no stimulus changes at about 3.7 mW in the tile
+(41 to 45%) and 13.3 mW in the top plus its 8.75 mW of memories (66%). The
+data-dependent part of the tile draws 4.60 mW on the workload and 5.27 mW on
+the third virus (1.15 times). The ratio of 1.2 would need 6.35 mW there, 1.38
+times the workload's. In the top both draw 11.1 mW, and 1.2 would need 17.7
+mW, 1.6 times the workload's. These are estimates from the power tables, not
+runs.
+
+Clock gating of the registers that are clocked every cycle while holding
+their value (the tile's input registers, 608 flops, and the link FIFO
+entries, 4,104 flops) would save about 0.58 mW a tile and 4.3 mW in the top
+in both runs, and move the ratio to about 1.076 and 0.999. It is a power and
+drop fix, not a fix of the ratio, and was tried in simulation only (all
+seven bench runs and the unit runs pass on it). The RTL is unchanged.
+
+The ratio stays in the pending list with the third stimulus's figures.
+
+Not run: synthesis, layout and sign-off of the gated RTL.
