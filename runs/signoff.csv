@@ -18,3 +18,23 @@ abe_tile,setup_slack_ns,0.057609
 abe_tile,synth_cells,19369
 abe_tile,timed_endpoints,27313
 abe_tile,wire_length_um,149612
+abe_top,bench_block_cycles,10240
+abe_top,bench_block_move_in,1537
+abe_top,bench_block_move_out,1537
+abe_top,bench_run_end_ns,32111
+abe_top,bench_run_start_ns,7651
+abe_top,bench_steady_end_ns,44170
+abe_top,bench_steady_start_ns,20085
+abe_top,cell_area_um2,12359.2
+abe_top,core_area_um2,82019.4
+abe_top,die_area_um2,145567
+abe_top,excepted_endpoints,12680
+abe_top,exceptions,19
+abe_top,hold_slack_ns,0.010975
+abe_top,max_delays_ns,1
+abe_top,period_ns,1.176
+abe_top,power_mw,159.029
+abe_top,setup_slack_ns,0.043359
+abe_top,synth_cells,50539
+abe_top,timed_endpoints,82309
+abe_top,wire_length_um,1.93489e+06

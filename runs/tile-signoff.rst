@@ -159,3 +159,13 @@ DRC, LVS                               no violation, clean
 The earlier run of this session on the same netlist, before the pending
 row of the mutants came out, stopped only on that row: ``nothing fails
 under the pending row abe_tile:mutants:all: remove the row``.
+
+Run from a clean checkout, with the top's run 7
+-----------------------------------------------
+
+The tile of route run 35 (its DEF byte-equal to route run 33's) was signed
+off again in the clean checkout of top sign-off run 7 (record
+``top-signoff``), now fed at the top's M7 crossings over ``u_tile[2]``
+(record ``top-ir``): SIGNOFF PASS, 27 passed, with the die area goal.
+Setup +57.6 ps at SS, hold +6.2 ps at FF, drop 0.209% on ``VDD`` and 0.177%
+on ``VSS`` at the workload's power, mutants 90% and 95%.

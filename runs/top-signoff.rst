@@ -166,3 +166,68 @@ The three stale rows were removed. The slew item stays pending. Clocks,
 constraints, exceptions and SDC passed at 3,425 s. The DRC deck, the
 mutants and the levels and goals checks were still running at the time of
 this record.
+
+Sign-off run 7, on route run 35, from a clean checkout
+------------------------------------------------------
+
+Route run 35 has the slew repair with ``test_mode`` free and the supply pins
+cut down to the bump pads (records ``top-route`` and ``top-ir``). We cloned
+the repository at the commit "Pending list: the top's slew row goes" into a
+fresh folder with its own empty ``build/``, built both levels from their
+sources (``make gds-top gds-tile``, FLOW_THREADS=8; both final DEFs were
+byte-equal to those of route run 35), and ran ``make signoff
+SIGNOFF_THREADS=8``. The tile's whole run took 14 minutes and the top's 52:
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        54 of 54 items passed, 728 s
+    PASS  electrical   19 of 19 items passed, 721 s
+    PASS  ir           2 of 2 items passed, 1184 s
+            note: static, with ideal supplies: VDD over its 53 pin shapes on M9; VSS over its 54 pin shapes on M9
+    PASS  drc          3 of 3 items passed, 3084 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+            note: 373315 markers lie in 13 rules that stock blocks break too, and are not judged
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Both levels' figures went into ``runs/signoff.csv`` (``--record``).
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +57.6 ps              +43.4 ps
+                                                             (``link_in_data[25]``)
+Hold WNS, func, FF                     +6.2 ps               +11.0 ps
+Shift and BIST modes                   met                   met
+Slew, load, fanout                     met                   met
+Static drop at the workload's power    0.209% / 0.177%       1.342% / 1.187%
+(VDD / VSS)                            (fed at the M7        (fed at the bump
+                                       crossings)            pads, tiles 8.37 mW
+                                                             each)
+Power, workload's steady steps, TT     8.37 mW               159.0 mW with tiles
+Mutants, all / control logic           90% / 95%             90% / 75%
+Coverage, lines / branches             97.9% / 98.8%         99.2% / 98.3%
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     19,369                50,539 own
+Die                                    6,948 um2             145,567 um2
+=====================================  ====================  ====================
+
+The two pins over the slew limit in run 6 are gone. The DRC deck ran on all
+292 windows that the command draws at the top for the first time; the
+markers of non-stock rules that run 6's first 98 windows had shown all lay
+on window edges or inside the fakerams' pins, and none was counted.
+
+The mutants check passed with survivors: at the top, the block buffer's
+``send_mem`` reset value, a bit of the softmax read pointer, the BIST enable
+into the L/D memory's compare, and five in the control draw (the
+sequencer's ``fetch_read`` compare address, ``block_run`` after a
+forwarded header, ``answer`` while the FIFO is closed, ``fill_hold`` on a
+dQ write, the scheduler's ``product_count``); in the tile, a clock gate
+stuck open, a constant in the adder's exponent test, ``row_start`` into the
+operands' hold and the reset value of ``hold_done``. They stand as open
+weaknesses of the bench.
+
+The virus case changed after this checkout (record ``virus-power``), so this
+run's bench ran the earlier virus case.
