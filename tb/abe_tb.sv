@@ -1353,10 +1353,14 @@ module abe_tb;
     // NUMERIC CORNERS
     // Block for run_after_abort: K of lane 2 (tile dimensions 2 and 6, bits
     // [47:32] of each K word) is 1, 2^-20, -1 for keys 0 to 2 and zero after.
-    // K is 1 in lanes 0 and 1 and 2 in lane 3 for every key. V, dK and dV
-    // are zero.
+    // K is 1 in lanes 0 and 1 and 2 in lane 3 for every key. V of key 0 is
+    // 2^-63 in dimension 0 of every tile (bits [15:0] of V words 16 + 2t),
+    // and V, dK and dV are zero elsewhere.
     static function automatic logic [63:0] corner_block_word(input int w);
       logic [15:0] lane2;
+      if (w < 32 && w >= 16 && w % 2 == 0) begin
+        return 64'h0000_0000_0000_2000;
+      end
       if (w % 96 >= 16) begin
         return 64'h0;
       end
@@ -1369,35 +1373,44 @@ module abe_tb;
       return {16'h4000, lane2, 16'h3F80, 16'h3F80};
     endfunction
 
-    // Rows with Q and dO zero, so S and dP are zero for every key.
-    static task automatic send_corner_row(input int row, input logic [31:0] l, input logic [31:0] d);
+    // Rows with Q zero, so S is zero for every key. dO is do_first in
+    // dimension 0 of every tile (bits [15:0] of payload word 4t + 2) and zero
+    // elsewhere.
+    static task automatic send_corner_row(input int row, input logic [31:0] l, input logic [31:0] d,
+                                          input logic [15:0] do_first = 16'h0000);
       push_word(header(ROW_LOAD, 0, ROW_WORDS, 32'(row)));
       for (int w = 0; w < ROW_WORDS - 1; w++) begin
-        push_word(64'h0);
+        push_word((w % 4 == 2) ? {48'h0, do_first} : 64'h0);
       end
       push_word({d, l});
     endtask
 
-    // Checks one value in the tile dimensions set in dims, in every tile.
-    // Tile t's dimensions 2d and 2d + 1 are in payload word 4t + d.
-    static task automatic expect_corner_row(input int row, input logic [31:0] value, input logic [7:0] dims);
+    // Checks value in the tile dimensions set in dims and other in those set
+    // in other_dims, in every tile. Tile t's dimensions 2d and 2d + 1 are in
+    // payload word 4t + d.
+    static task automatic expect_corner_row(input int row, input logic [31:0] value, input logic [7:0] dims,
+                                            input logic [31:0] other = 32'h0, input logic [7:0] other_dims = 8'h00);
       string what;
+      logic [63:0] expected;
       logic [63:0] mask;
       what = $sformatf("dQ row %0d of the corner run", row);
       expect_header(what, READ_RESPONSE, 0, DQ_ROW_WORDS, read_arg(KIND_DQ, row, 0), 32'hFFFF_FFFF, REPLY_TIMEOUT);
       for (int i = 0; i < DQ_ROW_WORDS; i++) begin
         next_word(what, WORD_TIMEOUT);
-        mask = {{32{dims[2 * (i % 4) + 1]}}, {32{dims[2 * (i % 4)]}}};
-        if (((word_value ^ {value, value}) & mask) !== 64'h0) begin
-          fail($sformatf("%s: word %0d expected %016h (mask %016h), got %016h", what, i, {value, value}, mask, word_value));
+        for (int h = 0; h < 2; h++) begin
+          expected[32 * h +: 32] = dims[2 * (i % 4) + h] ? value : other;
+          mask[32 * h +: 32] = {32{dims[2 * (i % 4) + h] || other_dims[2 * (i % 4) + h]}};
+        end
+        if (((word_value ^ expected) & mask) !== 64'h0) begin
+          fail($sformatf("%s: word %0d expected %016h (mask %016h), got %016h", what, i, expected, mask, word_value));
         end
       end
     endtask
 
     // A run of eight steps after the abort, itself aborted in step 0 once key
     // 2 of row 2 is done. Every row takes dq_old as +0 on its first visit.
-    // SCALE is 2, and S and dP are zero. Lanes 0, 1 and 3 are checked where
-    // K has one sign for every key, lane 2 where it cancels.
+    // SCALE is 2, S is zero, and dP is zero in rows 0 to 5. Lanes 0, 1 and 3
+    // are checked where K has one sign for every key, lane 2 where it cancels.
     // Row 0: L = +inf, so x = -inf, P = +0 and every dQ is +0.
     // Row 1: L = -inf and D = 1, so P = +inf, dS = -inf and dQ -inf.
     // Row 2: L = 0 and D = 1/2, so P = 1 and dS = -1. In lane 2 dQ goes
@@ -1406,6 +1419,11 @@ module abe_tb;
     // Row 4: D = -2^127, so dP - D times SCALE overflows: dS = +inf, dQ +inf.
     // Row 5: D = -1.5 * 2^126, so dS = 1.5 * 2^127. dQ overflows in the
     // product where K is 2 and in the sum of keys 0 and 1 where K is 1.
+    // Row 6: L = D = 0, and dO and V of key 0 are 2^-63 in dimension 0 of
+    // every tile, so the last adder of each tile's dP tree gives 2^-126, the
+    // smallest normal. dP = 2^-123, P = 1 and dS = 2^-122 for key 0 and zero
+    // after. dQ is 2^-122 where K is 1 and 2^-121 where K is 2. A tile that
+    // flushed its partial would leave dS at 1.75 * 2^-123.
     // STEPS is 8 to set bit 3. The read-out holds the last word of row 0
     // until the response of row 1 fills the transmit FIFO.
     static task automatic run_after_abort();
@@ -1426,6 +1444,7 @@ module abe_tb;
       send_corner_row(3, 32'h7FC0_0000, 32'h0000_0000);
       send_corner_row(4, 32'h0000_0000, 32'hFF00_0000);
       send_corner_row(5, 32'h0000_0000, 32'hFEC0_0000);
+      send_corner_row(6, 32'h0000_0000, 32'h0000_0000, 16'h2000);
       send_config(REG_SCALE_LOG2E, RESET_SCALE_LOG2E);
       send_config(REG_SCALE, 32'h4000_0000);
       send_config(REG_STEPS, 32'd8);
@@ -1455,7 +1474,7 @@ module abe_tb;
       phase = "corner read-out";
       hold_at = out_count + DQ_ROW_WORDS;
       out_hold_from = hold_at;
-      for (int row = 0; row < 6; row++) begin
+      for (int row = 0; row < 7; row++) begin
         send_read(KIND_DQ, row, 0);
       end
       waited = 0;
@@ -1477,6 +1496,7 @@ module abe_tb;
       expect_corner_row(3, 32'h7FC0_0000, 8'hFF);
       expect_corner_row(4, 32'h7F80_0000, 8'hBB);
       expect_corner_row(5, 32'h7F80_0000, 8'hBB);
+      expect_corner_row(6, 32'h0280_0000, 8'h77, 32'h0300_0000, 8'h88);
       status_query("status after the corner run", ST_ABORTED, ST_ALL);
       status_clear(ST_ABORTED);
       status_query("status at the end", 32'h0, ST_ALL);

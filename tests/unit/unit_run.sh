@@ -65,9 +65,11 @@ tile_run() {
   check $? "tile_tb LANES $lanes seed $seed delay $delay data $data"
 }
 
+# Delays of 2 and 12 cycles start a dQ row while the output register is
+# still busy, which is the only way into the tile's dQ hold register.
 for lanes in 4 2; do
   for seed in 1 2 3 4 5 6; do
-    for delay in random max min 10; do
+    for delay in random max min 10 2 12; do
       tile_run $lanes $seed $delay
     done
   done
