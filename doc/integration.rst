@@ -246,11 +246,16 @@ must therefore step by an even number of bump pitches (600 um), or by 550
 um with every second engine moved one bump row north or south.
 
 The specification's limit for static drop is 3% per rail at 1.25 times the
-power virus's power, at every tile placement. The plan shares it at virus
-power as 0.3% inside the tile and 2.1% in the top, measured from the bumps.
-The drop that the engine takes, and the share of the 3% that it leaves to
-the chip's bumps and package, are given in the README's table of targets
-for the final run.
+power virus's power, at every tile placement, from the bumps. With ideal
+bumps the engine takes at most 2.079% on ``VDD`` (at ``u_tile[7]``, the
+south-east tile) and 1.825% on ``VSS`` (at ``u_tile[5]``), both levels
+added, which leaves the chip's bumps and package 0.92% on ``VDD`` and 1.17%
+on ``VSS`` (own drop check on sign-off run 7's outputs). ``doc/ir`` holds
+the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
+levels added over each tile) and the worst drop at each of the eight
+placements (``tiles.csv``), as the own drop check writes them. The virus
+draws 163.9 mW in the engine (eight tiles at 8.96 mW each), and the
+workload 159.0 mW.
 
 Test
 ----

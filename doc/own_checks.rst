@@ -180,55 +180,45 @@ virus power.
 Results on the current design
 -----------------------------
 
-The top is not routed yet, so only some checks can run on the design
-itself. These are the figures of the runs listed.
+``make own-checks`` on the outputs of sign-off run 7 (route run 35, from a
+clean checkout; record ``top-signoff``), with the virus case of record
+``virus-power``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 44 40
+   :widths: 20 80
 
    * - Check
-     - Run
      - Result
    * - ``vt_mix``
-     - Placed tile DEF and the top's synthesized netlist
-     - PASS: tile 3.79%, top 4.97%, all levels 4.09% of 243,825 cells
+     - PASS: tile 5.29%, top 5.09%, all levels 5.22% of 284,644 cells
    * - ``utilization``
-     - Placed tile DEF
-     - PASS: 59.2% (4,000 um2 of cells over 6,758 um2 of rows). The top had
-       no placed DEF yet.
+     - PASS: tile 61.0% (4,124.3 um2 of cells over 6,765.1 um2 of rows),
+       top 51.1%
    * - ``flat_timing``
-     - The top's synthesized netlist and the tile's placed netlist, no
-       parasitics, six sessions
-     - FAIL as an estimate. Hold at FF -0.6 ps in every mode. Setup
-       positive (7.6 ps at SS in ``func``).
+     - PASS: worst +6.2 ps (hold at FF in ``func`` and ``mbist``); setup
+       +43.4 ps at SS in ``func`` and ``mbist``, +215.4 ps in ``shift``
    * - ``clock_tree``
-     - The same run
-     - FAIL as an estimate. No tree is built yet, so the unbuffered clock
-       gives 28 ns of insertion over 60,323 register clock pins.
-   * - ``reset_known``
-     - RTL
-     - PASS
-   * - ``mbist``
-     - RTL
-     - PASS, ``mbist_done`` after 2,569 core cycles
-   * - ``scan_shift``
-     - Not run on the design
-     - The chains are not stitched at the top, and no chain list is written
-       yet.
-   * - ``power_ratio``
-     - The routed tile alone (``--macro-count 0``), on a virus run and a
-       workload run of power and drop with the windows above, in
-       ``build/signoff/abe_tile.virus`` and ``build/signoff/abe_tile.workload``
-     - FAIL: virus 8.28 mW over workload 8.31 mW is 0.995. The two runs
-       toggle the tile's pins alike (10,686 against 10,808 transitions a
-       core cycle over all pins), since the lanes take new operands once a
-       pair in both. Clock and registers draw 1.23 and 4.14 mW of each.
+     - PASS: 514.1 ps of insertion and 49.4 ps of skew over 58,891 register
+       clock pins
    * - ``ir_levels``
-     - Not run on the design
-     - FAIL: the top has no routed layout and so no drop files. The tile's
-       own drop on the virus run is 0.158% on ``VDD`` and 0.165% on ``VSS``
-       (0.197% and 0.207% at 1.25 times) against its share of 0.3%.
+     - PASS: 2.079% on ``VDD`` at ``u_tile[7]`` (top 10.04 mV, tile
+       1.60 mV) and 1.825% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
+       power. Each copy draws 12.9 to 13.4 mA through its 110 or 120 joins.
+       Maps and table in ``doc/ir``.
+   * - ``power_ratio``
+     - FAIL, pending: virus 33.10 mW over workload 33.13 mW is 0.999 at the
+       top's own logic and memories. The same script on the tile's runs
+       (``--macro-count 0``) gives 8.96 over 8.37 mW, 1.071 (record
+       ``virus-power``).
+   * - ``scan_shift``
+     - PASS: 176 of 176 chains shift exactly their length, longest 368
+       flops, in 432 shift cycles
+   * - ``reset_known``
+     - PASS: no unknown control output over 516 core cycles on the netlists
+   * - ``mbist``
+     - PASS: ``mbist_done`` after 2,570 core cycles with ``mbist_fail`` low,
+       on the netlists
 
 Limits of these checks
 ----------------------

@@ -10,54 +10,83 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of run 28 in `runs/top-route.rst` (tiles as
-abstracts). `doc/images/abe_tile.png` shows the routed tile.
+The picture is the routed top of route run 35 (`runs/top-route.rst`, tiles
+as abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The tile is signed off (SIGNOFF PASS, `runs/tile-signoff.rst`). The top is
-routed to GDS with no router violation and has had six whole sign-off
-runs, the first five stopped once their failures were understood and fixed
-in the next route (`runs/top-signoff.rst`); it is not signed off. Its open items stand
-in `signoff/pending` with the run that last judged each, and the misses of
-the project's own checks are listed below.
+Both levels are signed off: one `make signoff` from a clean checkout gave
+SIGNOFF PASS at `abe_tile` (27 checks) and at `abe_top` (29 checks), sign-off
+run 7 in `runs/top-signoff.rst`, at the commit "Pending list: the top's slew
+row goes". Its figures are in `runs/signoff.csv`. One own check misses its
+target, the power virus's ratio to the workload, and stands in
+`signoff/pending` with its figure and three recorded attempts
+(`runs/virus-power.rst`).
 
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 7" is sign-off run 7
+on route run 35, from a clean checkout.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +57.6 ps, hold +6.2 ps at FF, extracted; SIGNOFF PASS | `tile-signoff` |
-| Core clock 850 MHz at SS, top | setup and hold met in all three modes at SS, TT and FF at sign-off; two pins over the slew limit (0.498 ns against 0.32 ns) | `top-signoff`, run 6 on route run 33 |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at sign-off | `top-signoff`, run 6 |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.0 ps, 48.9 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check on route run 33 |
-| SLVT at most 28% of cells | tile 5.3%, top 5.9%, 5.5% of all 281,366 routed cells | own SLVT check on run 28 |
-| Utilization: tiles 58%, top 52% | tile 61.0% routed (58.2% placed); top 51.1% routed (50.5% placed) | own utilization check on run 28 |
-| Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on run 28 |
-| Static IR drop at most 3% at 1.25 x virus power, both levels | 0.256% by the own check, which finds no top node over the tiles and so counts the top's drop there near zero; bounded by hand at 0.757% with the top's worst drop (2.81 mV) and the tile's (1.43 mV) | own drop check and virus runs on route run 33 |
-| Virus power at least 1.2 x workload | tile 8.75 mW against 8.31 mW (1.05); top's own logic and memories 31.5 mW against 33.2 mW (0.95); fails | own power ratio check on route run 33 |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile, 317 in the top's own logic; none ends on a synchronizer's first stage from route run 33 | floorplan check on run 29 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | bench, workload run |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | bench, virus and workload runs |
+| Core clock 850 MHz at SS, tile | setup +57.6 ps at SS, hold +6.2 ps at FF, extracted; SIGNOFF PASS | run 7, tile |
+| Core clock 850 MHz at SS, top | setup +43.4 ps at SS, hold +11.0 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 7, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF; worst setup +43.4 ps on `link_in_data[25]` | run 7, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.1 ps, 49.4 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 7 |
+| SLVT at most 28% of cells | tile 5.29%, top 5.09%, 5.22% of all 284,644 routed cells | own SLVT check, run 7 |
+| Utilization: tiles 58%, top 52% | tile 61.0% routed, top 51.1% routed | own utilization check, run 7 |
+| Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 7 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 2.079% on `VDD` (at `u_tile[7]`) and 1.825% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs |
+| Virus power at least 1.2 x workload | tile 1.071 (8.96 against 8.37 mW), top's own logic and memories 0.999 (33.10 against 33.13 mW); misses, pending | `virus-power` |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 7 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 7, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 7, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check on route run 33 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 49,722 at synthesis | synthesis of run 28 |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 7 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 50,539 at synthesis; planned sizes corrected in `doc/plan.rst` | run 7 |
 
 ## Own checks
 
-`make own-checks` on route run 33 and its sign-off outputs:
+`make own-checks` on sign-off run 7's outputs, in the same checkout moved on
+to the commit "Sign-off run 7 from a clean checkout", which holds the new
+virus case (`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +6.2 ps (hold, func, FF); func SS setup +33.4 ps, hold +25.9 ps |
-| Clock tree across top and tiles | pass, 514.0 ps insertion, 48.9 ps skew |
-| SLVT share | pass, 5.3% tile, 5.9% top |
+| Flat timing, 3 modes at SS and FF | pass, worst +6.2 ps (hold, func and mbist, FF); setup +43.4 ps (func SS), +215.4 ps (shift SS) |
+| Clock tree across top and tiles | pass, 514.1 ps insertion, 49.4 ps skew |
+| SLVT share | pass, 5.29% tile, 5.09% top |
 | Utilization | pass, tile 61.0%, top 51.1% |
-| Scan shift | pass, 176 of 176 chains, longest 368 flops |
+| Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
-| Drop over both levels at 1.25 x virus power | pass at 0.256%, with the weakness in the table above |
-| Virus to workload power | fails, 0.95 at the top and 1.05 at the tile |
+| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 2.079% (`VDD`), 1.825% (`VSS`) |
+| Virus to workload power | fails, 0.999 at the top (own logic and memories, 33.10 against 33.13 mW); 1.071 at the tile by the same script (8.96 against 8.37 mW); pending |
+
+## Hand-off views
+
+`make handoff` writes the views for chip integration into `build/handoff`
+from the routed databases and the sign-off outputs, and rebuilds nothing
+(`doc/integration.rst` tells how to place and connect the engine):
+
+| View | Files |
+|---|---|
+| GDS of both levels (the top's holds the tile's; the fakerams stay empty cells) | `abe_tile.gds`, `abe_top.gds` |
+| LEF abstracts, the top's with its supply pins at the bump pads | `abe_tile.lef`, `abe_top.lef` |
+| Liberty at SS, TT and FF, one corner a session, with the clock insertion | `abe_tile_{slow,typical,fast}.lib`, `abe_top_{slow,typical,fast}.lib` |
+| Netlists with scan | `abe_tile.v`, `abe_top.v` |
+| SPEF at the slow and fast extraction corners | `abe_tile_{slow,fast}.spef`, `abe_top_{slow,fast}.spef` |
+| SDC by mode | `abe_tile_{func,shift}.sdc`, `abe_top_{func,shift,mbist}.sdc` |
+
+The target built all 21 files in 55 s from sign-off run 7's checkout. The
+per-rail drop maps of both levels added at 1.25 times virus power, and the
+table of the worst drop at each tile placement, are in `doc/ir/`, written by
+the own drop check (`scripts/check_ir_levels.py`).
+
+Release 1.0 has not been built: it needs `signoff run --release` on each
+level after the `make signoff` of the commit that it names, and the power
+virus's ratio is still open.
 
 ## RTL freeze
 
@@ -68,6 +97,9 @@ specification's utilization give is a die of 539.136 x 270.0 um (2:1), with
 tiles of 126.144 x 55.08 um: the tile placed at 56% reads 61.0% routed
 against 58%, and the top 51.2% routed against 52%. Later RTL changes need a
 reason from a report, a review or a failing test, and are recorded with it.
+The one since is simulation-only: the synchronizer wrapper's random late
+take for the jitter runs, behind a define that synthesis and sign-off never
+set.
 
 ## Layout of the repository
 
@@ -104,9 +136,10 @@ testbench, coverage and mutants at the top, the tile's flow through
 placement, equivalence of that netlist with the RTL, the early sign-off of
 both levels and the floorplan check. The top's bench runs all eight tile
 copies as RTL. The tile's own bench, coverage and mutants are left to
-`make signoff`: in the tile's last whole sign-off run at eight threads they
-ended 18, 17 and 25 minutes in, which would take CI from about 13 minutes
-to well over the 20 that it is kept near. `make signoff` builds both
+`make signoff`: in the tile's whole sign-off run 7 at eight threads they
+ended 5, 5 and 12 minutes in, beside its other checks, which would take CI
+from the 15 minutes that a clean run of `.ci/run` took to well over the 20
+that it is kept near. `make signoff` builds both
 levels to GDS, runs the whole sign-off of the tile and then of the top, and
 runs the project's own checks (`make own-checks`, listed in
 `doc/own_checks.rst`).
