@@ -72,6 +72,8 @@ top-route, run 32         top     GDS, extracted            +239.2      not read
 top-route, run 33         top     placement timing repair   -2.9        -2.9          +14.7      not run     not run  not read
 top-route, run 33         top     GDS, extracted            +220.9      0             +10.7      11,443      0        12,359 um2
 top-route, run 35         top     GDS, extracted            +40.2       not read      +10.7      11,443      0        not read
+top-signoff, run 7        tile    sign-off, SIGNOFF PASS    +57.6       0             +6.2       not run     0        4,124 um2
+top-signoff, run 7        top     sign-off, SIGNOFF PASS    +43.4       0             +11.0      not run     0        12,359 um2
 top-timing-trace          top     GDS of run 33, timed      +33.5       0             +10.9      not run     not run  12,359 um2
                                   again on sign-off's
                                   extraction

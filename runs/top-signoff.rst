@@ -192,20 +192,19 @@ SIGNOFF_THREADS=8``. The tile's whole run took 14 minutes and the top's 52:
     PASS  goals        3 of 3 items passed, 0 s
     SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-Both levels' figures went into ``runs/signoff.csv`` (``--record``).
+Both levels' figures went into ``runs/signoff.csv`` (``--record``). The top's
+worst setup path starts at ``link_in_data[25]``, and in the top's drop run
+each tile copy drew the 8.37 mW of its own run.
 
 =====================================  ====================  ====================
 Figure                                 Tile                  Top
 =====================================  ====================  ====================
 Setup WNS, func, SS                    +57.6 ps              +43.4 ps
-                                                             (``link_in_data[25]``)
 Hold WNS, func, FF                     +6.2 ps               +11.0 ps
 Shift and BIST modes                   met                   met
 Slew, load, fanout                     met                   met
-Static drop at the workload's power    0.209% / 0.177%       1.342% / 1.187%
-(VDD / VSS)                            (fed at the M7        (fed at the bump
-                                       crossings)            pads, tiles 8.37 mW
-                                                             each)
+Drop, workload, VDD / VSS              0.209% / 0.177%       1.342% / 1.187%
+Fed at                                 M7 crossings          bump pads
 Power, workload's steady steps, TT     8.37 mW               159.0 mW with tiles
 Mutants, all / control logic           90% / 95%             90% / 75%
 Coverage, lines / branches             97.9% / 98.8%         99.2% / 98.3%

@@ -31,39 +31,80 @@ Each attempt was measured with power runs of both levels on the virus and on
 the workload (``--only power``), on route run 33's tile and on route run 35's
 top, and with the check as ``make own-check-power_ratio`` runs it.
 
-=================================================  ======  ======
-Virus stimulus                                      Tile    Top
-=================================================  ======  ======
-Two steps, start packet to end-of-run status         1.046   0.951
-1: four steps, windowed on steps 1 and 2 as the      1.060   0.983
-workload
-2: and each odd row the bitwise complement of the    1.060   0.995
-row before
-3: and row exponents spread over 7 values, with      1.071   0.999
-``SCALE_LOG2E`` at 2^-7 of its reset value
-=================================================  ======  ======
+.. list-table::
+   :header-rows: 1
+   :widths: 70 15 15
+
+   * - Virus stimulus
+     - Tile
+     - Top
+   * - Two steps, start packet to end-of-run status
+     - 1.046
+     - 0.951
+   * - 1: four steps, windowed on steps 1 and 2 as the workload
+     - 1.060
+     - 0.983
+   * - 2: and each odd row the bitwise complement of the row before
+     - 1.060
+     - 0.995
+   * - 3: and row exponents spread over 7 values, with ``SCALE_LOG2E`` at
+       2^-7 of its reset value
+     - 1.071
+     - 0.999
 
 The third is kept: the virus case now has four steps, and its power window is
 its own steps 1 and 2 (``steady_start_ns`` to ``steady_end_ns``), so that
 memories and links match the workload exactly. x lies in [-12.3, -8.1],
 inside the plan's [-16, 0].
 
-=========================================  ========  ===========  ==========
-mW, steady window                          Workload  Virus, old   Virus, 3
-=========================================  ========  ===========  ==========
-Tile lanes, registers and logic            3.31      3.76         3.76
-Tile partial sums                          1.66      1.49         1.66
-Tile clock tree / input registers          1.21 /    same         same
-                                           0.67
-Tile total                                 8.37      8.75         8.96
-Top softmax logic                          3.07      2.64         2.84
-Top logic driving the tile inputs          1.97      1.83         2.06
-Top block memories                         1.25      1.05         1.25
-Top link and block buffer logic            0.94      0.67         0.95
-Top clock tree / link FIFO registers       4.38 /    4.38 / 4.56  as the
-                                           4.50                   workload
-Memories, access-weighted                  8.75      8.43         8.75
-=========================================  ========  ===========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - mW, steady window
+     - Workload
+     - Virus, old
+     - Virus, 3
+   * - Tile lanes, registers and logic
+     - 3.31
+     - 3.76
+     - 3.76
+   * - Tile partial sums
+     - 1.66
+     - 1.49
+     - 1.66
+   * - Tile clock tree / input registers
+     - 1.21 / 0.67
+     - same
+     - same
+   * - Tile total
+     - 8.37
+     - 8.75
+     - 8.96
+   * - Top softmax logic
+     - 3.07
+     - 2.64
+     - 2.84
+   * - Top logic driving the tile inputs
+     - 1.97
+     - 1.83
+     - 2.06
+   * - Top block memories
+     - 1.25
+     - 1.05
+     - 1.25
+   * - Top link and block buffer logic
+     - 0.94
+     - 0.67
+     - 0.95
+   * - Top clock tree / link FIFO registers
+     - 4.38 / 4.50
+     - 4.38 / 4.56
+     - as the workload
+   * - Memories, access-weighted
+     - 8.75
+     - 8.43
+     - 8.75
 
 Why 1.2 is out of reach
 -----------------------
