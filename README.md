@@ -43,6 +43,7 @@ on route run 35, from a clean checkout.
 | Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 7, bench goal |
 | Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 7, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 7, bench and gate-level checks |
 | Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 7 |
 | Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 50,539 at synthesis; planned sizes corrected in `doc/plan.rst` | run 7 |
 
