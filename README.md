@@ -87,7 +87,9 @@ the own drop check (`scripts/check_ir_levels.py`).
 
 Release 1.0 has not been built: it needs `signoff run --release` on each
 level after the `make signoff` of the commit that it names, and the power
-virus's ratio is still open.
+virus's ratio is still open. A first release run of the tile failed only on
+the recorded virus end time, which the new virus case moved
+(`runs/release.rst`).
 
 ## RTL freeze
 
