@@ -535,8 +535,8 @@ The grid was sized before it was built for 35.1 mW a tile (run
 toggling on half of the cycles, which gave about 50 mA a tile and 640 mA
 for the die at 0.7 V. The virus run on route run 33 measured 8.75 mW a
 tile (12.5 mA) and 90.6 mW for the top's own cells and memories, 160.6 mW
-in all, so the grid carries about a quarter of the current that it was
-sized for. The figures below are the drop runs of run ``top-ir`` on that
+in all (229 mA), so the tile grid carries about a quarter of the current
+that it was sized for and the top's grid about a third. The figures below are the drop runs of run ``top-ir`` on that
 layout, at virus power.
 
 The limit of 3% at 1.25 times virus power is 2.4% at virus power, shared
