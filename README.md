@@ -117,7 +117,7 @@ set.
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
 | `scripts/` | the project's own checks |
-| `doc/` | plan, interface, microarchitecture, design review, protocol models |
+| `doc/` | plan, interface, microarchitecture, integration notes, design review, protocol models, own checks; `doc/ir/` holds the drop maps and table that the own drop check writes |
 | `runs/` | the run table and the records of runs that decided something |
 
 ## Tools
