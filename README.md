@@ -87,8 +87,8 @@ the own drop check (`scripts/check_ir_levels.py`).
 
 Release 1.0 has not been built: it needs `signoff run --release` on each
 level after the `make signoff` of the commit that it names, and the power
-virus's ratio is still open. A first release run of the tile failed only on
-the recorded virus end time, which the new virus case moved
+virus's ratio is still open. The first release runs of both levels failed
+only on the recorded virus end time, which the new virus case moved
 (`runs/release.rst`).
 
 ## RTL freeze
