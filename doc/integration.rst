@@ -16,10 +16,11 @@ Placement and pins
 ------------------
 
 The block routes signals on M1 to M7 and carries its supply on M8 and M9.
-Its abstract blocks every layer from M1 to M9 over the whole outline, so the
-chip routes nothing over an engine and reaches it only at its pins. Pins on
-the west and east edges alternate between M4 and M6, and ``core_clk`` is on
-M5.
+Its abstract blocks M1 to M7 over the whole outline, so the chip reaches
+the engine's signals only at its pins. On M8 and M9 it blocks only the
+supply straps outside the supply pins, and the chip may run its own wires
+between them. Pins on the west and east edges alternate between M4 and M6,
+and ``core_clk`` is on M5.
 
 .. list-table::
    :header-rows: 1
@@ -321,8 +322,8 @@ the same layout. On route run 33 it took 52 s at 4 threads.
    * - ``abe_tile.gds``
      - The tile alone.
    * - ``abe_top.lef``
-     - The top's abstract: pins, supply pins, and obstructions on M1 to M9
-       over the outline.
+     - The top's abstract: pins, supply pins, obstructions on M1 to M7 over
+       the outline, and the M8 and M9 straps outside the supply pins.
    * - ``abe_tile.lef``
      - The tile's abstract that the top was built with: pins on the south edge
        on M5, supply pins on M6, obstructions on M1 to M6.
