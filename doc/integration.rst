@@ -253,7 +253,8 @@ south-east tile) and 1.825% on ``VSS`` (at ``u_tile[5]``), both levels
 added, which leaves the chip's bumps and package 0.92% on ``VDD`` and 1.17%
 on ``VSS`` (own drop check on sign-off run 7's outputs). ``doc/ir`` holds
 the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
-levels added over each tile) and the worst drop at each of the eight
+levels added over each tile, from green at no drop to red at the 3% limit,
+with a scale bar ticked at each percent) and the worst drop at each of the eight
 placements (``tiles.csv``), as the own drop check writes them. The virus
 draws 163.9 mW in the engine (eight tiles at 8.96 mW each), and the
 workload 159.0 mW.

@@ -142,6 +142,28 @@ def colour(fraction):
     return (int(255 * min(1.0, 2 * fraction)), int(255 * min(1.0, 2 - 2 * fraction)), 0)
 
 
+# Each map pixel becomes a square of ZOOM pixels. A bar on the right runs
+# from no drop (green, bottom) to the limit (red, top), with a black tick at
+# every whole percent.
+ZOOM = 3
+BAR_GAP = 8
+BAR_WIDTH = 14
+
+
+def with_scale(image):
+    white = (255, 255, 255)
+    height = len(image) * ZOOM
+    ticks = {int(round(height - 1 - (height - 1) * pct / LIMIT_PCT)) for pct in range(0, int(LIMIT_PCT) + 1)}
+    result = []
+    for y in range(height):
+        row = [pixel for pixel in image[y // ZOOM] for _ in range(ZOOM)]
+        row += [white] * BAR_GAP
+        level = colour((height - 1 - y) / (height - 1))
+        row += [(0, 0, 0) if y in ticks else level] * BAR_WIDTH
+        result.append(row)
+    return result
+
+
 def write_png(path, image):
     height, width = len(image), len(image[0])
     raw = b"".join(b"\x00" + bytes(value for pixel in row for value in pixel) for row in image)
@@ -266,7 +288,7 @@ def main():
                                                            1e3 * die_map[a, b], 100 * SCALE * die_map[a, b] / args.supply))
         image = [[colour(100 * SCALE * die_map[a, b] / args.supply / LIMIT_PCT) for a in range(shape[0])]
                  for b in reversed(range(shape[1]))]
-        write_png(os.path.join(args.out, rail + ".map.png"), image)
+        write_png(os.path.join(args.out, rail + ".map.png"), with_scale(image))
 
     with open(os.path.join(args.out, "tiles.csv"), "w") as stream:
         stream.write("tile,rail,worst_pct_at_1.25,top_mv,tile_mv,x_um,y_um,joins,join_ma\n")
