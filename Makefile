@@ -96,8 +96,26 @@ test-checks:
 # The views of both levels for chip integration, into HANDOFF_DIR.
 .PHONY: handoff
 
-handoff: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS)
+# The virus is the bench's virus run on its committed case. Its activity on
+# each level's final netlist comes from that level's virus power run, which
+# make own-checks builds, and covers the run's steps 1 and 2.
+HANDOFF_VIRUS_CASE := $(wildcard tests/cases/virus/*)
+HANDOFF_VIRUS := $(HANDOFF_DIR)/virus/abe_tb.sv $(patsubst tests/cases/virus/%,$(HANDOFF_DIR)/virus/case/%,$(HANDOFF_VIRUS_CASE)) \
+  $(HANDOFF_DIR)/virus/abe_tile_activity.tsv $(HANDOFF_DIR)/virus/abe_top_activity.tsv
+
+$(HANDOFF_DIR)/virus/abe_tb.sv: tb/abe_tb.sv
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/virus/case/%: tests/cases/virus/%
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/virus/abe_tile_activity.tsv $(HANDOFF_DIR)/virus/abe_top_activity.tsv: $(HANDOFF_DIR)/virus/%_activity.tsv: \
+    $(HANDOFF_SIGNOFF)/%.virus/report.json scripts/virus_handoff.py
+	@mkdir -p $(dir $@)
+	python3 scripts/virus_handoff.py --run $(HANDOFF_SIGNOFF)/$*.virus --level $* --out $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
 
 # OWN CHECKS
 # Each check reads the sign-off command's outputs of both levels and keeps its

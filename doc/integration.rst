@@ -347,6 +347,14 @@ the same layout. On route run 33 it took 52 s at 4 threads.
      - Constraints of each mode, read from ``constraints/`` on the routed
        level and written out whole, with every port budget referred to a
        register near the mean clock arrival.
+   * - ``virus/abe_tb.sv``, ``virus/case/``
+     - The power virus: the testbench, run with ``+test=virus``, and the
+       case that it reads (four steps, two engines).
+   * - ``virus/abe_top_activity.tsv``, ``virus/abe_tile_activity.tsv``
+     - The virus's activity on each level's final netlist, per pin, in
+       transitions a second and the fraction of time high. Their headers
+       give the window (from the run block header of step 1 to that of step
+       3) and the power at TT in that window.
 
 What the views leave out
 ------------------------
