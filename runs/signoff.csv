@@ -2,7 +2,7 @@ name,figure,value
 abe_tile,bench_block_cycles,10240
 abe_tile,bench_block_move_in,1537
 abe_tile,bench_block_move_out,1537
-abe_tile,bench_run_end_ns,32111
+abe_tile,bench_run_end_ns,56196
 abe_tile,bench_run_start_ns,7651
 abe_tile,bench_steady_end_ns,44170
 abe_tile,bench_steady_start_ns,20085
@@ -21,7 +21,7 @@ abe_tile,wire_length_um,149612
 abe_top,bench_block_cycles,10240
 abe_top,bench_block_move_in,1537
 abe_top,bench_block_move_out,1537
-abe_top,bench_run_end_ns,32111
+abe_top,bench_run_end_ns,56196
 abe_top,bench_run_start_ns,7651
 abe_top,bench_steady_end_ns,44170
 abe_top,bench_steady_start_ns,20085
