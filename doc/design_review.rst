@@ -308,14 +308,11 @@ buffer, and the supply fed at the bumps (run ``top-ir``).
        second engine every bump meets a pad of the other rail and its 53
        VDD pin shapes lie under VSS bumps.
      - minor
-     - None made yet. Either every pad takes the strap pieces of both rails
-       as pins, so that the chip's checkerboard may fall either way, with a
-       drop run of the other phase, or the integration note requires an
-       engine's first bump to be a chip bump whose row and column add up
-       to an even number, so that engines step by 600 um, or by 550 um with
-       every second engine moved one bump row north or south.
-     - Open: no check or run places two engines, and the integration note
-       states no such rule.
+     - The integration notes (Power) require each engine to be placed so
+       that the chip's ``VDD`` bumps fall on its ``VDD`` pads, and
+       neighbours to step by 600 um, or by 550 um with every second engine
+       moved one bump row north or south.
+     - Open: the rule is written, but no check or run places two engines.
 
 The memory clocks without the offset, the builder's clock tree and its
 first net on M7 over ``u_tile[4]``, the kv beats and their fetch order, the
