@@ -1,5 +1,6 @@
 """Each of the project's own checks on a good and a bad input."""
 
+import json
 import os
 import subprocess
 import sys
@@ -319,3 +320,38 @@ def test_mbist_stuck_bit(tmp_path):
 def test_mbist_missing_netlist(tmp_path):
     status, output = run("check_top_sim.py", "--check", "mbist", "--netlist", tmp_path / "none.v", "--out", tmp_path)
     assert status == 1 and "missing" in verdict(output, "mbist"), output
+
+
+# VIRUS HAND-OFF
+def virus_run(folder, run="test=virus", line='set "::so::activity(u_tile\\[0\\].u_tile.kv_load_valid)" {2.5e+07 0.1}'):
+    (folder / "activity").mkdir(parents=True)
+    power = {"status": "pass",
+             "items": [{"name": "annotated", "status": "pass", "text": "100 %"},
+                       {"name": "total", "status": "pass", "text": "163.9 mW on the run %s, mode func, corner TT" % run}],
+             "notes": ["activity is counted from 20070 to 44155 ns of the run's 62268.6"]}
+    (folder / "report.json").write_text(json.dumps({"checks": {"power": power}}))
+    (folder / "activity" / "activity.tcl").write_text(
+        'set "::so::activity(core_clk)" {1.70069e+09 0.5}\n' + line + "\nforeach {objects setter} {} {\n}\n")
+    return ["--run", folder, "--level", "abe_top", "--out", folder / "activity.tsv"]
+
+
+def test_virus_handoff_good(tmp_path):
+    status, output = run("virus_handoff.py", *virus_run(tmp_path))
+    assert status == 0 and "abe_top, 2 pins, 20070 to 44155 ns, 163.9 mW" in output, output
+    table = (tmp_path / "activity.tsv").read_text().splitlines()
+    assert table[3] == "core_clk\t1.70069e+09\t0.5" and table[4].startswith("u_tile[0].u_tile.kv_load_valid\t"), table
+
+
+def test_virus_handoff_workload_run(tmp_path):
+    status, output = run("virus_handoff.py", *virus_run(tmp_path, run="test=workload"))
+    assert status == 1 and "not the virus" in output, output
+
+
+def test_virus_handoff_unparsed(tmp_path):
+    status, output = run("virus_handoff.py", *virus_run(tmp_path, line='set "::so::activity(x)" {fast}'))
+    assert status == 1 and "unread line" in output, output
+
+
+def test_virus_handoff_missing(tmp_path):
+    status, output = run("virus_handoff.py", "--run", tmp_path / "none", "--level", "abe_top", "--out", tmp_path / "x.tsv")
+    assert status != 0, output
