@@ -125,6 +125,57 @@ in both runs, and move the ratio to about 1.076 and 0.999. It is a power and
 drop fix, not a fix of the ratio, and was tried in simulation only (all
 seven bench runs and the unit runs pass on it). The RTL is unchanged.
 
+Links at full rate
+------------------
+
+The specification's virus runs both link streams at full rate. The engine
+cannot do that in a run: it sends one run block a step, and a packet that
+is not a run block is dropped with the error bit until the last run block
+has arrived (interface note, Run), so nothing is forwarded while it
+computes. A probe with a one-packet read response of hop count 1 in step 1
+confirmed it on the RTL: nothing came out, and the run ended with status
+``00000402`` (error set) against ``00000400``.
+
+As a measurement only, we filled ``link_in`` from the start packet to the
+last upstream block with hop-1 read responses of random words, one queued
+whenever the link was empty (1,014 packets). The engine dropped them all,
+its own blocks and end-of-run status came at the same core cycles, and the
+upstream blocks started 12 to 33 fabric cycles late. The run ends with the
+error bit, so it is not a candidate virus. Power run on the top of route
+run 35, tiles at the tile's virus run, ``--only power,ir``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Over the steady window
+     - Workload
+     - Virus, 3
+     - Filled link_in
+   * - ``link_in_valid`` / ``link_out_valid`` high
+     - 0.128 / 0.128
+     - 0.128 / 0.128
+     - 1.000 / 0.128
+   * - Top, own logic and memories (mW)
+     - 33.13
+     - 33.10
+     - 35.39
+   * - Ratio at the top
+     - 
+     - 0.999
+     - 1.068
+   * - Top drop ``VDD`` / ``VSS`` at 1.0 x virus
+     - 1.342% / 1.187%
+     - 1.434% / 1.268%
+     - 1.434% / 1.271%
+
+The 2.29 mW more are all on the receive side: its FIFO logic (0.71 against
+0.09 mW), its decode (0.91 against 0.13 mW), the block buffer's write path
+(0.70 against 0.26 mW) and shared logic. The same gain on the transmit side
+would bring the top to about 1.13, an estimate from the table. With the
+link FIFO entries clock-gated as above, the filled run's ratio at the top
+would be about 1.08 to 1.09, also an estimate.
+
 The ratio stays in the pending list with the third stimulus's figures.
 
 Not run: synthesis, layout and sign-off of the gated RTL.
