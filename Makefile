@@ -167,6 +167,17 @@ define own_check
 	{ $(2); echo $$? > $(CHECKS)/$(1)/status; } 2>&1 | tee $(CHECKS)/$(1)/check.log
 endef
 
+# DROP MAPS IN THE DOCUMENTS
+# doc/ir holds the maps and table of the last own drop check, copied by hand
+# with this target once that check has passed.
+.PHONY: ir-maps
+
+ir-maps:
+	grep -q "^ir_levels PASS" $(CHECKS)/ir_levels/check.log
+	cp $(CHECKS)/ir_levels/VDD.map.png doc/ir/VDD.png
+	cp $(CHECKS)/ir_levels/VSS.map.png doc/ir/VSS.png
+	cp $(CHECKS)/ir_levels/tiles.csv doc/ir/tiles.csv
+
 own-check-vt_mix:
 	$(call own_check,vt_mix,python3 scripts/check_vt_mix.py --tile $(SIGNOFF_TILE)/layout/final.v \
 	  --top $(SIGNOFF_TOP)/layout/final.v)
