@@ -109,10 +109,13 @@ Plan review
      - serious
      - Attention-shaped workload data, memory clocks gated by their access,
        the ratio computed alike for both runs.
-     - Open: the own power ratio check (``check_power_ratio.py``) on the
-       virus and workload runs of route run 33 fails, 0.951 at the top
-       (31.54 mW against 33.17 mW, own logic and memories) and 1.046 at
-       the tile (8.75 mW against 8.37 mW), against 1.2.
+     - Open: the own power ratio check (``check_power_ratio.py``) in
+       sign-off run 8 fails, 0.999 at the top (33.10 mW against 33.13 mW,
+       own logic and memories) and 1.071 at the tile (8.96 mW against
+       8.37 mW), against 1.2, after three stimuli. The engine forwards
+       nothing in a run, so the links cannot both run at full rate; with
+       ``link_in`` filled by dropped packets the top reads 1.068 (record
+       ``virus-power``).
    * - 12
      - A 256x256 macro spans both macro rows, and only about 101 um remained
        for the three block macros.

@@ -122,4 +122,4 @@ Records
   both levels added at each tile placement.
 * ``virus-power``: the power virus against the workload unit by unit, three
   stimuli, and why the ratio stays under 1.2.
-* ``release``: the release runs and what stopped the first one.
+* ``release``: the release runs of release 1.0, and what stopped the first ones.

@@ -4,6 +4,46 @@ Release runs
 Release 1.0 takes a whole ``make signoff`` of the commit that it names,
 then ``signoff run --release`` on each level, with nothing open.
 
+Release 1.0
+-----------
+
+We cloned the repository at 560bd3a ("Hand-off: the virus bench, its case
+and its activity on each level's final netlist") into a fresh folder with
+an empty ``build/`` and ran ``make signoff SIGNOFF_THREADS=8`` (sign-off
+run 8, record ``top-signoff``). It built both levels from their sources,
+signed off the tile (SIGNOFF PASS, 27 checks) and the top (SIGNOFF PASS,
+29 checks) with ``--record``, and ran the own checks: 8 passed and the
+virus ratio failed, as listed in ``signoff/pending``, so the target ended
+with a failure status after 118 minutes. Every recorded figure equalled
+run 7's except ``bench_run_end_ns``, now that of the four-step virus case
+(56,196 ns at both levels). The folder's ``runs/signoff.csv`` was committed
+as 91b9be5, "Sign-off run 8 from a clean checkout", and the release runs
+ran on that commit in the same folder:
+
+::
+
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release   (16 minutes)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release    (55 minutes)
+    PASS  slack        54 of 54 items passed, 672 s
+    PASS  drc          3 of 3 items passed, 3287 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS abe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports hold ``"release": true`` and no check left out. The top's
+release run shared the machine with the own checks for its first 25
+minutes. ``make handoff`` in the same folder then wrote all 38 files (the
+21 views of both levels, the virus bench, its case and its activity on
+both final netlists) in 41 s.
+
+Release 1.0 is therefore the commit 91b9be5. The own virus ratio check
+still fails (0.999 at the top, 1.071 at the tile, against 1.2) and stands in
+``signoff/pending``. The release bars of the sign-off command do not read
+the project's own rows.
+
 First release runs
 ------------------
 

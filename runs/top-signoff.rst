@@ -230,3 +230,26 @@ weaknesses of the bench.
 
 The virus case changed after this checkout (record ``virus-power``), so this
 run's bench ran the earlier virus case.
+
+Sign-off run 8, the run of release 1.0
+--------------------------------------
+
+A fresh clone at 560bd3a with an empty ``build/`` ran ``make signoff
+SIGNOFF_THREADS=8``, which built both levels and ran both whole sign-off
+runs with ``--record`` and then the own checks (record ``release``). The
+tile's run took 16 minutes and the top's 47:
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  slack        54 of 54 items passed, 839 s
+    PASS  ir           2 of 2 items passed, 1503 s
+    PASS  mutants      2 of 2 items passed, 2253 s
+    PASS  drc          3 of 3 items passed, 2822 s
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every figure equals run 7's table above, since the layouts are the same
+(setup +57.6 / +43.4 ps at SS, hold +6.2 / +11.0 ps at FF, drop 0.209% /
+1.342% on ``VDD``, mutants 90% / 95% and 90% / 75%). The bench now runs the
+four-step virus case, so ``bench_run_end_ns`` went from 32,111 to 56,196 ns
+at both levels. The mutants' survivors are those listed for run 7.

@@ -13,45 +13,46 @@ central band.
 The picture is the routed top of route run 35 (`runs/top-route.rst`, tiles
 as abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-Both levels are signed off: one `make signoff` from a clean checkout gave
-SIGNOFF PASS at `abe_tile` (27 checks) and at `abe_top` (29 checks), sign-off
-run 7 in `runs/top-signoff.rst`, at the commit "Pending list: the top's slew
-row goes". Its figures are in `runs/signoff.csv`. One own check misses its
-target, the power virus's ratio to the workload, and stands in
-`signoff/pending` with its figure and three recorded attempts
+Release 1.0 is the commit 91b9be5, "Sign-off run 8 from a clean checkout".
+Both levels are signed off: `make signoff` in a clean checkout of the commit
+before it gave SIGNOFF PASS at `abe_tile` (27 checks) and at `abe_top` (29
+checks), sign-off run 8 in `runs/top-signoff.rst`, and 91b9be5 commits the
+figures that it recorded in `runs/signoff.csv`. On that commit
+`signoff run --release` passed at both levels (`runs/release.rst`). One own
+check misses its target, the power virus's ratio to the workload, and stands
+in `signoff/pending` with its figure and the recorded attempts
 (`runs/virus-power.rst`).
 
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 7" is sign-off run 7
-on route run 35, from a clean checkout.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 8" is sign-off run 8
+on route run 35, from a clean checkout, the run of release 1.0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +57.6 ps at SS, hold +6.2 ps at FF, extracted; SIGNOFF PASS | run 7, tile |
-| Core clock 850 MHz at SS, top | setup +43.4 ps at SS, hold +11.0 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 7, top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF; worst setup +43.4 ps on `link_in_data[25]` | run 7, top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.1 ps, 49.4 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 7 |
-| SLVT at most 28% of cells | tile 5.29%, top 5.09%, 5.22% of all 284,644 routed cells | own SLVT check, run 7 |
-| Utilization: tiles 58%, top 52% | tile 61.0% routed, top 51.1% routed | own utilization check, run 7 |
+| Core clock 850 MHz at SS, tile | setup +57.6 ps at SS, hold +6.2 ps at FF, extracted; SIGNOFF PASS | run 8, tile |
+| Core clock 850 MHz at SS, top | setup +43.4 ps at SS, hold +11.0 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 8, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF; worst setup +43.4 ps on `link_in_data[25]` | run 8, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.1 ps, 49.4 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 8 |
+| SLVT at most 28% of cells | tile 5.29%, top 5.09%, 5.22% of all 284,644 routed cells | own SLVT check, run 8 |
+| Utilization: tiles 58%, top 52% | tile 61.0% routed, top 51.1% routed | own utilization check, run 8 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 7 |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 2.079% on `VDD` (at `u_tile[7]`) and 1.825% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs |
-| Virus power at least 1.2 x workload | tile 1.071 (8.96 against 8.37 mW), top's own logic and memories 0.999 (33.10 against 33.13 mW); misses, pending | `virus-power` |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 7 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 7, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 7, bench |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 8 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 2.079% on `VDD` (at `u_tile[7]`) and 1.825% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 8 |
+| Virus power at least 1.2 x workload | tile 1.071 (8.96 against 8.37 mW), top's own logic and memories 0.999 (33.10 against 33.13 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate | `virus-power` |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 8 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 8, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 8, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 7, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 7 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 50,539 at synthesis; planned sizes corrected in `doc/plan.rst` | run 7 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 8, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 8 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 50,539 at synthesis; planned sizes corrected in `doc/plan.rst` | run 8 |
 
 ## Own checks
 
-`make own-checks` on sign-off run 7's outputs, in the same checkout moved on
-to the commit "Sign-off run 7 from a clean checkout", which holds the new
-virus case (`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
+`make own-checks` in sign-off run 8, the release's `make signoff`
+(`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
@@ -74,22 +75,34 @@ from the routed databases and the sign-off outputs, and rebuilds nothing
 | View | Files |
 |---|---|
 | GDS of both levels (the top's holds the tile's; the fakerams stay empty cells) | `abe_tile.gds`, `abe_top.gds` |
-| LEF abstracts, the top's with its supply pins at the bump pads | `abe_tile.lef`, `abe_top.lef` |
+| LEF abstracts; the top's with its supply pins at the bump pads, M1 to M7 blocked and the M8 and M9 straps | `abe_tile.lef`, `abe_top.lef` |
 | Liberty at SS, TT and FF, one corner a session, with the clock insertion | `abe_tile_{slow,typical,fast}.lib`, `abe_top_{slow,typical,fast}.lib` |
 | Netlists with scan | `abe_tile.v`, `abe_top.v` |
 | SPEF at the slow and fast extraction corners | `abe_tile_{slow,fast}.spef`, `abe_top_{slow,fast}.spef` |
 | SDC by mode | `abe_tile_{func,shift}.sdc`, `abe_top_{func,shift,mbist}.sdc` |
+| Power virus: the bench and the case that its virus run reads | `virus/abe_tb.sv`, `virus/case/` |
+| Virus activity on each level's final netlist, with the window it covers | `virus/abe_tile_activity.tsv`, `virus/abe_top_activity.tsv` |
 
-The target built all 21 files in 55 s from sign-off run 7's checkout. The
-per-rail drop maps of both levels added at 1.25 times virus power, and the
-table of the worst drop at each tile placement, are in `doc/ir/`, written by
-the own drop check (`scripts/check_ir_levels.py`).
+The virus activity comes from the virus power runs of `make own-checks`, so
+`make handoff` follows `make signoff`. The per-rail drop maps of both levels
+added at 1.25 times virus power, and the table of the worst drop at each
+tile placement, are in `doc/ir/`, written by the own drop check
+(`scripts/check_ir_levels.py`) and copied by `make ir-maps`.
 
-Release 1.0 has not been built: it needs `signoff run --release` on each
-level after the `make signoff` of the commit that it names, and the power
-virus's ratio is still open. The first release runs of both levels failed
-only on the recorded virus end time, which the new virus case moved
-(`runs/release.rst`).
+## Release 1.0
+
+Release 1.0 is the commit 91b9be5. It was built and judged as follows,
+in a fresh clone with an empty `build/` (`runs/release.rst`):
+
+    make signoff SIGNOFF_THREADS=8     # both levels to GDS, sign-off with --record, own checks
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release
+    make handoff                       # the views above, into build/handoff
+
+`make signoff` took 118 minutes and ends with a failure status, since the
+own power ratio check fails (pending). The release runs gave SIGNOFF PASS at
+`abe_tile` (28 checks) and at `abe_top` (30 checks), the record check
+included. `make handoff` then wrote all 38 files in 41 s.
 
 ## RTL freeze
 
