@@ -34,8 +34,8 @@ ran on that commit in the same folder:
     SIGNOFF PASS abe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
 
 Both reports hold ``"release": true`` and no check left out. The top's
-release run shared the machine with the own checks for its first 25
-minutes. ``make handoff`` in the same folder then wrote all 38 files (the
+release run shared the machine with the own checks for its first 23
+minutes, and later for 16 minutes with a run of ``.ci/run``. ``make handoff`` in the same folder then wrote all 38 files (the
 21 views of both levels, the virus bench, its case and its activity on
 both final netlists) in 41 s.
 
