@@ -159,7 +159,7 @@ Plan review
      - Defined in the plan and measured by the project's script.
      - Own utilization check on the sign-off layout of route run 33: 51.1%
        (12,359 um2 of cells and 33,638 um2 of macros over 89,983 um2 of die
-       less tiles) against 52% within 4 points.
+       less tiles) against 52%, judged within one point.
    * - 17
      - Channels and margins are rows under 14 um beside macros, which get no
        taps.

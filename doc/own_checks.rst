@@ -36,11 +36,12 @@ Checks
    * - ``utilization``
      - ``check_utilization.py``
      - A placed or routed DEF with the kit's and the tile's LEF sizes. The
-       figure is computed with the floorplan check's own parser and judged by
-       its rule, within 4 points of the target.
+       figure is computed with the floorplan check's own parser and judged
+       within one point of the target. The floorplan check's band of 4
+       points applies only at placement.
      - Tile 58% (standard cells over the rows), top 52% (own cells and the
        20 macros over the die less the tile footprints)
-     - A tile DEF at 80%, and a top DEF at 15.6%
+     - A tile DEF at 80% and one at 60%, and a top DEF at 15.6%
    * - ``clock_tree``
      - ``check_flat_timing.py``
      - The late rise arrival of ``core_clk`` at every register clock pin of

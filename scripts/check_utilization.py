@@ -6,10 +6,14 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import (CELL_LEFS, MACRO_LEFS, PHYSICAL, PLATFORM, UTILIZATION, UTILIZATION_TOLERANCE,  # noqa: E402
-                             Def, read_lef_sizes)
+from check_floorplan import CELL_LEFS, MACRO_LEFS, PHYSICAL, PLATFORM, UTILIZATION, Def, read_lef_sizes  # noqa: E402
 
 ROW_HEIGHT = 0.27
+
+# The routed level is held to its target within one point, as the die is
+# held to its outline goal within 1%. The floorplan check's wider band at
+# placement leaves room for the cells that the clock tree and repair add.
+TOLERANCE = 0.01
 
 
 def utilization(level, layout, sizes):
@@ -55,11 +59,10 @@ def main():
     except (AttributeError, ValueError, ZeroDivisionError) as error:
         print("utilization FAIL: %s unreadable (%s)" % (args.def_file, error))
         return 1
-    # The specification's figure is judged as the floorplan check judges it, within its tolerance.
     target = UTILIZATION[args.level]
-    verdict = "PASS" if abs(share - target) <= UTILIZATION_TOLERANCE else "FAIL"
-    print("utilization %s: %s %.1f%% (%s), limit %.0f%% within %.0f points" % (
-        verdict, args.level, 100 * share, figure, 100 * target, 100 * UTILIZATION_TOLERANCE))
+    verdict = "PASS" if abs(share - target) <= TOLERANCE + 1e-9 else "FAIL"
+    print("utilization %s: %s %.1f%% (%s), target %.0f%% within %.0f point" % (
+        verdict, args.level, 100 * share, figure, 100 * target, 100 * TOLERANCE))
     return 0 if verdict == "PASS" else 1
 
 

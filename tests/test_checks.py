@@ -64,6 +64,13 @@ def test_utilization_bad(tmp_path):
     assert status == 1 and "utilization FAIL: abe_tile 80.0%" in verdict(output, "utilization"), output
 
 
+def test_utilization_outside_one_point(tmp_path):
+    # 60 flops over the same rows is 60.0%, two points over the tile's 58%.
+    tile_def(tmp_path / "tile.def", 60)
+    status, output = run("check_utilization.py", "--level", "abe_tile", "--def", tmp_path / "tile.def")
+    assert status == 1 and "utilization FAIL: abe_tile 60.0%" in verdict(output, "utilization"), output
+
+
 def test_utilization_top(tmp_path):
     (tmp_path / "abe_tile.lef").write_text("MACRO abe_tile\n  SIZE 100 BY 100 ;\nEND abe_tile\n")
     (tmp_path / "top.def").write_text(

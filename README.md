@@ -13,15 +13,20 @@ central band.
 The picture is the routed top of route run 35 (`runs/top-route.rst`, tiles
 as abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
+The design is not signed off. Both levels have SIGNOFF PASS, but two own
+checks miss the specification's targets: the power virus draws 0.999 times
+the workload's power at the top and 1.071 times in the tile, against 1.2
+(`runs/virus-power.rst`), and the routed tile's utilization is 61.0%
+against 58% within one point. Both stand in `signoff/pending` with their
+figures.
+
 Release 1.0 is the commit 91b9be5, "Sign-off run 8 from a clean checkout".
-Both levels are signed off: `make signoff` in a clean checkout of the commit
-before it gave SIGNOFF PASS at `abe_tile` (27 checks) and at `abe_top` (29
-checks), sign-off run 8 in `runs/top-signoff.rst`, and 91b9be5 commits the
-figures that it recorded in `runs/signoff.csv`. On that commit
-`signoff run --release` passed at both levels (`runs/release.rst`). One own
-check misses its target, the power virus's ratio to the workload, and stands
-in `signoff/pending` with its figure and the recorded attempts
-(`runs/virus-power.rst`).
+`make signoff` in a clean checkout of the commit before it gave SIGNOFF PASS
+at `abe_tile` (27 checks) and at `abe_top` (29 checks), sign-off run 8 in
+`runs/top-signoff.rst`, and 91b9be5 commits the figures that it recorded in
+`runs/signoff.csv`. On that commit `signoff run --release` passed at both
+levels (`runs/release.rst`). Its own utilization check then allowed four
+points either side of the target, and passed the tile at 61.0%.
 
 ## Targets and results
 
@@ -36,7 +41,7 @@ on route run 35, from a clean checkout, the run of release 1.0.
 | Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF; worst setup +43.4 ps on `link_in_data[25]` | run 8, top |
 | Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.1 ps, 49.4 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 8 |
 | SLVT at most 28% of cells | tile 5.29%, top 5.09%, 5.22% of all 284,644 routed cells | own SLVT check, run 8 |
-| Utilization: tiles 58%, top 52% | tile 61.0% routed, top 51.1% routed | own utilization check, run 8 |
+| Utilization: tiles 58%, top 52%, within one point | tile 61.0% routed, misses, pending; top 51.1% routed | own utilization check on run 8's layouts |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
 | Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 8 |
 | Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 2.079% on `VDD` (at `u_tile[7]`) and 1.825% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 8 |
@@ -52,14 +57,16 @@ on route run 35, from a clean checkout, the run of release 1.0.
 ## Own checks
 
 `make own-checks` in sign-off run 8, the release's `make signoff`
-(`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
+(`doc/own_checks.rst` describes each check): 8 passed, 1 failed. The
+utilization check now holds each level within one point of its target,
+and on run 8's layouts it fails the tile.
 
 | Check | Verdict |
 |---|---|
 | Flat timing, 3 modes at SS and FF | pass, worst +6.2 ps (hold, func and mbist, FF); setup +43.4 ps (func SS), +215.4 ps (shift SS) |
 | Clock tree across top and tiles | pass, 514.1 ps insertion, 49.4 ps skew |
 | SLVT share | pass, 5.29% tile, 5.09% top |
-| Utilization | pass, tile 61.0%, top 51.1% |
+| Utilization | pass in run 8 within four points; within one point the tile fails at 61.0% (pending) and the top passes at 51.1% |
 | Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
