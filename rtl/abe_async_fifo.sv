@@ -6,6 +6,7 @@ module abe_async_fifo #(
   // WRITE SIDE
   input  logic             wclk,
   input  logic             wrst_n,
+  input  logic             scan_en,
   input  logic             push,           // only while wready
   input  logic [WIDTH-1:0] wdata,
   output logic             wready,
@@ -31,7 +32,7 @@ module abe_async_fifo #(
   localparam int DEPTH = 1 << DEPTH_LOG2;
   localparam int PTR = DEPTH_LOG2 + 1;
 
-  logic [WIDTH-1:0] storage [DEPTH];
+  logic [WIDTH-1:0] entries [DEPTH];
 
   logic           wreq;
   logic           wack;
@@ -101,10 +102,24 @@ module abe_async_fifo #(
     end
   end
 
-  always_ff @(posedge wclk) begin
-    if (push) begin
-      storage[wbin[DEPTH_LOG2-1:0]] <= wdata;
+  // Each entry has its own clock gate, since an entry is written at most
+  // once in DEPTH pushes and its flops would otherwise take every edge.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    logic             entry_clk;
+    logic [WIDTH-1:0] storage;
+
+    abe_clock_gate u_gate (
+      .clk         (wclk),
+      .enable      (push && (wbin[DEPTH_LOG2-1:0] == DEPTH_LOG2'(i))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      storage <= wdata;
     end
+
+    assign entries[i] = storage;
   end
 
   // The copy of the other pointer is held at zero while this side is closed.
@@ -150,7 +165,7 @@ module abe_async_fifo #(
   end
 
   assign rsecond = ropen && (wbin_at_r - rbin) > PTR'(1);
-  assign rdata = storage[rbin[DEPTH_LOG2-1:0]];
+  assign rdata = entries[rbin[DEPTH_LOG2-1:0]];
 
   // CHECKS
   push_only_when_ready: assert property (@(posedge wclk) push |-> wready);

@@ -106,6 +106,14 @@ module abe_block_buffer
   logic [7:0] link_addr;
   logic [255:0] link_rdata;
   logic [255:0] kv_word;
+  logic         xchg_start;
+
+  logic kv_clk;
+  logic pend_clk;
+  logic send_position_clk;
+  logic send_taken_clk;
+  logic received_clk;
+  logic send_data_clk;
 
   // ARBITRATION
   // Compute is served in its cycle. The link side takes at most one other memory a cycle
@@ -204,12 +212,19 @@ module abe_block_buffer
   end
 
   // KV BUS REGISTER
-  // The register drives the tile ports with no gate after it. It takes a
+  // The register drives the tile ports with no logic gate after it. It takes a
   // beat of a compute read or, in idle, a Q/dO row beat from the sequencer.
-  always_ff @(posedge clk) begin
+  abe_clock_gate u_kv_gate (
+    .clk         (clk),
+    .enable      (row_beat_valid || kv_read),
+    .test_enable (scan_en),
+    .gated_clk   (kv_clk)
+  );
+
+  always_ff @(posedge kv_clk) begin
     if (row_beat_valid) begin
       kv_rdata <= row_beat_data;
-    end else if (kv_read) begin
+    end else begin
       kv_rdata <= kv_word[64 * kv_beat +: 64];
     end
   end
@@ -250,25 +265,28 @@ module abe_block_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (blk_wr_valid && blk_wr_ready) begin
-      pend_run <= blk_wr_run;
-      pend_buf <= blk_wr_buf;
-      pend_word <= blk_wr_word;
-      pend_mem <= word_memory(blk_wr_word[8:3]);
-      pend_addr <= word_address(blk_wr_word);
-      pend_data <= blk_wr_data;
-    end
+  abe_clock_gate u_pend_gate (
+    .clk         (clk),
+    .enable      (blk_wr_valid && blk_wr_ready),
+    .test_enable (scan_en),
+    .gated_clk   (pend_clk)
+  );
+
+  always_ff @(posedge pend_clk) begin
+    pend_run <= blk_wr_run;
+    pend_buf <= blk_wr_buf;
+    pend_word <= blk_wr_word;
+    pend_mem <= word_memory(blk_wr_word[8:3]);
+    pend_addr <= word_address(blk_wr_word);
+    pend_data <= blk_wr_data;
   end
 
   // EXCHANGE
+  assign xchg_start = send_start && !xchg_busy;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       xchg_busy <= 1'b0;
-      xchg_buf <= 1'b0;
-      send_issued <= '0;
-      send_taken <= '0;
-      received <= '0;
       send_inflight <= 1'b0;
       send_first_inflight <= 1'b0;
       snd_valid <= 1'b0;
@@ -279,20 +297,48 @@ module abe_block_buffer
       send_inflight <= 1'b0;
       snd_valid <= 1'b0;
     end else begin
-      if (send_start && !xchg_busy) begin
+      if (xchg_start) begin
         xchg_busy <= 1'b1;
-        xchg_buf <= send_buf;
-        send_issued <= '0;
-        send_mem <= '0;
-        send_addr <= '0;
-        send_taken <= '0;
-        received <= '0;
       end else if (xchg_busy && send_taken == 9'(BLOCK_WORDS) && received == 9'(BLOCK_WORDS)) begin
         xchg_busy <= 1'b0;
       end
 
-      // The send position steps through the eight words of a memory, then the next memory,
-      // then the next key, so no division by three sits in front of the memory address.
+      send_inflight <= send_go;
+      send_first_inflight <= send_go && send_issued == '0;
+
+      if (send_inflight) begin
+        snd_valid <= 1'b1;
+        snd_first <= send_first_inflight;
+      end else if (snd_ready) begin
+        snd_valid <= 1'b0;
+      end
+
+      if (write_ok && send_ok) begin
+        prefer_write <= !prefer_write;
+      end
+    end
+  end
+
+  // SEND POSITION
+  abe_clock_gate u_send_position_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!xchg_abort && (xchg_start || send_go))),
+    .test_enable (scan_en),
+    .gated_clk   (send_position_clk)
+  );
+
+  // The send position steps through the eight words of a memory, then the next memory,
+  // then the next key, so no division by three sits in front of the memory address.
+  always_ff @(posedge send_position_clk) begin
+    if (!rst_n) begin
+      send_issued <= '0;
+    end else if (!xchg_abort) begin
+      if (xchg_start) begin
+        send_issued <= '0;
+        send_mem <= '0;
+        send_addr <= '0;
+      end
+
       if (send_go) begin
         send_issued <= send_issued + 9'd1;
         send_addr[2:0] <= send_addr[2:0] + 3'd1;
@@ -303,33 +349,66 @@ module abe_block_buffer
           end
         end
       end
-      send_inflight <= send_go;
-      send_first_inflight <= send_go && send_issued == '0;
+    end
+  end
 
-      if (send_inflight) begin
-        snd_valid <= 1'b1;
-        snd_first <= send_first_inflight;
-      end else if (snd_ready) begin
-        snd_valid <= 1'b0;
+  // WORDS TAKEN
+  abe_clock_gate u_send_taken_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!xchg_abort && (xchg_start || (snd_valid && snd_ready)))),
+    .test_enable (scan_en),
+    .gated_clk   (send_taken_clk)
+  );
+
+  always_ff @(posedge send_taken_clk) begin
+    if (!rst_n) begin
+      send_taken <= '0;
+    end else if (!xchg_abort) begin
+      if (xchg_start) begin
+        send_taken <= '0;
       end
+
       if (snd_valid && snd_ready) begin
         send_taken <= send_taken + 9'd1;
+      end
+    end
+  end
+
+  // WORDS RECEIVED
+  // xchg_buf shares this gate, since it loads only when an exchange starts, which also clears the count.
+  abe_clock_gate u_received_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (!xchg_abort && (xchg_start || (write_go && pend_run)))),
+    .test_enable (scan_en),
+    .gated_clk   (received_clk)
+  );
+
+  always_ff @(posedge received_clk) begin
+    if (!rst_n) begin
+      xchg_buf <= 1'b0;
+      received <= '0;
+    end else if (!xchg_abort) begin
+      if (xchg_start) begin
+        xchg_buf <= send_buf;
+        received <= '0;
       end
 
       if (write_go && pend_run) begin
         received <= received + 9'd1;
       end
-
-      if (write_ok && send_ok) begin
-        prefer_write <= !prefer_write;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (send_inflight || rdb_inflight) begin
-      snd_data <= link_rdata;
-    end
+  // SEND REGISTER
+  abe_clock_gate u_send_data_gate (
+    .clk         (clk),
+    .enable      (send_inflight || rdb_inflight),
+    .test_enable (scan_en),
+    .gated_clk   (send_data_clk)
+  );
+
+  always_ff @(posedge send_data_clk) begin
+    snd_data <= link_rdata;
   end
 
   // WORDS READABLE

@@ -4,6 +4,7 @@ module abe_cfg
 (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        wr_valid,
   input  logic [7:0]  wr_addr,
   input  logic [31:0] wr_data,
@@ -26,6 +27,14 @@ module abe_cfg
   logic       discarded;
   logic       bad_address;
   logic [4:0] clear_bits;
+  logic       write_steps;
+  logic       write_scale_log2e;
+  logic       write_scale;
+  logic       write_status_hops;
+  logic       steps_clk;
+  logic       scale_log2e_clk;
+  logic       scale_clk;
+  logic       status_hops_clk;
 
   // REGISTER WRITES
   always_comb begin
@@ -40,20 +49,71 @@ module abe_cfg
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign write_steps = wr_valid && (wr_addr == REG_STEPS);
+  assign write_scale_log2e = wr_valid && (wr_addr == REG_SCALE_LOG2E);
+  assign write_scale = wr_valid && (wr_addr == REG_SCALE);
+  assign write_status_hops = wr_valid && (wr_addr == REG_STATUS_HOPS);
+
+  // STEPS
+  abe_clock_gate u_steps_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_steps),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  always_ff @(posedge steps_clk) begin
     if (!rst_n) begin
       cfg_steps <= 8'd1;
+    end else begin
+      cfg_steps <= wr_data[7:0];
+    end
+  end
+
+  // SCALES
+  abe_clock_gate u_scale_log2e_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_scale_log2e),
+    .test_enable (scan_en),
+    .gated_clk   (scale_log2e_clk)
+  );
+
+  always_ff @(posedge scale_log2e_clk) begin
+    if (!rst_n) begin
       cfg_scale_log2e <= RESET_SCALE_LOG2E;
+    end else begin
+      cfg_scale_log2e <= wr_data;
+    end
+  end
+
+  abe_clock_gate u_scale_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_scale),
+    .test_enable (scan_en),
+    .gated_clk   (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (!rst_n) begin
       cfg_scale <= RESET_SCALE;
+    end else begin
+      cfg_scale <= wr_data;
+    end
+  end
+
+  // STATUS HOP COUNT
+  abe_clock_gate u_status_hops_gate (
+    .clk         (clk),
+    .enable      (!rst_n || write_status_hops),
+    .test_enable (scan_en),
+    .gated_clk   (status_hops_clk)
+  );
+
+  always_ff @(posedge status_hops_clk) begin
+    if (!rst_n) begin
       cfg_status_hops <= 8'd0;
-    end else if (wr_valid) begin
-      case (wr_addr)
-        REG_STEPS: cfg_steps <= wr_data[7:0];
-        REG_SCALE_LOG2E: cfg_scale_log2e <= wr_data;
-        REG_SCALE: cfg_scale <= wr_data;
-        REG_STATUS_HOPS: cfg_status_hops <= wr_data[7:0];
-        default: ;
-      endcase
+    end else begin
+      cfg_status_hops <= wr_data[7:0];
     end
   end
 

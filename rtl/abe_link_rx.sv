@@ -5,6 +5,7 @@ module abe_link_rx
   // FABRIC SIDE
   input  logic         fab_clk,
   input  logic         fab_rst_n,
+  input  logic         scan_en,
   input  logic         link_in_valid,
   output logic         link_in_ready,
   input  logic [63:0]  link_in_data,
@@ -107,29 +108,49 @@ module abe_link_rx
     end
   end
 
+  // PACKET FRAMING
+  logic framing_clk;
+
+  abe_clock_gate u_framing_gate (
+    .clk         (fab_clk),
+    .enable      (!fab_rst_n || fab_accept),
+    .test_enable (scan_en),
+    .gated_clk   (framing_clk)
+  );
+
   // The framing survives a core reset: after the flush the rest of the packet is still
   // counted here, so the core side can find the next header.
-  always_ff @(posedge fab_clk) begin
+  always_ff @(posedge framing_clk) begin
     if (!fab_rst_n) begin
       words_left <= '0;
       slot <= '0;
-    end else if (fab_accept) begin
-      if (words_left == '0) begin
-        words_left <= in_data[51:40];
-        slot <= '0;
-      end else begin
-        words_left <= words_left - 12'd1;
-        slot <= (words_left == 12'd1) ? 2'd0 : slot + 2'd1;
-      end
+    end else if (words_left == '0) begin
+      words_left <= in_data[51:40];
+      slot <= '0;
+    end else begin
+      words_left <= words_left - 12'd1;
+      slot <= (words_left == 12'd1) ? 2'd0 : slot + 2'd1;
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    for (int k = 0; k < 3; k++) begin
-      if (fab_accept && words_left != '0 && slot == 2'(k)) begin
-        pack[k] <= in_data;
-      end
+  // PAYLOAD PACKING
+  // Each word has its own clock gate, since it loads at most once in three payload words.
+  for (genvar k = 0; k < 3; k++) begin : g_pack
+    logic        word_clk;
+    logic [63:0] word;
+
+    abe_clock_gate u_word_gate (
+      .clk         (fab_clk),
+      .enable      (fab_accept && words_left != '0 && slot == 2'(k)),
+      .test_enable (scan_en),
+      .gated_clk   (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word <= in_data;
     end
+
+    assign pack[k] = word;
   end
 
   // RECEIVE FIFO
@@ -145,6 +166,7 @@ module abe_link_rx
   ) u_fifo (
     .wclk         (fab_clk),
     .wrst_n       (fab_rst_n),
+    .scan_en      (scan_en),
     .push         (fab_push),
     .wdata        (entry_in),
     .wready       (fifo_wready),
@@ -225,6 +247,11 @@ module abe_link_rx
   logic [7:0] blocks_left;
   logic       hold;
   logic       fab_flush_q;
+  logic       run_flush;     // a fabric reset ends the run
+  logic       decode_run;    // a valid packet is decoded during a run
+  logic       block_step;
+  logic       block_abort;
+  logic       blocks_clk;
 
   logic       start_now;
 
@@ -234,6 +261,32 @@ module abe_link_rx
   assign start_now = header_type == PKT_START && fifo_ropen
                      && ((state == DECODE && known && length_ok && !run_active && header_hops == '0)
                          || (state == FORWARD_HEADER && fwd_ready));
+
+  // BLOCK COUNT
+  assign run_flush = fab_flush && !fab_flush_q && run_active;
+  assign decode_run = core_rst_n && fifo_ropen && state == DECODE && known && length_ok && run_active;
+  assign block_step = decode_run && header_type == PKT_RUN_BLOCK && header_hops == '0;
+  assign block_abort = decode_run && header_type == PKT_ABORT;
+
+  abe_clock_gate u_blocks_gate (
+    .clk         (core_clk),
+    .enable      (!core_rst_n || (start_now && cfg_steps != '0) || run_flush || block_step || block_abort),
+    .test_enable (scan_en),
+    .gated_clk   (blocks_clk)
+  );
+
+  // A block or an abort decoded in the same cycle as a start or a fabric reset takes precedence.
+  always_ff @(posedge blocks_clk) begin
+    if (!core_rst_n) begin
+      blocks_left <= '0;
+    end else if (block_step) begin
+      blocks_left <= blocks_left - 8'd1;
+    end else if (block_abort || run_flush) begin
+      blocks_left <= '0;
+    end else begin
+      blocks_left <= cfg_steps - 8'd1;
+    end
+  end
 
   // DISPATCH
   always_comb begin
@@ -283,7 +336,6 @@ module abe_link_rx
       state <= HEADER;
       run_active <= 1'b0;
       running_seen <= 1'b0;
-      blocks_left <= '0;
       fab_flush_q <= 1'b1;
       run_start <= 1'b0;
       run_abort <= 1'b0;
@@ -313,15 +365,13 @@ module abe_link_rx
         run_start <= 1'b1;
         run_active <= 1'b1;
         running_seen <= 1'b0;
-        blocks_left <= cfg_steps - 8'd1;
       end
 
       // a fabric reset ends the run
       fab_flush_q <= fab_flush;
-      if (fab_flush && !fab_flush_q && run_active) begin
+      if (run_flush) begin
         run_abort <= 1'b1;
         ev_aborted <= 1'b1;
-        blocks_left <= '0;
       end
 
       // A flush abandons the packet in hand, so the next entry is taken as a header.
@@ -331,7 +381,6 @@ module abe_link_rx
         case (state)
           HEADER: begin
             if (pop && head_first) begin
-              header <= head_data[63:0];
               state <= DECODE;
             end else if (pop) begin
               ev_discarded <= 1'b1;
@@ -339,8 +388,6 @@ module abe_link_rx
           end
 
           DECODE: begin
-            entries_left <= header_entries;
-            entry_index <= '0;
             fwd_upper <= 1'b0;
             if (!(known && length_ok)) begin
               ev_error <= 1'b1;
@@ -348,12 +395,10 @@ module abe_link_rx
             end else if (run_active) begin
               if (header_type == PKT_RUN_BLOCK && header_hops == '0) begin
                 block_run <= 1'b1;
-                blocks_left <= blocks_left - 8'd1;
                 state <= BLOCK;
               end else if (header_type == PKT_ABORT) begin
                 run_abort <= 1'b1;
                 ev_aborted <= 1'b1;
-                blocks_left <= '0;
                 state <= HEADER;
               end else begin
                 ev_error <= 1'b1;
@@ -406,7 +451,6 @@ module abe_link_rx
               fwd_upper <= !fwd_upper;
             end
             if (pop) begin
-              entries_left <= entries_left - 10'd1;
               if (entries_left == 10'd1) begin
                 state <= HEADER;
               end
@@ -421,7 +465,6 @@ module abe_link_rx
 
           ROW: begin
             if (pop) begin
-              entry_index <= entry_index + 9'd1;
               if (entry_index == 9'(ROW_LOAD_ENTRIES - 1)) begin
                 state <= HEADER;
               end
@@ -430,7 +473,6 @@ module abe_link_rx
 
           BLOCK: begin
             if (pop) begin
-              entry_index <= entry_index + 9'd1;
               if (entry_index == 9'(BLOCK_WORDS - 1)) begin
                 state <= HEADER;
               end
@@ -449,6 +491,52 @@ module abe_link_rx
     end
   end
 
+  // PACKET REGISTERS
+  logic header_clk;
+  logic entries_clk;
+  logic index_clk;
+
+  abe_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && fifo_ropen && state == HEADER && pop && head_first),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  abe_clock_gate u_entries_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && fifo_ropen && (state == DECODE || ((state == FORWARD || state == DROP) && pop))),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
+  abe_clock_gate u_index_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && fifo_ropen && (state == DECODE || ((state == ROW || state == BLOCK) && pop))),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= head_data[63:0];
+  end
+
+  always_ff @(posedge entries_clk) begin
+    if (state == DECODE) begin
+      entries_left <= header_entries;
+    end else begin
+      entries_left <= entries_left - 10'd1;
+    end
+  end
+
+  always_ff @(posedge index_clk) begin
+    if (state == DECODE) begin
+      entry_index <= '0;
+    end else begin
+      entry_index <= entry_index + 9'd1;
+    end
+  end
+
   // ROW REGISTER
   // Row entries reach the Q/dO and L/D memories from this register, not from the FIFO's read
   // multiplexer. A new packet waits until the last entry is written, so nothing that follows
@@ -463,12 +551,19 @@ module abe_link_rx
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (state == ROW && pop) begin
-      row_target <= entry_index[3:0];
-      row_index <= header_arg[5:0];
-      row_wdata <= head_data;
-    end
+  logic row_clk;
+
+  abe_clock_gate u_row_gate (
+    .clk         (core_clk),
+    .enable      (state == ROW && pop),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_target <= entry_index[3:0];
+    row_index <= header_arg[5:0];
+    row_wdata <= head_data;
   end
 
   // CHECKS

@@ -5,6 +5,7 @@ module abe_link_tx
   // FABRIC SIDE
   input  logic                    fab_clk,
   input  logic                    fab_rst_n,
+  input  logic                    scan_en,
   output logic                    link_out_valid,
   input  logic                    link_out_ready,
   output logic [63:0]             link_out_data,
@@ -61,6 +62,7 @@ module abe_link_tx
   ) u_fifo (
     .wclk         (core_clk),
     .wrst_n       (core_rst_n),
+    .scan_en      (scan_en),
     .push         (push),
     .wdata        (push_data),
     .wready       (fifo_wready),
@@ -113,9 +115,13 @@ module abe_link_tx
   logic        last_push;
   logic        pick;
   logic        pick_forward;
+  logic        pick_send;
+  logic [63:0] next_header;
+  logic [9:0]  next_entries;
 
   assign pick = state == IDLE && fifo_wopen;
   assign pick_forward = pick && !abort_pending && !status_pending && !req_valid && fwd_valid && fwd_first;
+  assign pick_send = pick && !abort_pending && !status_pending && !req_valid && !pick_forward && snd_valid && snd_first;
 
   always_comb begin
     push = 1'b0;
@@ -168,12 +174,79 @@ module abe_link_tx
   assign dq_entry_end = dq_slot == 2'd3;
   assign dqr_word = dq_issued[4:0];
 
-  always_ff @(posedge core_clk) begin
-    if (state == FORWARD && fwd_valid && !fwd_upper) begin
+  logic assembly_clk;
+
+  abe_clock_gate u_assembly_gate (
+    .clk         (core_clk),
+    .enable      ((state == FORWARD && fwd_valid && !fwd_upper) || (dq_take && !dq_entry_end)),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
+
+  // The upper word loads only from dQ reads and holds while a forwarded half loads.
+  always_ff @(posedge assembly_clk) begin
+    if (state == FORWARD) begin
       assembly[127:0] <= fwd_data;
-    end else if (dq_take && !dq_entry_end) begin
+    end else begin
       assembly <= {dqr_rdata, assembly[191:64]};
     end
+  end
+
+  // PACKET HEADER
+  // The header and the entry count follow the order in which the control below picks a packet.
+  always_comb begin
+    next_header = {PKT_RUN_BLOCK, 8'd0, LEN_BLOCK, 8'd0, 24'd0, status_word[15:8]};
+    next_entries = 10'(BLOCK_WORDS);
+    if (abort_pending) begin
+      next_header = ABORT_HEADER;
+    end else if (status_pending) begin
+      next_header = {PKT_STATUS, cfg_status_hops, LEN_STATUS, 8'd0, 32'd1};
+      next_entries = 10'd1;
+    end else if (req_valid) begin
+      case (req_arg[31:28])
+        READ_DQ_ROW: begin
+          next_header = {PKT_READ_RESPONSE, req_arg[23:16], LEN_DQ_ROW, 8'd0, req_arg};
+          next_entries = 10'(DQ_ROW_ENTRIES);
+        end
+        READ_BUFFER: begin
+          next_header = {PKT_READ_RESPONSE, req_arg[23:16], LEN_BLOCK, 8'd0, req_arg};
+          next_entries = 10'(BLOCK_WORDS);
+        end
+        default: begin
+          next_header = {PKT_STATUS, req_arg[23:16], LEN_STATUS, 8'd0, 32'd0};
+          next_entries = 10'd1;
+        end
+      endcase
+    end else if (pick_forward) begin
+      next_header = fwd_data[63:0];
+      next_entries = 10'((13'(fwd_data[51:40]) + 13'd3) >> 2);
+    end
+  end
+
+  logic header_clk;
+  logic entries_clk;
+
+  abe_clock_gate u_header_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && pick && (abort_pending || status_pending || req_valid || pick_forward || pick_send)),
+    .test_enable (scan_en),
+    .gated_clk   (header_clk)
+  );
+
+  // An abort packet has no payload and leaves the entry count as it was.
+  abe_clock_gate u_entries_gate (
+    .clk         (core_clk),
+    .enable      (core_rst_n && pick && !abort_pending && (status_pending || req_valid || pick_forward || pick_send)),
+    .test_enable (scan_en),
+    .gated_clk   (entries_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header <= next_header;
+  end
+
+  always_ff @(posedge entries_clk) begin
+    entries <= next_entries;
   end
 
   assign last_push = push && state != HEADER && pushed == entries - 10'd1;
@@ -219,13 +292,10 @@ module abe_link_tx
             answer <= 1'b0;
             if (abort_pending) begin
               abort_pending <= 1'b0;
-              header <= ABORT_HEADER;
               job <= IDLE;
               state <= HEADER;
             end else if (status_pending) begin
               status_pending <= 1'b0;
-              header <= {PKT_STATUS, cfg_status_hops, LEN_STATUS, 8'd0, 32'd1};
-              entries <= 10'd1;
               job <= STATUS;
               state <= HEADER;
             end else if (req_valid) begin
@@ -233,30 +303,14 @@ module abe_link_tx
               request_row <= req_arg[5:0];
               state <= HEADER;
               case (req_arg[31:28])
-                READ_DQ_ROW: begin
-                  header <= {PKT_READ_RESPONSE, req_arg[23:16], LEN_DQ_ROW, 8'd0, req_arg};
-                  entries <= 10'(DQ_ROW_ENTRIES);
-                  job <= DQ_ROW;
-                end
-                READ_BUFFER: begin
-                  header <= {PKT_READ_RESPONSE, req_arg[23:16], LEN_BLOCK, 8'd0, req_arg};
-                  entries <= 10'(BLOCK_WORDS);
-                  job <= BUFFER;
-                end
-                default: begin
-                  header <= {PKT_STATUS, req_arg[23:16], LEN_STATUS, 8'd0, 32'd0};
-                  entries <= 10'd1;
-                  job <= STATUS;
-                end
+                READ_DQ_ROW: job <= DQ_ROW;
+                READ_BUFFER: job <= BUFFER;
+                default: job <= STATUS;
               endcase
             end else if (pick_forward) begin
-              header <= fwd_data[63:0];
-              entries <= 10'((13'(fwd_data[51:40]) + 13'd3) >> 2);
               job <= FORWARD;
               state <= HEADER;
-            end else if (snd_valid && snd_first) begin
-              header <= {PKT_RUN_BLOCK, 8'd0, LEN_BLOCK, 8'd0, 24'd0, status_word[15:8]};
-              entries <= 10'(BLOCK_WORDS);
+            end else if (pick_send) begin
               job <= RUN;
               state <= HEADER;
             end
@@ -351,7 +405,6 @@ module abe_link_tx
   always_ff @(posedge fab_clk) begin
     if (!fab_rst_n) begin
       fab_state <= F_HEADER;
-      words_left <= '0;
       slot <= '0;
       pad_flag <= 1'b0;
     end else begin
@@ -361,7 +414,6 @@ module abe_link_tx
       case (fab_state)
         F_HEADER: begin
           if (pop) begin
-            words_left <= fifo_rdata[51:40];
             slot <= '0;
             if (fifo_rdata[51:40] != '0) begin
               fab_state <= F_PAYLOAD;
@@ -373,7 +425,6 @@ module abe_link_tx
             pad_flag <= 1'b1;
             fab_state <= F_PAD;
           end else if (send) begin
-            words_left <= words_left - 12'd1;
             slot <= slot + 2'd1;
             if (words_left == 12'd1) begin
               fab_state <= F_HEADER;
@@ -382,7 +433,6 @@ module abe_link_tx
         end
         F_PAD: begin
           if (send) begin
-            words_left <= words_left - 12'd1;
             if (words_left == 12'd1) begin
               fab_state <= F_ABORT;
             end
@@ -395,6 +445,26 @@ module abe_link_tx
         end
         default: fab_state <= F_HEADER;
       endcase
+    end
+  end
+
+  // WORD COUNT
+  logic count_clk;
+
+  abe_clock_gate u_count_gate (
+    .clk         (fab_clk),
+    .enable      (!fab_rst_n || (send && fab_state != F_ABORT)),
+    .test_enable (scan_en),
+    .gated_clk   (count_clk)
+  );
+
+  always_ff @(posedge count_clk) begin
+    if (!fab_rst_n) begin
+      words_left <= '0;
+    end else if (fab_state == F_HEADER) begin
+      words_left <= fifo_rdata[51:40];
+    end else begin
+      words_left <= words_left - 12'd1;
     end
   end
 
@@ -425,15 +495,29 @@ module abe_link_tx
     end
   end
 
-  always_ff @(posedge fab_clk) begin
-    if (link_out_valid) begin
-      out_word <= link_out_data;
-    end else if (send) begin
-      out_word <= send_word;
-    end
-    if (send) begin
-      skid_word <= send_word;
-    end
+  logic out_clk;
+  logic skid_clk;
+
+  abe_clock_gate u_out_gate (
+    .clk         (fab_clk),
+    .enable      (link_out_valid || send),
+    .test_enable (scan_en),
+    .gated_clk   (out_clk)
+  );
+
+  abe_clock_gate u_skid_gate (
+    .clk         (fab_clk),
+    .enable      (send),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge out_clk) begin
+    out_word <= link_out_valid ? link_out_data : send_word;
+  end
+
+  always_ff @(posedge skid_clk) begin
+    skid_word <= send_word;
   end
 
   // CHECKS

@@ -2,6 +2,7 @@
 module abe_mbist (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        mbist_en,
   output logic        mbist_done,
   output logic        mbist_fail,
@@ -38,6 +39,7 @@ module abe_mbist (
   logic       op_read;
   logic       op_bit;        // background read or written by this operation
   logic       mismatch_any;
+  logic       march_clk;
 
   // ELEMENT DECODE
   assign single_op = (element == 3'd0) || (element == LAST_ELEMENT);
@@ -61,9 +63,6 @@ module abe_mbist (
     if (!rst_n) begin
       enable_q <= 1'b0;
       state <= IDLE;
-      element <= 3'd0;
-      address <= 8'h00;
-      second_op <= 1'b0;
       drain_count <= 3'd0;
     end else begin
       enable_q <= mbist_en;
@@ -73,24 +72,11 @@ module abe_mbist (
         case (state)
           IDLE: begin
             state <= MARCH;
-            element <= 3'd0;
-            address <= 8'h00;
-            second_op <= 1'b0;
           end
           MARCH: begin
-            if (!step_address) begin
-              second_op <= 1'b1;
-            end else begin
-              second_op <= 1'b0;
-              if (!last_address) begin
-                address <= descending ? address - 8'd1 : address + 8'd1;
-              end else if (element == LAST_ELEMENT) begin
-                state <= DRAIN;
-                drain_count <= 3'd0;
-              end else begin
-                element <= element + 3'd1;
-                address <= (element == 3'd2 || element == 3'd3) ? 8'hFF : 8'h00;
-              end
+            if (step_address && last_address && (element == LAST_ELEMENT)) begin
+              state <= DRAIN;
+              drain_count <= 3'd0;
             end
           end
           DRAIN: begin
@@ -104,6 +90,44 @@ module abe_mbist (
           end
         endcase
       end
+    end
+  end
+
+  // MARCH POSITION
+  abe_clock_gate u_march_gate (
+    .clk         (clk),
+    .enable      (!rst_n || (enable_q && ((state == IDLE) || (state == MARCH)))),
+    .test_enable (scan_en),
+    .gated_clk   (march_clk)
+  );
+
+  always_ff @(posedge march_clk) begin
+    if (!rst_n) begin
+      element <= 3'd0;
+      address <= 8'h00;
+      second_op <= 1'b0;
+    end else if (enable_q) begin
+      case (state)
+        IDLE: begin
+          element <= 3'd0;
+          address <= 8'h00;
+          second_op <= 1'b0;
+        end
+        MARCH: begin
+          if (!step_address) begin
+            second_op <= 1'b1;
+          end else begin
+            second_op <= 1'b0;
+            if (!last_address) begin
+              address <= descending ? address - 8'd1 : address + 8'd1;
+            end else if (element != LAST_ELEMENT) begin
+              element <= element + 3'd1;
+              address <= (element == 3'd2 || element == 3'd3) ? 8'hFF : 8'h00;
+            end
+          end
+        end
+        default: ;
+      endcase
     end
   end
 

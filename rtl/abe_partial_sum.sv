@@ -5,6 +5,7 @@ module abe_partial_sum #(
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
+  input  logic                  scan_en,
   input  logic [LANES-1:0][31:0] products,
   input  logic                  product_valid,
   input  logic                  product_dp,     // products of dO.v, else q.k
@@ -74,6 +75,7 @@ module abe_partial_sum #(
 
   for (genvar level = 1; level <= SERIAL_LEVELS; level++) begin : g_serial
     logic [31:0] first;
+    logic        first_clk;
     logic        have_first;
     logic        pair_valid;
 
@@ -85,10 +87,15 @@ module abe_partial_sum #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (chain_valid[level - 1] && !have_first) begin
-        first <= chain[level - 1];
-      end
+    abe_clock_gate u_first_gate (
+      .clk         (clk),
+      .enable      (chain_valid[level - 1] && !have_first),
+      .test_enable (scan_en),
+      .gated_clk   (first_clk)
+    );
+
+    always_ff @(posedge first_clk) begin
+      first <= chain[level - 1];
     end
 
     assign pair_valid = chain_valid[level - 1] && have_first;
@@ -130,10 +137,17 @@ module abe_partial_sum #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chain_valid[SERIAL_LEVELS] && !chain_dp[SERIAL_LEVELS]) begin
-      part_s <= chain[SERIAL_LEVELS];
-    end
+  logic part_s_clk;
+
+  abe_clock_gate u_part_s_gate (
+    .clk         (clk),
+    .enable      (chain_valid[SERIAL_LEVELS] && !chain_dp[SERIAL_LEVELS]),
+    .test_enable (scan_en),
+    .gated_clk   (part_s_clk)
+  );
+
+  always_ff @(posedge part_s_clk) begin
+    part_s <= chain[SERIAL_LEVELS];
   end
 
   assign part_dp = chain[SERIAL_LEVELS];

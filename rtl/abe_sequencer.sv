@@ -4,6 +4,7 @@ module abe_sequencer
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
 
   // RUN CONTROL
   input  logic             run_start,
@@ -119,6 +120,7 @@ module abe_sequencer
   logic [1:0]  fetch_beat;
   logic [8:0]  fetch_block_word;
   logic        fetch_read;
+  logic        fetch_finish;               // last beat of the key's last word
   logic [11:0] written_keys;               // keys whose write-back is in the memories
 
   assign fetch_block_word = {1'b0, fetch_key[3:0], 4'd0} + {2'b00, fetch_key[3:0], 3'd0} + {4'd0, fetch_word};
@@ -157,6 +159,7 @@ module abe_sequencer
   assign handover = wb_last_pending && (wb_key[3:0] == 4'hF) && !aborting && (wb_key[11:4] + 8'd1 < steps);
   assign fetch_held = (sends_waiting == 2'd2) || ((sends_waiting != 2'd0) && (send_buf == fetch_key[4]));
   assign fetch_read = fetch_active && !wb_write && !fetch_held && (buf_words[fetch_key[4]] > fetch_block_word);
+  assign fetch_finish = fetch_read && (fetch_word == 5'd23) && (fetch_beat == 2'd3);
 
   // RUN CONTROL
   assign run_end = running && !run_done && (pairs_pending == 8'd0) && !read_valid && !d_read && !d_capture
@@ -169,7 +172,6 @@ module abe_sequencer
       running <= 1'b0;
       run_done <= 1'b0;
       aborting <= 1'b0;
-      steps <= 8'd1;
       phase <= '0;
       seq_frame <= 1'b0;
     end else begin
@@ -177,7 +179,6 @@ module abe_sequencer
       if (start_run) begin
         running <= 1'b1;
         aborting <= 1'b0;
-        steps <= cfg_steps;
         phase <= '0;
         seq_frame <= 1'b1;
       end else if (running) begin
@@ -195,36 +196,82 @@ module abe_sequencer
     end
   end
 
+  // RUN LENGTH
+  logic steps_clk;
+
+  abe_clock_gate u_steps_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run),
+    .test_enable (scan_en),
+    .gated_clk   (steps_clk)
+  );
+
+  always_ff @(posedge steps_clk) begin
+    if (!rst_n) begin
+      steps <= 8'd1;
+    end else begin
+      steps <= cfg_steps;
+    end
+  end
+
   // PAIR ISSUE
   // The pair is chosen two cycles ahead of its frame. The memories read in
   // the last cycle of the frame before, so the rows and the flags reach the
   // tiles together in frame cycle 0.
+  logic issue_key_clk;
+  logic issue_row_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      issue_key <= '0;
-      issue_row <= '0;
-      issue_done <= 1'b0;
       read_valid <= 1'b0;
       seq_pair_valid <= 1'b0;
     end else begin
-      if (start_run) begin
-        issue_key <= '0;
-        issue_row <= '0;
-        issue_done <= 1'b0;
-      end else if (issue) begin
-        issue_row <= issue_row + 6'd1;
-        if (issue_row == 6'd63) begin
-          issue_key <= issue_key + 12'd1;
-          issue_done <= issue_key == last_key;
-        end
-      end
       read_valid <= issue;
       seq_pair_valid <= read_valid;
     end
   end
 
+  abe_clock_gate u_issue_key_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run || (issue && (issue_row == 6'd63))),
+    .test_enable (scan_en),
+    .gated_clk   (issue_key_clk)
+  );
+
+  always_ff @(posedge issue_key_clk) begin
+    if (!rst_n) begin
+      issue_key <= '0;
+      issue_done <= 1'b0;
+    end else if (start_run) begin
+      issue_key <= '0;
+      issue_done <= 1'b0;
+    end else if (issue && (issue_row == 6'd63)) begin
+      issue_key <= issue_key + 12'd1;
+      issue_done <= issue_key == last_key;
+    end
+  end
+
+  // The read row and its flags share this gate. Besides the issue it opens
+  // only for a reset, a run start and an idle row load.
+  abe_clock_gate u_issue_row_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run || issue || row_take),
+    .test_enable (scan_en),
+    .gated_clk   (issue_row_clk)
+  );
+
+  always_ff @(posedge issue_row_clk) begin
+    if (!rst_n) begin
+      issue_row <= '0;
+    end else if (start_run) begin
+      issue_row <= '0;
+    end else if (issue) begin
+      issue_row <= issue_row + 6'd1;
+    end
+  end
+
   // In idle read_row holds the row of an L/D row load for its second write.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge issue_row_clk) begin
     if (issue) begin
       read_row <= issue_row;
     end else if (row_take) begin
@@ -234,6 +281,9 @@ module abe_sequencer
       read_first <= issue_key == 12'd0;
       read_set <= issue_key[0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     if (read_valid) begin
       seq_first <= read_first;
       seq_set <= read_set;
@@ -250,7 +300,7 @@ module abe_sequencer
     if (!rst_n) begin
       fetch_last <= 1'b0;
     end else begin
-      fetch_last <= fetch_read && (fetch_word == 5'd23) && (fetch_beat == 2'd3);
+      fetch_last <= fetch_finish;
     end
   end
 
@@ -286,14 +336,32 @@ module abe_sequencer
     end
   end
 
+  logic ld_l_clk;
+  logic ld_d_clk;
+
+  abe_clock_gate u_ld_l_gate (
+    .clk         (clk),
+    .enable      (d_read),
+    .test_enable (scan_en),
+    .gated_clk   (ld_l_clk)
+  );
+
+  always_ff @(posedge ld_l_clk) begin
+    ld_l <= ld_rdata[31:0];
+  end
+
   // In idle ld_d holds the D of a row load for its second write.
-  always_ff @(posedge clk) begin
-    if (d_read) begin
-      ld_l <= ld_rdata[31:0];
-    end
+  abe_clock_gate u_ld_d_gate (
+    .clk         (clk),
+    .enable      (d_capture || (row_take && (row_target == 4'd8))),
+    .test_enable (scan_en),
+    .gated_clk   (ld_d_clk)
+  );
+
+  always_ff @(posedge ld_d_clk) begin
     if (d_capture) begin
       ld_d <= ld_rdata[31:0];
-    end else if (row_valid && row_ready && (row_target == 4'd8)) begin
+    end else begin
       ld_d <= row_wdata[63:32];
     end
   end
@@ -318,23 +386,52 @@ module abe_sequencer
   // Each block word is read once for each 64-bit beat. The reads take turns
   // between the K/V, dK and dV memories, so that no memory takes a fetch read
   // more than one cycle in three and the link's block writes get through.
-  always_ff @(posedge clk) begin
+  logic fetch_begin;
+  logic fetch_key_clk;
+  logic fetch_word_clk;
+
+  assign fetch_begin = !fetch_active && !fetch_done && (fetch_key <= written_keys + 12'd1);
+
+  abe_clock_gate u_fetch_key_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run || (running && !aborting && fetch_finish)),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_key_clk)
+  );
+
+  always_ff @(posedge fetch_key_clk) begin
     if (!rst_n) begin
       fetch_key <= '0;
       fetch_done <= 1'b0;
+    end else if (start_run) begin
+      fetch_key <= '0;
+      fetch_done <= 1'b0;
+    end else if (running && !aborting && fetch_finish) begin
+      fetch_key <= fetch_key + 12'd1;
+      fetch_done <= fetch_key == last_key;
+    end
+  end
+
+  abe_clock_gate u_fetch_word_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run || aborting || (running && (fetch_begin || fetch_read))),
+    .test_enable (scan_en),
+    .gated_clk   (fetch_word_clk)
+  );
+
+  always_ff @(posedge fetch_word_clk) begin
+    if (!rst_n) begin
       fetch_active <= 1'b0;
       fetch_word <= '0;
       fetch_beat <= '0;
     end else if (start_run) begin
-      fetch_key <= '0;
-      fetch_done <= 1'b0;
       fetch_active <= 1'b0;
       fetch_word <= '0;
       fetch_beat <= '0;
     end else if (aborting) begin
       fetch_active <= 1'b0;
     end else if (running) begin
-      if (!fetch_active && !fetch_done && (fetch_key <= written_keys + 12'd1)) begin
+      if (fetch_begin) begin
         fetch_active <= 1'b1;
         fetch_word <= '0;
         fetch_beat <= '0;
@@ -348,10 +445,8 @@ module abe_sequencer
         end else begin
           fetch_word[4:3] <= fetch_word[4:3] + 2'd1;
         end
-        if ((fetch_word == 5'd23) && (fetch_beat == 2'd3)) begin
+        if (fetch_finish) begin
           fetch_active <= 1'b0;
-          fetch_key <= fetch_key + 12'd1;
-          fetch_done <= fetch_key == last_key;
         end
       end
     end
@@ -370,11 +465,20 @@ module abe_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic cmp_clk;
+
+  abe_clock_gate u_cmp_gate (
+    .clk         (clk),
+    .enable      (wb_write || fetch_read),
+    .test_enable (scan_en),
+    .gated_clk   (cmp_clk)
+  );
+
+  always_ff @(posedge cmp_clk) begin
     if (wb_write) begin
       cmp_mem <= wb_word[3] ? MEM_DV : MEM_DK;
       cmp_addr <= {wb_key[4], wb_key[3:0], wb_word[6:4]};
-    end else if (fetch_read) begin
+    end else begin
       cmp_mem <= (fetch_word[4:3] == 2'd0) ? MEM_KV : (fetch_word[4:3] == 2'd1) ? MEM_DK : MEM_DV;
       cmp_addr <= {fetch_key[4], fetch_key[3:0], fetch_word[2:0]};
       cmp_beat <= fetch_beat;
@@ -445,14 +549,11 @@ module abe_sequencer
       wb_timer <= '0;
       wb_start_count <= '0;
       wb_word <= '0;
-      wb_key <= '0;
       seq_wb_start <= '0;
-      written_keys <= '0;
       wb_last_pending <= 1'b0;
       sends_waiting <= '0;
       send_start <= 1'b0;
       send_buf <= 1'b0;
-      steps_done <= '0;
     end else begin
       seq_wb_start <= '0;
       send_start <= (sends_waiting != 2'd0) && !xchg_busy && !send_start && !aborting;
@@ -466,10 +567,7 @@ module abe_sequencer
       end
       wb_last_pending <= 1'b0;
       if (start_run) begin
-        wb_key <= '0;
-        written_keys <= '0;
         send_buf <= 1'b0;
-        steps_done <= '0;
       end
 
       case (wb_state)
@@ -509,6 +607,30 @@ module abe_sequencer
           wb_state <= WB_IDLE;
         end
       endcase
+    end
+  end
+
+  // KEYS WRITTEN
+  logic written_clk;
+
+  abe_clock_gate u_written_gate (
+    .clk         (clk),
+    .enable      (!rst_n || start_run || wb_last_pending),
+    .test_enable (scan_en),
+    .gated_clk   (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (!rst_n) begin
+      wb_key <= '0;
+      written_keys <= '0;
+      steps_done <= '0;
+    end else begin
+      if (start_run) begin
+        wb_key <= '0;
+        written_keys <= '0;
+        steps_done <= '0;
+      end
 
       // the last dV word is in the memory one cycle after its write is set up
       if (wb_last_pending) begin
@@ -529,10 +651,17 @@ module abe_sequencer
 
   // WRITE-BACK ASSEMBLY
   // Words shift in from the top, so dimension d lands in bits [32d+31:32d].
-  always_ff @(posedge clk) begin
-    if (acc_take) begin
-      cmp_wdata <= {acc_word, cmp_wdata[255:32]};
-    end
+  logic assembly_clk;
+
+  abe_clock_gate u_assembly_gate (
+    .clk         (clk),
+    .enable      (acc_take),
+    .test_enable (scan_en),
+    .gated_clk   (assembly_clk)
+  );
+
+  always_ff @(posedge assembly_clk) begin
+    cmp_wdata <= {acc_word, cmp_wdata[255:32]};
   end
 
   // Q/dO ROW BEATS

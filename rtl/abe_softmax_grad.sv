@@ -4,6 +4,7 @@ module abe_softmax_grad
 (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic [7:0]       part_valid,
   input  logic [7:0][31:0] part_s,
   input  logic [7:0][31:0] part_dp,
@@ -56,6 +57,7 @@ module abe_softmax_grad
   logic [2:0]  queue_count;
   logic [63:0] head;
   logic        pop;
+  logic        queue_clk;
 
   assign pop = stage_valid[LD_POP];
 
@@ -75,12 +77,22 @@ module abe_softmax_grad
     end
   end
 
-  always_ff @(posedge clk) begin
+  abe_clock_gate u_queue_gate (
+    .clk         (clk),
+    .enable      (ld_valid),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     for (int i = 0; i < SOFTMAX_LD_DEPTH; i++) begin
-      if (ld_valid && write_ptr == 2'(i)) begin
+      if (write_ptr == 2'(i)) begin
         queue[i] <= {ld_d, ld_l};
       end
     end
+  end
+
+  always_ff @(posedge clk) begin
     head <= queue[pop ? read_ptr + 2'd1 : read_ptr];
   end
 

@@ -72,9 +72,6 @@ module abe_tile
 
   always_ff @(posedge core_clk) begin
     reset_n <= rst_n;
-    in_qdo <= qdo_rdata;
-    in_dq <= dq_rdata;
-    in_kv <= kv_rdata;
     in_kv_valid <= kv_load_valid;
     in_kv_set <= kv_load_set;
     in_kv_field <= kv_load_field;
@@ -87,6 +84,46 @@ module abe_tile
     in_wb_start <= seq_wb_start;
     in_wb_set <= seq_wb_set;
     in_bc_valid <= bc_valid;
+  end
+
+  // The memory rows are read only in the cycle that issues a pair, block
+  // words only in a load cycle and P and dS only with their valid, so these
+  // registers take their clock only then.
+  logic row_clk;
+  logic kv_clk;
+  logic bc_clk;
+
+  abe_clock_gate u_row_gate (
+    .clk         (core_clk),
+    .enable      (seq_pair_valid),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  abe_clock_gate u_kv_gate (
+    .clk         (core_clk),
+    .enable      (kv_load_valid || qdo_load_valid),
+    .test_enable (scan_en),
+    .gated_clk   (kv_clk)
+  );
+
+  abe_clock_gate u_bc_gate (
+    .clk         (core_clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (bc_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    in_qdo <= qdo_rdata;
+    in_dq <= dq_rdata;
+  end
+
+  always_ff @(posedge kv_clk) begin
+    in_kv <= kv_rdata;
+  end
+
+  always_ff @(posedge bc_clk) begin
     in_bc_p <= bc_p;
     in_bc_ds <= bc_ds;
   end
@@ -224,6 +261,7 @@ module abe_tile
   ) u_partial_sum (
     .clk           (core_clk),
     .rst_n         (reset_n),
+    .scan_en       (scan_en),
     .products      (lane_product),
     .product_valid (sum_valid),
     .product_dp    (sum_dp),

@@ -392,10 +392,17 @@ module abe_tile_operands
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (wb_valid) begin
-      acc_wdata <= wb_word[3] ? set_dv[wb_word_set][wb_word[2:0]] : set_dk[wb_word_set][wb_word[2:0]];
-    end
+  logic acc_clk;
+
+  abe_clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (wb_valid),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
+    acc_wdata <= wb_word[3] ? set_dv[wb_word_set][wb_word[2:0]] : set_dk[wb_word_set][wb_word[2:0]];
   end
 
 endmodule

@@ -164,6 +164,7 @@ module abe_top
   abe_link_rx u_link_rx (
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_rst_sync_n),
+    .scan_en       (scan_en),
     .link_in_valid (link_in_valid),
     .link_in_ready (link_in_ready),
     .link_in_data  (link_in_data),
@@ -204,6 +205,7 @@ module abe_top
   abe_link_tx u_link_tx (
     .fab_clk         (fab_clk),
     .fab_rst_n       (fab_rst_sync_n),
+    .scan_en         (scan_en),
     .link_out_valid  (link_out_valid),
     .link_out_ready  (link_out_ready),
     .link_out_data   (link_out_data),
@@ -242,6 +244,7 @@ module abe_top
   abe_cfg u_cfg (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .wr_valid        (cfg_wr_valid),
     .wr_addr         (cfg_wr_addr),
     .wr_data         (cfg_wr_data),
@@ -308,6 +311,7 @@ module abe_top
   abe_sequencer u_sequencer (
     .clk            (core_clk),
     .rst_n          (core_rst_sync_n),
+    .scan_en        (scan_en),
     .run_start      (run_start),
     .cfg_steps      (cfg_steps),
     .run_abort      (run_abort),
@@ -368,6 +372,7 @@ module abe_top
   abe_softmax_grad u_softmax (
     .clk             (core_clk),
     .rst_n           (core_rst_sync_n),
+    .scan_en         (scan_en),
     .part_valid      (part_valid),
     .part_s          (part_s),
     .part_dp         (part_dp),
@@ -385,6 +390,7 @@ module abe_top
   abe_mbist u_mbist (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
+    .scan_en       (scan_en),
     .mbist_en      (mbist_en),
     .mbist_done    (mbist_done),
     .mbist_fail    (mbist_fail),
@@ -485,6 +491,10 @@ module abe_top
   logic [63:0]                 dqr_east_merged;
   logic [63:0]                 dqr_west;
   logic [63:0]                 dqr_east;
+  logic                        dqr_select_clk;
+  logic                        dqr_west_clk;
+  logic                        dqr_east_clk;
+  logic                        dqr_rdata_clk;
 
   assign dqr_read = dqr_valid && dqr_ready;
 
@@ -501,12 +511,17 @@ module abe_top
   end
 
   // word select for each memory
-  always_ff @(posedge core_clk) begin
-    if (dqr_read) begin
-      for (int t = 0; t < TILES; t++) begin
-        for (int w = 0; w < 4; w++) begin
-          dqr_select[t][w] <= dqr_word == 5'(4 * t + w);
-        end
+  abe_clock_gate u_dqr_select_gate (
+    .clk         (core_clk),
+    .enable      (dqr_read),
+    .test_enable (scan_en),
+    .gated_clk   (dqr_select_clk)
+  );
+
+  always_ff @(posedge dqr_select_clk) begin
+    for (int t = 0; t < TILES; t++) begin
+      for (int w = 0; w < 4; w++) begin
+        dqr_select[t][w] <= dqr_word == 5'(4 * t + w);
       end
     end
   end
@@ -535,17 +550,39 @@ module abe_top
     end
   end
 
-  always_ff @(posedge core_clk) begin
-    if (dqr_read_q) begin
-      dqr_west <= dqr_west_merged;
-      dqr_east <= dqr_east_merged;
-    end
+  // The halves are gated separately to keep each gated clock beside its registers.
+  abe_clock_gate u_dqr_west_gate (
+    .clk         (core_clk),
+    .enable      (dqr_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (dqr_west_clk)
+  );
+
+  abe_clock_gate u_dqr_east_gate (
+    .clk         (core_clk),
+    .enable      (dqr_read_q),
+    .test_enable (scan_en),
+    .gated_clk   (dqr_east_clk)
+  );
+
+  always_ff @(posedge dqr_west_clk) begin
+    dqr_west <= dqr_west_merged;
   end
 
-  always_ff @(posedge core_clk) begin
-    if (dqr_half_valid) begin
-      dqr_rdata <= dqr_west | dqr_east;
-    end
+  always_ff @(posedge dqr_east_clk) begin
+    dqr_east <= dqr_east_merged;
+  end
+
+  // read data
+  abe_clock_gate u_dqr_rdata_gate (
+    .clk         (core_clk),
+    .enable      (dqr_half_valid),
+    .test_enable (scan_en),
+    .gated_clk   (dqr_rdata_clk)
+  );
+
+  always_ff @(posedge dqr_rdata_clk) begin
+    dqr_rdata <= dqr_west | dqr_east;
   end
 
   // TILES

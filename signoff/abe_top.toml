@@ -131,5 +131,5 @@ reason = "the padded flag of the transmit side reaches the core side through the
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_link_rx.u_fifo.storage", "u_link_tx.u_fifo.storage"]
+from = ["u_link_rx.u_fifo.g_entry*.storage", "u_link_tx.u_fifo.g_entry*.storage"]
 reason = "FIFO entries, read only behind the synchronized write pointer"

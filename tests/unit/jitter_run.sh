@@ -19,7 +19,7 @@ check() {
   fi
 }
 
-fifo_files="tests/unit/models/abe_sync_jitter.sv $rtl/abe_sync.sv $rtl/abe_reset_sync.sv $rtl/abe_fifo_flush.sv $rtl/abe_async_fifo.sv"
+fifo_files="tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_clock_gate.sv tests/unit/models/abe_sync_jitter.sv $rtl/abe_sync.sv $rtl/abe_reset_sync.sv $rtl/abe_fifo_flush.sv $rtl/abe_async_fifo.sv"
 link_files="$rtl/abe_pkg.sv $fifo_files $rtl/abe_cfg.sv $rtl/abe_link_rx.sv $rtl/abe_link_tx.sv $rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
 top_files="tb/cells/ICGx1_ASAP7_75t_R.sv tests/unit/models/abe_sync_jitter.sv $rtl/abe_pkg.sv $(ls $rtl/*.sv | grep -v abe_pkg.sv) $(ls $rtl/macros/*.sv)"
 

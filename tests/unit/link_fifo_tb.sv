@@ -66,6 +66,7 @@ module link_fifo_tb;
   ) dut (
     .wclk         (wclk),
     .wrst_n       (wrst_n),
+    .scan_en      (1'b0),
     .push         (push),
     .wdata        (wdata),
     .wready       (wready),

@@ -8,9 +8,9 @@ passed=0
 failed=0
 
 # The benches take a model of the block memory wrapper without BIST, clock gate or macro.
-fifo_files="rtl/abe_sync.sv rtl/abe_reset_sync.sv rtl/abe_fifo_flush.sv rtl/abe_async_fifo.sv"
+fifo_files="tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_clock_gate.sv rtl/abe_sync.sv rtl/abe_reset_sync.sv rtl/abe_fifo_flush.sv rtl/abe_async_fifo.sv"
 link_files="rtl/abe_pkg.sv $fifo_files rtl/abe_cfg.sv rtl/abe_link_rx.sv rtl/abe_link_tx.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
-buffer_files="rtl/abe_pkg.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
+buffer_files="tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_pkg.sv rtl/abe_clock_gate.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
 
 check() {
   if [ "$1" = 0 ]; then

@@ -114,6 +114,7 @@ module link_tb;
   abe_link_rx u_rx (
     .fab_clk      (fab_clk),
     .fab_rst_n    (fab_rst_n),
+    .scan_en      (1'b0),
     .link_in_valid(link_in_valid),
     .link_in_ready(link_in_ready),
     .link_in_data (link_in_data),
@@ -153,6 +154,7 @@ module link_tb;
   abe_link_tx u_tx (
     .fab_clk        (fab_clk),
     .fab_rst_n      (fab_rst_n),
+    .scan_en        (1'b0),
     .link_out_valid (link_out_valid),
     .link_out_ready (link_out_ready),
     .link_out_data  (link_out_data),

@@ -24,7 +24,7 @@ module mbist_tb;
 
   // UNITS UNDER TEST
   abe_mbist u_mbist (
-    .clk (clk), .rst_n (rst_n), .mbist_en (mbist_en), .mbist_done (mbist_done), .mbist_fail (mbist_fail),
+    .clk (clk), .rst_n (rst_n), .scan_en (1'b0), .mbist_en (mbist_en), .mbist_done (mbist_done), .mbist_fail (mbist_fail),
     .bist_en (bist_en), .bist_ce (bist_ce), .bist_we (bist_we), .bist_addr (bist_addr),
     .bist_wbit (bist_wbit), .bist_check (bist_check), .bist_ebit (bist_ebit),
     .bist_mismatch (bist_mismatch)

@@ -33,6 +33,7 @@ module softmax_grad_tb;
   abe_softmax_grad u_dut (
     .clk             (clk),
     .rst_n           (rst_n),
+    .scan_en         (1'b0),
     .part_valid      (part_valid),
     .part_s          (part_s),
     .part_dp         (part_dp),

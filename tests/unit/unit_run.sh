@@ -45,7 +45,7 @@ for lanes in 4 2; do
   done
   build tile_tb $out/lanes$lanes $tile_files
 done
-build sequencer_tb $out $rtl/abe_pkg.sv $rtl/abe_sequencer.sv
+build sequencer_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_sequencer.sv
 
 # TILE RUNS
 # Every third seed takes the special operands. The vectors differ in size and
