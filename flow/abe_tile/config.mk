@@ -22,6 +22,9 @@ export ABE_TILE_UTILIZATION = 0.56
 # holds the top's cells and macros near its 52%, and each column is wide
 # enough for a memory group and a block macro side by side.
 export ABE_TILE_ASPECT = 0.43
+# The outline was frozen at RTL freeze, as release 1.0 built it from its
+# netlist, and the top's die follows from it. Later netlists keep it.
+export ABE_TILE_OUTLINE = 126.144 55.08
 export PRE_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/common/floorplan.tcl
 export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/common/pins.tcl
 export IO_PLACER_H = M4

@@ -82,6 +82,10 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
+# The global-route estimates at the last repair read up to 7 ps more setup
+# slack than sign-off on 95% of the SS endpoints near their limit (record
+# top-timing-trace), so every repair keeps 10 ps.
+export SETUP_SLACK_MARGIN = 10
 
 # ROUTING
 # The flow's repair after global routing buffered 28,090 nets into or over

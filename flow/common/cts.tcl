@@ -7,7 +7,8 @@ set_wire_rc -clock -layer M5
 # CLOCK GATES IN SLVT
 # The RTL's clock gates come as RVT ICGx1, which repair may not touch. Their
 # SLVT twins take 14 ps off every gated branch at the slow corner. In the top
-# these are the memory wrappers' gates, which carry the macros' clocks.
+# these are the memory wrappers' gates, which carry the macros' clocks, and
+# the gates of the holding registers.
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [[$inst getMaster] getName]

@@ -46,6 +46,14 @@ if {$::env(DESIGN_NAME) eq "abe_tile"} {
   set core_height [snap [expr {$core_area / $core_width}] [expr {2 * $row_height}]]
   set margin_x 0.432
   set margin_y 0.54
+  # Once the outline is frozen, the netlist no longer moves it, and the
+  # figure above is only reported.
+  if {[info exists ::env(ABE_TILE_OUTLINE)]} {
+    puts [format "floorplan: the netlist asks for a core of %.3f x %.3f um" $core_width $core_height]
+    lassign $::env(ABE_TILE_OUTLINE) frozen_width frozen_height
+    set core_width [expr {$frozen_width - 2 * $margin_x}]
+    set core_height [expr {$frozen_height - 2 * $margin_y}]
+  }
   set die_width [expr {$core_width + 2 * $margin_x}]
   set die_height [expr {$core_height + 2 * $margin_y}]
   set ::env(DIE_AREA) "0 0 $die_width $die_height"

@@ -14,3 +14,12 @@ puts "route again: $violations violations after the first call"
 if {$violations > 0} {
   detailed_route {*}$route_args
 }
+
+# REPAIR ON THE ROUTED WIRES
+# The last timing repair runs on global-route estimates, which read up to
+# 23.5 ps more hold slack at FF than sign-off (record top-timing-trace). The
+# routed layout is extracted and repaired once more, and the router mends
+# only the nets that the repair changed. Each end keeps 5 ps for the
+# difference between this extraction and sign-off's.
+repair_routed_timing -setup_margin 5 -hold_margin 5 \
+  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
