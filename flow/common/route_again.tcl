@@ -15,6 +15,32 @@ if {$violations > 0} {
   detailed_route {*}$route_args
 }
 
+# TEST MODE TREE
+# Under the functional case analysis the nets behind test_mode are constant,
+# so the repair below would size their buffers for nothing. On the first
+# gated top it took them down to HB1xp67, and sign-off, which judges slew in
+# every mode, read 0.437 ns against 0.32 ns. The tree's buffers and nets keep
+# what the repair at global route gave them.
+set block [ord::get_db_block]
+set test_nets [list [[$block findBTerm test_mode] getNet]]
+set test_cells {}
+for {set index 0} {$index < [llength $test_nets]} {incr index} {
+  foreach iterm [[lindex $test_nets $index] getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    lappend test_cells [$inst getName]
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend test_nets [$output getNet]
+      }
+    }
+  }
+}
+set test_net_names [lmap net $test_nets { $net getName }]
+puts "route again: test_mode tree of [llength $test_cells] buffers kept"
+set_dont_touch [get_cells $test_cells]
+set_dont_touch [get_nets $test_net_names]
+
 # REPAIR ON THE ROUTED WIRES
 # The last timing repair runs on global-route estimates, which read up to
 # 23.5 ps more hold slack at FF than sign-off (record top-timing-trace). The
@@ -23,3 +49,6 @@ if {$violations > 0} {
 # difference between this extraction and sign-off's.
 repair_routed_timing -setup_margin 5 -hold_margin 5 \
   -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
+
+unset_dont_touch [get_cells $test_cells]
+unset_dont_touch [get_nets $test_net_names]
