@@ -233,6 +233,22 @@ own-checks: $(addprefix own-check-,$(OWN_CHECKS))
 	done; \
 	echo "own-checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# REGISTER BANKS
+# The banks that hold their value under an enable, with the enable's duty and
+# their power over the workload's steady window, from each level's final
+# netlist and its sign-off power run. The tables go into build/banks.
+.PHONY: register-banks
+
+register-banks:
+	mkdir -p build/banks
+	python3 scripts/register_banks.py --level abe_tile --netlist $(SIGNOFF_TILE)/layout/final.v \
+	  --activity $(SIGNOFF_TILE)/activity/activity.tcl --instances $(SIGNOFF_TILE)/power/instances.tsv \
+	  --valid scripts/register_banks_tile.tsv --output build/banks/abe_tile --jobs 4
+	python3 scripts/register_banks.py --level abe_top --netlist $(SIGNOFF_TOP)/layout/final.v \
+	  --activity $(SIGNOFF_TOP)/activity/activity.tcl --instances $(SIGNOFF_TOP)/power/instances.tsv \
+	  $(foreach n,0 1 2 3,--liberty $(SIGNOFF_TOP)/power/macro$(n).lib) \
+	  --valid scripts/register_banks_top.tsv --output build/banks/abe_top --jobs 4
+
 # FULL SIGN-OFF
 # Both levels are built to GDS from their sources and signed off whole, the
 # tile first, since the top's run reads the tile's verdict, and each run's

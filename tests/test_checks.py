@@ -362,3 +362,14 @@ def test_virus_handoff_unparsed(tmp_path):
 def test_virus_handoff_missing(tmp_path):
     status, output = run("virus_handoff.py", "--run", tmp_path / "none", "--level", "abe_top", "--out", tmp_path / "x.tsv")
     assert status != 0, output
+
+
+# REGISTER BANKS
+def test_register_banks_truncated_activity(tmp_path):
+    (tmp_path / "top.v").write_text("module abe_tile ();\nendmodule\n")
+    (tmp_path / "activity.tcl").write_text('set "::so::activity(core_clk)" {1.7e+09 0.5}\nset "::so::activity(\n')
+    (tmp_path / "instances.tsv").write_text("instance\tcell\tinternal_w\tswitching_w\tleakage_w\ttotal_w\n")
+    status, output = run("register_banks.py", "--level", "abe_tile", "--netlist", tmp_path / "top.v",
+                         "--activity", tmp_path / "activity.tcl", "--instances", tmp_path / "instances.tsv",
+                         "--output", tmp_path / "banks")
+    assert status == 1 and "register_banks FAIL" in output, output
