@@ -110,9 +110,10 @@ Plan review
      - Attention-shaped workload data, memory clocks gated by their access,
        the ratio computed alike for both runs.
      - Open: the own power ratio check (``check_power_ratio.py``) in
-       sign-off run 8 fails, 0.999 at the top (33.10 mW against 33.13 mW,
-       own logic and memories) and 1.071 at the tile (8.96 mW against
-       8.37 mW), against 1.2, after three stimuli. The engine forwards
+       sign-off run 9 fails, 1.002 at the top (25.29 mW against 25.23 mW,
+       own logic and memories) and 1.079 at the tile (8.00 mW against
+       7.41 mW), against 1.2; run 8 read 0.999 and 1.071 after three
+       stimuli. The engine forwards
        nothing in a run, so the links cannot both run at full rate; with
        ``link_in`` filled by dropped packets the top reads 1.068 (record
        ``virus-power``).
@@ -316,6 +317,107 @@ buffer, and the supply fed at the bumps (run ``top-ir``).
        neighbours to step by 600 um, or by 550 um with every second engine
        moved one bump row north or south.
      - Open: the rule is written, but no check or run places two engines.
+
+Review of the clock gates
+-------------------------
+
+The clock gates of the holding registers (record ``clock-gating``) were
+worked through before they landed, in two parts: the link FIFO entries and
+the tile's input registers, then the other 41 gates. Each part ran its own
+benches beside the testbench: the old RTL beside the new in lockstep,
+every gate with its enable tied low, and checkers bound to every gate.
+Both found no fault in the gating. These rows keep what they showed and
+what they left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 28
+     - A gated tile input register holds an old value where the ungated one
+       took the port's data. Row data, block words and P/dS arrive in the
+       same cycle as their valids, and every reader takes the register only
+       in the cycle after a valid.
+     - none
+     - None needed. The kv gate also opens on ``qdo_load_valid``, since the
+       dQ staging word reads ``in_kv`` on a Q/dO row load.
+     - The testbench's seven runs, with the same output as on the ungated
+       RTL. ``tests/unit/unit_run.sh`` (tile bench, 72 vector sets).
+   * - 29
+     - A reset of one domain alone while a FIFO entry is written leaves a
+       half-written or stale entry that is later read as valid.
+     - none
+     - None needed. A write-side reset drops ``wready``, and with it every
+       entry's enable, in its first cycle. The gate's latch holds the enable
+       through the high phase, and the read side reads only behind the
+       synchronized write pointer, which a flush clears.
+     - The testbench's ``resets`` run and ``tests/unit/link_run.sh``. A
+       second reset during a flush is not reached by ``link_fifo_tb``
+       (open).
+   * - 30
+     - A gate's enable is timed against the gate's clock, which arrives
+       earlier than its flops' clock, and the gated flops' hold depends on
+       the new branches.
+     - minor
+     - Every enable met setup at SS and every gated flop hold at FF on the
+       first gated layouts: worst enable setup +106.4 ps (receive FIFO
+       entries), worst hold behind a gate +5.5 ps, a scan hop. The first
+       layout missed setup by 3.2 ps on the transmit FIFO's read select
+       and hold by 0.9 ps on a scan hop into a gated entry; the layout now
+       repairs on its routed wires (record ``clock-gating``).
+     - Sign-off run 9: setup +24.6 ps in the tile and +9.0 ps at the top at
+       SS, hold +5.0 ps and +4.5 ps at FF; the own flat timing check's
+       worst is +4.5 ps (hold, FF).
+   * - 31
+     - Seven enables read the other clock's FIFO data: the receive side's
+       header, entry count, entry index and row gates on ``core_clk`` and
+       the transmit side's word count, output and skid gates on
+       ``fab_clk``. The data is the FIFO's read word, qualified by
+       ``fifo_rvalid`` behind the synchronized pointer, and fed the same
+       registers' hold muxes before. The crossing now ends on a gate's
+       enable pin.
+     - minor
+     - None in the RTL: the FIFO's entries are stable while read, as the
+       qualified crossing of the entries states.
+     - Sign-off run 9's crossings check at the top, 10 of 10 items passed.
+   * - 32
+     - In shift every gated flop must take every edge, and no enable may be
+       unknown after reset or in BIST.
+     - none
+     - None needed. Every gate's test enable is ``scan_en``, and in BIST
+       only the March position's gate opens.
+     - Sign-off run 9's own checks: 176 of 176 chains shift exactly their
+       length, and no control output is unknown over 516 core cycles in and
+       after reset, on the final netlists.
+   * - 33
+     - A gate held closed must be caught. With each of the 42 gates outside
+       the FIFO and the tile inputs tied closed, the locked bench failed in
+       every case, but three only in one run each in two-state simulation:
+       the status hop count (workload), the March position (``bist``) and
+       the send count (workload and virus).
+     - minor
+     - None in the design.
+     - Sign-off run 9's mutant check (93% of the draw, 75% in control
+       logic at the top), whose survivors ``tb/README.rst`` lists; none
+       holds a gate closed.
+   * - 34
+     - Enables that lack a term pass the locked bench where no run reaches
+       the state: a fabric reset in a run while blocks are owed (block
+       count gate without the flush), an abort while a fetch is held (fetch
+       word gate without the abort), a second BIST without a reset (March
+       gate without IDLE), and a reset that finds the send count already
+       at zero (send count gate without its reset term).
+     - minor
+     - None in the design, which has every term. The lockstep of the old
+       and new RTL over the bench's runs and a unit lockstep of the block
+       buffer caught the last one.
+     - Open: the testbench is locked for this release, and no unit bench
+       reaches the first three states.
 
 The memory clocks without the offset, the builder's clock tree and its
 first net on M7 over ``u_tile[4]``, the kv beats and their fetch order, the

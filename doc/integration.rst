@@ -7,11 +7,12 @@ copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
 as part of the block. The engines are joined into a ring by their links on
 ``fab_clk``, fed from bumps over their whole outline, and clocked by the
 chip's core clock at their south-west corner. The ports, packets and
-registers are in the interface note. Figures below come from release 1.0:
-route run 35 of both levels (record ``top-route``), built again from a clean
-checkout for sign-off run 8 (record ``top-signoff``), the project's own
+registers are in the interface note. Figures below come from release 1.1:
+the layouts of record ``clock-gating`` (trial 7), built again from a clean
+checkout for sign-off run 9 (record ``top-signoff``), the project's own
 checks on that run's outputs, and the hand-off views built from it. Both
-levels are signed off, and the README lists what is open.
+levels have SIGNOFF PASS. The design is not signed off, since two own
+checks miss their targets, and the README lists what is open.
 
 Placement and pins
 ------------------
@@ -121,17 +122,17 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
      - Source
    * - ``core_clk`` latest register arrival, flat over top and tiles, and its
        spread (limits 595 ps and 100 ps)
-     - 514.1 ps, 49.4 ps over 58,891 register clock pins
-     - own clock tree check, sign-off run 8
+     - 533.4 ps, 62.5 ps over 58,891 register clock pins
+     - own clock tree check, sign-off run 9
    * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
-     - 392.6 to 459.0 ps
-     - hand-off views of release 1.0
+     - 400.4 to 482.5 ps
+     - hand-off views of release 1.1
    * - ``core_clk`` clock tree path at TT and FF
-     - 312.5 to 363.3 ps, 267.7 to 312.8 ps
-     - hand-off views of release 1.0
+     - 308.7 to 378.1 ps, 257.7 to 320.7 ps
+     - hand-off views of release 1.1
    * - ``fab_clk`` clock tree path at SS, TT and FF
-     - 280.7 to 298.9 ps, 217.4 to 232.7 ps, 181.3 to 196.3 ps
-     - hand-off views of release 1.0
+     - 317.1 to 354.8 ps, 245.9 to 281.9 ps, 205.4 to 239.6 ps
+     - hand-off views of release 1.1
 
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
@@ -190,7 +191,7 @@ The clocks run at 1,176 ps (``core_clk``) and 1,000 ps (``fab_clk``) in
 
 Every mode holds ``test_mode``, ``scan_en`` and ``mbist_en`` at a constant,
 so sign-off does not time them. Their budget is what the chip must meet when
-it drives them. Sign-off run 8 met every other budget at SS, TT and FF in all
+it drives them. Sign-off run 9 met every other budget at SS, TT and FF in all
 three modes.
 
 Resets
@@ -249,16 +250,16 @@ um with every second engine moved one bump row north or south.
 
 The specification's limit for static drop is 3% per rail at 1.25 times the
 power virus's power, at every tile placement, from the bumps. With ideal
-bumps the engine takes at most 2.079% on ``VDD`` (at ``u_tile[7]``, the
-south-east tile) and 1.825% on ``VSS`` (at ``u_tile[5]``), both levels
-added, which leaves the chip's bumps and package 0.92% on ``VDD`` and 1.17%
-on ``VSS`` (own drop check on sign-off run 8's outputs). ``doc/ir`` holds
+bumps the engine takes at most 1.805% on ``VDD`` (at ``u_tile[7]``, the
+south-east tile) and 1.635% on ``VSS`` (at ``u_tile[5]``), both levels
+added, which leaves the chip's bumps and package 1.19% on ``VDD`` and 1.36%
+on ``VSS`` (own drop check on sign-off run 9's outputs). ``doc/ir`` holds
 the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
 levels added over each tile, from green at no drop to red at the 3% limit,
 with a scale bar ticked at each percent) and the worst drop at each of the eight
 placements (``tiles.csv``), as the own drop check writes them. The virus
-draws 163.9 mW in the engine (eight tiles at 8.96 mW each), and the
-workload 159.0 mW.
+draws 148.4 mW in the engine (eight tiles at 8.00 mW each), and the
+workload 143.4 mW.
 
 Test
 ----
@@ -276,7 +277,7 @@ Top                       144-167         core_clk  247 or 248    24
 Top                       168-175         fab_clk   316 or 317    8
 ========================  ==============  ========  ============  ======
 
-These are the lengths of route run 35's chain list, 61,421 flops in all.
+These are the lengths of release 1.1's chain list, 61,421 flops in all.
 The ``SDFH`` output is inverted, so a chain inverts once a flop and a chain
 of odd length gives its data out inverted. The own scan shift check shifted
 all 176 chains through the final netlists with these lengths and
@@ -297,7 +298,7 @@ Memory BIST
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
 ``mbist_en`` during or after the reset and hold it high, since it is
 static. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
-valid. On the final netlists of sign-off run 8 ``mbist_done`` rose after
+valid. On the final netlists of sign-off run 9 ``mbist_done`` rose after
 2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
 memory contents are not defined afterwards, so we take ``mbist_en`` low,
@@ -311,7 +312,7 @@ into the folder that ``HANDOFF_DIR`` names. It reads each level's routed
 database (``build/abe_tile/results``, ``build/abe_top/results``), the tile's
 abstract and the sign-off outputs in ``build/signoff``, and builds nothing,
 so a missing input stops it. It is run after the sign-off of both levels on
-the same layout. For release 1.0 it wrote all 38 files in 41 s at 8
+the same layout. For release 1.1 it wrote all 38 files in 27 s at 8
 threads.
 
 .. list-table::

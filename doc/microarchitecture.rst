@@ -311,3 +311,18 @@ Status events raised in the fabric domain do not use toggle synchronizers,
 since a reset of one domain would look like an event in the other. The
 padded event rides on the FIFO flush handshake, and a fabric reset is seen
 in the core domain as the fabric side's flush request.
+
+Clock gating
+------------
+
+Every register bank of 8 or more flops that loads under one enable, and
+holds its value otherwise, takes its clock through an ``abe_clock_gate``
+whose enable is exactly the bank's load condition, its reset and any clear
+included. The kit has no flop with an enable, so the gate replaces a hold
+mux in front of every flop. The test enable of every gate is ``scan_en``,
+so every gated flop shifts in scan. The link FIFO has one gate an entry,
+opened by a push to that entry, and the tile's input registers load only
+with their valids: the Q/dO and dQ rows on ``seq_pair_valid``, the block
+word on ``kv_load_valid`` or ``qdo_load_valid`` and P and dS on
+``bc_valid``. Units that have a gate take ``scan_en`` as a port. The top
+has 77 gates, 20 of them in the memory wrappers, and each tile 70.

@@ -181,9 +181,9 @@ virus power.
 Results on the current design
 -----------------------------
 
-``make own-checks`` on the outputs of sign-off run 7 (route run 35, from a
-clean checkout; record ``top-signoff``), with the virus case of record
-``virus-power``.
+``make own-checks`` in sign-off run 9, the ``make signoff`` of release 1.1
+(record ``top-signoff``), with the virus case of record ``virus-power``:
+7 passed, 2 failed.
 
 .. list-table::
    :header-rows: 1
@@ -192,26 +192,25 @@ clean checkout; record ``top-signoff``), with the virus case of record
    * - Check
      - Result
    * - ``vt_mix``
-     - PASS: tile 5.29%, top 5.09%, all levels 5.22% of 284,644 cells
+     - PASS: tile 5.72% of 22,600 cells, top 6.03% of 100,790 cells
    * - ``utilization``
-     - PASS: tile 61.0% (4,124.3 um2 of cells over 6,765.1 um2 of rows),
-       top 51.1%
+     - FAIL, pending: tile 60.1% (4,063.2 um2 of cells over 6,765.1 um2 of
+       rows) against 58% within one point; top 51.5%, PASS
    * - ``flat_timing``
-     - PASS: worst +6.2 ps (hold at FF in ``func`` and ``mbist``); setup
-       +43.4 ps at SS in ``func`` and ``mbist``, +215.4 ps in ``shift``
+     - PASS: worst +4.5 ps (hold at FF in ``func`` and ``mbist``); setup
+       +9.0 ps at SS in ``func`` and ``mbist``, +809.2 ps in ``shift``
    * - ``clock_tree``
-     - PASS: 514.1 ps of insertion and 49.4 ps of skew over 58,891 register
+     - PASS: 533.4 ps of insertion and 62.5 ps of skew over 58,891 register
        clock pins
    * - ``ir_levels``
-     - PASS: 2.079% on ``VDD`` at ``u_tile[7]`` (top 10.04 mV, tile
-       1.60 mV) and 1.825% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
-       power. Each copy draws 12.9 to 13.4 mA through its 110 or 120 joins.
+     - PASS: 1.805% on ``VDD`` at ``u_tile[7]`` (top 8.96 mV, tile
+       1.15 mV) and 1.635% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
+       power. Each copy draws 11.5 to 11.9 mA through its 110 or 120 joins.
        Maps and table in ``doc/ir``.
    * - ``power_ratio``
-     - FAIL, pending: virus 33.10 mW over workload 33.13 mW is 0.999 at the
+     - FAIL, pending: virus 25.29 mW over workload 25.23 mW is 1.002 at the
        top's own logic and memories. The same script on the tile's runs
-       (``--macro-count 0``) gives 8.96 over 8.37 mW, 1.071 (record
-       ``virus-power``).
+       (``--macro-count 0``) gives 8.00 over 7.41 mW, 1.079.
    * - ``scan_shift``
      - PASS: 176 of 176 chains shift exactly their length, longest 368
        flops, in 432 shift cycles

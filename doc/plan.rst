@@ -125,9 +125,11 @@ Scan                                   full scan, chains of at most 400
 Sizes and margins
 -----------------
 
-The outlines follow from the synthesized cell areas. The floorplan step
-counts every flop as the scan flop that replaces it, since the swap comes
-after the floorplan and adds about a seventh to the area.
+The outlines followed from the synthesized cell areas up to the RTL
+freeze, and the tile's outline is fixed since then (``ABE_TILE_OUTLINE``,
+which the top's die follows). The floorplan step counts every flop as the
+scan flop that replaces it, since the swap comes after the floorplan and
+adds about a seventh to the area.
 
 The specification estimated 28,000 cells a tile and 18,000 of the top's
 own. As built, the tile synthesizes to 19,369 cells at ``LANES`` = 4 (6,618
@@ -184,8 +186,15 @@ The memory wrappers' 13,344 cells are 5,903 whose nearest sink is a macro
 pin (the BIST select and the address, data and enable logic after the last
 register), 4,896 fed from the read data (the test bypass and the first gate
 of each read select), 2,465 in the BIST compare, 60 registers and 20 clock
-gates. Each FIFO entry bit is a flop with a hold mux in front of it, since
-the kit has no flop with an enable.
+gates. At the freeze each FIFO entry bit was a flop with a hold mux in
+front of it, since the kit has no flop with an enable.
+
+These tables count the netlists of the freeze. Release 1.1 gives every
+bank that holds its value under an enable a clock gate in place of its hold
+muxes (record ``clock-gating``): 57 more gates in the top, whose own
+synthesized netlist falls to 40,875 cells with its 8,477 registers, and 6
+more in the tile (the input registers, the write-back word and two partial
+sum registers), which falls to 19,189 cells.
 
 The routed netlists are larger by their buffers. The routed tile has 23,366
 cells: 19,326 of its synthesized logic, 1,697 hold buffers, 1,047 timing

@@ -77,6 +77,14 @@ top-signoff, run 7        top     sign-off, SIGNOFF PASS    +43.4       0       
 top-timing-trace          top     GDS of run 33, timed      +33.5       0             +10.9      not run     not run  12,359 um2
                                   again on sign-off's
                                   extraction
+clock-gating, trial 1     tile    GDS, sign-off slack       +60.3       0             +6.2       not read    0        4,110 um2
+clock-gating, trial 1     top     GDS, sign-off slack       -3.2        -4.2          +5.0       not read    0        12,687 um2
+clock-gating, trial 3     tile    GDS, sign-off slack       +50.0       0             +7.6       not read    0        4,070 um2
+clock-gating, trial 3     top     GDS, sign-off slack       +16.5       0             -0.9       not read    21       12,116 um2
+clock-gating, trial 5     tile    GDS, sign-off slack       +24.6       0             +5.0       not read    0        4,063 um2
+clock-gating, trial 5     top     GDS, sign-off slack       +10.8       0             +4.5       not read    0        12,641 um2
+clock-gating, trial 6     top     GDS, flow's timing        -55.3       -303.2        +5.3       not read    0        12,670 um2
+clock-gating, trial 7     top     GDS, sign-off slack       +9.0        0             +4.5       not read    0        12,676 um2
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -117,6 +125,9 @@ Records
 * ``top-timing-trace``: why the flow's final timing differed from sign-off's,
   the report and extraction that follow it, and the margin left at the last
   repair.
+* ``clock-gating``: the register banks of release 1.0 that hold their
+  value under an enable, their clock gates in release 1.1, and the layouts
+  of the gated RTL.
 * ``top-ir``: the top fed at its bumps, the tiles' power in the top's drop
   run, the tile fed where the top's straps cross its pins, and the drop of
   both levels added at each tile placement.

@@ -253,3 +253,50 @@ Every figure equals run 7's table above, since the layouts are the same
 1.342% on ``VDD``, mutants 90% / 95% and 90% / 75%). The bench now runs the
 four-step virus case, so ``bench_run_end_ns`` went from 32,111 to 56,196 ns
 at both levels. The mutants' survivors are those listed for run 7.
+
+Sign-off run 9, the run of release 1.1
+--------------------------------------
+
+Route of the gated RTL (record ``clock-gating``, trial 7). A fresh clone at
+fd1b01c with an empty ``build/`` ran ``make signoff SIGNOFF_THREADS=8
+FLOW_THREADS=8``, which built both levels from synthesis and ran both whole
+sign-off runs with ``--record`` and then the own checks (record
+``release``). The final DEFs of both levels came out as those of the trials
+it repeats (tile of trial 5, top of trial 7), with the same figures.
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  crossings    10 of 10 items passed, 195 s
+    PASS  electrical   19 of 19 items passed, 661 s
+    PASS  slack        54 of 54 items passed, 665 s
+    PASS  mutants      2 of 2 items passed, 2130 s
+    PASS  drc          3 of 3 items passed, 2602 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +24.6 ps              +9.0 ps
+Hold WNS, func, FF                     +5.0 ps               +4.5 ps
+Shift and BIST modes                   met                   met
+Slew, load, fanout                     met                   met
+Drop, workload, VDD                    0.175%                1.189%
+Power, workload's steady steps, TT     7.41 mW               143.4 mW with tiles
+Mutants, all / control logic           90% / 95%             93% / 75%
+Coverage, lines / branches             97.9% / 98.7%         99.2% / 97.2%
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     19,189                40,847 own
+Die                                    6,948 um2             145,567 um2
+=====================================  ====================  ====================
+
+Against run 8, hold at FF fell from +6.2 to +5.0 ps in the tile and from
++11.0 to +4.5 ps at the top, where the worst hold ends are scan hops into
+and out of the gated FIFO entries. The crossings check takes the seven
+gate enables that read the other clock's FIFO word (design review row 31)
+under the FIFO entries' qualified crossing. The mutants' survivors are 12,
+18, 24 and 92 in the tile, as in run 8 under new numbers, and 18, 21, 95,
+98, 99, 103 and 104 at the top (``tb/README.rst``, Known survivors): 95 is
+new, a clear of the received count that its clock gate never lets in, and
+run 8's 4 and 91 are killed or no longer drawn.
