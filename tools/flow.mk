@@ -43,6 +43,7 @@ endef
 # One flow call for a level: $(1) level, $(2) targets.
 define orfs
 	cd $(BUILD)/$(1) && env ABE_FREE_TEST_INPUTS=1 PROJECT_ROOT=$(CURDIR) ABE_BUILD=$(BUILD) \
+	  ABE_ROUTED_REPAIR_TCL=$(CURDIR)/tools/routed_repair.tcl \
 	  $(MAKE) -f $(FLOW_HOME)/Makefile --no-print-directory \
 	  DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
 	  WORK_HOME=$(BUILD)/$(1) RESULTS_DIR=$(BUILD)/$(1)/results LOG_DIR=$(BUILD)/$(1)/logs \
@@ -166,7 +167,8 @@ EQ_LIBS = $(foreach vt,L R SL,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)
 # Each level's clock tree, routes and final stage, each from the database of
 # the stage before. A stage's stamp adds its own scripts to the stamp before it.
 CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/timing_report.tcl
-ROUTE_TCL := flow/common/route_report.tcl flow/common/route_again.tcl flow/common/final_rc.tcl flow/common/final_timing.tcl
+ROUTE_TCL := flow/common/route_report.tcl flow/common/route_again.tcl flow/common/final_rc.tcl flow/common/final_timing.tcl \
+  tools/routed_repair.tcl
 # The back end's scripts stay out of the floorplan's stamp.
 FLOORPLAN_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) flow/common/views.tcl flow/common/picture.tcl,$(FLOORPLAN_TCL))
 
