@@ -205,9 +205,8 @@ held only the FIFO entry and tile input gates.
   against 501.7 ps on release 1.0 (the flow's extraction, SS), and the own
   clock check read 579.5 ps of insertion (limit 595 ps) and 52.5 ps of
   skew.
-* Trial 2 asked the tree builder to copy gates for their clusters
-  (``-clone_clock_gates``). It made no copy, and the tree came out the same,
-  so the option was dropped.
+* Trial 2 asked the tree builder to copy gates for their clusters. It made
+  no copy, and the tree came out the same, so the setting was dropped.
 * Trial 3 held all the gates. The gated registers in the band shortened
   the trees: 513.2 ps of insertion and 41.1 ps of skew, and the top's
   ``fab_clk`` mean arrival fell back to 456.8 ps. The tile drew 7.42 mW
@@ -218,9 +217,9 @@ held only the FIFO entry and tile input gates.
   had read as met. The tile's outline had also followed its smaller
   netlist, 0.432 um narrower, and the top's router left 21 spacing
   violations on ``VSS`` at ``u_tile[6]``.
-* Trial 4 repaired the top once more on its extracted routed wires
-  (``repair_routed_timing`` after the second detailed route, 5 ps of setup
-  and hold kept). Trial 5 also froze the tile's outline at 126.144 x
+* Trial 4 repaired the top once more on its extracted routed wires, after
+  the second detailed route, with 5 ps of setup and hold kept (the layout
+  tool's own repair, in ``tools/routed_repair.tcl``). Trial 5 also froze the tile's outline at 126.144 x
   55.08 um, and the top's die at 539.136 x 270.0 um with it. The router
   then left no violation, the top met setup (+10.8 ps) and hold (+4.5 ps),
   and its own power was 25.22 mW, but sign-off's electrical check failed

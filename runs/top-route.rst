@@ -117,7 +117,7 @@ setup was +24.2 ps and hold +10.1 ps. Global routing overflowed by 46,522
 tracks with no edge short of free tracks, and read -73.9 ps of setup and
 -17.2 ps of hold on its parasitics. The detailed router, stopped after 30
 passes, left 86 violations, 65 of them shorts, and extraction then refused
-the layout (``RCX-0577 65 faults of the layout; no parasitics are kept``),
+the layout for its 65 faults and kept no parasitics,
 so the final stage stopped.
 
 The violations lay in a 60 um square of the south gap over the second

@@ -46,9 +46,9 @@ set_dont_touch [get_nets $test_net_names]
 # 23.5 ps more hold slack at FF than sign-off (record top-timing-trace). The
 # routed layout is extracted and repaired once more, and the router mends
 # only the nets that the repair changed. Each end keeps 5 ps for the
-# difference between this extraction and sign-off's.
-repair_routed_timing -setup_margin 5 -hold_margin 5 \
-  -extract_args [list -ext_model_file $::env(RCX_RULES)] -route_args $route_args
+# difference between this extraction and sign-off's. The command is the
+# layout tool's own, so it stands in the tools' folder.
+source $::env(ABE_ROUTED_REPAIR_TCL)
 
 unset_dont_touch [get_cells $test_cells]
 unset_dont_touch [get_nets $test_net_names]
