@@ -10,68 +10,92 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of route run 35 (`runs/top-route.rst`, tiles
-as abstracts). `doc/images/abe_tile.png` shows the routed tile.
+The picture is the routed top of release 1.1 (`runs/clock-gating.rst`,
+trial 7, tiles as abstracts). `doc/images/abe_tile.png` shows the routed
+tile.
 
-The design is not signed off. Both levels have SIGNOFF PASS, but two own
-checks miss the specification's targets: the power virus draws 0.999 times
-the workload's power at the top and 1.071 times in the tile, against 1.2
-(`runs/virus-power.rst`), and the routed tile's utilization is 61.0%
-against 58% within one point. Both stand in `signoff/pending` with their
-figures.
+The design is not signed off. Both levels have SIGNOFF PASS in release 1.1,
+but two own checks miss the specification's targets: the power virus draws
+1.002 times the workload's power at the top and 1.079 times in the
+tile, against 1.2 (`runs/virus-power.rst`), and the routed tile's
+utilization is 60.1% against 58% within one point. Both stand in
+`signoff/pending` with their figures.
 
-Release 1.0 is the commit 91b9be5, "Sign-off run 8 from a clean checkout".
-`make signoff` in a clean checkout of the commit before it gave SIGNOFF PASS
-at `abe_tile` (27 checks) and at `abe_top` (29 checks), sign-off run 8 in
-`runs/top-signoff.rst`, and 91b9be5 commits the figures that it recorded in
-`runs/signoff.csv`. On that commit `signoff run --release` passed at both
-levels (`runs/release.rst`). Its own utilization check then allowed four
-points either side of the target, and passed the tile at 61.0%.
+Release 1.1 is the commit 4a10c89, "Sign-off run 9 from a clean checkout:
+the figures of release 1.1". It gives every register bank that holds its
+value under an enable a clock gate in place of its hold muxes, the link
+FIFO entries and the tile's input registers first (`runs/clock-gating.rst`).
+The tile's workload power falls from 8.37 to 7.41 mW and the top's own
+logic and memories from 33.13 to 25.23 mW. `make signoff` in a clean
+checkout of the commit before it gave SIGNOFF PASS at `abe_tile` (27
+checks) and at `abe_top` (29 checks), sign-off run 9 in
+`runs/top-signoff.rst`, and on 4a10c89 `signoff run --release` passed at
+both levels (`runs/release.rst`).
+
+Release 1.0 is the commit 91b9be5, "Sign-off run 8 from a clean checkout",
+built and judged in the same way (Releases, below). Its own utilization
+check allowed four points either side of the target and passed the tile at
+61.0%.
 
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 8" is sign-off run 8
-on route run 35, from a clean checkout, the run of release 1.0.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 9" is sign-off run 9
+on the layout of release 1.1, from a clean checkout, and "run 8" that of
+release 1.0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +57.6 ps at SS, hold +6.2 ps at FF, extracted; SIGNOFF PASS | run 8, tile |
-| Core clock 850 MHz at SS, top | setup +43.4 ps at SS, hold +11.0 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 8, top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF; worst setup +43.4 ps on `link_in_data[25]` | run 8, top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 514.1 ps, 49.4 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 8 |
-| SLVT at most 28% of cells | tile 5.29%, top 5.09%, 5.22% of all 284,644 routed cells | own SLVT check, run 8 |
-| Utilization: tiles 58%, top 52%, within one point | tile 61.0% routed, misses, pending; top 51.1% routed | own utilization check on run 8's layouts |
+| Core clock 850 MHz at SS, tile | setup +24.6 ps at SS, hold +5.0 ps at FF, extracted; SIGNOFF PASS | run 9, tile |
+| Core clock 850 MHz at SS, top | setup +9.0 ps at SS, hold +4.5 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 9, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 9, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 533.4 ps, 62.5 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 9 |
+| SLVT at most 28% of cells | tile 5.72%, top 6.03% | own SLVT check, run 9 |
+| Utilization: tiles 58%, top 52%, within one point | tile 60.1% routed, misses, pending; top 51.5% routed | own utilization check, run 9 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 8 |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 2.079% on `VDD` (at `u_tile[7]`) and 1.825% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 8 |
-| Virus power at least 1.2 x workload | tile 1.071 (8.96 against 8.37 mW), top's own logic and memories 0.999 (33.10 against 33.13 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate | `virus-power` |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 8 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 8, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 8, bench |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 9 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.805% on `VDD` (at `u_tile[7]`) and 1.635% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 9 |
+| Virus power at least 1.2 x workload | tile 1.079 (8.00 against 7.41 mW), top's own logic and memories 1.002 (25.29 against 25.23 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 9 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 9 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 9, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 9, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 8, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 8 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,369 at `LANES` = 4; top own 50,539 at synthesis; planned sizes corrected in `doc/plan.rst` | run 8 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 9, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 9 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,847 at synthesis; planned sizes corrected in `doc/plan.rst` | run 9 |
+
+## Release 1.0 against release 1.1
+
+| Figure | Release 1.0 (run 8) | Release 1.1 (run 9) |
+|---|---|---|
+| Workload power, tile (steady window, TT) | 8.37 mW | 7.41 mW (target 7.85 mW) |
+| Workload power, top's own logic and memories | 33.13 mW | 25.23 mW (target 29.5 mW) |
+| Engine with its eight tiles | 159.0 mW | 143.4 mW |
+| Drop at 1.25 x virus power, `VDD` / `VSS` | 2.079% / 1.825% | 1.805% / 1.635% |
+| Setup at SS, tile / top | +57.6 / +43.4 ps | +24.6 / +9.0 ps |
+| Hold at FF, tile / top | +6.2 / +11.0 ps | +5.0 / +4.5 ps |
+| Cells at synthesis, tile / top's own | 19,369 / 50,539 | 19,189 / 40,847 |
+| Routed cell area, tile / top's own | 4,124 / 12,359 um2 | 4,063 / 12,676 um2 |
+| Clock gates, tile / top | 64 / 20 | 70 / 77 |
+| `core_clk` insertion and skew, flat | 514.1 ps, 49.4 ps | 533.4 ps, 62.5 ps |
+| Die, tile / top | 6,948 / 145,567 um2 | 6,948 / 145,567 um2 |
 
 ## Own checks
 
-`make own-checks` in sign-off run 8, the release's `make signoff`
-(`doc/own_checks.rst` describes each check): 8 passed, 1 failed. The
-utilization check now holds each level within one point of its target,
-and on run 8's layouts it fails the tile.
+`make own-checks` in sign-off run 9, the `make signoff` of release 1.1
+(`doc/own_checks.rst` describes each check): 7 passed, 2 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +6.2 ps (hold, func and mbist, FF); setup +43.4 ps (func SS), +215.4 ps (shift SS) |
-| Clock tree across top and tiles | pass, 514.1 ps insertion, 49.4 ps skew |
-| SLVT share | pass, 5.29% tile, 5.09% top |
-| Utilization | pass in run 8 within four points; within one point the tile fails at 61.0% (pending) and the top passes at 51.1% |
+| Flat timing, 3 modes at SS and FF | pass, worst +4.5 ps (hold, func and mbist, FF); setup +9.0 ps (func SS), +809.2 ps (shift SS) |
+| Clock tree across top and tiles | pass, 533.4 ps insertion, 62.5 ps skew |
+| SLVT share | pass, 5.72% tile, 6.03% top |
+| Utilization, within one point | tile fails at 60.1% (pending); top passes at 51.5% |
 | Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
-| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 2.079% (`VDD`), 1.825% (`VSS`) |
-| Virus to workload power | fails, 0.999 at the top (own logic and memories, 33.10 against 33.13 mW); 1.071 at the tile by the same script (8.96 against 8.37 mW); pending |
+| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.805% (`VDD`), 1.635% (`VSS`) |
+| Virus to workload power | fails, 1.002 at the top (own logic and memories, 25.29 against 25.23 mW); 1.079 at the tile by the same script (8.00 against 7.41 mW); pending |
 
 ## Hand-off views
 
@@ -96,20 +120,26 @@ added at 1.25 times virus power, and the table of the worst drop at each
 tile placement, are in `doc/ir/`, written by the own drop check
 (`scripts/check_ir_levels.py`) and copied by `make ir-maps`.
 
-## Release 1.0
+## Releases
 
-Release 1.0 is the commit 91b9be5. It was built and judged as follows,
-in a fresh clone with an empty `build/` (`runs/release.rst`):
+Each release was built and judged in a fresh clone of its commit's parent
+with an empty `build/`, and its release runs ran on the commit that records
+the sign-off figures (`runs/release.rst`):
 
     make signoff SIGNOFF_THREADS=8     # both levels to GDS, sign-off with --record, own checks
+    git commit runs/signoff.csv        # the release commit
     signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release
     signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release
     make handoff                       # the views above, into build/handoff
 
-`make signoff` took 118 minutes and ends with a failure status, since the
-own power ratio check fails (pending). The release runs gave SIGNOFF PASS at
-`abe_tile` (28 checks) and at `abe_top` (30 checks), the record check
-included. `make handoff` then wrote all 38 files in 41 s.
+| Release | Commit | Sign-off run | Release runs |
+|---|---|---|---|
+| 1.1, clock gating of the holding registers | 4a10c89 | 9, SIGNOFF PASS at both levels; own checks 7 of 9, the virus ratio and the tile's utilization failing | `abe_tile` 28 and `abe_top` 30 checks passed |
+| 1.0 | 91b9be5 | 8, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
+
+Release 1.0 is built again by checking out 91b9be5 in a fresh clone and
+running the same commands; its layout takes its outline from its own
+netlist, which gives the same frozen outline.
 
 ## RTL freeze
 
@@ -120,9 +150,14 @@ specification's utilization give is a die of 539.136 x 270.0 um (2:1), with
 tiles of 126.144 x 55.08 um: the tile placed at 56% reads 61.0% routed
 against 58%, and the top 51.2% routed against 52%. Later RTL changes need a
 reason from a report, a review or a failing test, and are recorded with it.
-The one since is simulation-only: the synchronizer wrapper's random late
+The first since is simulation-only: the synchronizer wrapper's random late
 take for the jitter runs, behind a define that synthesis and sign-off never
-set.
+set. The second, in release 1.1, gives every register bank that holds its
+value under an enable a clock gate, for the power that record
+`virus-power` measured in those banks; its review is in
+`doc/design_review.rst` (rows 28 to 34) and its runs in
+`runs/clock-gating.rst`. The outline stays as frozen: the tile's is now set
+in its flow settings, since its smaller netlist would have shrunk it.
 
 ## Layout of the repository
 
@@ -136,7 +171,7 @@ set.
 | `flow/` | floorplan, pins, power grid, scan and placement scripts and settings |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks and the register bank report |
 | `doc/` | plan, interface, microarchitecture, integration notes, design review, protocol models, own checks; `doc/ir/` holds the drop maps and table that the own drop check writes |
 | `runs/` | the run table and the records of runs that decided something |
 
