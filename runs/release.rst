@@ -48,7 +48,9 @@ still fail and stand in ``signoff/pending``.
 A later commit moves the layout tool's own repair command out of
 ``flow/common/route_again.tcl`` into ``tools/routed_repair.tcl``, which
 that script sources, so that the layout scripts keep to the open flow's
-commands. The commands that run are the same.
+commands. Both levels built from that commit (07df6e2, ``make gds-tile
+views-tile gds-top``, eight threads) gave final DEFs and netlists
+byte-equal to those of sign-off run 9.
 
 Release 1.0
 -----------
