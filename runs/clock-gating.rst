@@ -181,9 +181,11 @@ Left ungated:
 * ``u_sequencer.pairs_pending`` is written every cycle, and ``job``, ``slot``,
   ``fwd_upper`` and the other registers under 8 flops are left.
 * The softmax's ``in_dp`` and ``tree_in`` and the tile's lane and adder
-  pipelines have no enable in the RTL. Gating ``in_dp`` (256 flops, 0.44 mW
-  by the upper estimate) on its valid would change its value in idle
-  cycles, so it is a design change, not a gate on a hold.
+  pipelines have no enable in the RTL: they load every edge and are read
+  under a valid, as the tile's input registers were. Only the input
+  registers were gated that way. ``in_dp`` (256 flops) would save up to
+  0.44 mW by the upper estimate, and is left for a later release with the
+  rest of these pipelines.
 * ``u_sched.wb_count`` (4 flops) in the tile.
 
 Layouts
