@@ -249,6 +249,20 @@ register-banks:
 	  $(foreach n,0 1 2 3,--liberty $(SIGNOFF_TOP)/power/macro$(n).lib) \
 	  --valid scripts/register_banks_top.tsv --output build/banks/abe_top --jobs 4
 
+# CELL AREA BY CLASS
+# Each routed level's cell area split into flops, logic at its synthesized
+# size, upsizing, and the buffers of repair, hold, ports and the clock tree,
+# against the netlist that synthesis wrote. The tables go into build/area.
+.PHONY: cell-area
+
+cell-area: $(TILE)/results/6_final.gds
+	mkdir -p build/area
+	python3 scripts/cell_area.py --def $(TILE)/results/6_final.def --netlist $(TILE)/results/1_2_yosys.v \
+	  --out build/area/abe_tile.txt
+	if [ -f $(TOP)/results/6_final.def ]; then \
+	  python3 scripts/cell_area.py --def $(TOP)/results/6_final.def --netlist $(TOP)/results/1_2_yosys.v \
+	    --out build/area/abe_top.txt; fi
+
 # FULL SIGN-OFF
 # Both levels are built to GDS from their sources and signed off whole, the
 # tile first, since the top's run reads the tile's verdict, and each run's

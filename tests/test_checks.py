@@ -373,3 +373,48 @@ def test_register_banks_truncated_activity(tmp_path):
                          "--activity", tmp_path / "activity.tcl", "--instances", tmp_path / "instances.tsv",
                          "--output", tmp_path / "banks")
     assert status == 1 and "register_banks FAIL" in output, output
+
+
+# CELL AREA
+def area_def(path, extra=""):
+    rows = "\n".join("ROW ROW_%d asap7sc7p5t 0 %d FS DO 200 BY 1 STEP 54 0 ;" % (r, 270 * r) for r in range(10))
+    parts = ["    - u_flop SDFHx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;",
+             "    - u_next SDFHx1_ASAP7_75t_R + PLACED ( 2000 0 ) N ;",
+             "    - _1_ NAND2x2_ASAP7_75t_R + PLACED ( 4000 0 ) N ;",
+             "    - hold1 BUFx2_ASAP7_75t_R + PLACED ( 1000 0 ) N ;",
+             "    - input1 BUFx2_ASAP7_75t_R + PLACED ( 6000 0 ) N ;",
+             "    - clkbuf_leaf_0_core_clk BUFx8_ASAP7_75t_SL + PLACED ( 8000 0 ) N ;",
+             "    - rebuffer1 BUFx3_ASAP7_75t_R + PLACED ( 9000 0 ) N ;" + extra,
+             "    - u_tap TAPCELL_ASAP7_75t_R + FIXED ( 0 270 ) N ;"]
+    nets = ["    - q ( u_flop QN ) ( hold1 A ) ;", "    - q_hold ( hold1 Y ) ( u_next SI ) ;",
+            "    - din ( PIN din ) ( input1 A ) ;", "    - din_buf ( input1 Y ) ( u_flop D ) ;"]
+    path.write_text("VERSION 5.8 ;\nDESIGN abe_tile ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                    "DIEAREA ( 0 0 ) ( 10800 2700 ) ;\n%s\nCOMPONENTS %d ;\n%s\nEND COMPONENTS\n"
+                    "NETS %d ;\n%s\nEND NETS\nEND DESIGN\n"
+                    % (rows, len(parts), "\n".join(parts), len(nets), "\n".join(nets)))
+
+
+def area_netlist(path):
+    path.write_text("module abe_tile (din);\n  input din;\n  DFFHQNx1_ASAP7_75t_R u_flop (.D(din));\n"
+                    "  DFFHQNx1_ASAP7_75t_R u_next (.D(din));\n  NAND2xp5_ASAP7_75t_R _1_ (.A(din));\nendmodule\n")
+
+
+def test_cell_area_classes(tmp_path):
+    area_def(tmp_path / "tile.def")
+    area_netlist(tmp_path / "tile.v")
+    status, output = run("cell_area.py", "--def", tmp_path / "tile.def", "--netlist", tmp_path / "tile.v")
+    lines = {}
+    for line in output.splitlines():
+        lines.setdefault(line.split("  ")[0].strip(), line.split())
+    assert status == 0, output
+    assert lines["flops and clock gates"][-3] == "2", output
+    assert lines["hold buffers"][-3] == "1" and "scan hop" in output, output
+    assert lines["port buffers"][-3] == "1" and "din" in output, output
+    assert lines["upsizing by repair"][-3] == "1", output
+
+
+def test_cell_area_unknown_cell(tmp_path):
+    area_def(tmp_path / "tile.def", "\n    - u_odd NOSUCHCELL + PLACED ( 0 540 ) N ;")
+    area_netlist(tmp_path / "tile.v")
+    status, output = run("cell_area.py", "--def", tmp_path / "tile.def", "--netlist", tmp_path / "tile.v")
+    assert status == 1 and "no LEF size for NOSUCHCELL" in output, output
