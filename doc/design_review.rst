@@ -413,11 +413,16 @@ what they left open.
        gate without IDLE), and a reset that finds the send count already
        at zero (send count gate without its reset term).
      - minor
-     - None in the design, which has every term. The lockstep of the old
-       and new RTL over the bench's runs and a unit lockstep of the block
-       buffer caught the last one.
-     - Open: the testbench is locked for this release, and no unit bench
-       reaches the first three states.
+     - None in the design, which has every term. Unit runs now reach the
+       first three states. The lockstep of the old and new RTL over the
+       bench's runs and a unit lockstep of the block buffer caught the last
+       one.
+     - ``tests/unit/unit_run.sh``: ``link_tb`` with ``+test=fab_reset_owed``
+       (seeds 1 to 3, in the link runs it calls), ``sequencer_tb`` with
+       ``+test=abort_held`` (seeds 1 to 3) and ``mbist_tb`` (faults none,
+       stuck and late). Each failed on a copy of the RTL with its term
+       deleted. The testbench, locked for this release, still does not
+       reach these states.
 
 The memory clocks without the offset, the builder's clock tree and its
 first net on M7 over ``u_tile[4]``, the kv beats and their fetch order, the

@@ -1,6 +1,7 @@
 #!/bin/bash
-# Lints the link RTL, then builds and runs the link and block buffer benches with Verilator.
+# Lints the link RTL, then builds and runs the link and block buffer benches with Verilator, on rtl/ or on the RTL folder given as the argument.
 set -u
+rtl=$(readlink -f "${1:-$(dirname "$0")/../../rtl}")
 cd "$(dirname "$0")/../.."
 out=build/link
 mkdir -p $out
@@ -8,9 +9,9 @@ passed=0
 failed=0
 
 # The benches take a model of the block memory wrapper without BIST, clock gate or macro.
-fifo_files="tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_clock_gate.sv rtl/abe_sync.sv rtl/abe_reset_sync.sv rtl/abe_fifo_flush.sv rtl/abe_async_fifo.sv"
-link_files="rtl/abe_pkg.sv $fifo_files rtl/abe_cfg.sv rtl/abe_link_rx.sv rtl/abe_link_tx.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
-buffer_files="tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_pkg.sv rtl/abe_clock_gate.sv rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
+fifo_files="tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_clock_gate.sv $rtl/abe_sync.sv $rtl/abe_reset_sync.sv $rtl/abe_fifo_flush.sv $rtl/abe_async_fifo.sv"
+link_files="$rtl/abe_pkg.sv $fifo_files $rtl/abe_cfg.sv $rtl/abe_link_rx.sv $rtl/abe_link_tx.sv $rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
+buffer_files="tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_block_buffer.sv tests/unit/models/abe_sram_256x256.sv"
 
 check() {
   if [ "$1" = 0 ]; then
@@ -66,6 +67,8 @@ for seed in 1 2 3; do
   run link_tb $seed +fab_half=1500 +core_half=588 +up_stall=50
   run link_tb $seed +fab_half=500 +core_half=1500 +down_stall=0 +up_stall=0
   run link_tb $seed +fab_half=500 +core_half=588 +up_stall=70 +down_stall=70 +cmp_rate=80
+  run link_tb $seed +fab_half=500 +core_half=588 +test=fab_reset_owed
+  run link_tb $seed +fab_half=1500 +core_half=588 +test=fab_reset_owed
   run buffer_tb $seed +half=588 +cmp_rate=$((seed * 25))
 done
 

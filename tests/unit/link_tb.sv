@@ -425,12 +425,16 @@ module link_tb;
   // SEQUENCER MODEL
   // Runs the steps and exchanges as the sequencer does, and makes compute traffic at random
   // on the buffer being computed, so the link side meets compute at the memories.
-  typedef enum int {SEQ_IDLE, SEQ_STEP, SEQ_END} seq_state_t;
+  // With abort_drain set, the model stays in the run that many cycles after an abort, as
+  // the sequencer does while its last pairs and write-back drain.
+  typedef enum int {SEQ_IDLE, SEQ_STEP, SEQ_END, SEQ_DRAIN} seq_state_t;
 
   seq_state_t seq_state = SEQ_IDLE;
   int         step = 0;
   int         steps_total = 0;
   int         compute_left = 0;
+  int         abort_drain = 0;
+  int         drain_left = 0;
   int         settle = 0;
   int         refill_buffer = -1;
   bit         read_issued = 0;
@@ -489,7 +493,11 @@ module link_tb;
         end
       end
 
-      if (run_abort) begin
+      if (run_abort && abort_drain > 0) begin
+        drain_left = abort_drain;
+        seq_state = SEQ_DRAIN;
+        refill_buffer = -1;
+      end else if (run_abort) begin
         running <= 1'b0;
         seq_state = SEQ_IDLE;
         refill_buffer = -1;
@@ -531,6 +539,13 @@ module link_tb;
                 settle = 3;
                 compute_left = compute_cycles;
               end
+            end
+          end
+          SEQ_DRAIN: begin
+            drain_left--;
+            if (drain_left == 0) begin
+              running <= 1'b0;
+              seq_state = SEQ_IDLE;
             end
           end
           default: begin
@@ -1016,6 +1031,61 @@ module link_tb;
     expect_status(32'h0, 32'h1F, "request right after fabric reset");
   endtask
 
+  // A fabric reset in step 0 of a three-step run, before any run block has come, ends the
+  // run as an abort does. A packet that reaches the engine before it is idle must wait and
+  // then be handled as in idle.
+  task automatic test_fab_reset_owed();
+    int base;
+    int waited;
+    $display("test fabric reset in a run with blocks owed");
+    write_register(REG_STEPS, 32'd3);
+    write_register(REG_STATUS_HOPS, 32'd0);
+    write_register(REG_SCALE, RESET_SCALE);
+    load_buffer(0, 0);
+    load_buffer(1, 1);
+    send_header(make_header(PKT_START, 8'd0, 12'd0, 32'd0));
+    wait_idle_input();
+    checks++;
+    if (!running || step != 0) begin
+      fail("run not in step 0 at the fabric reset");
+    end
+    abort_drain = 300;
+
+    @(posedge fab_clk);
+    fab_rst_port_n = 1'b0;
+    up_drop = 1;
+    repeat (20) @(posedge fab_clk);
+    down_words.delete();
+
+    // offered from the first cycle after the reset
+    base = up_sent;
+    write_register(REG_SCALE, 32'h3F800000);
+    fab_rst_port_n = 1'b1;
+    waited = 0;
+    while (up_sent < base + 2 && waited < WAIT_LIMIT) begin
+      @(posedge fab_clk);
+      waited++;
+    end
+    repeat (50) @(posedge core_clk);
+    checks++;
+    if (up_sent < base + 2 || !running) begin
+      fail("the register write did not reach the engine before the end of the run");
+    end
+    wait (!running);
+
+    request_status();
+    expect_word(ABORT_HEADER, '1, "abort packet after fabric reset");
+    expect_word(make_header(PKT_STATUS, 8'd0, LEN_STATUS, 32'd1), '1, "end-of-run status header");
+    expect_word({32'd0, 32'h4}, {32'hFFFFFFFF, 32'h1F}, "end-of-run status word");
+    expect_status(32'h4, 32'h1F, "status after a register write held over the run end");
+    checks++;
+    if (cfg_scale !== 32'h3F800000) begin
+      fail($sformatf("SCALE %h after the held register write, expected 3f800000", cfg_scale));
+    end
+    abort_drain = 0;
+    clear_status();
+  endtask
+
   // BROKEN FRAMING
   // Run with +bad_framing to see the receiver's framing check fire.
   initial begin
@@ -1185,6 +1255,7 @@ module link_tb;
       test_core_reset_transmit();
     end
     if (only == "" || only == "fab_reset") test_fab_reset();
+    if (only == "" || only == "fab_reset_owed") test_fab_reset_owed();
     if (only == "" || only == "rate") test_rate();
 
     expect_none(2000, "end");

@@ -160,6 +160,9 @@ module sequencer_tb;
   // that it holds the operand fetch of key 0, and then for frame cycle e mod
   // PAIR_CYCLES in exchange e. Over ten exchanges the last word of a key thus
   // arrives in every cycle of a frame.
+  // With send_tail set, the exchange stays busy that many cycles after its
+  // last received word, as when a stalled downstream link holds the last
+  // outgoing words. An abort ends the exchange at once.
   localparam int LATE_BLOCK_WAIT = 10000;
 
   int exchanges = 0;
@@ -168,6 +171,8 @@ module sequencer_tb;
   int refill_word = 0;
   int refill_id = 0;
   int refill_timer = 0;
+  int send_tail = 0;
+  int tail_left = 0;
   logic [1:0][8:0] words_q = {9'd384, 9'd384};
   logic busy_q = 1'b0;
 
@@ -194,7 +199,12 @@ module sequencer_tb;
   endtask
 
   always @(posedge clk) begin
-    if (send_start) begin
+    if (run_abort) begin
+      refill_buf = -1;
+      tail_left = 0;
+      words_q <= {9'd384, 9'd384};
+      busy_q <= 1'b0;
+    end else if (send_start) begin
       exchanges++;
       if (busy_q) begin
         $display("ERROR cycle %0d: send_start while an exchange is busy", cycle);
@@ -228,8 +238,16 @@ module sequencer_tb;
         end
         if (refill_word == 384) begin
           refill_buf = -1;
-          busy_q <= 1'b0;
+          tail_left = send_tail;
+          if (send_tail == 0) begin
+            busy_q <= 1'b0;
+          end
         end
+      end
+    end else if (tail_left > 0) begin
+      tail_left--;
+      if (tail_left == 0) begin
+        busy_q <= 1'b0;
       end
     end
   end
@@ -251,6 +269,8 @@ module sequencer_tb;
   int           wb_word[8];
   int           step_start[$];
   int           wb_seen = 0;
+  int           keys_written_back = 0;
+  int           written_back_cycle = 0;
   int           rows_expected[$];
   int           qdo_load = 0;       // Q/dO rows as of the last row loads
   logic [7:0]   row_input_tile;     // Q/dO beat in the tile input registers
@@ -442,6 +462,10 @@ module sequencer_tb;
             for (int field = 0; field < 4; field++) begin
               beats_loaded[t][wb_tile_key[t] % 2][field] = 4'b0000;
             end
+            if (t == 7) begin
+              keys_written_back++;
+              written_back_cycle = cycle;
+            end
           end
         end
       end
@@ -627,6 +651,29 @@ module sequencer_tb;
     end
   end
 
+  // NO FETCH AFTER AN ABORT
+  // The pulse takes one cycle to reach the fetch and one more to leave the
+  // compute port register. A read seen later was started after the abort and
+  // fails the run, up to the next start. Write-back writes may still come.
+  int abort_cycle = -1;
+  int late_reads = 0;
+
+  always @(posedge clk) begin
+    if (run_start) begin
+      abort_cycle = -1;
+    end else if (run_abort) begin
+      abort_cycle = cycle;
+    end
+    if (abort_cycle >= 0 && cmp_valid && !cmp_we && cycle > abort_cycle + 2) begin
+      if (late_reads < 10) begin
+        $display("ERROR cycle %0d: compute read of memory %0d address %0d, %0d cycles after the abort", cycle, cmp_mem,
+                 cmp_addr, cycle - abort_cycle);
+      end
+      late_reads++;
+      errors++;
+    end
+  end
+
   // HOST SIDE
   // Rows follow each other back to back, with a gap now and then.
   task automatic load_rows(int load);
@@ -681,14 +728,19 @@ module sequencer_tb;
     pairs = 0;
     dq_written = 0;
     wb_seen = 0;
+    keys_written_back = 0;
     exchanges = 0;
     step_start.delete();
     issue_of_pair.delete();
     rows_expected.delete();
   endtask
 
-  task automatic run(int steps, int abort_at);
+  // An abort_at above zero aborts that many cycles after the start. An
+  // abort_key at zero or above aborts 100 cycles after the write-back of that
+  // key has ended.
+  task automatic run(int steps, int abort_at, int abort_key = -1);
     int start_cycle;
+    bit aborted;
     reset_tiles();
     load_blocks();
     @(negedge clk);
@@ -697,9 +749,19 @@ module sequencer_tb;
     @(negedge clk);
     run_start = 1'b0;
     start_cycle = cycle;
+    aborted = 0;
     while (running) begin
       @(negedge clk);
-      if (abort_at > 0 && cycle == start_cycle + abort_at) begin
+      if (!aborted && ((abort_at > 0 && cycle == start_cycle + abort_at)
+                       || (abort_key >= 0 && keys_written_back == abort_key + 1 && cycle == written_back_cycle + 100))) begin
+        $display("abort at cycle %0d of the run, %0d keys written back, fetch held %b", cycle - start_cycle,
+                 keys_written_back, u_dut.fetch_active && u_dut.fetch_held);
+        if (abort_key >= 0 && !(u_dut.fetch_active && u_dut.fetch_held)) begin
+          $display("ERROR the abort did not find the fetch held by a hand-over");
+          errors++;
+        end
+        aborted = 1;
+        abort_at = cycle - start_cycle;
         run_abort = 1'b1;
         @(negedge clk);
         run_abort = 1'b0;
@@ -757,9 +819,20 @@ module sequencer_tb;
     end
   endtask
 
+  // The exchange of step 1 stays busy, so the hand-over of buffer 1 waits and
+  // holds the fetch of step 3, which reads that buffer.
+  task automatic abort_with_fetch_held();
+    send_tail = 30000;
+    run(4, 0, 46);
+    send_tail = 0;
+  endtask
+
   initial begin
+    string test;
+    test = "all";
     void'($value$plusargs("refill_interval=%d", refill_interval));
     void'($value$plusargs("steps=%d", steps_to_run));
+    void'($value$plusargs("test=%s", test));
     acc_valid = '0;
     dq_wvalid = '0;
     reset_tiles();
@@ -776,6 +849,11 @@ module sequencer_tb;
       end
     end
 
+    if (test == "abort_held") begin
+      abort_with_fetch_held();
+      finish_bench();
+    end
+
     run(steps_to_run, 0);
     read_out(1024 * steps_to_run - 64);
 
@@ -789,6 +867,8 @@ module sequencer_tb;
     run(12, 0);
     read_out(1024 * 12 - 64);
     refill_pause = 0;
+
+    abort_with_fetch_held();
 
     $display("pairs of the last run %0d", pairs);
     $display("operand beats %0d, Q/dO row loads %0d, %0d to %0d cycles each", beats_checked, row_loads_timed,

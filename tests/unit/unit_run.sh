@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the tile and sequencer benches and the synchronizer jitter runs with Verilator, on rtl/ or on the RTL folder given as the argument.
+# Builds and runs the tile, sequencer and memory BIST benches, the synchronizer jitter runs and the link runs with Verilator, on rtl/ or on the RTL folder given as the argument.
 set -u
 rtl=$(readlink -f "${1:-$(dirname "$0")/../../rtl}")
 cd "$(dirname "$0")/../.."
@@ -46,6 +46,8 @@ for lanes in 4 2; do
   build tile_tb $out/lanes$lanes $tile_files
 done
 build sequencer_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_sequencer.sv
+build mbist_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_clock_gate.sv $rtl/macros/*.sv $rtl/abe_sram_64x256.sv \
+  $rtl/abe_sram_128x64.sv $rtl/abe_sram_256x256.sv $rtl/abe_mbist.sv
 
 # TILE RUNS
 # Every third seed takes the special operands. The vectors differ in size and
@@ -83,6 +85,19 @@ for seed in 1 2 3; do
     grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
     check $? "sequencer_tb seed $seed refill_interval $refill"
   done
+  $out/sequencer_tb/sequencer_tb +verilator+seed+$seed +test=abort_held > $out/run.log 2>&1
+  status=$?
+  grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
+  check $? "sequencer_tb seed $seed abort with the fetch held"
+done
+
+# MEMORY BIST RUNS
+# Every run takes the BIST twice with only mbist_en low in between, then once more after a reset in mid-run.
+for fault in none stuck late; do
+  $out/mbist_tb/mbist_tb +fault=$fault > $out/run.log 2>&1
+  status=$?
+  grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
+  check $? "mbist_tb fault $fault"
 done
 
 # CHECK SEEN TO FIRE
@@ -103,6 +118,12 @@ bash tests/unit/jitter_run.sh "$rtl" > $out/jitter.log 2>&1
 status=$?
 sed 's/^/  /' $out/jitter.log
 check $status "jitter runs (tests/unit/jitter_run.sh)"
+
+# LINK RUNS
+bash tests/unit/link_run.sh "$rtl" > $out/link.log 2>&1
+status=$?
+sed 's/^/  /' $out/link.log
+check $status "link runs (tests/unit/link_run.sh)"
 
 echo "$passed passed, $failed failed"
 [ $failed = 0 ]
