@@ -87,7 +87,7 @@ load_ff = 4
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops replace the plain flops after the floorplan, and the chains are stitched by location after global placement"
+reason = "scan flops replace the plain flops after the floorplan, the chains are stitched by location after global placement, and the tile puts each chain in clock-leaf order once the tree is built"
 
 [[allow]]
 what = "unread_input"

@@ -45,6 +45,8 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export ABE_SCAN_CHAINS = core_clk {0 18}
 export ABE_SCAN_MAX_LENGTH = 400
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+# Outputs driven by an inverter lose the buffer behind it (record tile-area).
+export ABE_TRIM_PORT_BUFFERS = 1
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl
@@ -59,6 +61,8 @@ export CTS_ARGS = -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASA
 export SKIP_CTS_REPAIR_TIMING = 1
 export ABE_SDC = $(RESULTS_DIR)/1_2_yosys.sdc
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
+# Chains are put in clock-leaf order before hold repair (record tile-area).
+export ABE_SCAN_RESTITCH = 1
 # Hold inside the tile reads 4 to 6 ps worse in the top's flat timing.
 export HOLD_SLACK_MARGIN = 10
 

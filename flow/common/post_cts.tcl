@@ -1,3 +1,8 @@
+# SCAN ORDER
+if {[info exists ::env(ABE_SCAN_RESTITCH)] && $::env(ABE_SCAN_RESTITCH)} {
+  source [file join [file dirname [info script]] scan_restitch.tcl]
+}
+
 # CONSTRAINTS AFTER THE TREE
 # Port budgets count from the mean clock arrival, which the sign-off helper
 # finds only once the tree is built, so the constraints are read again here

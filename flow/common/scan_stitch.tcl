@@ -293,3 +293,8 @@ if {[info exists ::env(ABE_TILE_CHAINS)]} {
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $file [join [lsort -dictionary $chain_list] \n]
 close $file
+
+# PORT BUFFERS
+if {[info exists ::env(ABE_TRIM_PORT_BUFFERS)] && $::env(ABE_TRIM_PORT_BUFFERS)} {
+  source [file join [file dirname [info script]] port_buffers.tcl]
+}
