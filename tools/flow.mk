@@ -15,7 +15,7 @@ TILE_RTL := $(call design_files,designs/abe_tile.json)
 TOP_RTL := $(call design_files,design.json)
 TILE_SDC_FILES := constraints/abe_tile_func.sdc constraints/abe_derates.tcl constraints/abe_tile_ports.tcl
 TOP_SDC_FILES := constraints/abe_top_func.sdc constraints/abe_derates.tcl constraints/abe_top_ports.tcl
-PLACE_TCL := flow/common/scan_stitch.tcl flow/common/dont_use.tcl flow/common/checks.tcl
+PLACE_TCL := flow/common/scan_stitch.tcl flow/common/port_buffers.tcl flow/common/dont_use.tcl flow/common/checks.tcl
 FLOORPLAN_TCL := $(filter-out $(PLACE_TCL),$(sort $(wildcard flow/common/*.tcl)))
 
 # Cells with no scan twin stay out of repair as well as synthesis. The top's
@@ -166,7 +166,7 @@ EQ_LIBS = $(foreach vt,L R SL,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)
 # BACK END
 # Each level's clock tree, routes and final stage, each from the database of
 # the stage before. A stage's stamp adds its own scripts to the stamp before it.
-CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/timing_report.tcl
+CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/scan_restitch.tcl flow/common/timing_report.tcl
 ROUTE_TCL := flow/common/route_report.tcl flow/common/route_again.tcl flow/common/final_rc.tcl flow/common/final_timing.tcl \
   tools/routed_repair.tcl
 # The back end's scripts stay out of the floorplan's stamp.
