@@ -22,6 +22,7 @@ INSERTED = [
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input\d+|output\d+|.*_port_buffer)$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clone|cts)")),
+    ("logic remapped by repair", re.compile(r"^remap\d+$")),
 ]
 
 
@@ -197,6 +198,8 @@ def report(level, synthesized, out):
             key = hold_path(level, instance, hold_chain)
         elif inserted == "port buffers":
             key = port_group(level, instance)
+        elif inserted == "logic remapped by repair":
+            key = function_of(master)
         elif inserted is not None:
             key = master_parts(master)[0] + master_parts(master)[1]
         else:
@@ -223,7 +226,8 @@ def report(level, synthesized, out):
     classes["upsizing by repair"] = [resized_count, resized_area]
     total = sum(area for _, area in classes.values())
 
-    order = ["flops and clock gates", "logic at synthesized size", "upsizing by repair", "timing repair buffers",
+    order = ["flops and clock gates", "logic at synthesized size", "logic remapped by repair", "upsizing by repair",
+             "timing repair buffers",
              "hold buffers", "port buffers", "clock tree"]
     print("%-34s %8s %10s %7s" % ("class", "cells", "um2", "points"), file=out)
     for name in order:
