@@ -7,12 +7,13 @@ copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
 as part of the block. The engines are joined into a ring by their links on
 ``fab_clk``, fed from bumps over their whole outline, and clocked by the
 chip's core clock at their south-west corner. The ports, packets and
-registers are in the interface note. Figures below come from release 1.1:
-the layouts of record ``clock-gating`` (trial 7), built again from a clean
-checkout for sign-off run 9 (record ``top-signoff``), the project's own
-checks on that run's outputs, and the hand-off views built from it. Both
-levels have SIGNOFF PASS. The design is not signed off, since two own
-checks miss their targets, and the README lists what is open.
+registers are in the interface note. Figures below come from release 1.2:
+the tile of record ``tile-area`` (trial 2) and the top built on it, built
+again from a clean checkout for sign-off run 10 (record ``top-signoff``),
+the project's own checks on that run's outputs, and the hand-off views
+built from it. Both levels have SIGNOFF PASS. The design is not signed
+off, since one own check misses its target, and the README lists what is
+open.
 
 Placement and pins
 ------------------
@@ -122,22 +123,26 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
      - Source
    * - ``core_clk`` latest register arrival, flat over top and tiles, and its
        spread (limits 595 ps and 100 ps)
-     - 533.4 ps, 62.5 ps over 58,891 register clock pins
-     - own clock tree check, sign-off run 9
+     - 531.0 ps, 59.2 ps over 58,891 register clock pins
+     - own clock tree check, sign-off run 10
    * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
-     - 400.4 to 482.5 ps
-     - hand-off views of release 1.1
+     - 398.4 to 474.7 ps
+     - hand-off views of release 1.2
    * - ``core_clk`` clock tree path at TT and FF
-     - 308.7 to 378.1 ps, 257.7 to 320.7 ps
-     - hand-off views of release 1.1
+     - 309.5 to 371.7 ps, 260.1 to 316.9 ps
+     - hand-off views of release 1.2
    * - ``fab_clk`` clock tree path at SS, TT and FF
-     - 317.1 to 354.8 ps, 245.9 to 281.9 ps, 205.4 to 239.6 ps
-     - hand-off views of release 1.1
+     - 367.0 to 404.5 ps, 275.8 to 314.5 ps, 223.9 to 264.4 ps
+     - hand-off views of release 1.2
 
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
 nominal and taken from an ideal edge at the pin, so they read lower. The flat
-figure is the one to balance on.
+figure is the one to balance on. The ``fab_clk`` paths are 40 to 50 ps longer
+than release 1.1's (317.1 to 354.8 ps at SS), since the top's tree was built
+again on the new tile's views. Its budgets count from the engine's own mean
+arrival, which sign-off read at 394.4 ps at SS, and all of them are met. The
+cause of the longer tree was not traced.
 
 Port budgets
 ------------
@@ -191,7 +196,7 @@ The clocks run at 1,176 ps (``core_clk``) and 1,000 ps (``fab_clk``) in
 
 Every mode holds ``test_mode``, ``scan_en`` and ``mbist_en`` at a constant,
 so sign-off does not time them. Their budget is what the chip must meet when
-it drives them. Sign-off run 9 met every other budget at SS, TT and FF in all
+it drives them. Sign-off run 10 met every other budget at SS, TT and FF in all
 three modes.
 
 Resets
@@ -250,16 +255,16 @@ um with every second engine moved one bump row north or south.
 
 The specification's limit for static drop is 3% per rail at 1.25 times the
 power virus's power, at every tile placement, from the bumps. With ideal
-bumps the engine takes at most 1.805% on ``VDD`` (at ``u_tile[7]``, the
-south-east tile) and 1.635% on ``VSS`` (at ``u_tile[5]``), both levels
-added, which leaves the chip's bumps and package 1.19% on ``VDD`` and 1.36%
-on ``VSS`` (own drop check on sign-off run 9's outputs). ``doc/ir`` holds
+bumps the engine takes at most 1.837% on ``VDD`` (at ``u_tile[7]``, the
+south-east tile) and 1.648% on ``VSS`` (at ``u_tile[5]``), both levels
+added, which leaves the chip's bumps and package 1.16% on ``VDD`` and 1.35%
+on ``VSS`` (own drop check on sign-off run 10's outputs). ``doc/ir`` holds
 the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
 levels added over each tile, from green at no drop to red at the 3% limit,
 with a scale bar ticked at each percent) and the worst drop at each of the eight
 placements (``tiles.csv``), as the own drop check writes them. The virus
-draws 148.4 mW in the engine (eight tiles at 8.00 mW each), and the
-workload 143.4 mW.
+draws 148.5 mW in the engine (eight tiles at 8.00 mW each), and the
+workload 143.6 mW.
 
 Test
 ----
@@ -277,7 +282,9 @@ Top                       144-167         core_clk  247 or 248    24
 Top                       168-175         fab_clk   316 or 317    8
 ========================  ==============  ========  ============  ======
 
-These are the lengths of release 1.1's chain list, 61,421 flops in all.
+These are the lengths of release 1.2's chain list, 61,421 flops in all,
+as in release 1.1. Release 1.2 orders each tile chain by clock leaf after
+the tree, which keeps its flops, ends and length.
 The ``SDFH`` output is inverted, so a chain inverts once a flop and a chain
 of odd length gives its data out inverted. The own scan shift check shifted
 all 176 chains through the final netlists with these lengths and
@@ -298,7 +305,7 @@ Memory BIST
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
 ``mbist_en`` during or after the reset and hold it high, since it is
 static. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
-valid. On the final netlists of sign-off run 9 ``mbist_done`` rose after
+valid. On the final netlists of sign-off run 10 ``mbist_done`` rose after
 2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
 memory contents are not defined afterwards, so we take ``mbist_en`` low,
@@ -312,7 +319,7 @@ into the folder that ``HANDOFF_DIR`` names. It reads each level's routed
 database (``build/abe_tile/results``, ``build/abe_top/results``), the tile's
 abstract and the sign-off outputs in ``build/signoff``, and builds nothing,
 so a missing input stops it. It is run after the sign-off of both levels on
-the same layout. For release 1.1 it wrote all 38 files in 27 s at 8
+the same layout. For release 1.2 it wrote all 38 files in 31 s at 8
 threads.
 
 .. list-table::

@@ -181,9 +181,9 @@ virus power.
 Results on the current design
 -----------------------------
 
-``make own-checks`` in sign-off run 9, the ``make signoff`` of release 1.1
+``make own-checks`` in sign-off run 10, the ``make signoff`` of release 1.2
 (record ``top-signoff``), with the virus case of record ``virus-power``:
-7 passed, 2 failed.
+8 passed, 1 failed.
 
 .. list-table::
    :header-rows: 1
@@ -192,25 +192,25 @@ Results on the current design
    * - Check
      - Result
    * - ``vt_mix``
-     - PASS: tile 5.72% of 22,600 cells, top 6.03% of 100,790 cells
+     - PASS: tile 7.01% of 21,196 cells, top 5.62% of 101,800 cells
    * - ``utilization``
-     - FAIL, pending: tile 60.1% (4,063.2 um2 of cells over 6,765.1 um2 of
-       rows) against 58% within one point; top 51.5%, PASS
+     - PASS: tile 58.4% (3,949.4 um2 of cells over 6,765.1 um2 of rows),
+       top 51.4%
    * - ``flat_timing``
-     - PASS: worst +4.5 ps (hold at FF in ``func`` and ``mbist``); setup
-       +9.0 ps at SS in ``func`` and ``mbist``, +809.2 ps in ``shift``
+     - PASS: worst +6.5 ps (hold at FF in ``func`` and ``mbist``); setup
+       +23.1 ps at SS in ``func`` and ``mbist``, +820.1 ps in ``shift``
    * - ``clock_tree``
-     - PASS: 533.4 ps of insertion and 62.5 ps of skew over 58,891 register
+     - PASS: 531.0 ps of insertion and 59.2 ps of skew over 58,891 register
        clock pins
    * - ``ir_levels``
-     - PASS: 1.805% on ``VDD`` at ``u_tile[7]`` (top 8.96 mV, tile
-       1.15 mV) and 1.635% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
-       power. Each copy draws 11.5 to 11.9 mA through its 110 or 120 joins.
+     - PASS: 1.837% on ``VDD`` at ``u_tile[7]`` (top 8.97 mV, tile
+       1.32 mV) and 1.648% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
+       power. Each copy draws 11.5 to 12.0 mA through its 110 or 120 joins.
        Maps and table in ``doc/ir``.
    * - ``power_ratio``
-     - FAIL, pending: virus 25.29 mW over workload 25.23 mW is 1.002 at the
+     - FAIL, pending: virus 25.35 mW over workload 25.41 mW is 0.998 at the
        top's own logic and memories. The same script on the tile's runs
-       (``--macro-count 0``) gives 8.00 over 7.41 mW, 1.079.
+       (``--macro-count 0``) gives 8.00 over 7.41 mW, 1.080.
    * - ``scan_shift``
      - PASS: 176 of 176 chains shift exactly their length, longest 368
        flops, in 432 shift cycles

@@ -209,8 +209,11 @@ cell area. Over the die, with each tile placement counted, the routed
 design has 284,639 cells and 20 macros.
 
 Tile. The core holds the cell area with scan flops at 56%, which the tree
-and the hold repair bring to about 61% routed against the 58% target, and
-its height over its width is fixed at 0.43. Width is rounded to 0.432 um (eight sites,
+and the hold repair brought to about 61% routed against the 58% target,
+and its height over its width is fixed at 0.43. Release 1.2 orders the
+scan chains by clock leaf after the tree and drops the buffers behind the
+outputs' inverters, which brings the routed tile to 58.4% on the same
+outline (record ``tile-area``). Width is rounded to 0.432 um (eight sites,
 and a common multiple of the M3 and M5 pitches) and height to two rows. The
 die adds two rows above and below the core and 0.432 um at each side.
 
@@ -346,7 +349,11 @@ a chain runs up the west half of its column and back down the east half. A
 flop whose output feeds only the next flop, directly or through one inverter
 or buffer, is kept just ahead of it, so a synchronizer's first stage feeds
 nothing but its second stage. ``scripts/check_floorplan.py`` traces the
-chains in the placed layout.
+chains in the placed layout. Once the tile's tree is built, each of its
+chains keeps its flops and ends and is regrouped by clock leaf ahead of the
+hold repair, since a hop between leaves, most of all between two gates'
+branches, needs a hold buffer where a hop within one leaf never did
+(record ``tile-area``).
 
 Timing
 ------

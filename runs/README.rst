@@ -85,6 +85,10 @@ clock-gating, trial 5     tile    GDS, sign-off slack       +24.6       0       
 clock-gating, trial 5     top     GDS, sign-off slack       +10.8       0             +4.5       not read    0        12,641 um2
 clock-gating, trial 6     top     GDS, flow's timing        -55.3       -303.2        +5.3       not read    0        12,670 um2
 clock-gating, trial 7     top     GDS, sign-off slack       +9.0        0             +4.5       not read    0        12,676 um2
+tile-area, trial 1        tile    GDS, flow's timing        +20.9       0             +11.8      not read    0        3,932 um2
+tile-area, trial 2        tile    GDS, sign-off slack       +53.6       0             +8.9       7           0        3,949 um2
+top-signoff, run 10       tile    sign-off, SIGNOFF PASS    +53.6       0             +8.9       not run     0        3,949 um2
+top-signoff, run 10       top     sign-off, SIGNOFF PASS    +23.1       0             +6.5       not run     0        12,607 um2
 ========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -134,3 +138,5 @@ Records
 * ``virus-power``: the power virus against the workload unit by unit, three
   stimuli, and why the ratio stays under 1.2.
 * ``release``: the release runs of release 1.0, and what stopped the first ones.
+* ``tile-area``: the routed tile's cell area by class, the scan chains in
+  clock-leaf order and the output buffers behind an inverter, trials 1 and 2.

@@ -300,3 +300,52 @@ under the FIFO entries' qualified crossing. The mutants' survivors are 12,
 98, 99, 103 and 104 at the top (``tb/README.rst``, Known survivors): 95 is
 new, a clear of the received count that its clock gate never lets in, and
 run 8's 4 and 91 are killed or no longer drawn.
+
+Sign-off run 10, the run of release 1.2
+---------------------------------------
+
+Tile with its scan chains in clock-leaf order and without the buffers
+behind its outputs' inverters (record ``tile-area``, trial 2), and the top
+built again on its views. A fresh clone at e2b476b with an empty
+``build/`` ran ``make signoff SIGNOFF_THREADS=8 FLOW_THREADS=8``, which
+built both levels from synthesis and ran both whole sign-off runs with
+``--record`` and then the own checks (record ``release``). The final DEFs
+of both levels came out byte-equal to those of the trial builds in the
+working checkout. The tile's run took 14 minutes and the top's 44:
+
+::
+
+    PASS  electrical   13 of 13 items passed, 75 s
+    PASS  slack        30 of 30 items passed, 76 s
+    PASS  mutants      2 of 2 items passed, 697 s
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  electrical   19 of 19 items passed, 718 s
+    PASS  slack        54 of 54 items passed, 724 s
+    PASS  mutants      2 of 2 items passed, 1956 s
+    PASS  drc          3 of 3 items passed, 2595 s
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +53.6 ps              +23.1 ps
+Hold WNS, func, FF                     +8.9 ps               +6.5 ps
+Shift and BIST modes                   met                   met
+Slew, load, fanout                     met                   met
+Drop, workload, VDD                    0.191%                1.188%
+Power, workload's steady steps, TT     7.41 mW               143.6 mW with tiles
+Mutants, all / control logic           90% / 95%             93% / 75%
+Coverage, lines / branches             97.9% / 98.7%         99.2% / 97.2%
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     19,189                40,983 own
+Routed cell area                       3,949 um2             12,607 um2 own
+Die                                    6,948 um2             145,567 um2
+=====================================  ====================  ====================
+
+Against run 9, setup at SS rose from +24.6 to +53.6 ps in the tile and from
++9.0 to +23.1 ps at the top, and hold at FF from +5.0 to +8.9 ps and from
++4.5 to +6.5 ps. The tile's wires grew from 145.7 to 159.9 mm, since a
+chain now visits each clock leaf in turn, and its router left no violation.
+The top's synthesis read the new tile's timing view and gave 136 more
+cells. The mutants' survivors are those of run 9: 12, 18, 24 and 92 in the
+tile, and 18, 21, 95, 98, 99, 103 and 104 at the top.

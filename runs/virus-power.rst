@@ -179,3 +179,13 @@ would be about 1.08 to 1.09, also an estimate.
 The ratio stays in the pending list with the third stimulus's figures.
 
 Not run: synthesis, layout and sign-off of the gated RTL.
+
+Later releases
+--------------
+
+The own power ratio check read 1.002 at the top and 1.079 at the tile on
+release 1.1 (sign-off run 9), after the clock gates had lowered the virus
+and the workload alike (record ``clock-gating``). On release 1.2 (sign-off
+run 10), whose RTL is that of release 1.1, it read 25.35 mW of virus over
+25.41 mW of workload at the top's own logic and memories, 0.998, and 8.00
+over 7.41 mW at the tile, 1.080. The ratio stays in the pending list.
