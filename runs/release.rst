@@ -4,6 +4,49 @@ Release runs
 A release takes a whole ``make signoff`` of the commit that it names,
 then ``signoff run --release`` on each level, with nothing open.
 
+Release 1.2
+-----------
+
+Release 1.2 brings the routed tile to the specification's utilization
+(record ``tile-area``). We cloned the repository at e2b476b ("Cell area
+report: logic that repair remaps is a class of its own, apart from the
+repair buffers") into a fresh folder with an empty ``build/`` and ran
+``make signoff SIGNOFF_THREADS=8 FLOW_THREADS=8`` (sign-off run 10, record
+``top-signoff``). It built both levels from their sources and signed off
+the tile (SIGNOFF PASS, 27 checks) and the top (SIGNOFF PASS, 29 checks)
+with ``--record``. The folder's ``runs/signoff.csv`` was committed as
+394f83d, "Sign-off run 10 from a clean checkout: the figures of release
+1.2", once the top's run had ended, and the release runs ran on that
+commit in the same folder while the own checks of ``make signoff`` went
+on:
+
+::
+
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release   (17 minutes)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release    (54 minutes)
+    PASS  slack        54 of 54 items passed, 742 s
+    PASS  drc          3 of 3 items passed, 3225 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS abe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports hold ``"release": true`` and no check left out. ``make
+signoff`` ended after 114 minutes with a failure status, since the own virus
+ratio check fails as listed in ``signoff/pending`` (8 passed, 1 failed).
+The tile's utilization check passed at 58.4%, and its row has left the
+pending list. The tile's release run shared the machine with the own
+checks, and the top's with the own checks for its first 31 minutes. Once
+the own checks had ended, ``make handoff`` in the same folder wrote all 38
+files in 31 s, and ``make picture-tile picture-top`` and ``make
+ir-maps`` there gave the pictures and drop maps in ``doc/``.
+
+Release 1.2 is therefore the commit 394f83d. The own virus ratio check
+(0.998 at the top, 1.080 at the tile) still fails and stands in
+``signoff/pending``.
+
 Release 1.1
 -----------
 

@@ -10,16 +10,24 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of release 1.1 (`runs/clock-gating.rst`,
-trial 7, tiles as abstracts). `doc/images/abe_tile.png` shows the routed
-tile.
+The picture is the routed top of release 1.2 (sign-off run 10, tiles as
+abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The design is not signed off. Both levels have SIGNOFF PASS in release 1.1,
-but two own checks miss the specification's targets: the power virus draws
-1.002 times the workload's power at the top and 1.079 times in the
-tile, against 1.2 (`runs/virus-power.rst`), and the routed tile's
-utilization is 60.1% against 58% within one point. Both stand in
-`signoff/pending` with their figures.
+The design is not signed off. Both levels have SIGNOFF PASS in release 1.2,
+but one own check misses the specification's target: the power virus draws
+0.998 times the workload's power at the top and 1.080 times in
+the tile, against 1.2 (`runs/virus-power.rst`). It stands in
+`signoff/pending` with its figures.
+
+Release 1.2 is the commit 394f83d, "Sign-off run 10 from a clean checkout:
+the figures of release 1.2". It brings the routed tile from 60.1% to 58.4%
+utilization on its frozen outline (`runs/tile-area.rst`): each tile scan
+chain is put in clock-leaf order once the tree is built, which took the
+tile's hold buffers from 100.6 to 12.0 um2, and the buffers behind the
+outputs' inverters are gone. `make signoff` in a clean checkout of the
+commit before it gave SIGNOFF PASS at `abe_tile` (27 checks) and at
+`abe_top` (29 checks), sign-off run 10 in `runs/top-signoff.rst`, and on
+394f83d `signoff run --release` passed at both levels (`runs/release.rst`).
 
 Release 1.1 is the commit 4a10c89, "Sign-off run 9 from a clean checkout:
 the figures of release 1.1". It gives every register bank that holds its
@@ -40,29 +48,52 @@ check allowed four points either side of the target and passed the tile at
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 9" is sign-off run 9
-on the layout of release 1.1, from a clean checkout, and "run 8" that of
-release 1.0.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 10" is sign-off run
+10 on the layout of release 1.2, from a clean checkout, "run 9" that of
+release 1.1 and "run 8" that of release 1.0.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +24.6 ps at SS, hold +5.0 ps at FF, extracted; SIGNOFF PASS | run 9, tile |
-| Core clock 850 MHz at SS, top | setup +9.0 ps at SS, hold +4.5 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 9, top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 9, top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 533.4 ps, 62.5 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 9 |
-| SLVT at most 28% of cells | tile 5.72%, top 6.03% | own SLVT check, run 9 |
-| Utilization: tiles 58%, top 52%, within one point | tile 60.1% routed, misses, pending; top 51.5% routed | own utilization check, run 9 |
+| Core clock 850 MHz at SS, tile | setup +53.6 ps at SS, hold +8.9 ps at FF, extracted; SIGNOFF PASS | run 10, tile |
+| Core clock 850 MHz at SS, top | setup +23.1 ps at SS, hold +6.5 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 10, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 10, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 531.0 ps, 59.2 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 10 |
+| SLVT at most 28% of cells | tile 7.01%, top 5.62% | own SLVT check, run 10 |
+| Utilization: tiles 58%, top 52%, within one point | tile 58.4% routed (3,949.4 um2 of cells over 6,765.1 um2 of rows); top 51.4% routed | own utilization check, run 10 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 9 |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.805% on `VDD` (at `u_tile[7]`) and 1.635% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 9 |
-| Virus power at least 1.2 x workload | tile 1.079 (8.00 against 7.41 mW), top's own logic and memories 1.002 (25.29 against 25.23 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 9 |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 9 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 9, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 9, bench |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 10 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.837% on `VDD` (at `u_tile[7]`) and 1.648% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 10 |
+| Virus power at least 1.2 x workload | tile 1.080 (8.00 against 7.41 mW), top's own logic and memories 0.998 (25.35 against 25.41 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 10 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 10 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 10, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 10, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 9, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 9 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,847 at synthesis; planned sizes corrected in `doc/plan.rst` | run 9 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 10, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 10 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,983 at synthesis; planned sizes corrected in `doc/plan.rst` | run 10 |
+
+## Release 1.1 against release 1.2
+
+The tile's cell area by class comes from `make cell-area` on each routed
+tile (`runs/tile-area.rst`).
+
+| Figure | Release 1.1 (run 9) | Release 1.2 (run 10) |
+|---|---|---|
+| Tile utilization, routed | 60.1% | 58.4% (target 58% within one point) |
+| Tile cell area | 4,063.2 um2 | 3,949.4 um2 |
+| of which flops and clock gates | 2,430.6 um2 | 2,430.6 um2 |
+| logic at synthesized size, remapped by repair, upsizing | 1,309.1, 0, 3.3 um2 | 1,290.4, 25.3, 5.5 um2 |
+| timing repair buffers | 78.0 um2 | 71.8 um2 |
+| hold buffers | 100.6 um2 (1,366) | 12.0 um2 (161) |
+| port buffers | 75.4 um2 (1,010) | 50.3 um2 (688) |
+| clock tree | 66.1 um2 | 63.6 um2 |
+| Routed cells without fill and taps, tile / top's own | 22,600 / 100,790 | 21,196 / 101,800 |
+| Setup at SS, tile / top | +24.6 / +9.0 ps | +53.6 / +23.1 ps |
+| Hold at FF, tile / top | +5.0 / +4.5 ps | +8.9 / +6.5 ps |
+| Workload power, tile (steady window, TT) | 7.41 mW | 7.41 mW |
+| Workload power, top's own logic and memories | 25.23 mW | 25.41 mW |
+| `core_clk` insertion and skew, flat | 533.4 ps, 62.5 ps | 531.0 ps, 59.2 ps |
+| Drop at 1.25 x virus power, `VDD` / `VSS` | 1.805% / 1.635% | 1.837% / 1.648% |
 
 ## Release 1.0 against release 1.1
 
@@ -82,20 +113,20 @@ release 1.0.
 
 ## Own checks
 
-`make own-checks` in sign-off run 9, the `make signoff` of release 1.1
-(`doc/own_checks.rst` describes each check): 7 passed, 2 failed.
+`make own-checks` in sign-off run 10, the `make signoff` of release 1.2
+(`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +4.5 ps (hold, func and mbist, FF); setup +9.0 ps (func SS), +809.2 ps (shift SS) |
-| Clock tree across top and tiles | pass, 533.4 ps insertion, 62.5 ps skew |
-| SLVT share | pass, 5.72% tile, 6.03% top |
-| Utilization, within one point | tile fails at 60.1% (pending); top passes at 51.5% |
+| Flat timing, 3 modes at SS and FF | pass, worst +6.5 ps (hold, func and mbist, FF); setup +23.1 ps (func SS), +820.1 ps (shift SS) |
+| Clock tree across top and tiles | pass, 531.0 ps insertion, 59.2 ps skew |
+| SLVT share | pass, 7.01% tile, 5.62% top |
+| Utilization, within one point | pass, tile 58.4%, top 51.4% |
 | Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
-| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.805% (`VDD`), 1.635% (`VSS`) |
-| Virus to workload power | fails, 1.002 at the top (own logic and memories, 25.29 against 25.23 mW); 1.079 at the tile by the same script (8.00 against 7.41 mW); pending |
+| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.837% (`VDD`), 1.648% (`VSS`) |
+| Virus to workload power | fails, 0.998 at the top (own logic and memories, 25.35 against 25.41 mW); 1.080 at the tile by the same script (8.00 against 7.41 mW); pending |
 
 ## Hand-off views
 
@@ -134,6 +165,7 @@ the sign-off figures (`runs/release.rst`):
 
 | Release | Commit | Sign-off run | Release runs |
 |---|---|---|---|
+| 1.2, tile cell area to the specification's utilization | 394f83d | 10, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.1, clock gating of the holding registers | 4a10c89 | 9, SIGNOFF PASS at both levels; own checks 7 of 9, the virus ratio and the tile's utilization failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.0 | 91b9be5 | 8, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 
@@ -158,6 +190,8 @@ value under an enable a clock gate, for the power that record
 `doc/design_review.rst` (rows 28 to 34) and its runs in
 `runs/clock-gating.rst`. The outline stays as frozen: the tile's is now set
 in its flow settings, since its smaller netlist would have shrunk it.
+Release 1.2 changes no RTL: its tile area comes from the layout's scan
+order and output buffers.
 
 ## Layout of the repository
 
@@ -171,7 +205,7 @@ in its flow settings, since its smaller netlist would have shrunk it.
 | `flow/` | floorplan, pins, power grid, scan and placement scripts and settings |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `signoff/` | sign-off configurations, locked limits and the pending list |
-| `scripts/` | the project's own checks and the register bank report |
+| `scripts/` | the project's own checks, the register bank report and the cell area report (`make cell-area`) |
 | `doc/` | plan, interface, microarchitecture, integration notes, design review, protocol models, own checks; `doc/ir/` holds the drop maps and table that the own drop check writes |
 | `runs/` | the run table and the records of runs that decided something |
 
@@ -189,7 +223,8 @@ installs.
     bash .ci/run
 
 runs the model tests, the project's own check tests and the unit benches
-(with the synchronizer jitter runs), the sign-off of the sources, the
+(with the synchronizer jitter runs and the link runs), the sign-off of the
+sources, the
 testbench, coverage and mutants at the top, the tile's flow through
 placement, equivalence of that netlist with the RTL, the early sign-off of
 both levels and the floorplan check. The top's bench runs all eight tile
