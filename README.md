@@ -87,6 +87,7 @@ tile (`runs/tile-area.rst`).
 | hold buffers | 100.6 um2 (1,366) | 12.0 um2 (161) |
 | port buffers | 75.4 um2 (1,010) | 50.3 um2 (688) |
 | clock tree | 66.1 um2 | 63.6 um2 |
+| Cells at synthesis, tile / top's own | 19,189 / 40,847 | 19,189 / 40,983 |
 | Routed cells without fill and taps, tile / top's own | 22,600 / 100,790 | 21,196 / 101,800 |
 | Setup at SS, tile / top | +24.6 / +9.0 ps | +53.6 / +23.1 ps |
 | Hold at FF, tile / top | +5.0 / +4.5 ps | +8.9 / +6.5 ps |
