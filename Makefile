@@ -119,7 +119,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
 
 # OWN CHECKS
 # Each check reads the sign-off command's outputs of both levels and keeps its
-# log and exit status in $(CHECKS)/NAME/. Every check runs before the target
+# log and exit status in $(CHECKS)/NAME/. The top they judge is the release's,
+# which since release 1.3 is the top with the error-count ECO. Every check runs before the target
 # fails, so that each verdict is printed. A missing input fails its check.
 .PHONY: own-checks signoff
 
@@ -128,7 +129,8 @@ OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels 
 OWN_CHECKS ?= $(OWN_CHECK_RUNS)
 .PHONY: $(addprefix own-check-,$(OWN_CHECK_RUNS))
 SIGNOFF_TILE := build/signoff/abe_tile
-SIGNOFF_TOP := build/signoff/abe_top
+RELEASE_TOP ?= abe_top_error_count
+SIGNOFF_TOP := build/signoff/$(RELEASE_TOP)
 FINAL_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
 TILE_LEF := build/abe_tile/abstract/abe_tile.lef
 
@@ -136,7 +138,7 @@ TILE_LEF := build/abe_tile/abstract/abe_tile.lef
 # run of each level on the bench's virus run, each in a folder of its own. The
 # virus is windowed over its steps 1 and 2, as the workload is.
 VIRUS_TILE := build/signoff/abe_tile.virus
-VIRUS_TOP := build/signoff/abe_top.virus
+VIRUS_TOP := build/signoff/$(RELEASE_TOP).virus
 VIRUS_ARGS := -D power_run=test=virus -D power_from=steady_start_ns -D power_to=steady_end_ns
 
 .PHONY: power-virus-tile power-virus-top
@@ -152,10 +154,10 @@ power-virus-tile:
 
 # Each tile copy counts the power of the tile's virus run.
 power-virus-top: $(MACRO_VIEWS) power-virus-tile
-	-signoff run signoff/abe_top.toml $(VIRUS_ARGS) -D tile_run=$(VIRUS_TILE) --only power,ir -j $(SIGNOFF_THREADS) \
+	-signoff run signoff/$(RELEASE_TOP).toml $(VIRUS_ARGS) -D tile_run=$(VIRUS_TILE) --only power,ir -j $(SIGNOFF_THREADS) \
 	  --out $(VIRUS_TOP)
 
-SCAN_CHAINS ?= build/abe_top/results/scan_chains.txt
+SCAN_CHAINS ?= $(ECO)/results/scan_chains.txt
 
 # Two timer sessions of two threads each.
 CHECK_JOBS ?= 2
@@ -264,13 +266,62 @@ cell-area: $(TILE)/results/6_final.gds
 	    --out build/area/abe_top.txt; fi
 
 # FULL SIGN-OFF
-# Both levels are built to GDS from their sources and signed off whole, the
-# tile first, since the top's run reads the tile's verdict, and each run's
-# figures go into runs/signoff.csv. The own checks follow. Each step runs even when one before it failed, and the target then
-# fails on any of them.
+# Both levels and the ECO on the top are built to GDS from their sources and
+# signed off whole, the tile first, since the top's runs read the tile's
+# verdict, and each run's figures go into runs/signoff.csv. The own checks
+# follow, on the ECO'd top. Each step runs even when one before it failed,
+# and the target then fails on any of them.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS=--record || status=1; \
 	$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS=--record || status=1; \
+	$(MAKE) --no-print-directory signoff-eco SIGNOFF_ARGS=--record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
+
+# ERROR COUNT ECO
+# Release 1.3 adds the error count to the routed top of release 1.2 by an ECO.
+# The frozen sources stay as they are. The ECO's patches apply to a copy of
+# the RTL, bench, cases and model under build/, with a design description of
+# its own that names the copy. A patch may change the design description too,
+# for example the bench's list of runs.
+ECO_NAME := error_count
+ECO := build/eco/$(ECO_NAME)
+ECO_SRC := $(ECO)/src
+ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
+ECO_COPIED := rtl tb tests model designs
+
+.PHONY: eco-src
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO)/stamps/src: FORCE
+	$(call stamp,design.json $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED)),)
+
+$(ECO_SRC)/design.json: $(ECO)/stamps/src
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
+	cp -r $(ECO_COPIED) design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); p = sys.argv[1] + "/"; \
+	  d["files"] = [p + f for f in d["files"]]; d["model"] = p + d["model"]; \
+	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
+	  json.dump(d, open(sys.argv[2] + ".new", "w"), indent=2)' $(ECO_SRC) $@
+	mv $@.new $@
+
+include tools/eco.mk
+
+.PHONY: eco-synth
+
+eco-synth: $(ECO_BUILD)/synth/abe_top.v
+
+# The new flops go into the chain of the error bit, beside which they stand.
+ECO_BESIDE := u_cfg.error$$_DFF_P_
+
+.PHONY: eco-layout eco-gds signoff-eco
+
+eco-layout: $(ECO_BUILD)/results/6_1_fill.odb
+
+eco-gds: $(ECO_BUILD)/results/6_final.gds
+
+signoff-eco: eco-gds $(MACRO_VIEWS)
+	signoff run signoff/abe_top_$(ECO_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/abe_top_$(ECO_NAME) $(SIGNOFF_ARGS)

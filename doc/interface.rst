@@ -299,8 +299,9 @@ Address   Name              Reset         Description
 0x04      ``STATUS_HOPS``   0x00000000    [7:0] hop count of status packets sent
                                           at the end of a run
 0x05      ``STATUS_CLEAR``  (write only)  a 1 in [4:1] clears that sticky
-                                          status bit. Running and steps done
-                                          are not changed.
+                                          status bit, and bit 1 also the error
+                                          count. Running and steps done are
+                                          not changed.
 ========  ================  ============  ========================================
 
 A write to any other address sets the error bit and changes nothing.
@@ -322,8 +323,17 @@ Bits    Name             Set when
 4       discarded        the receive side discarded words after a core reset
                          (sticky)
 15:8    steps done       steps completed in the current or last run
-31:16   0
+31:16   error count      cycles in which an event set the error bit
+                         (saturating, see below)
 ======  ===============  ====================================================
+
+The error count rises by one in each core cycle in which any of the events
+of bit 1 occurs, however many occur in that cycle, and it stays at 65,535
+once there. ``core_rst_n`` sets it to 0, and a ``STATUS_CLEAR`` write with
+bit 1 set clears it together with the error bit. When a clear and an event
+fall in one cycle, the count is 1 afterwards and the error bit stays set. A
+fabric reset alone leaves the count as it is. Release 1.2 and earlier read 0
+in bits 31:16.
 
 Memories
 --------
@@ -495,7 +505,8 @@ link out                                   than one waits, the transmit side
 Two writes of one register in a packet     The later wins.
 stream
 ``STATUS_CLEAR`` write and an event that   The bit stays set (``abe_cfg``).
-sets the same status bit, in one cycle
+sets the same status bit, in one cycle     An error event also leaves the
+                                           error count at 1.
 Row load of row i and a dQ read            Cannot meet: row loads and reads are
                                            handled only in idle.
 Memory BIST and function                   ``mbist_en`` is static. While it is
