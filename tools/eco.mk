@@ -47,7 +47,7 @@ $(ECO_BUILD)/results/edits.tcl: $(ECO_BUILD)/stamps/edits
 	rm -rf $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports $(ECO_BUILD)/objects
 	mkdir -p $(ECO_BUILD)/results $(ECO_BUILD)/logs $(ECO_BUILD)/reports
 	python3 scripts/eco_cones.py --new $(ECO_BUILD)/synth/abe_top.v --start $(TOP)/results/6_final.v \
-	  --liberty $(ECO_LIBS) --prefix eco_$(ECO_NAME)_ --beside '$(ECO_BESIDE)' --clock core_clk fab_clk \
+	  --liberty $(ECO_LIBS) --prefix eco_$(ECO_NAME)_ --beside '$(ECO_BESIDE)' --clock core_clk \
 	  --scan-enable scan_en --out $@.new --report $(ECO_BUILD)/reports/eco_cones.txt
 	mv $@.new $@
 

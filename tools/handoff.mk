@@ -2,10 +2,13 @@
 # The views for chip integration are written into HANDOFF_DIR from each
 # level's routed database and sign-off outputs as they stand. Nothing is
 # rebuilt here, so a missing input stops the target. HANDOFF_BUILD and
-# HANDOFF_SIGNOFF point the target at another copy of those folders.
+# HANDOFF_SIGNOFF point the target at another copy of those folders. The top
+# of release 1.3 is the top with the error-count ECO, with its own results
+# and sign-off run.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BUILD ?= build
 HANDOFF_SIGNOFF ?= build/signoff
+HANDOFF_TOP_RUN ?= abe_top_error_count
 HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
@@ -17,7 +20,7 @@ HANDOFF_VIEWS := $(foreach level,abe_tile abe_top,$(addprefix $(HANDOFF_DIR)/$(l
   $(TILE_LIBS) $(TOP_LIBS) $(TILE_SDC) $(TOP_SDC)
 
 TILE_ROUTED := $(HANDOFF_BUILD)/abe_tile/results
-TOP_ROUTED := $(HANDOFF_BUILD)/abe_top/results
+TOP_ROUTED := $(HANDOFF_BUILD)/eco/error_count/results
 TILE_ABSTRACT := $(HANDOFF_BUILD)/abe_tile/abstract
 TOP_MACRO_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_256x256.lib fakeram7_128x64.lib)
 HANDOFF_TCL := flow/handoff/libraries.tcl
@@ -40,7 +43,10 @@ endef
 # LAYOUT
 # The top's final stage merges the tile's GDS. The fakerams have no GDS and
 # stay empty cells.
-$(HANDOFF_DIR)/abe_tile.gds $(HANDOFF_DIR)/abe_top.gds: $(HANDOFF_DIR)/%.gds: $(HANDOFF_BUILD)/%/results/6_final.gds
+$(HANDOFF_DIR)/abe_tile.gds: $(TILE_ROUTED)/6_final.gds
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/abe_top.gds: $(TOP_ROUTED)/6_final.gds
 	$(handoff_copy)
 
 # The top reads the tile's abstract as built.
@@ -53,13 +59,22 @@ $(HANDOFF_DIR)/abe_top.lef: $(TOP_ROUTED)/6_final.odb flow/handoff/abstract.tcl
 # NETLISTS AND PARASITICS
 # The sign-off command's netlists hold the stitched chains and leave out the
 # cells without signal pins. Its extraction corners share one rule model.
-$(HANDOFF_DIR)/abe_tile.v $(HANDOFF_DIR)/abe_top.v: $(HANDOFF_DIR)/%.v: $(HANDOFF_SIGNOFF)/%/layout/final.v
+$(HANDOFF_DIR)/abe_tile.v: $(HANDOFF_SIGNOFF)/abe_tile/layout/final.v
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/abe_tile_slow.spef $(HANDOFF_DIR)/abe_top_slow.spef: $(HANDOFF_DIR)/%_slow.spef: $(HANDOFF_SIGNOFF)/%/parasitics/SS.spef
+$(HANDOFF_DIR)/abe_top.v: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/layout/final.v
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/abe_tile_fast.spef $(HANDOFF_DIR)/abe_top_fast.spef: $(HANDOFF_DIR)/%_fast.spef: $(HANDOFF_SIGNOFF)/%/parasitics/FF.spef
+$(HANDOFF_DIR)/abe_tile_slow.spef: $(HANDOFF_SIGNOFF)/abe_tile/parasitics/SS.spef
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/abe_top_slow.spef: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/SS.spef
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/abe_tile_fast.spef: $(HANDOFF_SIGNOFF)/abe_tile/parasitics/FF.spef
+	$(handoff_copy)
+
+$(HANDOFF_DIR)/abe_top_fast.spef: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/FF.spef
 	$(handoff_copy)
 
 # LIBERTY
@@ -70,14 +85,23 @@ $(HANDOFF_DIR)/abe_tile_fast.spef $(HANDOFF_DIR)/abe_top_fast.spef: $(HANDOFF_DI
 $(TILE_LIBS): $(HANDOFF_DIR)/abe_tile_%.lib: $(TILE_ABSTRACT)/abe_tile_%.lib
 	$(handoff_copy)
 
-$(HANDOFF_LOGS)/abe_top_views.sdc: $(TOP_ROUTED)/6_final.sdc
+# Since release 1.3 the views read the functional mode's constraints, as
+# sign-off times that mode, and not the flow's final constraints, which leave
+# the test inputs free and so gave the views arcs from scan_en and mbist_en.
+# They also read sign-off's extraction of their corner, which the hand-off
+# ships, and not the flow's.
+$(HANDOFF_LOGS)/abe_top_views.sdc: $(HANDOFF_DIR)/abe_top_func.sdc
 	@mkdir -p $(HANDOFF_LOGS)
 	grep -v set_driving_cell $< > $@
 
+VIEW_SPEF_slow := SS
+VIEW_SPEF_typical := TT
+VIEW_SPEF_fast := FF
+
 $(TOP_LIBS): $(HANDOFF_DIR)/abe_top_%.lib: $(TILE_ABSTRACT)/abe_tile_%.lib $(HANDOFF_LOGS)/abe_top_views.sdc \
-    $(TOP_ROUTED)/6_final.odb $(TOP_ROUTED)/6_final.spef flow/handoff/liberty.tcl $(HANDOFF_TCL)
+    $(TOP_ROUTED)/6_final.odb $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/SS.spef flow/handoff/liberty.tcl $(HANDOFF_TCL)
 	$(call handoff_session,abe_top_$*_lib,liberty.tcl,ABE_CORNER=$* ABE_MACRO_LIBS="$(TOP_MACRO_LIBS) $<" \
-	  ABE_ODB=$(TOP_ROUTED)/6_final.odb ABE_SPEF=$(TOP_ROUTED)/6_final.spef \
+	  ABE_ODB=$(TOP_ROUTED)/6_final.odb ABE_SPEF=$(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)/parasitics/$(VIEW_SPEF_$*).spef \
 	  ABE_SDC=$(HANDOFF_LOGS)/abe_top_views.sdc ABE_LIBRARY=abe_top_$* ABE_LIB=$@)
 
 # CONSTRAINTS BY MODE
