@@ -99,20 +99,25 @@ test-checks:
 # The virus is the bench's virus run on its committed case. Its activity on
 # each level's final netlist comes from that level's virus power run, which
 # make own-checks builds, and covers the run's steps 1 and 2.
+# Since release 1.3 the bench is the ECO's patched copy, which also counts
+# the errors.
 HANDOFF_VIRUS_CASE := $(wildcard tests/cases/virus/*)
 HANDOFF_VIRUS := $(HANDOFF_DIR)/virus/abe_tb.sv $(patsubst tests/cases/virus/%,$(HANDOFF_DIR)/virus/case/%,$(HANDOFF_VIRUS_CASE)) \
   $(HANDOFF_DIR)/virus/abe_tile_activity.tsv $(HANDOFF_DIR)/virus/abe_top_activity.tsv
 
-$(HANDOFF_DIR)/virus/abe_tb.sv: tb/abe_tb.sv
+$(HANDOFF_DIR)/virus/abe_tb.sv: build/eco/error_count/src/tb/abe_tb.sv
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/virus/case/%: tests/cases/virus/%
+$(HANDOFF_DIR)/virus/case/%: build/eco/error_count/src/tests/cases/virus/%
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/virus/abe_tile_activity.tsv $(HANDOFF_DIR)/virus/abe_top_activity.tsv: $(HANDOFF_DIR)/virus/%_activity.tsv: \
-    $(HANDOFF_SIGNOFF)/%.virus/report.json scripts/virus_handoff.py
+$(HANDOFF_DIR)/virus/abe_tile_activity.tsv: $(HANDOFF_SIGNOFF)/abe_tile.virus/report.json scripts/virus_handoff.py
 	@mkdir -p $(dir $@)
-	python3 scripts/virus_handoff.py --run $(HANDOFF_SIGNOFF)/$*.virus --level $* --out $@
+	python3 scripts/virus_handoff.py --run $(HANDOFF_SIGNOFF)/abe_tile.virus --level abe_tile --out $@
+
+$(HANDOFF_DIR)/virus/abe_top_activity.tsv: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN).virus/report.json scripts/virus_handoff.py
+	@mkdir -p $(dir $@)
+	python3 scripts/virus_handoff.py --run $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN).virus --level abe_top --out $@
 
 handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
 	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
@@ -325,3 +330,20 @@ eco-gds: $(ECO_BUILD)/results/6_final.gds
 
 signoff-eco: eco-gds $(MACRO_VIEWS)
 	signoff run signoff/abe_top_$(ECO_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/abe_top_$(ECO_NAME) $(SIGNOFF_ARGS)
+
+# The unit bench of the status word, on the patched copy, which reaches the
+# count's saturation and a clear in the cycle of an event.
+ECO_UNIT := $(ECO)/unit
+
+.PHONY: eco-unit
+
+eco-unit: $(ECO_SRC)/design.json
+	rm -rf $(ECO_UNIT) && mkdir -p $(ECO_UNIT)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --Mdir $(ECO_UNIT)/cfg_tb \
+	  $(addprefix $(ECO_SRC)/,tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_pkg.sv rtl/abe_clock_gate.sv rtl/abe_cfg.sv \
+	  tests/unit/cfg_tb.sv) --top-module cfg_tb -o cfg_tb > $(ECO_UNIT)/build.log 2>&1 || (tail $(ECO_UNIT)/build.log; exit 1)
+	for seed in 1 2 3; do \
+	  $(ECO_UNIT)/cfg_tb/cfg_tb +verilator+seed+$$seed > $(ECO_UNIT)/seed$$seed.log 2>&1; status=$$?; \
+	  grep -q "BENCH PASS" $(ECO_UNIT)/seed$$seed.log && [ $$status = 0 ] || { tail $(ECO_UNIT)/seed$$seed.log; exit 1; }; \
+	  echo "cfg_tb seed $$seed pass"; \
+	done

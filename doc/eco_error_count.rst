@@ -74,10 +74,16 @@ Scan and clocks
   of their names. The chain keeps its ends and grows from 247 to 263 flops,
   under the limit of 400. Each added flop adds one inversion, as every SDFH
   does, and the ECO's ``scan_chains.txt`` gives the new length.
-* The clock gate's clock is the leaf net of the clock tree that clocks
-  ``u_cfg.error``, and the count flops hang on the gate's output. No tree
-  buffer is added or moved. Its test enable and the flops' scan enable are
-  the scan enable net of ``u_cfg.error``.
+* The cone copy puts the clock gate on the leaf net that clocks
+  ``u_cfg.error``. The layout script then moves the gate's clock two tree
+  levels up, where the tree arrives about 55 ps earlier, and gives it the x3
+  size, since it drives 16 flops. On the leaf, the gate and its bank added
+  about 110 ps, and the count flops arrived at 599 ps, over the insertion
+  limit of 595 ps (own clock tree check, SS). Two levels up, the count flops
+  arrive within 7 ps of ``u_cfg.error`` in the flow's timing. No tree buffer
+  is added or moved.
+* The gate's test enable and the flops' scan enable are the scan enable net
+  of ``u_cfg.error``.
 * The synchronous reset enters the count's logic from the core reset
   synchronizer, as for every other register of ``abe_cfg``.
 
@@ -87,18 +93,27 @@ Placement and routing
 * Fillers are removed and an incremental global route is opened before the
   edits.
 * Each new cell starts at the mean place of the placed cells on its nets
-  (clock nets and nets of over 24 pins left out), and cells that meet only
-  new cells follow them over ten rounds.
+  (clock, scan enable and scan input pins and nets of over 24 pins left
+  out), and cells that meet only new cells follow them over ten rounds. A
+  count flop then moves halfway to its clock gate.
+* An input of a new cell that reads the root of a start buffer tree moves to
+  the net of that tree whose driver is nearest.
+* A start net whose new loads stand over 10 um from its driver gets one new
+  buffer beside the driver, which drives those loads. Without it, a new load
+  100 um away slowed the core reset synchronizer's output by 195 ps.
 * Every start cell is locked, and the detailed placer legalizes the new cells
   with the top's padding of one site.
-* An input of a new cell that reads the root of a start buffer tree is moved
-  to the net of that tree whose driver is nearest.
 * Only the nets that the edits touched lose their wires. The incremental
   global route closes, and the detailed router routes them. Antennas are
-  checked, fillers placed again and supplies connected.
-* The layout tool's repair on extracted wires mends setup and hold where the
-  edit broke them, with the 5 ps margins of the top's routed repair. It
-  leaves slew and capacitance as the start had them.
+  checked.
+* The layout tool's repair on extracted wires mends setup and hold with the
+  5 ps margins of the top's routed repair. Every start cell and every start
+  net that the edit left alone is locked and marked dont_touch for it, so it
+  sizes and buffers only the edit. Its own slew and load repair is left out,
+  since it added 182 buffers in a trial.
+* New drivers of nets over the slew limit (taken 10% tighter) or over their
+  load limit get the next stronger cell of the same function and Vt, and the
+  router mends what that changed. Fillers are then placed again.
 * The flow's final stage then writes the final views, parasitics and the
   merged GDS from the ECO's database.
 
@@ -110,8 +125,10 @@ the top's limits, reads the patched copy's design description and the new
 netlist as ``files.synth``, and its ``[frozen]`` table names release 1.2's
 ``6_final.def`` as the start. It keeps the placement of every start cell,
 the clock tree, the pins, the outline and the ports. Its exceptions are the
-count flops and the clock gate on the clock tree, and the fillers, which are
-placed again around the new cells.
+count flops and the clock gate, which are new sinks of the tree, and the 47
+cells of the old cones that the sweep removes. Fillers are not compared.
+Goals bound the cells added, removed and resized to 400 and the cells moved
+to 0, and record the nets rerouted.
 
 Targets
 -------

@@ -506,7 +506,11 @@ Two writes of one register in a packet     The later wins.
 stream
 ``STATUS_CLEAR`` write and an event that   The bit stays set (``abe_cfg``).
 sets the same status bit, in one cycle     An error event also leaves the
-                                           error count at 1.
+                                           error count at 1. Through the link
+                                           the two never meet, since the
+                                           receive side raises an error in
+                                           the cycle after a header and
+                                           applies a write later.
 Row load of row i and a dQ read            Cannot meet: row loads and reads are
                                            handled only in idle.
 Memory BIST and function                   ``mbist_en`` is static. While it is

@@ -75,7 +75,8 @@ def read_netlist(path):
             for bit in range(min(high, low), max(high, low) + 1):
                 ports["%s[%d]" % (name, bit)] = match.group(1)
     body = text[text.index(";") + 1:]
-    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_]\w*)\s*\((.*?)\);", body, re.M | re.S):
+    headers = len(re.findall(r"^\s*[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_][\w$]*)\s*\(", body, re.M))
+    for match in re.finditer(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\);", body, re.M | re.S):
         if match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
             continue
         name = match.group(2).lstrip("\\")
@@ -86,6 +87,8 @@ def read_netlist(path):
         if not instance["pins"] and connections.strip():
             raise ValueError("%s: instance %s unparsed" % (path, name))
         instances[name] = instance
+    if len(instances) != headers:
+        raise ValueError("%s: %d instance headers, %d instances read" % (path, headers, len(instances)))
     return ports, instances
 
 
@@ -111,6 +114,8 @@ def pin_direction(directions, cell, pin):
 
 
 FUNCTION = re.compile(r"^([A-Z][A-Z0-9]*?)(?:x\d|xp\d)")
+# Functions whose inputs may be swapped.
+SYMMETRIC = re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR)\d$")
 
 
 def function(cell):
@@ -127,7 +132,7 @@ def main():
     parser.add_argument("--prefix", required=True, help="name prefix of the copied cells and nets")
     parser.add_argument("--beside", required=True,
                         help="start register whose clock and scan enable nets the new registers take")
-    parser.add_argument("--clock", nargs="+", required=True, help="clock ports")
+    parser.add_argument("--clock", required=True, help="clock port of the register beside the new ones")
     parser.add_argument("--scan-enable", required=True, help="scan enable port")
     parser.add_argument("--out", required=True, help="Tcl file of edits")
     parser.add_argument("--report", required=True, help="text report of the cones")
@@ -219,6 +224,13 @@ def main():
             cone.add(name)
             stack.extend(in_net for in_pin, in_net in new[name]["pins"].items() if not output(new, name, in_pin))
 
+    # Nets that reach a register's clock pin, through clock gates.
+    clock_nets = set()
+    for name, instance in new.items():
+        for pin, net in instance["pins"].items():
+            if pin in ("CLK", "clk") and not output(new, name, pin):
+                clock_nets.add(net)
+
     # BOUNDARY
     # A register or macro output maps to the same pin's net in the start. A
     # clock port maps to the clock net of the register beside which the new
@@ -228,8 +240,10 @@ def main():
     for net in visited:
         name, pin = driver[net]
         if name == "port":
-            if pin in args.clock:
+            if pin == args.clock:
                 mapped[net] = start[args.beside]["pins"]["CLK"]
+            elif net in clock_nets:
+                raise ValueError("clock port %s is not the clock of %s" % (pin, args.beside))
             elif pin == args.scan_enable:
                 mapped[net] = start[args.beside]["pins"]["SE"]
             else:
@@ -255,9 +269,8 @@ def main():
     start_gates = defaultdict(list)
     for name, instance in start.items():
         if combinational(start, name):
-            inputs = tuple(sorted((pin, root(net)) for pin, net in instance["pins"].items()
-                                  if not output(start, name, pin)))
-            start_gates[(function(instance["cell"]), inputs)].append(name)
+            inputs = [(pin, root(net)) for pin, net in instance["pins"].items() if not output(start, name, pin)]
+            start_gates[gate_key(function(instance["cell"]), inputs)].append(name)
     reused = {}
     order = []
     pending = set(cone)
@@ -276,7 +289,7 @@ def main():
                     mapped[out_pins[0][1]] = mapped[in_nets[0][1]]
                     reused[name] = "buffer"
                     continue
-                key = (kind, tuple(sorted((pin, root(mapped[net])) for pin, net in in_nets)))
+                key = gate_key(kind, [(pin, root(mapped[net])) for pin, net in in_nets])
                 if start_gates.get(key):
                     twin = sorted(start_gates[key])[0]
                     mapped[out_pins[0][1]] = start[twin]["pins"][out_pins[0][0]]
@@ -376,6 +389,13 @@ def main():
     print("eco cones: %d new registers, %d changed register pins, %d cone gates, %d copied, %d reused or left out"
           % (len(added), len(changed), len(cone), len(order), len(reused)))
     return 0
+
+
+def gate_key(kind, inputs):
+    """A gate's function and input nets, by pin unless the inputs may be swapped."""
+    if SYMMETRIC.match(kind):
+        return kind, tuple(sorted(net for pin, net in inputs))
+    return kind, tuple(sorted(inputs))
 
 
 def behind_buffer(port, start, start_loads):

@@ -105,7 +105,35 @@ report = "$tile_run/report.json"
 [frozen]
 start = "build/abe_top/results/6_final.def"
 keep = ["placement", "clock_tree", "pins", "outline", "ports"]
-reason = "the error count is added on release 1.2's routed top"
+# The new flops and their clock gate join the clock tree beside u_cfg.error.
+# The gates, repair and hold buffers of the old cones of status bits [31:16]
+# are removed, as build/eco/error_count/reports/eco_changes.txt lists them.
+except = [
+  "u_cfg.error_count*", "u_cfg.u_error_count_gate*",
+  "_073580_", "_073581_", "_073582_", "_073583_", "_073584_", "_073585_",
+  "_073586_", "_073587_", "_073588_", "_073589_", "_073590_", "_073591_",
+  "_073592_", "_073593_", "_073594_", "_073595_", "_073596_", "_073597_",
+  "_073598_", "_073599_", "_073600_", "_073601_", "_073602_", "_073603_",
+  "_073604_", "_073605_", "_073606_", "_073607_", "_073608_", "_073609_",
+  "_073610_", "_073611_", "hold111183", "hold111184", "hold111462",
+  "hold111463", "hold115451", "hold116977", "load_slew73745",
+  "load_slew73746", "rebuffer13709", "rebuffer63927", "rebuffer67674",
+  "rebuffer77915", "rebuffer77916", "rebuffer82537", "rebuffer82591"
+]
+reason = "the error count is added on release 1.2's routed top: its flops and clock gate are new sinks of the tree, and the old cones of status bits [31:16] are removed"
+
+# ECO TARGETS
+[[goal]]
+figure = "eco_instances"
+value = "cells_added + cells_removed + cells_resized"
+max = 400
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
 
 [[inserted]]
 hold = { scan_en = 0 }

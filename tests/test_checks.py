@@ -418,3 +418,164 @@ def test_cell_area_unknown_cell(tmp_path):
     area_netlist(tmp_path / "tile.v")
     status, output = run("cell_area.py", "--def", tmp_path / "tile.def", "--netlist", tmp_path / "tile.v")
     assert status == 1 and "no LEF size for NOSUCHCELL" in output, output
+
+
+# ECO CONES
+ECO_LIBERTY = """library (eco) {
+  cell (INVx1_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+    }
+  }
+  cell (BUFx2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+    }
+  }
+  cell (AND2x2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (B) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+    }
+  }
+  cell (OR2x2_ASAP7_75t_R) {
+    pin (A) {
+      direction : input;
+    }
+    pin (B) {
+      direction : input;
+    }
+    pin (Y) {
+      direction : output;
+    }
+  }
+  cell (DFFHQNx1_ASAP7_75t_R) {
+    ff (IQN, IQNN) {
+    }
+    pin (CLK) {
+      direction : input;
+    }
+    pin (D) {
+      direction : input;
+    }
+    pin (QN) {
+      direction : output;
+    }
+  }
+  cell (SDFHx1_ASAP7_75t_R) {
+    ff (IQN, IQNN) {
+    }
+    pin (CLK) {
+      direction : input;
+    }
+    pin (D) {
+      direction : input;
+    }
+    pin (SE) {
+      direction : input;
+    }
+    pin (SI) {
+      direction : input;
+    }
+    pin (QN) {
+      direction : output;
+    }
+  }
+}
+"""
+
+# The start holds registers a and out, with out reading a through a buffer
+# tree. The new netlist adds register count, which out now also reads.
+ECO_START = """module top(clk, en, scan_en, d);
+  input clk;
+  input en;
+  input scan_en;
+  input d;
+  BUFx2_ASAP7_75t_R inbuf (.A(d), .Y(d_buf));
+  SDFHx1_ASAP7_75t_R \\a$_DFF_P_  (.CLK(clk), .D(d_buf), .QN(a_qn), .SE(scan_en), .SI(d_buf));
+  INVx1_ASAP7_75t_R old_inv (.A(a_qn), .Y(old_d));
+  BUFx2_ASAP7_75t_R tree (.A(old_d), .Y(old_d_buf));
+  SDFHx1_ASAP7_75t_R \\out$_DFF_P_  (.CLK(clk), .D(old_d_buf), .QN(out_qn), .SE(scan_en), .SI(a_qn));
+endmodule
+"""
+
+ECO_NEW = """module top(clk, en, scan_en, d);
+  input clk;
+  input en;
+  input scan_en;
+  input d;
+  wire n1;
+  DFFHQNx1_ASAP7_75t_R \\a$_DFF_P_  (
+    .CLK(clk),
+    .D(d),
+    .QN(a_qn)
+  );
+  DFFHQNx1_ASAP7_75t_R \\count$_DFF_P_  (
+    .CLK(clk),
+    .D(n1),
+    .QN(count_qn)
+  );
+  AND2x2_ASAP7_75t_R g1 (
+    .A(en),
+    .B(count_qn),
+    .Y(n1)
+  );
+  INVx1_ASAP7_75t_R g2 (
+    .A(a_qn),
+    .Y(a_q)
+  );
+  OR2x2_ASAP7_75t_R g3 (
+    .A(a_q),
+    .B(count_qn),
+    .Y(n3)
+  );
+  DFFHQNx1_ASAP7_75t_R \\out$_DFF_P_  (
+    .CLK(clk),
+    .D(n3),
+    .QN(out_qn)
+  );
+endmodule
+"""
+
+
+def eco_cones(tmp_path, new=ECO_NEW, start=ECO_START, beside="a$_DFF_P_"):
+    (tmp_path / "cells.lib").write_text(ECO_LIBERTY)
+    (tmp_path / "new.v").write_text(new)
+    (tmp_path / "start.v").write_text(start)
+    status, output = run("eco_cones.py", "--new", tmp_path / "new.v", "--start", tmp_path / "start.v",
+                         "--liberty", tmp_path / "cells.lib", "--prefix", "eco_", "--beside", beside,
+                         "--clock", "clk", "--scan-enable", "scan_en",
+                         "--out", tmp_path / "edits.tcl", "--report", tmp_path / "cones.txt")
+    edits = (tmp_path / "edits.tcl").read_text() if status == 0 else ""
+    return status, output, edits
+
+
+def test_eco_cones_copy(tmp_path):
+    status, output, edits = eco_cones(tmp_path)
+    assert status == 0, output
+    assert "1 new registers, 1 changed register pins" in output, output
+    assert "eco_register {count$_DFF_P_} DFFHQNx1_ASAP7_75t_R" in edits, edits
+    assert "eco_connect {count$_DFF_P_} CLK net {clk}" in edits, edits
+    # The inverter on a's output has a twin in the start, and the AND reads
+    # the input port behind its buffer.
+    assert "INVx1" not in edits and "eco_cell {eco_0} AND2x2_ASAP7_75t_R" in edits, edits
+    assert "eco_connect {eco_0} A net {en}" in edits, edits
+    assert "eco_connect {eco_1} A net {old_d}" in edits, edits
+    # The start's buffer tree in front of out stays, and its input moves.
+    assert "eco_reconnect {tree} A new" in edits and "eco_reconnect {out$_DFF_P_}" not in edits, edits
+
+
+def test_eco_cones_no_change(tmp_path):
+    status, output, _ = eco_cones(tmp_path, new=ECO_START)
+    assert status == 1 and "the new netlist adds no register" in output, output

@@ -14,6 +14,29 @@ index 6671eca..e1bc93a 100644
      ],
      "timescale": "1ns/1ps"
    },
+diff --git a/tb/README.rst b/tb/README.rst
+index b5ddb54..43c3584 100644
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -93,6 +93,18 @@ Each run is selected by ``+test=<name>``.
+      - Idle engine. Forwarding of seven packet types with hop counts, read response and status with hop 0, abort with hop 0 and 2, wrong length (config write of length 3 and 0, read request, start), type 9 of length 3 and 0, read request of kind 3, run block in idle, registers 0x06 and 0x00, start with ``STEPS`` 0.
+      - Forwarded packets whole, in order, hop less one. Error bit after each error case and not after the others. Dropped payloads are counted off: their words read as status requests, which would be answered. The read request of kind 3 is not answered.
+      - Section Idle: forwarding, ends of paths, errors, abort in idle, ``STATUS_CLEAR``. Further rules: a read request of an unknown kind.
++   * - ``error_count``
++     - Ring reset, then each cause of the error bit once, with no clear between them: a config write of length 3, type 9 of length 5, a run block in idle, a write of register 0x06, a start with ``STEPS`` 0 and a read request of kind 3. Then clears without and with bit 1, an error with a clear right behind it and the reverse. Last, the basic case with three packets dropped in step 0 and an abort.
++     - The error count after each cause rises by one, 1 to 6. A clear without bit 1 leaves it, a clear with bit 1 gives 0, and the two back-to-back orders give 0 and 1. The end-of-run status and the status after the run read ``aborted``, ``error`` and a count of 3.
++     - Section Status: the error count and every cause of the error bit.
++   * - ``count_core_reset``
++     - A count of 2, then the basic case into step 1 with ``link_out_ready`` at half rate and a core reset alone after 600 outgoing words. Then a count of 2 again, a buffer read held after 200 payload words, and a core reset with a status request offered in the first cycle after it.
++     - The status after each core reset is exactly ``discarded`` and ``padded``, or ``padded``, with a count of 0.
++     - Section Resets: a core reset in mid-traffic clears the count, and a status read right after it reads 0.
++   * - ``count_fab_reset``
++     - A count of 2, then the basic case into step 1 and a fabric reset alone, with a status request offered in the first cycle after. Then one more error.
++     - The end-of-run status and the requested status read ``aborted``, ``error`` and a count of 2, and the next error gives 3.
++     - Section Resets: a fabric reset leaves the count.
+    * - ``reset_state``
+      - Power-up reset, fabric side released first, a status request offered in the first cycle after the core reset ends.
+      - Ready and valid low in reset. The request is taken and answered with status 0 and reply hop 3. ``mbist_done`` and ``mbist_fail`` low (``scan_out`` is not judged, since stitched chains drive it). Words taken before the reset has acted are dropped unchecked.
 diff --git a/tb/abe_tb.sv b/tb/abe_tb.sv
 index 3a3d7a6..f74e8c9 100644
 --- a/tb/abe_tb.sv

@@ -124,6 +124,15 @@ while {[llength $lost_loads] > 0} {
     if {[$master isBlock] || [regexp {^(SDF|DFF|ICG|DHL|DLL|TAP|FILL|DECAP)} [$master getName]]} {
       continue
     }
+    # A cell with a second output, such as a full adder, stays while that
+    # output is read.
+    set used 0
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [has_loads [$output getNet]]} {
+        set used 1
+      }
+    }
+    if {$used} continue
     if {[dict exists $new_names [$inst getName]]} {
       error "eco: new cell [$inst getName] drives nothing"
     }
@@ -133,8 +142,20 @@ while {[llength $lost_loads] > 0} {
         lappend touched_nets [[$input getNet] getName]
       }
     }
+    set outputs {}
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [$output getNet] ne $net} {
+        lappend outputs [[$output getNet] getName]
+      }
+    }
     lappend removed "[$inst getName] [$master getName]"
     odb::dbInst_destroy $inst
+    foreach name $outputs {
+      set other [$block findNet $name]
+      if {[llength [$other getITerms]] == 0 && [llength [$other getBTerms]] == 0} {
+        odb::dbNet_destroy $other
+      }
+    }
   }
   if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
     odb::dbNet_destroy $net
@@ -188,17 +209,56 @@ set chains [split [string trim [read $file]] \n]
 close $file
 set file [open $::env(RESULTS_DIR)/scan_chains.txt w]
 foreach line $chains {
-  if {[lindex $line 0] eq $chain_input} {
-    set line [lreplace $line 2 2 [expr {[lindex $line 2] + [llength $new_registers]}]]
-    puts "eco: chain $chain_input now holds [lindex $line 2] flops"
+  set fields [split $line " "]
+  if {[lindex $fields 0] eq $chain_input} {
+    set length [expr {[lindex $fields 2] + [llength $new_registers]}]
+    set line [join [lreplace $fields 2 2 $length] " "]
+    puts "eco: chain $chain_input now holds $length flops"
   }
   puts $file $line
 }
 close $file
 
+# CLOCK TAP
+# The cone copy hangs the new clock gate on the leaf net of u_cfg.error. The
+# gate and its bank then add about 110 ps to the leaf's arrival, which took
+# the new flops past the insertion limit in a trial. The gate takes its clock
+# two tree levels above that leaf instead, where the tree arrives about
+# 55 ps earlier, as the builder did for the gates of abe_cfg, and it is the
+# x3 size, since it drives 16 flops where the RTL's gates drive at most 8.
+proc tree_parent {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+      if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+        return [$input getNet]
+      }
+    }
+  }
+  error "eco: clock net [$net getName] has no buffer driver"
+}
+
+set leaf [[$beside findITerm CLK] getNet]
+set tap [tree_parent [tree_parent $leaf]]
+foreach inst $new_insts {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set clock [$inst findITerm CLK]
+  if {[$clock getNet] ne $leaf} continue
+  $clock disconnect
+  $clock connect $tap
+  lappend touched_nets [$leaf getName] [$tap getName]
+  puts "eco: clock gate [$inst getName] on [$tap getName], two levels above [$leaf getName]"
+  set stronger [$db findMaster [regsub {^ICGx1_} [[$inst getMaster] getName] ICGx3_]]
+  if {$stronger ne "NULL"} {
+    $inst swapMaster $stronger
+  }
+}
+
 # PLACEMENT
 # Each new cell starts at the mean place of the placed cells on its nets,
-# and a cell that meets only new cells follows them. Legalization then moves
+# and a cell that meets only new cells follows them. Clock, scan enable and
+# scan input pins do not count, nor nets of over 24 pins, so that a new
+# register stands by its logic and not by its chain. Legalization then moves
 # only the new cells, since every start cell is locked.
 proc neighbours_mean {inst placed} {
   set xs {}
@@ -206,9 +266,11 @@ proc neighbours_mean {inst placed} {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] eq "CLOCK" || [llength [$net getITerms]] > 24} continue
+    if {[[$iterm getMTerm] getName] in {SE SI CLK}} continue
     foreach other [$net getITerms] {
       set other_inst [$other getInst]
       if {$other_inst eq $inst || ![dict exists $placed $other_inst]} continue
+      if {[[$other getMTerm] getName] in {SE SI CLK}} continue
       lappend xs [lindex [dict get $placed $other_inst] 0]
       lappend ys [lindex [dict get $placed $other_inst] 1]
     }
@@ -239,6 +301,20 @@ for {set round 0} {$round < 10} {incr round} {
     }
   }
 }
+# A new register behind a new clock gate moves halfway to the gate, which
+# keeps the gated net short.
+foreach inst $new_registers {
+  set gclk [[$inst findITerm CLK] getNet]
+  foreach iterm [$gclk getITerms] {
+    set gate [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $placed $gate] && [dict exists $placed $inst]} {
+      lassign [dict get $placed $inst] x y
+      lassign [dict get $placed $gate] gate_x gate_y
+      dict set placed $inst [list [expr {($x + $gate_x) / 2}] [expr {($y + $gate_y) / 2}]]
+    }
+  }
+}
+
 foreach inst $new_insts {
   if {![dict exists $placed $inst]} {
     error "eco: no place found for [$inst getName]"
@@ -246,21 +322,6 @@ foreach inst $new_insts {
   $inst setLocation {*}[dict get $placed $inst]
   $inst setPlacementStatus PLACED
 }
-
-foreach inst [$block getInsts] {
-  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-  }
-}
-set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $start_status [$inst getName]] eq "PLACED"} {
-    $inst setPlacementStatus PLACED
-  }
-}
-check_placement -verbose
 
 # BUFFER TREES
 # A new cell that reads the root of a start buffer tree reads instead the
@@ -292,7 +353,7 @@ proc driver_place {net} {
 
 set retapped 0
 foreach inst $new_insts {
-  set place [$inst getLocation]
+  set place [dict get $placed $inst]
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
@@ -316,6 +377,63 @@ foreach inst $new_insts {
   }
 }
 puts "eco: $retapped inputs of new cells moved to a nearer net of their buffer tree"
+
+# BRANCH BUFFERS
+# A start net whose new loads stand over 10 um from its driver gets one new
+# buffer beside the driver, which drives those loads. The start net then
+# sees one pin nearby and not the new wire, which cost the core reset
+# synchronizer 195 ps in a trial without it.
+set branch_buffers 0
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+    if {[string match "eco_*" [$net getName]]} continue
+    set source [driver_place $net]
+    if {$source eq ""} continue
+    set place [dict get $placed $inst]
+    if {abs([lindex $source 0] - [lindex $place 0]) + abs([lindex $source 1] - [lindex $place 1]) <= 10000} continue
+    dict lappend far_loads [$net getName] $iterm
+  }
+}
+if {[info exists far_loads]} {
+  foreach name [lsort [dict keys $far_loads]] {
+    set net [$block findNet $name]
+    set branch [odb::dbNet_create $block "eco_error_count_branch_net$branch_buffers"]
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_error_count_branch$branch_buffers"]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $branch
+    foreach iterm [dict get $far_loads $name] {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    $buffer setLocation {*}[driver_place $net]
+    $buffer setPlacementStatus PLACED
+    lappend new_insts $buffer
+    dict set new_names [$buffer getName] 1
+    dict set placed $buffer [driver_place $net]
+    lappend touched_nets $name [$branch getName]
+    incr branch_buffers
+  }
+}
+puts "eco: $branch_buffers branch buffers beside start drivers"
+
+foreach inst [$block getInsts] {
+  if {![dict exists $new_names [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+set_placement_padding -global -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict get $start_status [$inst getName]] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+
 
 set moved 0
 foreach inst $new_insts {
@@ -350,23 +468,141 @@ if {[check_antennas -report_file $reports/eco_antennas.rpt] > 0} {
   detailed_route {*}$route_args
 }
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
 orfs_write_db $::env(RESULTS_DIR)/6_0_routed.odb
 
 # ROUTED REPAIR
 # Timing on extracted wires before any repair, and the layout tool's repair
 # where the new cells cost setup or hold.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 puts "eco: timing before repair"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_checks -path_delay min -group_path_count 5 > $reports/eco_hold_before_repair.rpt
 report_checks -path_delay max -group_path_count 5 > $reports/eco_setup_before_repair.rpt
+
+# Start cells stay locked and untouched through the repair, and so do the
+# start nets that the edits left alone, so it sizes and buffers only the new
+# cells and the nets that the edit changed.
+set touched_set {}
+foreach name $touched_nets {
+  dict set touched_set $name 1
+}
+foreach inst [$block getInsts] {
+  if {[dict exists $new_names [$inst getName]]} continue
+  $inst setDoNotTouch 1
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && ![dict exists $touched_set [$net getName]] && ![string match "eco_*" [$net getName]]} {
+    $net setDoNotTouch 1
+  }
+}
 source $::env(ABE_ECO_REPAIR_TCL)
+foreach inst [$block getInsts] {
+  $inst setDoNotTouch 0
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# SLEW AND LOAD
+# A new net over the constraints' slew limit, or a new driver over its load
+# limit, gets a stronger driver of the same function and Vt, where its driver
+# is a new cell. The slew limit is sign-off's 320 ps less 10%, for the
+# difference between this extraction and sign-off's. Each round routes what
+# it changed.
+proc stronger_master {master} {
+  if {![regexp {^([A-Z][A-Z0-9]*?)(x[0-9p]+f?)(_ASAP7_75t_[A-Z]+)$} [$master getName] -> kind drive vt]} {
+    return ""
+  }
+  set best ""
+  foreach lib [$::db getLibs] {
+    foreach other [$lib getMasters] {
+      if {![regexp "^${kind}x\[0-9p\]+f?${vt}\$" [$other getName]]} continue
+      if {[$other getWidth] <= [$master getWidth]} continue
+      if {[llength [$other getMTerms]] != [llength [$master getMTerms]]} continue
+      if {$best eq "" || [$other getWidth] < [$best getWidth]} {
+        set best $other
+      }
+    }
+  }
+  return $best
+}
+
+set_max_transition 288 [current_design]
+set upsized {}
+for {set round 0} {$round < 3} {incr round} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+  report_check_types -max_slew -max_capacitance -violators > $reports/eco_limits_$round.rpt
+  set file [open $reports/eco_limits_$round.rpt]
+  set drivers {}
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)/(\S+)\s.*VIOLATED} $line -> inst_name pin_name]} continue
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} continue
+    set net [[$inst findITerm $pin_name] getNet]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        dict set drivers [[$iterm getInst] getName] 1
+      }
+    }
+  }
+  close $file
+  set swaps {}
+  foreach name [dict keys $drivers] {
+    set inst [$block findInst $name]
+    if {![dict exists $new_names $name] && [dict exists $start_master $name]} {
+      puts "eco: limit missed behind start cell $name, which stays"
+      continue
+    }
+    set master [stronger_master [$inst getMaster]]
+    if {$master ne ""} {
+      lappend swaps $inst $master
+    }
+  }
+  puts "eco: limits round $round, [expr {[llength $swaps] / 2}] drivers made stronger"
+  if {[llength $swaps] == 0} break
+  global_route -start_incremental
+  set swapped {}
+  foreach {inst master} $swaps {
+    lappend upsized "[$inst getName] [[$inst getMaster] getName] [$master getName]"
+    $inst swapMaster $master
+    lappend swapped $inst
+  }
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $start_master [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+    }
+  }
+  detailed_placement
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] eq "LOCKED" && [dict exists $start_status $name] && [dict get $start_status $name] eq "PLACED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  foreach inst $swapped {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  detailed_route {*}$route_args
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
 
 # RECORD
 set file [open $reports/eco_changes.txt w]
@@ -402,6 +638,10 @@ foreach inst [$block getInsts] {
 puts $file "added by repair [llength $later]"
 foreach line $later {
   puts $file "  + $line"
+}
+puts $file "new cells made stronger [llength $upsized]"
+foreach line $upsized {
+  puts $file "  ^ $line"
 }
 puts $file "resized [llength $resized]"
 foreach line $resized {
