@@ -328,7 +328,7 @@ eco-layout: $(ECO_BUILD)/results/6_1_fill.odb
 
 eco-gds: $(ECO_BUILD)/results/6_final.gds
 
-signoff-eco: eco-gds $(MACRO_VIEWS)
+signoff-eco: eco-gds eco-nets $(MACRO_VIEWS)
 	signoff run signoff/abe_top_$(ECO_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/abe_top_$(ECO_NAME) $(SIGNOFF_ARGS)
 
 # The unit bench of the status word, on the patched copy, which reaches the
@@ -347,3 +347,13 @@ eco-unit: $(ECO_SRC)/design.json
 	  grep -q "BENCH PASS" $(ECO_UNIT)/seed$$seed.log && [ $$status = 0 ] || { tail $(ECO_UNIT)/seed$$seed.log; exit 1; }; \
 	  echo "cfg_tb seed $$seed pass"; \
 	done
+
+# The nets whose wires differ from the start's, split into those that the
+# edit touched and those that the router detoured.
+.PHONY: eco-nets
+
+eco-nets: $(ECO)/reports/eco_nets.txt
+
+$(ECO)/reports/eco_nets.txt: $(ECO_BUILD)/results/6_final.gds scripts/eco_nets.py
+	python3 scripts/eco_nets.py --start $(TOP)/results/6_final.def --final $(ECO_BUILD)/results/6_final.def \
+	  --changes $(ECO_BUILD)/reports/eco_changes.txt --out $@

@@ -579,3 +579,29 @@ def test_eco_cones_copy(tmp_path):
 def test_eco_cones_no_change(tmp_path):
     status, output, _ = eco_cones(tmp_path, new=ECO_START)
     assert status == 1 and "the new netlist adds no register" in output, output
+
+
+# ECO NETS
+def eco_def(path, routes):
+    nets = "".join("    - %s ( a Y ) ( b A )\n      + ROUTED M2 ( %s 0 ) ( 100 0 ) ;\n" % (name, x)
+                   for name, x in routes.items())
+    path.write_text("VERSION 5.8 ;\nNETS %d ;\n%sEND NETS\nEND DESIGN\n" % (len(routes), nets))
+
+
+def test_eco_nets_split(tmp_path):
+    eco_def(tmp_path / "start.def", {"kept": 0, "edited": 0, "moved": 0, "gone": 0})
+    eco_def(tmp_path / "final.def", {"kept": 0, "edited": 10, "moved": 20, "eco_net0": 0})
+    (tmp_path / "changes.txt").write_text("added 1\nnets routed 2\n  edited\n  eco_net0\n")
+    status, output = run("eco_nets.py", "--start", tmp_path / "start.def", "--final", tmp_path / "final.def",
+                         "--changes", tmp_path / "changes.txt", "--out", tmp_path / "nets.txt")
+    assert status == 0 and "1 new, 1 removed, 2 start nets rerouted, 1 of them detoured" in output, output
+    assert "  detoured moved\n" in (tmp_path / "nets.txt").read_text()
+
+
+def test_eco_nets_no_section(tmp_path):
+    (tmp_path / "start.def").write_text("VERSION 5.8 ;\nEND DESIGN\n")
+    eco_def(tmp_path / "final.def", {"kept": 0})
+    (tmp_path / "changes.txt").write_text("nets routed 1\n  kept\n")
+    status, output = run("eco_nets.py", "--start", tmp_path / "start.def", "--final", tmp_path / "final.def",
+                         "--changes", tmp_path / "changes.txt", "--out", tmp_path / "nets.txt")
+    assert status == 1 and "has no NETS section" in output, output
