@@ -73,3 +73,14 @@ $(ECO_BUILD)/results/6_final.gds: $(ECO_BUILD)/results/6_1_fill.odb $(TILE)/resu
 	start=$$(date +%s); \
 	$(call orfs_eco,do-6_final.sdc do-6_report do-gds) || exit 1; \
 	echo "eco final stage and GDS: $$(( $$(date +%s) - start )) s" | tee $(ECO_BUILD)/logs/6_report.time
+
+# LAYOUT PICTURE
+# Since release 1.3 the top's picture is the ECO'd top's.
+.PHONY: picture-eco
+
+picture-eco: $(ECO_BUILD)/results/6_final.gds flow/common/picture.tcl
+	mkdir -p doc/images
+	cd $(ECO_BUILD) && QT_QPA_PLATFORM=offscreen PLATFORM_DIR=$(PLATFORM_DIR) ABE_DEF=results/6_final.def \
+	  ABE_IMAGE=$(CURDIR)/doc/images/abe_top.png ABE_WIDTH=800 \
+	  ABE_LEFS="$(addprefix $(PLATFORM_DIR)/lef/,fakeram7_64x256.lef fakeram7_256x256.lef fakeram7_128x64.lef) $(TILE)/abstract/abe_tile.lef" \
+	  openroad -exit -no_init -threads $(FLOW_THREADS) $(CURDIR)/flow/common/picture.tcl > $(ECO_BUILD)/logs/picture.log 2>&1
