@@ -424,9 +424,129 @@ what they left open.
        deleted. The testbench, locked for this release, still does not
        reach these states.
 
+
 The memory clocks without the offset, the builder's clock tree and its
 first net on M7 over ``u_tile[4]``, the kv beats and their fetch order, the
 Q/dO rows through ``dq_wdata``, the dQ read-out in two halves, also with a
 core reset part way through a response, the skid buffer behind the
 registered ``link_out_ready`` and the drop of both levels added at the tile
 joins were worked through without a fault.
+
+Review of the error-count ECO
+-----------------------------
+
+The plan of the error-count ECO (``doc/eco_error_count.rst``) was worked
+through before its release build by a reviewer who had no part in it, on
+the development build of its fourth trial (record ``eco-error-count``):
+the RTL patch by a directed simulation, the cone copy on the three
+netlists, the scan chain traced back in the final netlist, the clock in a
+timing session on sign-off's extraction, and what ``[frozen]`` keeps. Each
+fault below was shown with its case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 35
+     - The clock gate hung on the leaf net of ``u_cfg.error`` (510.0 ps at
+       SS, derated) and added 87.5 ps, so the count flops were clocked at
+       598.8 ps, over the 595 ps insertion limit, and the skew over every
+       register clock pin rose to about 127 ps against 100.
+     - serious
+     - The gate takes its clock two tree levels above that leaf and is the
+       x3 size. The count flops then arrive within 7 ps of ``u_cfg.error``
+       in the flow's timing.
+     - The own clock tree check of sign-off run 11: 531.1 ps of
+       insertion and 59.4 ps of skew over 58,907 register clock pins.
+   * - 36
+     - 28 pins over the 320 ps slew limit at SS, the worst
+       ``eco_error_count_73/A2`` at 0.480 ns, where release 1.2 had none.
+       The new gates stood up to 32 um from their drivers, and the repair
+       left slew and load alone.
+     - serious
+     - Branch buffers beside far start drivers, and new drivers over a
+       limit taken 10% tighter get the next stronger cell.
+     - Sign-off run 11, ``abe_top_error_count``: electrical 19 of
+       19 items.
+   * - 37
+     - ``[frozen]`` listed no exceptions: 47 start cells of the old cones are
+       removed, the repair moved 7 start cells (it upsized
+       ``u_core_reset.u_sync.q`` and ``u_link_tx.state[1]`` and moved five
+       neighbours), and the leaf net gained the gate as a sink.
+     - serious
+     - The start is locked and dont_touch through the repair, so no start
+       cell moves or changes size. The configuration lists the 47 removed
+       cells and the new sinks, with their reason.
+     - Sign-off run 11, ``abe_top_error_count``: frozen 6 of 6
+       items, ``cells_moved`` 0 and ``cells_resized`` 0.
+   * - 38
+     - The ECO's ``scan_chains.txt`` wrote the changed chain with list
+       quoting (``{scan_in[158]}``), which the own scan shift check cannot
+       read.
+     - serious
+     - The line is written field by field.
+     - The own scan shift check of sign-off run 11: 176 of 176
+       chains, scan_in[158] with 263 flops.
+   * - 39
+     - The list of routed nets is the nets whose wires the script deleted,
+       before the repair: 409 other nets with unchanged pins were rerouted,
+       two clock nets among them.
+     - minor
+     - Sign-off's ``nets_rerouted`` is the figure of record, and the record
+       gives both.
+     - Sign-off run 11: ``nets_rerouted`` 936. ``make eco-nets``:
+       246 new and 47 removed nets, 643 start nets rerouted, 496 of them
+       detoured (record ``eco-error-count``).
+   * - 40
+     - The targets of 400 cells and no moved cell were not goals of the
+       configuration, and the cell counts held the fillers placed again.
+     - minor
+     - Goals bound ``cells_added + cells_removed + cells_resized`` to 400
+       and ``cells_moved`` to 0. The layout script leaves fillers out of its
+       counts.
+     - Goals of ``abe_top_error_count`` in sign-off run 11:
+       ``eco_instances`` 293 (246 added, 47 removed, none resized).
+   * - 41
+     - The timing before the repair was read without parasitics (+353 ps,
+       where the tool's extraction read -101.7 ps).
+     - minor
+     - The script extracts for timing before it reports.
+     - The layout log of trial 10: -9.9 ps setup and +8.2 ps hold before the
+       repair, as the repair's own reading.
+   * - 42
+     - The cone copy skipped plain instance names that hold a dollar sign
+       (``dqr_rvalid$_DFF_P_`` and two more), so a changed register of that
+       kind would be missed without an error.
+     - minor
+     - Names take a dollar sign, and the reader fails when the instances
+       read differ from the instance headers.
+     - ``tests/test_checks.py`` (cone copy tests); the cone report of trial
+       10.
+   * - 43
+     - The sweep removes a cell when one output is unloaded, so a full adder
+       whose other output is read would be removed.
+     - minor
+     - A cell is removed only when none of its outputs is read, and its other
+       empty nets go with it.
+     - None in this ECO, whose sweep removes no cell with two outputs.
+   * - 44
+     - Gate reuse keyed on pin names, so an OR2 with swapped inputs on the
+       reset synchronizer's output was copied, a far load on that flop.
+       Every clock port mapped to the core clock's leaf.
+     - minor
+     - Inputs of AND, OR, NAND, NOR, XOR and XNOR gates are compared as a
+       set. Only the clock of the register beside the new ones maps, and
+       another clock port fails the copy.
+     - The cone report of trial 10 (37 gates reused, 21 before).
+
+The RTL patch against the interface note (reset, clear, a clear with an
+event, two events in one cycle, saturation, reset with an event), the set
+of changed registers, the pins and functions of every cell family across
+drive strengths and Vt, the buffer-tree moves, the sweep, the boundary
+mapping, the scan chain's order, parity, length and ends, hold on the new
+scan hop and the gate's enable timing were worked through without a fault.

@@ -138,11 +138,22 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
 nominal and taken from an ideal edge at the pin, so they read lower. The flat
-figure is the one to balance on. The ``fab_clk`` paths are 40 to 50 ps longer
-than release 1.1's (317.1 to 354.8 ps at SS), since the top's tree was built
-again on the new tile's views. Its budgets count from the engine's own mean
-arrival, which sign-off read at 394.4 ps at SS, and all of them are met. The
-cause of the longer tree was not traced.
+figure is the one to balance on.
+
+The ``fab_clk`` tree of release 1.2, which release 1.3 keeps, is about 50 ps
+longer than release 1.1's at every sink (317.1 to 354.8 ps at SS in release
+1.1's view), while its spread is unchanged. The top's synthesis read the new
+tile's timing views and gave a slightly different netlist, and in its
+placement each gated entry of the receive FIFO spans about 260 um where it
+spanned 190 um. The branches behind those clock gates grew deeper (sinks at
+8 to 12 buffer levels where they were at 8 to 9, 354 buffers where there
+were 295), and the builder balanced the rest of the tree to them. The port,
+the root buffer, the constraints and the way the view is written are the
+same in both releases. The view's paths start from an ideal edge, and with
+the ``BUFx4_ASAP7_75t_R`` driver of the port budgets at the pin they read
+377.2 to 416.5 ps on release 1.2, which brackets sign-off's 383.0 to 407.2 ps
+(mean 394.4 ps, sign-off run 10). The link budgets count from that mean,
+and all of them are met.
 
 Port budgets
 ------------
