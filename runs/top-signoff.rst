@@ -349,3 +349,56 @@ chain now visits each clock leaf in turn, and its router left no violation.
 The top's synthesis read the new tile's timing view and gave 136 more
 cells. The mutants' survivors are those of run 9: 12, 18, 24 and 92 in the
 tile, and 18, 21, 95, 98, 99, 103 and 104 at the top.
+
+Sign-off run 11, the run of release 1.3
+---------------------------------------
+
+The tile and the top of release 1.2, built again from the frozen sources,
+and the error-count ECO on that top (record ``eco-error-count``, trial 10).
+A fresh clone at 2c43946 with an empty ``build/`` ran
+``make signoff SIGNOFF_THREADS=8 FLOW_THREADS=8``, which built the tile,
+the top and the ECO and ran the three whole sign-off runs with ``--record``
+and then the own checks (record ``release``). The tile's and the top's
+final DEFs came out byte-equal to those of release 1.2, and their rows of
+``runs/signoff.csv`` did not change. The ECO's final DEF came out byte-equal
+to that of its development build. The tile's run took 13 minutes, the
+top's 46 and the ECO's 48, the last with the own development checks
+running beside it:
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    PASS  frozen       6 of 6 items passed, 439 s
+    PASS  electrical   19 of 19 items passed, 626 s
+    PASS  slack        54 of 54 items passed, 639 s
+    PASS  mutants      2 of 2 items passed, 2161 s
+    PASS  drc          3 of 3 items passed, 2911 s
+    PASS  goals        5 of 5 items passed, 0 s
+            note: nets_rerouted = 936, with no bound
+    SIGNOFF PASS abe_top_error_count: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+Figure                                 Top, release 1.2      ECO'd top, release
+                                                             1.3
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +23.1 ps              +21.0 ps
+Hold WNS, func, FF                     +6.5 ps               +6.4 ps
+Shift and BIST modes                   met                   met
+Slew, load, fanout                     met                   met
+Power, workload's steady steps, TT     143.61 mW with tiles  143.62 mW with tiles
+Mutants, all / control logic           93% / 75%             93% / 75%
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     40,983 own            42,121 own
+Routed cell area                       12,607.3 um2 own      12,628.6 um2 own
+Wire length                            1,903.4 mm            1,914.9 mm
+Cells added, removed, resized, moved   none                  246, 47, 0, 0
+Nets rerouted                          none                  936
+=====================================  ====================  ====================
+
+The ECO's equivalence check compares its final netlist with the patched
+RTL's netlist (``files.synth``), and its RTL check with the patched RTL; both
+passed, as did the bench of ten runs, three of them new, on the RTL and on
+the final netlist. Its mutants drew two in ``abe_cfg``, and both were
+caught. The survivors are those of the top's run and of run 10: 18, 21, 95,
+98, 99, 103 and 104.
