@@ -7,13 +7,32 @@ copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
 as part of the block. The engines are joined into a ring by their links on
 ``fab_clk``, fed from bumps over their whole outline, and clocked by the
 chip's core clock at their south-west corner. The ports, packets and
-registers are in the interface note. Figures below come from release 1.2:
-the tile of record ``tile-area`` (trial 2) and the top built on it, built
-again from a clean checkout for sign-off run 10 (record ``top-signoff``),
-the project's own checks on that run's outputs, and the hand-off views
-built from it. Both levels have SIGNOFF PASS. The design is not signed
-off, since one own check misses its target, and the README lists what is
-open.
+registers are in the interface note. Figures below come from release 1.3
+unless they name another: the tile of release 1.2 (record ``tile-area``,
+trial 2) and the top of release 1.2 with the error-count ECO (record
+``eco-error-count``), built again from a clean checkout for sign-off run 11
+(record ``top-signoff``), the project's own checks on that run's outputs,
+and the hand-off views built from it. The tile and the ECO'd top have
+SIGNOFF PASS. The design is not signed off, since one own check misses its
+target, and the README lists what is open.
+
+What release 1.3 changes for integration
+----------------------------------------
+
+* Status bits [31:16] hold the error count (interface note, status
+  register). Release 1.2 and earlier read 0 there. Host software that
+  compared the whole status word with a value must mask the count or
+  expect it.
+* The ports, pins, outline, abstract, supply pins and the tile are those of
+  release 1.2, and so are the clock trees, apart from the count's clock
+  gate on the core clock tree inside the block. The link budgets are met
+  in every mode and corner (sign-off run 11).
+* The top's Liberty views are now written from sign-off's extraction of
+  their corner, which the hand-off also ships, in place of the flow's. The
+  core clock's tree paths in them read 6 to 8 ps longer than release 1.2's
+  for that reason, and the ``fab_clk`` paths up to 1.6 ps shorter.
+* The scan chain of ``scan_in[158]`` holds 263 flops (247 in release 1.2),
+  with the same ends.
 
 Placement and pins
 ------------------
@@ -123,17 +142,17 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
      - Source
    * - ``core_clk`` latest register arrival, flat over top and tiles, and its
        spread (limits 595 ps and 100 ps)
-     - 531.0 ps, 59.2 ps over 58,891 register clock pins
-     - own clock tree check, sign-off run 10
+     - 531.1 ps, 59.4 ps over 58,907 register clock pins
+     - own clock tree check, sign-off run 11
    * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
-     - 398.4 to 474.7 ps
-     - hand-off views of release 1.2
+     - 406.6 to 480.5 ps
+     - hand-off views of release 1.3
    * - ``core_clk`` clock tree path at TT and FF
-     - 309.5 to 371.7 ps, 260.1 to 316.9 ps
-     - hand-off views of release 1.2
+     - 317.9 to 379.0 ps, 268.1 to 324.0 ps
+     - hand-off views of release 1.3
    * - ``fab_clk`` clock tree path at SS, TT and FF
-     - 367.0 to 404.5 ps, 275.8 to 314.5 ps, 223.9 to 264.4 ps
-     - hand-off views of release 1.2
+     - 366.8 to 402.9 ps, 275.3 to 314.1 ps, 223.9 to 264.3 ps
+     - hand-off views of release 1.3
 
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
@@ -326,12 +345,13 @@ Hand-off views
 --------------
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, or
-into the folder that ``HANDOFF_DIR`` names. It reads each level's routed
-database (``build/abe_tile/results``, ``build/abe_top/results``), the tile's
-abstract and the sign-off outputs in ``build/signoff``, and builds nothing,
-so a missing input stops it. It is run after the sign-off of both levels on
-the same layout. For release 1.2 it wrote all 38 files in 31 s at 8
-threads.
+into the folder that ``HANDOFF_DIR`` names. It reads the routed databases
+of the tile (``build/abe_tile/results``) and of the ECO'd top
+(``build/eco/error_count/results``), the tile's abstract and the sign-off
+outputs in ``build/signoff``, and builds nothing, so a missing input stops
+it. It is run after the sign-off of both levels on the same layout. For
+release 1.3 it wrote all 38 files in 25 s at 8 threads, the tile's views as
+in release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -351,8 +371,9 @@ threads.
        on M5, supply pins on M6, obstructions on M1 to M6.
    * - ``abe_top_slow.lib``, ``abe_top_typical.lib``, ``abe_top_fast.lib``
      - Liberty at SS, TT and FF, each written in a session of its own with one
-       corner loaded, from the final constraints without driving cells, with
-       the clock pins' insertion delay.
+       corner loaded, from the final constraints without driving cells and
+       sign-off's extraction of that corner, with the clock pins' insertion
+       delay.
    * - ``abe_tile_slow.lib``, ``abe_tile_typical.lib``, ``abe_tile_fast.lib``
      - The tile's Liberty views that the top was built and signed off with,
        written the same way.
@@ -369,8 +390,9 @@ threads.
        level and written out whole, with every port budget referred to a
        register near the mean clock arrival.
    * - ``virus/abe_tb.sv``, ``virus/case/``
-     - The power virus: the testbench, run with ``+test=virus``, and the
-       case that it reads (four steps, two engines).
+     - The power virus: the testbench of release 1.3 (the ECO's patched
+       copy), run with ``+test=virus``, and the case that it reads (four
+       steps, two engines).
    * - ``virus/abe_top_activity.tsv``, ``virus/abe_tile_activity.tsv``
      - The virus's activity on each level's final netlist, per pin, in
        transitions a second and the fraction of time high. Their headers

@@ -82,3 +82,65 @@ Trial  Change                                               Before       After r
 Trial 10 is the ECO of release 1.3. In the flow's final report it reads
 +10.2 ps setup at SS and +8.2 ps hold at FF (release 1.2: +19.9 and +8.2),
 and its count flops arrive within 7 ps of ``u_cfg.error``.
+
+Sign-off of release 1.3
+-----------------------
+
+``make signoff`` in a fresh clone (sign-off run 11, record ``top-signoff``)
+built the ECO in 2.0 minutes at 8 threads: synthesis 13 s, the cone copy
+19 s, the layout script 38 s and the flow's final stage with the GDS merge
+42 s. The top's own build from synthesis to GDS took 9.5 minutes in the
+same run. Its final DEF was byte-equal to that of the development build.
+
+::
+
+    PASS  frozen       6 of 6 items passed, 439 s
+    PASS  equiv        6 of 6 items passed
+    PASS  rtl          7 of 7 items passed
+    PASS  electrical   19 of 19 items passed, 626 s
+    PASS  slack        54 of 54 items passed, 639 s
+    PASS  goals        5 of 5 items passed, 0 s
+            note: nets_rerouted = 936, with no bound
+    SIGNOFF PASS abe_top_error_count: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+======================================  ==============  ==============
+Figure                                  Release 1.2     Release 1.3
+======================================  ==============  ==============
+Setup, func, SS                         +23.1 ps        +21.0 ps
+Hold, func, FF                          +6.5 ps         +6.4 ps
+Setup, shift, SS (flat, own check)      +820.1 ps       +820.1 ps
+Clock insertion and skew, flat          531.0, 59.2 ps  531.1, 59.4 ps
+Engine power, workload, TT              143.61 mW       143.62 mW
+Top's own logic and memories, workload  25.41 mW        25.42 mW
+Drop at 1.25 x virus, VDD / VSS         1.837 / 1.648%  1.837 / 1.648%
+Top's own cell area, routed             12,607.3 um2    12,628.6 um2
+Cells added, removed, resized, moved                    246, 47, 0, 0
+======================================  ==============  ==============
+
+``make eco-nets`` compares the routed nets of both DEFs: 246 nets are new
+and 47 gone, and 643 start nets have new wires. The edit touched 147 of
+them, and the router detoured 496 others around the new wires, among them
+three clock leaf nets (``clknet_leaf_2_core_clk``, ``clknet_leaf_10_core_clk``
+and ``clknet_leaf_15__016265_``), whose cells, places and sinks the frozen
+check found unchanged. ``build/eco/error_count/reports/eco_nets.txt`` lists
+them.
+Sign-off's ``nets_rerouted`` of 936 counts the three together.
+
+What failed or went unchecked
+-----------------------------
+
+* The virus ratio still fails (0.998 at the top, 1.080 at the tile) and
+  stays pending, as in release 1.2.
+* A clear and an error event in one cycle cannot be made at the ports, so
+  that case, two events in one cycle and saturation are tested only by the
+  unit bench of ``abe_cfg`` (``make eco-unit``). Sign-off's mutant check
+  runs the top's bench alone, so a mutant drawn in the saturation would
+  meet only that bench. The two mutants that it drew in ``abe_cfg`` were
+  caught.
+* The router detoured 496 nets that the edit did not touch. They were not
+  held, since holding them needs the nets' shapes as special wires in a
+  scratch session, which was not tried.
+* The branch buffers add a buffer's delay to the new loads of 76 start nets;
+  the start's own loads are unchanged.
+* The cone copy reuses a start gate only where its inputs are the very same
+  nets, up to buffers. Equal logic built another way is copied.
