@@ -124,7 +124,9 @@ Sign-off
 the top's limits, reads the patched copy's design description and the new
 netlist as ``files.synth``, and its ``[frozen]`` table names release 1.2's
 ``6_final.def`` as the start. It keeps the placement of every start cell,
-the clock tree, the pins, the outline and the ports. Its exceptions are the
+the clock tree, the pins, the outline and the ports, and the wires and vias
+of the grid's top layers (M8, V8 and M9), which carry no signal. Its
+exceptions are the
 count flops and the clock gate, which are new sinks of the tree, and the 47
 cells of the old cones that the sweep removes. Fillers are not compared.
 Goals bound the cells added, removed and resized to 400 and the cells moved

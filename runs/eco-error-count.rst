@@ -126,6 +126,12 @@ check found unchanged. ``build/eco/error_count/reports/eco_nets.txt`` lists
 them.
 Sign-off's ``nets_rerouted`` of 936 counts the three together.
 
+After the release commit the configuration's ``[frozen]`` table also keeps
+the grid's top layers, M8, V8 and M9, which carry no signal. A run of that
+check alone on the same layout (``--only frozen``) passed 9 of 9 items, the
+three layers among them. The release runs of release 1.3 ran without those
+three items.
+
 What failed or went unchecked
 -----------------------------
 

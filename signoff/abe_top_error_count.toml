@@ -105,6 +105,8 @@ report = "$tile_run/report.json"
 [frozen]
 start = "build/abe_top/results/6_final.def"
 keep = ["placement", "clock_tree", "pins", "outline", "ports"]
+# The grid's top layers carry no signal, so their wires and vias stay whole.
+layers = ["M8", "V8", "M9"]
 # The new flops and their clock gate join the clock tree beside u_cfg.error.
 # The gates, repair and hold buffers of the old cones of status bits [31:16]
 # are removed, as build/eco/error_count/reports/eco_changes.txt lists them.
