@@ -4,6 +4,55 @@ Release runs
 A release takes a whole ``make signoff`` of the commit that it names,
 then ``signoff run --release`` on each level, with nothing open.
 
+Release 1.3
+-----------
+
+Release 1.3 adds the error count to the status word as an ECO on the routed
+top of release 1.2 (record ``eco-error-count``). We cloned the repository
+at 2c43946 ("Error-count ECO: clock gate two levels above the leaf, branch
+buffers, own slew repair, frozen exceptions and goals") into a fresh folder
+with an empty ``build/`` and ran ``make signoff SIGNOFF_THREADS=8
+FLOW_THREADS=8`` (sign-off run 11, record ``top-signoff``). It built the
+tile, the top and the ECO from their sources and signed off the tile
+(SIGNOFF PASS, 27 checks), the top of release 1.2 (SIGNOFF PASS, 29 checks)
+and the ECO'd top (SIGNOFF PASS, 30 checks) with ``--record``, and ended
+after 167 minutes with a failure status, since the own virus ratio check
+fails as listed in ``signoff/pending`` (8 passed, 1 failed). The folder took
+the later commits of the working checkout, which change no layout (the ECO
+net report, the hand-off views' extraction, the picture target and
+documents), and its ``runs/signoff.csv``, where only the ECO's rows were
+new, was committed on top as 69b8a10, "Sign-off run 11 from a clean
+checkout: the figures of release 1.3". The release runs ran on that commit
+in the same folder:
+
+::
+
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release   (12 minutes)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/abe_top_error_count.toml --release -j 7 --out build/signoff/abe_top_error_count.release   (38 minutes)
+    PASS  frozen       6 of 6 items passed, 270 s
+    PASS  slack        54 of 54 items passed, 508 s
+    PASS  drc          3 of 3 items passed, 2285 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    PASS  goals        5 of 5 items passed, 0 s
+            note: nets_rerouted = 936, with no bound
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS abe_top_error_count: 31 passed; not applicable: antenna, rebuilt, faults
+
+Both reports hold ``"release": true`` and no check left out. While the
+tile's release run went on, ``make eco-nets``, ``make handoff`` (all 38
+files in 25 s), ``make picture-eco`` and ``make ir-maps`` ran in the same
+folder and gave the net report, the views, the picture and the drop maps
+in ``doc/``.
+The tile's release run shared the machine with the last own checks of
+``make signoff``, and the ECO's with a run of ``.ci/run``.
+
+Release 1.3 is therefore the commit 69b8a10. The own virus ratio check
+(0.998 at the top, 1.080 at the tile) still fails and stands in
+``signoff/pending``.
+
 Release 1.2
 -----------
 

@@ -10,14 +10,29 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of release 1.2 (sign-off run 10, tiles as
+The picture is the routed top of release 1.3 (sign-off run 11, tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The design is not signed off. Both levels have SIGNOFF PASS in release 1.2,
-but one own check misses the specification's target: the power virus draws
-0.998 times the workload's power at the top and 1.080 times in
-the tile, against 1.2 (`runs/virus-power.rst`). It stands in
-`signoff/pending` with its figures.
+The design is not signed off. The tile and the ECO'd top of release 1.3
+have SIGNOFF PASS, but one own check misses the specification's target: the
+power virus draws 0.998 times the workload's power at the top and
+1.080 times in the tile, against 1.2 (`runs/virus-power.rst`). It stands
+in `signoff/pending` with its figures.
+
+Release 1.3 is the commit 69b8a10, "Sign-off run 11 from a clean checkout:
+the figures of release 1.3". It adds an error count to the status word
+(bits 31:16, `doc/interface.rst`) as an ECO on the routed top of release
+1.2, which stays frozen: the RTL and bench changes are patches in
+`eco/error_count/` that `make eco-src` applies to a copy, and a scripted
+stage copies the changed registers' cones into release 1.2's routed
+database (`doc/eco_error_count.rst`, `runs/eco-error-count.rst`). The tile
+is unchanged. `make signoff` in a clean checkout gave SIGNOFF PASS at
+`abe_tile` (27 checks), at `abe_top` (29 checks, release 1.2's top built
+again) and at `abe_top_error_count` (30 checks, the ECO'd top with its
+frozen check), sign-off run 11 in `runs/top-signoff.rst`, and
+`signoff run --release` passed on the tile and on the ECO
+(`runs/release.rst`). Release 1.2 is still built by `make` from the frozen
+sources, and by `make signoff` as part of release 1.3.
 
 Release 1.2 is the commit 394f83d, "Sign-off run 10 from a clean checkout:
 the figures of release 1.2". It brings the routed tile from 60.1% to 58.4%
@@ -48,29 +63,54 @@ check allowed four points either side of the target and passed the tile at
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 10" is sign-off run
-10 on the layout of release 1.2, from a clean checkout, "run 9" that of
-release 1.1 and "run 8" that of release 1.0.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 11" is sign-off run
+11 on the layouts of release 1.3 (the tile of release 1.2 and the ECO'd
+top), from a clean checkout, "run 10" that of release 1.2 and "run 9" that of
+release 1.1.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +53.6 ps at SS, hold +8.9 ps at FF, extracted; SIGNOFF PASS | run 10, tile |
-| Core clock 850 MHz at SS, top | setup +23.1 ps at SS, hold +6.5 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 10, top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 10, top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 531.0 ps, 59.2 ps skew over 58,891 register clock pins (flat, func, SS) | own clock tree check, run 10 |
-| SLVT at most 28% of cells | tile 7.01%, top 5.62% | own SLVT check, run 10 |
-| Utilization: tiles 58%, top 52%, within one point | tile 58.4% routed (3,949.4 um2 of cells over 6,765.1 um2 of rows); top 51.4% routed | own utilization check, run 10 |
+| Core clock 850 MHz at SS, tile | setup +53.6 ps at SS, hold +8.9 ps at FF, extracted; SIGNOFF PASS | run 11, tile |
+| Core clock 850 MHz at SS, top | setup +21.0 ps at SS, hold +6.4 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS with the frozen check | run 11, ECO'd top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 11, ECO'd top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 531.1 ps, 59.4 ps skew over 58,907 register clock pins (flat, func, SS) | own clock tree check, run 11 |
+| SLVT at most 28% of cells | tile 7.01%, top 5.62% | own SLVT check, run 11 |
+| Utilization: tiles 58%, top 52%, within one point | tile 58.4% routed (3,949.4 um2 of cells over 6,765.1 um2 of rows); top 51.4% routed | own utilization check, run 11 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 10 |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.837% on `VDD` (at `u_tile[7]`) and 1.648% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 10 |
-| Virus power at least 1.2 x workload | tile 1.080 (8.00 against 7.41 mW), top's own logic and memories 0.998 (25.35 against 25.41 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 10 |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 10 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 10, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 10, bench |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 11 |
+| ECO of at most 400 cells, no start cell moved | 246 cells added, 47 removed, none resized or moved; 936 nets rerouted, 496 of them detoured by the router | frozen check and goals, run 11; `make eco-nets` |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.837% on `VDD` (at `u_tile[7]`) and 1.648% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 11 |
+| Virus power at least 1.2 x workload | tile 1.080 (8.00 against 7.41 mW), top's own logic and memories 0.998 (25.36 against 25.42 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 11 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; the ECO's chain 263; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 11 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 11, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 11, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench run `resets` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 10, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 10 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,983 at synthesis; planned sizes corrected in `doc/plan.rst` | run 10 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench runs `resets`, `count_core_reset` and `count_fab_reset` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 11, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 11 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 42,121 at synthesis of the patched RTL (40,983 in release 1.2); planned sizes corrected in `doc/plan.rst` | run 11 |
+
+## Release 1.2 against release 1.3
+
+Release 1.3 keeps release 1.2's tile and top and adds the error count by an
+ECO (`runs/eco-error-count.rst`). The ECO's stages took 2.0 minutes against 9.5
+for the top's own build from synthesis to GDS, at 8 threads.
+
+| Figure | Release 1.2 (run 10) | Release 1.3 (run 11) |
+|---|---|---|
+| Status bits 31:16 | 0 | error count, saturating at 65,535 |
+| Setup at SS, top | +23.1 ps | +21.0 ps |
+| Hold at FF, top | +6.5 ps | +6.4 ps |
+| Top's own cell area, routed / utilization | 12,607.3 um2 / 51.4% | 12,628.6 um2 / 51.4% |
+| Cells added, removed, resized, moved by the ECO | | 246, 47, 0, 0 |
+| Nets rerouted (detoured by the router) | | 936 (496) |
+| Wire length, top's own | 1,903.4 mm | 1,914.9 mm |
+| Engine power, workload's steady steps, TT | 143.61 mW | 143.62 mW |
+| Top's own logic and memories, workload / virus | 25.41 / 25.35 mW | 25.42 / 25.36 mW |
+| `core_clk` insertion and skew, flat | 531.0 ps, 59.2 ps | 531.1 ps, 59.4 ps |
+| Drop at 1.25 x virus power, `VDD` / `VSS` | 1.837% / 1.648% | 1.837% / 1.648% |
+| SLVT, top | 5.62% | 5.62% |
+| Scan chains, longest at the top | 176, 317 | 176, 317 (chain 158 from 247 to 263) |
+| Bench runs at the top | 7 | 10 (`error_count`, `count_core_reset`, `count_fab_reset`) |
 
 ## Release 1.1 against release 1.2
 
@@ -114,26 +154,28 @@ tile (`runs/tile-area.rst`).
 
 ## Own checks
 
-`make own-checks` in sign-off run 10, the `make signoff` of release 1.2
-(`doc/own_checks.rst` describes each check): 8 passed, 1 failed.
+`make own-checks` in sign-off run 11, the `make signoff` of release 1.3,
+on the tile and the ECO'd top (`doc/own_checks.rst` describes each check):
+8 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +6.5 ps (hold, func and mbist, FF); setup +23.1 ps (func SS), +820.1 ps (shift SS) |
-| Clock tree across top and tiles | pass, 531.0 ps insertion, 59.2 ps skew |
+| Flat timing, 3 modes at SS and FF | pass, worst +6.4 ps (hold, func and mbist, FF); setup +21.0 ps (func SS), +820.1 ps (shift SS) |
+| Clock tree across top and tiles | pass, 531.1 ps insertion, 59.4 ps skew |
 | SLVT share | pass, 7.01% tile, 5.62% top |
 | Utilization, within one point | pass, tile 58.4%, top 51.4% |
 | Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
 | Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.837% (`VDD`), 1.648% (`VSS`) |
-| Virus to workload power | fails, 0.998 at the top (own logic and memories, 25.35 against 25.41 mW); 1.080 at the tile by the same script (8.00 against 7.41 mW); pending |
+| Virus to workload power | fails, 0.998 at the top (own logic and memories, 25.36 against 25.42 mW); 1.080 at the tile by the same script (8.00 against 7.41 mW); pending |
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the routed databases and the sign-off outputs, and rebuilds nothing
-(`doc/integration.rst` tells how to place and connect the engine):
+from the routed databases of the tile and the ECO'd top and the sign-off
+outputs, and rebuilds nothing (`doc/integration.rst` tells how to place and
+connect the engine, and what release 1.3 changes for integration):
 
 | View | Files |
 |---|---|
@@ -154,18 +196,23 @@ tile placement, are in `doc/ir/`, written by the own drop check
 
 ## Releases
 
-Each release was built and judged in a fresh clone of its commit's parent
+Each release was built and judged in a fresh clone of an earlier commit
 with an empty `build/`, and its release runs ran on the commit that records
-the sign-off figures (`runs/release.rst`):
+the sign-off figures (`runs/release.rst`). From release 1.3 on:
 
-    make signoff SIGNOFF_THREADS=8     # both levels to GDS, sign-off with --record, own checks
+    make signoff SIGNOFF_THREADS=8     # tile, top and ECO to GDS, sign-off with --record, own checks
     git commit runs/signoff.csv        # the release commit
     signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release
-    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release
+    signoff run signoff/abe_top_error_count.toml --release -j 7 --out build/signoff/abe_top_error_count.release
     make handoff                       # the views above, into build/handoff
+
+Releases 1.0 to 1.2 ran the top's configuration, `signoff/abe_top.toml`, in
+the place of the ECO's. Each is built again by checking out its commit in a
+fresh clone and running the commands of that commit's README.
 
 | Release | Commit | Sign-off run | Release runs |
 |---|---|---|---|
+| 1.3, error count in the status word, an ECO on the routed top of 1.2 | 69b8a10 | 11, SIGNOFF PASS at `abe_tile`, `abe_top` and `abe_top_error_count`; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top_error_count` 31 checks passed |
 | 1.2, tile cell area to the specification's utilization | 394f83d | 10, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.1, clock gating of the holding registers | 4a10c89 | 9, SIGNOFF PASS at both levels; own checks 7 of 9, the virus ratio and the tile's utilization failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.0 | 91b9be5 | 8, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
@@ -192,13 +239,16 @@ value under an enable a clock gate, for the power that record
 `runs/clock-gating.rst`. The outline stays as frozen: the tile's is now set
 in its flow settings, since its smaller netlist would have shrunk it.
 Release 1.2 changes no RTL: its tile area comes from the layout's scan
-order and output buffers.
+order and output buffers. Release 1.3 leaves the RTL of the repository as it
+is: its error count is a patch in `eco/error_count/`, reviewed in
+`doc/design_review.rst` (rows 35 to 44), that the ECO applies to a copy.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/macros/` holds the memory models |
+| `eco/` | the error-count ECO: its RTL and bench patches and its layout script |
 | `tb/` | the self-checking testbench (runs listed in `tb/README.rst`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `murphi/` | protocol models of the ring exchange and the compute pipeline (`make model`) |
@@ -233,7 +283,11 @@ copies as RTL. The tile's own bench, coverage and mutants are left to
 `make signoff`: in the tile's whole sign-off run 7 at eight threads they
 ended 5, 5 and 12 minutes in, beside its other checks, which would take CI
 from the 15 minutes that a clean run of `.ci/run` took to well over the 20
-that it is kept near. `make signoff` builds both
-levels to GDS, runs the whole sign-off of the tile and then of the top, and
-runs the project's own checks (`make own-checks`, listed in
-`doc/own_checks.rst`).
+that it is kept near. It also applies the ECO's patches to a copy, runs
+the patched copy's unit bench of the status word (`make eco-unit`) and
+sign-off's design and bench checks on the ECO's configuration; a clean run
+took 18 minutes. The ECO's mutants, like the tile's, are left to
+`make signoff`. `make signoff` builds the tile, the top and the ECO to GDS,
+runs the whole sign-off of the tile, the top and the ECO'd top, and runs
+the project's own checks on the tile and the ECO'd top (`make own-checks`,
+listed in `doc/own_checks.rst`).
