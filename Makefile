@@ -99,16 +99,14 @@ test-checks:
 # The virus is the bench's virus run on its committed case. Its activity on
 # each level's final netlist comes from that level's virus power run, which
 # make own-checks builds, and covers the run's steps 1 and 2.
-# Since release 1.3 the bench is the ECO's patched copy, which also counts
-# the errors.
 HANDOFF_VIRUS_CASE := $(wildcard tests/cases/virus/*)
 HANDOFF_VIRUS := $(HANDOFF_DIR)/virus/abe_tb.sv $(patsubst tests/cases/virus/%,$(HANDOFF_DIR)/virus/case/%,$(HANDOFF_VIRUS_CASE)) \
   $(HANDOFF_DIR)/virus/abe_tile_activity.tsv $(HANDOFF_DIR)/virus/abe_top_activity.tsv
 
-$(HANDOFF_DIR)/virus/abe_tb.sv: build/eco/error_count/src/tb/abe_tb.sv
+$(HANDOFF_DIR)/virus/abe_tb.sv: tb/abe_tb.sv
 	$(handoff_copy)
 
-$(HANDOFF_DIR)/virus/case/%: build/eco/error_count/src/tests/cases/virus/%
+$(HANDOFF_DIR)/virus/case/%: tests/cases/virus/%
 	$(handoff_copy)
 
 $(HANDOFF_DIR)/virus/abe_tile_activity.tsv: $(HANDOFF_SIGNOFF)/abe_tile.virus/report.json scripts/virus_handoff.py
@@ -124,8 +122,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
 
 # OWN CHECKS
 # Each check reads the sign-off command's outputs of both levels and keeps its
-# log and exit status in $(CHECKS)/NAME/. The top they judge is the release's,
-# which since release 1.3 is the top with the error-count ECO. Every check runs before the target
+# log and exit status in $(CHECKS)/NAME/. Every check runs before the target
 # fails, so that each verdict is printed. A missing input fails its check.
 .PHONY: own-checks signoff
 
@@ -134,8 +131,7 @@ OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels 
 OWN_CHECKS ?= $(OWN_CHECK_RUNS)
 .PHONY: $(addprefix own-check-,$(OWN_CHECK_RUNS))
 SIGNOFF_TILE := build/signoff/abe_tile
-RELEASE_TOP ?= abe_top_error_count
-SIGNOFF_TOP := build/signoff/$(RELEASE_TOP)
+SIGNOFF_TOP := build/signoff/abe_top
 FINAL_NETLISTS := $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_TILE)/layout/final.v
 TILE_LEF := build/abe_tile/abstract/abe_tile.lef
 
@@ -143,7 +139,7 @@ TILE_LEF := build/abe_tile/abstract/abe_tile.lef
 # run of each level on the bench's virus run, each in a folder of its own. The
 # virus is windowed over its steps 1 and 2, as the workload is.
 VIRUS_TILE := build/signoff/abe_tile.virus
-VIRUS_TOP := build/signoff/$(RELEASE_TOP).virus
+VIRUS_TOP := build/signoff/abe_top.virus
 VIRUS_ARGS := -D power_run=test=virus -D power_from=steady_start_ns -D power_to=steady_end_ns
 
 .PHONY: power-virus-tile power-virus-top
@@ -159,10 +155,10 @@ power-virus-tile:
 
 # Each tile copy counts the power of the tile's virus run.
 power-virus-top: $(MACRO_VIEWS) power-virus-tile
-	-signoff run signoff/$(RELEASE_TOP).toml $(VIRUS_ARGS) -D tile_run=$(VIRUS_TILE) --only power,ir -j $(SIGNOFF_THREADS) \
+	-signoff run signoff/abe_top.toml $(VIRUS_ARGS) -D tile_run=$(VIRUS_TILE) --only power,ir -j $(SIGNOFF_THREADS) \
 	  --out $(VIRUS_TOP)
 
-SCAN_CHAINS ?= $(ECO)/results/scan_chains.txt
+SCAN_CHAINS ?= $(TOP)/results/scan_chains.txt
 
 # Two timer sessions of two threads each.
 CHECK_JOBS ?= 2
@@ -271,89 +267,14 @@ cell-area: $(TILE)/results/6_final.gds
 	    --out build/area/abe_top.txt; fi
 
 # FULL SIGN-OFF
-# Both levels and the ECO on the top are built to GDS from their sources and
-# signed off whole, the tile first, since the top's runs read the tile's
-# verdict, and each run's figures go into runs/signoff.csv. The own checks
-# follow, on the ECO'd top. Each step runs even when one before it failed,
-# and the target then fails on any of them.
+# Both levels are built to GDS from their sources and signed off whole, the
+# tile first, since the top's runs read the tile's verdict, and each run's
+# figures go into runs/signoff.csv. The own checks follow. Each step runs even
+# when one before it failed, and the target then fails on any of them.
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-tile SIGNOFF_ARGS=--record || status=1; \
 	$(MAKE) --no-print-directory signoff-top SIGNOFF_ARGS=--record || status=1; \
-	$(MAKE) --no-print-directory signoff-eco SIGNOFF_ARGS=--record || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
-# ERROR COUNT ECO
-# Release 1.3 adds the error count to the routed top of release 1.2 by an ECO.
-# The frozen sources stay as they are. The ECO's patches apply to a copy of
-# the RTL, bench, cases and model under build/, with a design description of
-# its own that names the copy. A patch may change the design description too,
-# for example the bench's list of runs.
-ECO_NAME := error_count
-ECO := build/eco/$(ECO_NAME)
-ECO_SRC := $(ECO)/src
-ECO_PATCHES := $(sort $(wildcard eco/$(ECO_NAME)/*.patch))
-ECO_COPIED := rtl tb tests model designs
-
-.PHONY: eco-src
-
-eco-src: $(ECO_SRC)/design.json
-
-$(ECO)/stamps/src: FORCE
-	$(call stamp,design.json $(ECO_PATCHES) $(shell git ls-files $(ECO_COPIED)),)
-
-$(ECO_SRC)/design.json: $(ECO)/stamps/src
-	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)
-	cp -r $(ECO_COPIED) design.json $(ECO_SRC)/
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
-	python3 -c 'import json, sys; d = json.load(open(sys.argv[2])); p = sys.argv[1] + "/"; \
-	  d["files"] = [p + f for f in d["files"]]; d["model"] = p + d["model"]; \
-	  d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; d["bench"]["data"] = [p + f for f in d["bench"]["data"]]; \
-	  json.dump(d, open(sys.argv[2] + ".new", "w"), indent=2)' $(ECO_SRC) $@
-	mv $@.new $@
-
-include tools/eco.mk
-
-.PHONY: eco-synth
-
-eco-synth: $(ECO_BUILD)/synth/abe_top.v
-
-# The new flops go into the chain of the error bit, beside which they stand.
-ECO_BESIDE := u_cfg.error$$_DFF_P_
-
-.PHONY: eco-layout eco-gds signoff-eco
-
-eco-layout: $(ECO_BUILD)/results/6_1_fill.odb
-
-eco-gds: $(ECO_BUILD)/results/6_final.gds
-
-signoff-eco: eco-gds eco-nets $(MACRO_VIEWS)
-	signoff run signoff/abe_top_$(ECO_NAME).toml -j $(SIGNOFF_THREADS) --out build/signoff/abe_top_$(ECO_NAME) $(SIGNOFF_ARGS)
-
-# The unit bench of the status word, on the patched copy, which reaches the
-# count's saturation and a clear in the cycle of an event.
-ECO_UNIT := $(ECO)/unit
-
-.PHONY: eco-unit
-
-eco-unit: $(ECO_SRC)/design.json
-	rm -rf $(ECO_UNIT) && mkdir -p $(ECO_UNIT)
-	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -j 4 --Mdir $(ECO_UNIT)/cfg_tb \
-	  $(addprefix $(ECO_SRC)/,tb/cells/ICGx1_ASAP7_75t_R.sv rtl/abe_pkg.sv rtl/abe_clock_gate.sv rtl/abe_cfg.sv \
-	  tests/unit/cfg_tb.sv) --top-module cfg_tb -o cfg_tb > $(ECO_UNIT)/build.log 2>&1 || (tail $(ECO_UNIT)/build.log; exit 1)
-	for seed in 1 2 3; do \
-	  $(ECO_UNIT)/cfg_tb/cfg_tb +verilator+seed+$$seed > $(ECO_UNIT)/seed$$seed.log 2>&1; status=$$?; \
-	  grep -q "BENCH PASS" $(ECO_UNIT)/seed$$seed.log && [ $$status = 0 ] || { tail $(ECO_UNIT)/seed$$seed.log; exit 1; }; \
-	  echo "cfg_tb seed $$seed pass"; \
-	done
-
-# The nets whose wires differ from the start's, split into those that the
-# edit touched and those that the router detoured.
-.PHONY: eco-nets
-
-eco-nets: $(ECO)/reports/eco_nets.txt
-
-$(ECO)/reports/eco_nets.txt: $(ECO_BUILD)/results/6_final.gds scripts/eco_nets.py
-	python3 scripts/eco_nets.py --start $(TOP)/results/6_final.def --final $(ECO_BUILD)/results/6_final.def \
-	  --changes $(ECO_BUILD)/reports/eco_changes.txt --out $@

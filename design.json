@@ -74,7 +74,10 @@
       "+test=bist",
       "+test=run_errors",
       "+test=idle_errors",
-      "+test=reset_state"
+      "+test=reset_state",
+      "+test=error_count",
+      "+test=count_core_reset",
+      "+test=count_fab_reset"
     ],
     "timescale": "1ns/1ps"
   },

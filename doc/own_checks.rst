@@ -119,19 +119,19 @@ renamed for LVT and SLVT in the build folder, with the project's own model of
 the ICGx1 clock gate.
 
 ``make own-checks`` runs every check on the sign-off command's outputs of
-the tile in ``build/signoff/abe_tile`` and of the release's top, which since
-release 1.3 is the top with the error-count ECO, in
-``build/signoff/abe_top_error_count`` (``RELEASE_TOP``), with the two
-simulations on the final netlists. The drop and the power ratio read a power
-and drop run of each level on the bench's virus run, which
+the tile in ``build/signoff/abe_tile`` and of the top in
+``build/signoff/abe_top``, with the two simulations on the final netlists.
+Since release 1.4 the error count is in the RTL and the top is built from
+it, as at release 1.2 and before; release 1.3 judged the top with the ECO
+in ``build/signoff/abe_top_error_count``. The drop and the power ratio read
+a power and drop run of each level on the bench's virus run, which
 ``make power-virus-tile`` and ``make power-virus-top`` write to
-``build/signoff/abe_tile.virus`` and ``build/signoff/abe_top_error_count.virus``
-from the layouts as built. The scan shift reads the ECO'd top's chain list
-from ``build/eco/error_count/results/scan_chains.txt``. Each run keeps its
-log and exit status in ``build/checks/NAME/``, and the target fails only
-after all of them have run. ``make signoff`` builds the tile, the top and
-the ECO to GDS, runs the sign-off command whole on the tile, the top and the
-ECO's configuration, and then runs ``make own-checks``.
+``build/signoff/abe_tile.virus`` and ``build/signoff/abe_top.virus`` from
+the layouts as built. The scan shift reads the top's chain list from
+``build/abe_top/results/scan_chains.txt``. Each run keeps its log and exit
+status in ``build/checks/NAME/``, and the target fails only after all of
+them have run. ``make signoff`` builds the tile and the top to GDS, runs the
+sign-off command whole on both, and then runs ``make own-checks``.
 
 Power windows
 -------------

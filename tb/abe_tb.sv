@@ -31,8 +31,9 @@ module abe_tb;
   localparam logic [31:0] ST_ABORTED = 32'h0000_0004;
   localparam logic [31:0] ST_PADDED = 32'h0000_0008;
   localparam logic [31:0] ST_DISCARDED = 32'h0000_0010;
-  localparam logic [31:0] ST_FLAGS = 32'hFFFF_001F;    // named bits and the zero field
+  localparam logic [31:0] ST_FLAGS = 32'hFFFF_001F;    // named bits and the error count
   localparam logic [31:0] ST_ALL = 32'hFFFF_FF1F;      // the same with steps done
+  localparam logic [31:0] ST_COUNT_ONE = 32'h0001_0000;
 
   // CASE MEMORY LAYOUT
   localparam int BLOCK = 1536;
@@ -63,6 +64,8 @@ module abe_tb;
   localparam int BIST_LIMIT = MARCH_ACCESSES + 256;
   localparam int CORNER_ABORT_AT = 2000;     // fabric cycles from the start to key 2 of row 2 and margin
   localparam int CORNER_HOLD = 100;          // fabric cycles for a response to fill the transmit FIFO
+  localparam int RUN_DROPS = 8;              // packets that run_errors drops in its run
+  localparam int CUT_AT = 200;               // payload words of a response taken before a core reset cuts it
 
   // DUT
   logic core_clk = 1'b0;
@@ -835,6 +838,10 @@ module abe_tb;
       return {16'h0, 8'(steps), 8'h00} | flags;
     endfunction
 
+    static function automatic logic [31:0] error_count(input int count);
+      return {16'(count), 16'h0};
+    endfunction
+
     // Without buffer1 the case's buffer 1 is not loaded, for a run whose
     // checks never see it.
     static task automatic setup_case(input string name, input bit defaults_allowed, input bit buffer1 = 1'b1);
@@ -1237,48 +1244,48 @@ module abe_tb;
       push_word({32'h0, ST_ABORTED});
       push_word(DECOY);
       push_word(DECOY);
-      status_query("status after a config write of length 3", ST_ABORTED | ST_ERROR, ST_FLAGS);
+      status_query("status after a config write of length 3", ST_ABORTED | ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ABORTED | ST_ERROR);
       status_query("status after clearing", 32'h0, ST_FLAGS);
 
       send_decoy_packet(READ_REQUEST, 0, 2, read_arg(KIND_STATUS, 0, 0));
-      status_query("status after a read request of length 2", ST_ERROR, ST_FLAGS);
+      status_query("status after a read request of length 2", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
       send_decoy_packet(START, 0, 1, 32'h0);
-      status_query("status after a start of length 1", ST_ERROR, ST_FLAGS);
+      status_query("status after a start of length 1", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
 
       // Unknown type
       phase = "unknown type";
       send_decoy_packet(4'd9, 0, 3, 32'h0);
-      status_query("status after a packet of type 9", ST_ERROR, ST_FLAGS);
+      status_query("status after a packet of type 9", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
       push_word(header(4'd9, 0, 0, 32'h0));
-      status_query("status after a packet of type 9 and length 0", ST_ERROR, ST_FLAGS);
+      status_query("status after a packet of type 9 and length 0", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
       push_word(header(CONFIG_WRITE, 0, 0, {24'h0, REG_STATUS_CLEAR}));
-      status_query("status after a config write of length 0", ST_ERROR, ST_FLAGS);
+      status_query("status after a config write of length 0", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
 
       // Read request of an unknown kind, not answered
       phase = "unknown read kind";
       send_read(3, 0, 0);
-      status_query("status after a read request of kind 3", ST_ERROR, ST_FLAGS);
+      status_query("status after a read request of kind 3", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
 
       // Run block at an idle engine
       phase = "run block in idle";
       send_decoy_packet(RUN_BLOCK, 0, BLOCK, 32'h1);
-      status_query("status after a run block in idle", ST_ERROR, ST_FLAGS);
+      status_query("status after a run block in idle", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
 
       // Unknown registers
       phase = "unknown register";
       send_config(8'h06, 32'hFFFF_FFFF);
-      status_query("status after a write to register 0x06", ST_ERROR, ST_FLAGS);
+      status_query("status after a write to register 0x06", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
       send_config(8'h00, 32'hFFFF_FFFF);
-      status_query("status after a write to register 0x00", ST_ERROR, ST_FLAGS);
+      status_query("status after a write to register 0x00", ST_ERROR | ST_COUNT_ONE, ST_FLAGS);
       status_clear(ST_ERROR);
       status_query("status after clearing", 32'h0, ST_FLAGS);
 
@@ -1286,7 +1293,7 @@ module abe_tb;
       phase = "start with STEPS 0";
       send_config(REG_STEPS, 32'd0);
       push_word(header(START, 0, 0, 32'h0));
-      status_query("status after a start with STEPS 0", ST_ERROR, ST_FLAGS, 7);
+      status_query("status after a start with STEPS 0", ST_ERROR | ST_COUNT_ONE, ST_FLAGS, 7);
       send_config(REG_STEPS, 32'd1);
       status_clear(ST_ERROR);
       status_query("status at the end", 32'h0, ST_FLAGS);
@@ -1306,6 +1313,7 @@ module abe_tb;
       wait_in_drained(STEP_TIMEOUT);
       phase = "packets dropped in a run";
       push_start(0);
+      // RUN_DROPS packets, each dropped with one count
       send_read(KIND_STATUS, 0, 0);
       send_read(KIND_DQ, 4, 0);
       send_read(KIND_BUFFER, 1, 0);
@@ -1335,15 +1343,16 @@ module abe_tb;
         end else if (word_value[63:52] === {STATUS, 8'd0} && word_value[51:40] === 12'd1 && !seen_status) begin
           seen_status = 1'b1;
           next_word("status payload after the abort", WORD_TIMEOUT);
-          if ((word_value[31:0] & ST_FLAGS) !== (ST_ABORTED | ST_ERROR)) begin
-            fail($sformatf("status sent after the abort: flags expected %08h, got %08h", ST_ABORTED | ST_ERROR, word_value[31:0]));
+          if ((word_value[31:0] & ST_FLAGS) !== (ST_ABORTED | ST_ERROR | error_count(RUN_DROPS))) begin
+            fail($sformatf("status sent after the abort: flags expected %08h, got %08h", ST_ABORTED | ST_ERROR | error_count(RUN_DROPS),
+                           word_value[31:0]));
           end
         end else begin
           fail($sformatf("after the abort: expected an abort packet and a status packet with hop 0, got %016h", word_value));
         end
       end
       out_ready_mode = 0;
-      status_query("status after the abort", ST_ABORTED | ST_ERROR, ST_FLAGS);
+      status_query("status after the abort", ST_ABORTED | ST_ERROR | error_count(RUN_DROPS), ST_FLAGS);
       expect_quiet(200, "after the abort");
       status_clear(ST_ABORTED | ST_ERROR);
       status_query("status after clearing", 32'h0, ST_FLAGS);
@@ -1503,6 +1512,244 @@ module abe_tb;
       expect_quiet(64, "after the corner run");
     endtask
 
+    // ERROR COUNT
+    // Writes to an unknown register, each one error event.
+    static task automatic send_bad_writes(input int count);
+      for (int i = 0; i < count; i++) begin
+        send_config(8'h06, 32'(i));
+      end
+    endtask
+
+    static task automatic count_query(input string what, input int count, input logic [31:0] flags = ST_ERROR);
+      status_query(what, flags | error_count(count), ST_FLAGS);
+    endtask
+
+    // The abort packet and the end-of-run status may come in either order.
+    static task automatic expect_abort_and_status(input string what, input logic [31:0] value, input logic [31:0] mask);
+      bit seen_abort;
+      bit seen_status;
+      seen_abort = 1'b0;
+      seen_status = 1'b0;
+      repeat (2) begin
+        next_word($sformatf("%s: abort and status", what), REPLY_TIMEOUT);
+        if (word_value[63:60] === ABORT && word_value[51:40] === 12'd0 && !seen_abort) begin
+          seen_abort = 1'b1;
+        end else if (word_value[63:32] === {STATUS, 8'h00, 12'd1, 8'h00} && word_value[0] === 1'b1 && !seen_status) begin
+          seen_status = 1'b1;
+          next_word($sformatf("%s: status payload", what), WORD_TIMEOUT);
+          if (((word_value[31:0] ^ value) & mask) !== 32'h0) begin
+            fail($sformatf("%s: end-of-run status expected %08h (mask %08h), got %08h", what, value, mask, word_value[31:0]));
+          end
+        end else begin
+          fail($sformatf("%s: expected an abort packet and an end-of-run status, got %016h", what, word_value));
+        end
+      end
+    endtask
+
+    // Every cause of the error bit once, with no clear in between, so each
+    // must add exactly one. The dropped payloads are decoys that would be
+    // answered if a word of them were taken as a header.
+    static task automatic test_error_count();
+      ring_reset(1'b0);
+      out_ready_mode = 0;
+      status_query("status after reset", 32'h0, ST_ALL);
+
+      phase = "causes in idle";
+      push_word(header(CONFIG_WRITE, 0, 3, {24'h0, REG_STEPS}));
+      push_word(64'd5);
+      push_word(DECOY);
+      push_word(DECOY);
+      count_query("status after a config write of length 3", 1);
+      send_decoy_packet(4'd9, 0, 5, 32'h0);
+      count_query("status after a packet of type 9", 2);
+      send_decoy_packet(RUN_BLOCK, 0, BLOCK, 32'h1);
+      count_query("status after a run block in idle", 3);
+      send_config(8'h06, 32'h0000_0001);
+      count_query("status after a write to register 0x06", 4);
+      send_config(REG_STEPS, 32'd0);
+      push_word(header(START, 0, 0, 32'h0));
+      count_query("status after a start with STEPS 0", 5);
+      send_config(REG_STEPS, 32'd1);
+      send_read(3, 0, 0);
+      count_query("status after a read request of kind 3", 6);
+
+      // Only bit 1 of STATUS_CLEAR clears the count
+      phase = "clears";
+      status_clear(ST_ABORTED | ST_PADDED | ST_DISCARDED | 32'h1);
+      count_query("status after a clear without bit 1", 6);
+      status_clear(ST_ERROR);
+      count_query("status after a clear", 0, 32'h0);
+      send_bad_writes(1);
+      status_clear(ST_ERROR);
+      count_query("status after an error and a clear right behind it", 0, 32'h0);
+      status_clear(ST_ERROR);
+      send_bad_writes(1);
+      count_query("status after a clear and an error right behind it", 1);
+      status_clear(ST_ERROR);
+
+      // Packets of three lengths ahead of the last run block, then an abort in step 0
+      setup_case("basic", 1'b0, 1'b0);
+      wait_in_drained(STEP_TIMEOUT);
+      phase = "packets dropped in a run";
+      push_start(0);
+      send_read(KIND_STATUS, 0, 0);
+      send_config(REG_STATUS_HOPS, 32'd2);
+      send_row(3);
+      wait_accepted(in_total, STEP_TIMEOUT, "packets dropped in a run");
+      fab_wait(200);
+      push_word(header(ABORT, 0, 0, 32'h0));
+      expect_abort_and_status("run with three dropped packets", ST_ABORTED | ST_ERROR | error_count(3), ST_FLAGS);
+      count_query("status after the run", 3, ST_ABORTED | ST_ERROR);
+      status_clear(ST_ABORTED | ST_ERROR);
+      status_query("status at the end", 32'h0, ST_FLAGS);
+      expect_quiet(200, "error count");
+    endtask
+
+    // A core reset alone clears the count: first in a run with both links
+    // busy, then in idle with a read response part way out and a status
+    // request offered in the first cycle after the reset.
+    static task automatic test_count_core_reset();
+      int taken_before;
+      int pad_start;
+      int offered;
+      int hold_at;
+      int waited;
+
+      ring_reset(1'b0);
+      out_ready_mode = 0;
+      phase = "errors before the core reset";
+      send_bad_writes(3);
+      count_query("status after three errors", 3);
+      status_clear(ST_ERROR);
+      send_bad_writes(2);
+      count_query("status after a clear and two errors", 2);
+      run_into_exchange(600, 1'b1);
+
+      phase = "core reset in a run";
+      @(negedge fab_clk);
+      core_reset = 1'b1;
+      fab_wait(RESET_SETTLE);
+      taken_before = in_accepted();
+      expect_in_ready_low = 1'b1;
+      fab_wait(48);
+      expect_in_ready_low = 1'b0;
+      core_reset = 1'b0;
+      wait_accepted(taken_before + 1, READY_TIMEOUT, "word held through the core reset");
+      out_ready_mode = 0;
+      expect_padded("run block cut by the core reset", DOWN_BASE, 600, BLOCK, pad_start);
+      expect_header("abort after padding", ABORT, -1, 0, 32'h0, 32'h0, REPLY_TIMEOUT);
+      wait_in_drained(STEP_TIMEOUT);
+      send_load(0);
+      wait_in_drained(REPLY_TIMEOUT);
+      status_query("status after the core reset in a run", ST_DISCARDED | ST_PADDED, ST_ALL);
+
+      // The response stops after CUT_AT payload words, so the reset meets it with the transmit FIFO full
+      phase = "errors before the idle core reset";
+      send_bad_writes(2);
+      count_query("status after two more errors", 2, ST_DISCARDED | ST_PADDED | ST_ERROR);
+      phase = "core reset with a response part way out";
+      hold_at = out_count + 1 + CUT_AT;
+      out_hold_from = hold_at;
+      send_read(KIND_BUFFER, 0, 0);
+      waited = 0;
+      while (out_count < hold_at) begin
+        @(negedge fab_clk);
+        waited++;
+        if (waited > REPLY_TIMEOUT) begin
+          fail($sformatf("buffer 0 read: %0d of %0d words before the hold within %0d fabric cycles", out_count - hold_at + CUT_AT + 1, CUT_AT + 1, REPLY_TIMEOUT));
+        end
+      end
+      fab_wait(CORNER_HOLD);
+      @(negedge fab_clk);
+      core_reset = 1'b1;
+      fab_wait(RESET_SETTLE);
+      expect_in_ready_low = 1'b1;
+      fab_wait(48);
+      expect_in_ready_low = 1'b0;
+      offered = in_total;
+      send_read(KIND_STATUS, 0, 0);
+      core_reset = 1'b0;
+      wait_accepted(offered + 1, READY_TIMEOUT, "status request offered in the first cycle after the core reset");
+      out_hold_from = NO_HOLD;
+      expect_header("buffer 0 cut by the core reset", READ_RESPONSE, 0, BLOCK, read_arg(KIND_BUFFER, 0, 0), 32'hFFFF_FFFF, REPLY_TIMEOUT);
+      expect_payload("buffer 0 cut by the core reset", LOAD_BASE, CUT_AT, 1'b0);
+      expect_padded("buffer 0 cut by the core reset", LOAD_BASE, CUT_AT, BLOCK, pad_start);
+      expect_header("abort after the cut response", ABORT, -1, 0, 32'h0, 32'h0, REPLY_TIMEOUT);
+      expect_status("status requested in the first cycle after the core reset", 1'b0, 0, ST_PADDED, ST_ALL, REPLY_TIMEOUT);
+      expect_quiet(200, "after the idle core reset");
+    endtask
+
+    // A fabric reset alone in a run leaves the count, and the next error
+    // adds to it.
+    static task automatic test_count_fab_reset();
+      int offered;
+      bit seen_abort;
+      bit seen_end;
+
+      ring_reset(1'b0);
+      out_ready_mode = 0;
+      phase = "errors before the fabric reset";
+      send_bad_writes(3);
+      count_query("status after three errors", 3);
+      status_clear(ST_ERROR);
+      send_bad_writes(2);
+      count_query("status after a clear and two errors", 2);
+      run_into_exchange(600, 1'b1);
+
+      phase = "fabric reset in a run";
+      @(negedge fab_clk);
+      fab_reset = 1'b1;
+      in_abandon = 1'b1;
+      @(negedge fab_clk);
+      in_abandon = 1'b0;
+      fab_wait(4);
+      expect_in_ready_low = 1'b1;
+      expect_out_valid_low = 1'b1;
+      fab_wait(40);
+      expect_in_ready_low = 1'b0;
+      expect_out_valid_low = 1'b0;
+      out_flush();
+      offered = in_total;
+      send_read(KIND_STATUS, 0, 0);
+      fab_reset = 1'b0;
+      wait_accepted(offered + 1, READY_TIMEOUT, "status request offered in the first cycle after the fabric reset");
+
+      // An abort or an end-of-run status may come ahead of the reply
+      phase = "after the fabric reset";
+      seen_abort = 1'b0;
+      seen_end = 1'b0;
+      forever begin
+        next_word("packet after the fabric reset", REPLY_TIMEOUT);
+        if (word_value[63:60] === ABORT && word_value[51:40] === 12'd0 && !seen_abort) begin
+          seen_abort = 1'b1;
+        end else if (word_value[63:60] === STATUS && word_value[51:40] === 12'd1 && word_value[0] === 1'b1 && !seen_end) begin
+          seen_end = 1'b1;
+          next_word("end-of-run status payload", WORD_TIMEOUT);
+          if ((word_value[31:0] & ST_FLAGS) !== (ST_ABORTED | ST_ERROR | error_count(2))) begin
+            fail($sformatf("end-of-run status after the fabric reset: expected %08h (mask %08h), got %08h",
+                           ST_ABORTED | ST_ERROR | error_count(2), ST_FLAGS, word_value[31:0]));
+          end
+        end else begin
+          break;
+        end
+      end
+      if (word_value !== header(STATUS, 0, 1, 32'h0)) begin
+        fail($sformatf("status reply after the fabric reset: expected header %016h, got %016h", header(STATUS, 0, 1, 32'h0), word_value));
+      end
+      next_word("status reply payload", WORD_TIMEOUT);
+      if ((word_value[31:0] & ST_FLAGS) !== (ST_ABORTED | ST_ERROR | error_count(2))) begin
+        fail($sformatf("status after the fabric reset: expected %08h (mask %08h), got %08h",
+                       ST_ABORTED | ST_ERROR | error_count(2), ST_FLAGS, word_value[31:0]));
+      end
+
+      phase = "errors after the fabric reset";
+      send_bad_writes(1);
+      count_query("status after one more error", 3, ST_ABORTED | ST_ERROR);
+      status_clear(ST_ABORTED | ST_ERROR);
+      status_query("status at the end", 32'h0, ST_FLAGS);
+      expect_quiet(200, "after the fabric reset");
+    endtask
+
     // WATCHDOG
     static task automatic watchdog(input real limit_ns);
       #(limit_ns);
@@ -1616,6 +1863,9 @@ module abe_tb;
       "run_errors":  fork bench::watchdog(60_000.0); join_none
       "idle_errors": fork bench::watchdog(40_000.0); join_none
       "reset_state": fork bench::watchdog(10_000.0); join_none
+      "error_count": fork bench::watchdog(40_000.0); join_none
+      "count_core_reset": fork bench::watchdog(60_000.0); join_none
+      "count_fab_reset": fork bench::watchdog(60_000.0); join_none
       default:       bench::fail($sformatf("unknown test %s", test_name));
     endcase
     $display("test %s", test_name);
@@ -1628,6 +1878,9 @@ module abe_tb;
       "run_errors":  bench::test_run_errors();
       "idle_errors": bench::test_idle_errors();
       "reset_state": bench::test_reset_state();
+      "error_count": bench::test_error_count();
+      "count_core_reset": bench::test_count_core_reset();
+      "count_fab_reset": bench::test_count_fab_reset();
       default:       bench::fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Builds and runs the tile, sequencer and memory BIST benches, the synchronizer jitter runs and the link runs with Verilator, on rtl/ or on the RTL folder given as the argument.
+# Builds and runs the tile, sequencer, memory BIST and status word benches, the synchronizer jitter runs and the link runs with Verilator, on rtl/ or on the RTL folder given as the argument.
 set -u
 rtl=$(readlink -f "${1:-$(dirname "$0")/../../rtl}")
 cd "$(dirname "$0")/../.."
@@ -48,6 +48,7 @@ done
 build sequencer_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_sequencer.sv
 build mbist_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_clock_gate.sv $rtl/macros/*.sv $rtl/abe_sram_64x256.sv \
   $rtl/abe_sram_128x64.sv $rtl/abe_sram_256x256.sv $rtl/abe_mbist.sv
+build cfg_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_cfg.sv
 
 # TILE RUNS
 # Every third seed takes the special operands. The vectors differ in size and
@@ -98,6 +99,15 @@ for fault in none stuck late; do
   status=$?
   grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
   check $? "mbist_tb fault $fault"
+done
+
+# STATUS WORD RUNS
+# Each run takes the error count to saturation eight times, with random inputs against the reference after the directed part.
+for seed in 1 2 3; do
+  $out/cfg_tb/cfg_tb +verilator+seed+$seed > $out/run.log 2>&1
+  status=$?
+  grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
+  check $? "cfg_tb seed $seed"
 done
 
 # CHECK SEEN TO FIRE
