@@ -2,13 +2,11 @@
 # The views for chip integration are written into HANDOFF_DIR from each
 # level's routed database and sign-off outputs as they stand. Nothing is
 # rebuilt here, so a missing input stops the target. HANDOFF_BUILD and
-# HANDOFF_SIGNOFF point the target at another copy of those folders. The top
-# of release 1.3 is the top with the error-count ECO, with its own results
-# and sign-off run.
+# HANDOFF_SIGNOFF point the target at another copy of those folders.
 HANDOFF_DIR ?= build/handoff
 HANDOFF_BUILD ?= build
 HANDOFF_SIGNOFF ?= build/signoff
-HANDOFF_TOP_RUN ?= abe_top_error_count
+HANDOFF_TOP_RUN ?= abe_top
 HANDOFF_THREADS ?= $(FLOW_THREADS)
 HANDOFF_LOGS := $(HANDOFF_DIR)/logs
 
@@ -20,7 +18,7 @@ HANDOFF_VIEWS := $(foreach level,abe_tile abe_top,$(addprefix $(HANDOFF_DIR)/$(l
   $(TILE_LIBS) $(TOP_LIBS) $(TILE_SDC) $(TOP_SDC)
 
 TILE_ROUTED := $(HANDOFF_BUILD)/abe_tile/results
-TOP_ROUTED := $(HANDOFF_BUILD)/eco/error_count/results
+TOP_ROUTED := $(HANDOFF_BUILD)/abe_top/results
 TILE_ABSTRACT := $(HANDOFF_BUILD)/abe_tile/abstract
 TOP_MACRO_LIBS := $(addprefix $(PLATFORM_DIR)/lib/NLDM/,fakeram7_64x256.lib fakeram7_256x256.lib fakeram7_128x64.lib)
 HANDOFF_TCL := flow/handoff/libraries.tcl
