@@ -15,7 +15,8 @@ TILE_RTL := $(call design_files,designs/abe_tile.json)
 TOP_RTL := $(call design_files,design.json)
 TILE_SDC_FILES := constraints/abe_tile_func.sdc constraints/abe_derates.tcl constraints/abe_tile_ports.tcl
 TOP_SDC_FILES := constraints/abe_top_func.sdc constraints/abe_derates.tcl constraints/abe_top_ports.tcl
-PLACE_TCL := flow/common/scan_stitch.tcl flow/common/port_buffers.tcl flow/common/dont_use.tcl flow/common/checks.tcl
+PLACE_TCL := flow/common/post_global_place.tcl flow/common/scan_stitch.tcl flow/common/spare_cells.tcl flow/common/spare_mix.tsv \
+  flow/common/spare_lock.tcl flow/common/port_buffers.tcl flow/common/dont_use.tcl flow/common/checks.tcl
 FLOORPLAN_TCL := $(filter-out $(PLACE_TCL),$(sort $(wildcard flow/common/*.tcl)))
 
 # Cells with no scan twin stay out of repair as well as synthesis. The top's
