@@ -44,9 +44,21 @@ export GPL_TIMING_DRIVEN = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export ABE_SCAN_CHAINS = core_clk {0 18}
 export ABE_SCAN_MAX_LENGTH = 400
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_global_place.tcl
 # Outputs driven by an inverter lose the buffer behind it (record tile-area).
 export ABE_TRIM_PORT_BUFFERS = 1
+# SPARE CELLS
+# Islands of spare cells on a 4 x 2 grid over the core, 31.3 x 27.0 um
+# fields, one island each: 8 islands of 24 cells, 192 spares (doc/plan.rst,
+# section "Spare cells"). They are added after global placement and fixed
+# after detailed placement.
+export ABE_SPARE_COLUMNS = 4
+export ABE_SPARE_ROWS = 2
+export ABE_SPARE_SHIFT = 16
+export ABE_SPARE_BOX_WIDTH = 8
+export ABE_SPARE_BOX_ROWS = 12
+export ABE_SPARE_ISLANDS = 8
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/spare_lock.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl

@@ -69,7 +69,21 @@ export ABE_SCAN_CHAINS = core_clk {144 24} fab_clk {168 8}
 export ABE_TILE_CHAINS = 18
 export ABE_TILE_CHAIN_LIST = $(ABE_BUILD)/abe_tile/results/scan_chains.txt
 export ABE_SCAN_MAX_LENGTH = 400
-export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_global_place.tcl
+# SPARE CELLS
+# Islands of spare cells on a 14 x 5 grid over the band between the tile
+# rows, 38.2 x 31.1 um fields. The fields whose centre and surroundings
+# within 16 um are macros, their halos or blocked channels get no island:
+# 52 islands of 24 cells, 1,248 spares (doc/plan.rst, section "Spare
+# cells"). They are added after global placement and fixed after detailed
+# placement.
+export ABE_SPARE_COLUMNS = 14
+export ABE_SPARE_ROWS = 5
+export ABE_SPARE_SHIFT = 16
+export ABE_SPARE_BOX_WIDTH = 8
+export ABE_SPARE_BOX_ROWS = 12
+export ABE_SPARE_ISLANDS = 52
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/spare_lock.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
 export POST_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/checks.tcl

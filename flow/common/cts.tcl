@@ -8,9 +8,11 @@ set_wire_rc -clock -layer M5
 # The RTL's clock gates come as RVT ICGx1, which repair may not touch. Their
 # SLVT twins take 14 ps off every gated branch at the slow corner. In the top
 # these are the memory wrappers' gates, which carry the macros' clocks, and
-# the gates of the holding registers.
+# the gates of the holding registers. The spare islands' clock gates keep
+# their master, since no stage may resize a spare.
 set gates 0
 foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} continue
   set master [[$inst getMaster] getName]
   if {[regexp {^(ICGx[0-9]+_ASAP7_75t_)R$} $master -> stem]} {
     replace_cell [get_cells [$inst getName]] ${stem}SL
