@@ -355,6 +355,102 @@ hold repair, since a hop between leaves, most of all between two gates'
 branches, needs a hold buffer where a hop within one leaf never did
 (record ``tile-area``).
 
+Spare cells
+-----------
+
+Since release 1.4 both levels carry islands of spare cells, so that a fix
+found after tape-out can be made in the metal layers alone. Each island
+holds the same 24 cells, listed in ``flow/common/spare_mix.tsv``.
+
+We derived the mix from the one change made so far after layout, the error
+count of release 1.3 (record ``eco-error-count``). That change needed
+17 registers (16 scan flops and one clock gate), 76 branch buffers beside
+drivers whose new loads stood far away, and about 150 gates, mostly AND2,
+OA22, OA331, AND3 and OA332, with inverters. To these we added the families
+that each level's netlist uses most (release 1.3's final netlists): INV,
+AO32, OA332, BUF, AND2 and NOR2 in the tile, BUF, AO32, INV, AO21 and
+OA332 in the top.
+
+=======================  ========================  =====  ===========
+Role                     Cell (RVT)                Count  Inputs tied
+=======================  ========================  =====  ===========
+Scan flop                SDFHx1                    2      low
+Clock gate               ICGx3                     1      low
+NAND2, AND2, AND3        NAND2x1, AND2x2, AND3x1   3      high
+NOR2, OR2                NOR2x1, OR2x2             2      low
+AOI21, OAI21             AOI21x1, OAI21x1          2      high, low
+XOR2, XNOR2              XOR2x1, XNOR2x1           2      low, high
+2:1 mux                  AO22x1                    1      high
+AO32, OA332              AO32x1, OA332x1           2      high, low
+Inverter                 INVx1, INVx4              3      low
+Buffer                   BUFx2, BUFx4              3      low
+Tie cells                TIELOx1, TIEHIx1          3      none
+=======================  ========================  =====  ===========
+
+The kit has no MUX2 cell, so the AO22 stands in for the mux, with one of
+the island's inverters on the select. INV and BUF come at two drives each,
+and the weaker ones twice, since the branch buffers and inverters were the
+commonest cells of the ECO. The cells are RVT, the flops' flavour, so that
+they add nothing to the SLVT share. One island is 11.12 um of row, 3.00 um2.
+
+Every spare input sits on a tie net of its own island. The flops' D, SI, SE
+and CLK and the clock gate's ENA, SE and CLK share one tie-low cell, the
+gates' low inputs a second and their high inputs a tie-high cell, so that
+no tie net carries more than 23 inputs. No spare output drives a load. A
+spare flop's clock is thus a constant, and it is in no chain and no sink of
+any tree.
+
+Placement. The islands stand on a regular grid over the level's
+standard-cell area, each at its field's centre. A field whose centre lies on
+a macro, its 1 um halo, a placement blockage or a place without rows moves
+its island to the nearest point within 16 um where a box of 8 um by 12 rows
+around it is clear of all of these, and gets no island if there is none.
+The tiles' channels and the memory and block pin channels are placement
+blockages or rowless (section "Floorplan"), so no island stands in them.
+The grid was chosen so that every standard cell lies within about 25 um of
+an island, measured on release 1.3's placed databases.
+
+==========================  ==================  ==================
+Figure                      Tile                Top
+==========================  ==================  ==================
+Area covered                core, 125.3 x 54.0  band, 534.8 x 155.5
+Grid, field size (um)       4 x 2, 31.3 x 27.0  14 x 5, 38.2 x 31.1
+Islands                     8                   52
+Spares                      192                 1,248
+Share of release 1.3 cells  0.91% of 21,196     1.22% of 102,027
+Spare area                  24.0 um2            156.2 um2
+Utilization added           +0.35 points        +0.17 points
+Farthest cell from island   20.7 um             26.1 um
+==========================  ==================  ==================
+
+The top loses 18 fields to the memory rows and the block macros. The cells
+within them lie in the gaps between macros and are reached from the
+islands above and below. Release 1.3's routed tile stood at 58.4% and its
+top at 51.4%, so the spares keep both within one point of their 58% and
+52%.
+
+Insertion and protection. ``flow/common/spare_cells.tcl`` creates the
+islands after global placement, once the chains are stitched, so no spare
+joins a chain. Every spare is named ``spare_iNN_ROLE`` and every tie net
+``spare_iNN_ROLE_net``, and scripts and checks find them by the prefix
+``spare_`` alone. All spares but the flops and the clock gate, and all tie
+nets, are set dont_touch, which keeps repair, hold fixing and the port
+scripts off them. The tree builder stops on a dont_touch flop, so the flops
+and the gate are left free. They are safe without it, since their clock
+pins are tied and nothing times a path through them. Detailed placement
+legalizes the islands among the logic, and ``flow/common/spare_lock.tcl``
+then fixes every spare in place and records where it stands. The tree
+step's swap of clock gates to SLVT skips the spares. ``make spares`` writes
+the list of each routed level and checks it (own check ``spares``).
+
+Own checks and spares. The placement check leaves out the spare flops'
+tied clock pins, by prefix. The clock tree check times only registers on a
+clock, which the spares are not. Utilization, cell area and the SLVT share
+count the spares as cells, since they are placed and powered. The scan
+shift check reads the chains from the stitch's list, and the four-state
+reset check leaves the spare flops out, by prefix, since their clocks never
+toggle.
+
 Timing
 ------
 

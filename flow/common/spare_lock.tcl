@@ -1,6 +1,6 @@
 # SPARES FIXED IN PLACE
 # Sourced after detailed placement has legalized the spares. Every spare is
-# then FIXED, so that no later legalization, tree step or repair moves it,
+# then fixed (FIRM, FIXED in DEF), so that no later legalization, tree step or repair moves it,
 # and its legal place goes into results/spares_placed.tsv, against which the
 # spare check compares the final layout. The stage fails if a planned spare
 # is missing, has another master or is not placed legally.
@@ -34,7 +34,7 @@ dict for {name entry} $planned {
     puts "spares: $name is [[$inst getMaster] getName], planned $master"
     incr faults
   }
-  $inst setPlacementStatus FIXED
+  $inst setPlacementStatus FIRM
   incr fixed
   lassign [$inst getLocation] x y
   puts $out [format "%s\t%s\t%s\t%.3f\t%.3f\t%s" $name $master $island [expr {double($x) / $dbu}] \
