@@ -49,8 +49,8 @@ export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_global_place.tcl
 export ABE_TRIM_PORT_BUFFERS = 1
 # SPARE CELLS
 # Islands of spare cells on a 4 x 2 grid over the core, 31.3 x 27.0 um
-# fields, one island each: 8 islands of 24 cells, 192 spares (doc/plan.rst,
-# section "Spare cells"). They are added after global placement and fixed
+# fields, one island each: 8 islands of 24 cells, 192 spares (plan, section
+# "Spare cells"). They are added after global placement and fixed
 # after detailed placement.
 export ABE_SPARE_COLUMNS = 4
 export ABE_SPARE_ROWS = 2
@@ -58,6 +58,7 @@ export ABE_SPARE_SHIFT = 16
 export ABE_SPARE_BOX_WIDTH = 8
 export ABE_SPARE_BOX_ROWS = 12
 export ABE_SPARE_ISLANDS = 8
+export ABE_SPARE_REACH = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/spare_lock.tcl
 export TNS_END_PERCENT = 100
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = $(PROJECT_ROOT)/flow/common/dont_use.tcl
@@ -77,6 +78,12 @@ export POST_CTS_TCL = $(PROJECT_ROOT)/flow/common/post_cts.tcl
 export ABE_SCAN_RESTITCH = 1
 # Hold inside the tile reads 4 to 6 ps worse in the top's flat timing.
 export HOLD_SLACK_MARGIN = 10
+# After the tree, setup is repaired to +50 ps, the least that the tile's
+# setup may read at sign-off (release 1.3 less 5 ps). Reworking the paths
+# near it on the real clocks takes out placement buffers that they no longer
+# need, which keeps the tile with its spares within its utilization band
+# (record spare-cells).
+export ABE_CTS_SETUP_MARGIN = 50
 
 # ROUTING
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_ROOT)/flow/common/route_report.tcl

@@ -6,31 +6,35 @@ set dbu [$block getDbUnitsPerMicron]
 set faults 0
 
 # UNCONSTRAINED ENDPOINTS
-# The spare flops' clock pins are tied low by design (spare_cells.tcl), so
-# they are the one kind of pin that may be listed, and only by the prefix
-# spare_. Each listed pin is read: a warning's pins are the indented lines
-# after it, a listed pin of any other cell is a fault, and so is a line of
-# any other form.
+# The spare flops' clock pins are tied low by design, so they may stand in
+# the list of unclocked register pins, and only there. Every line is read:
+# a pin of another cell or under another warning is a fault, and so is a
+# line of any other form.
 with_output_to_variable report { check_setup -verbose -unconstrained_endpoints -no_clock }
 puts $report
 set spare_pins 0
 set other_pins 0
 set unread 0
+set warning ""
 foreach line [split $report "\n"] {
   if {[string trim $line] eq ""} continue
-  if {[regexp {^Warning: There (is|are) \d+ } $line]} continue
+  if {[regexp {^Warning: There (is|are) \d+ (.*)$} $line -> verb warning]} continue
   if {[regexp {^\s+(\S+)$} $line -> pin]} {
-    if {[string match spare_* $pin]} { incr spare_pins } else { incr other_pins }
+    if {[regexp {^spare_i\d+_sdfh\d+/CLK$} $pin] && [string match "unclocked register/latch pin*" $warning]} {
+      incr spare_pins
+    } else {
+      incr other_pins
+    }
     continue
   }
   puts "checks: unread line of the constraint check: $line"
   incr unread
 }
 if {$other_pins > 0 || $unread > 0} {
-  puts "checks: unconstrained or unclocked endpoints: $other_pins pins outside the spares, $unread unread lines"
+  puts "checks: unconstrained or unclocked endpoints: $other_pins pins outside the spare flops' clocks, $unread unread lines"
   incr faults
 }
-puts "checks: $spare_pins unclocked pins of spare flops, left out by their prefix spare_"
+puts "checks: $spare_pins unclocked clock pins of spare flops left out"
 
 # STANDARD CELLS
 if {[catch {check_placement -verbose} message]} {

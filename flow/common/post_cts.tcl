@@ -11,9 +11,21 @@ set ::clock_tree_built 1
 read_sdc $::env(ABE_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing_helper
+# A level may aim its repair after the tree at a setup margin of its own.
+if {[info exists ::env(ABE_CTS_SETUP_MARGIN)]} {
+  repair_timing_helper -setup_margin $::env(ABE_CTS_SETUP_MARGIN)
+} else {
+  repair_timing_helper
+}
 detailed_placement
 estimate_parasitics -placement
+
+# SPARES
+# The tree is built, so the spare flops and clock gates now take dont_touch
+# as the other spares did at insertion.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 set stage 4_cts
 source [file join [file dirname [info script]] timing_report.tcl]

@@ -1,24 +1,8 @@
 # SPARE-CELL ISLANDS
-# Sourced after global placement, once the chains are stitched, so that no
-# spare joins a chain. Each island holds the mix of flow/common/spare_mix.tsv
-# (plan: doc/plan.rst, section "Spare cells"), with every input on a tie cell
-# of its own island and every output left open. Islands stand on a regular
-# grid over the level's standard-cell area: the whole core in the tile, and
-# in the top the band between the two rows of tiles. The grid divides that
-# area into ABE_SPARE_COLUMNS x ABE_SPARE_ROWS equal fields, and each island
-# goes to the field's centre or, where a macro, its halo, a placement
-# blockage or the end of the rows lies there, to the nearest point within
-# ABE_SPARE_SHIFT um whose whole keep-out box is free. A field without such
-# a point gets no island, and the count must equal ABE_SPARE_ISLANDS.
-#
-# Protection: every spare but the flops and the clock gate, and every tie
-# net, is dont_touch, so that repair, hold fixing and the port scripts leave
-# them. The flops and the clock gate stay free of dont_touch, since the tree
-# builder stops on a dont_touch flop; their clock pins sit on a tie net,
-# so they are no sink of any tree and lie on no timed path, and nothing can
-# repair, resize or buffer them. After detailed placement has legalized the
-# spares, spare_lock.tcl fixes every one in place. Scripts and checks find
-# the spares by the prefix "spare_" alone.
+# Runs after the scan stitch, so that no spare joins a chain. The flops and
+# the clock gate stay free of dont_touch until the tree is built, since the
+# tree builder has stopped on a dont_touch flop; their clock pins are tied,
+# so nothing times or buffers them meanwhile.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -125,6 +109,10 @@ proc spare_box_free {cx cy row_height x0 y0 x1 y1} {
 }
 
 # ISLAND SITES
+# Each island goes to its field's centre or, where a macro, its halo, a
+# blockage or the end of the rows lies there, to the nearest point within
+# ABE_SPARE_SHIFT um whose keep-out box is free. A field without one gets no
+# island, and the count must equal ABE_SPARE_ISLANDS.
 set columns $::env(ABE_SPARE_COLUMNS)
 set rows $::env(ABE_SPARE_ROWS)
 set shift [expr {round($::env(ABE_SPARE_SHIFT) * $dbu)}]
