@@ -117,8 +117,16 @@ $(HANDOFF_DIR)/virus/abe_top_activity.tsv: $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN)
 	@mkdir -p $(dir $@)
 	python3 scripts/virus_handoff.py --run $(HANDOFF_SIGNOFF)/$(HANDOFF_TOP_RUN).virus --level abe_top --out $@
 
-handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
-	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
+# The spare list of each level comes from its routed DEF, as make spares
+# writes it.
+HANDOFF_SPARES := $(HANDOFF_DIR)/abe_tile_spares.tsv $(HANDOFF_DIR)/abe_top_spares.tsv
+
+$(HANDOFF_SPARES): $(HANDOFF_DIR)/%_spares.tsv: $(HANDOFF_BUILD)/%/results/6_final.def scripts/spare_report.py
+	@mkdir -p $(dir $@)
+	python3 scripts/spare_report.py list --level $* --def $< --out $@
+
+handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS) $(HANDOFF_SPARES)
+	@ls -l $(HANDOFF_VIEWS) $(HANDOFF_VIRUS) $(HANDOFF_SPARES)
 
 # OWN CHECKS
 # Each check reads the sign-off command's outputs of both levels and keeps its
@@ -127,7 +135,8 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS)
 .PHONY: own-checks signoff
 
 CHECKS ?= build/checks
-OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels power_ratio scan_shift reset_known mbist
+OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels power_ratio scan_shift reset_known mbist \
+  spares
 OWN_CHECKS ?= $(OWN_CHECK_RUNS)
 .PHONY: $(addprefix own-check-,$(OWN_CHECK_RUNS))
 SIGNOFF_TILE := build/signoff/abe_tile
@@ -223,8 +232,43 @@ own-check-mbist:
 	$(call own_check,mbist,python3 scripts/check_top_sim.py --check mbist --netlist $(FINAL_NETLISTS) \
 	  --out $(CHECKS)/mbist)
 
+# SPARE CELLS
+# The spares are checked on each routed level against the plan and lock
+# record that its flow wrote. $(1) is the level.
+SPARES ?= build/spares
+SPARES_BUILD ?= build
+SPARE_LEF_abe_top = --lef $(TILE_LEF)
+spare_check = python3 scripts/check_spares.py --level $(1) --def $(SPARES_BUILD)/$(1)/results/6_final.def \
+  --netlist $(SPARES_BUILD)/$(1)/results/6_final.v --plan $(SPARES_BUILD)/$(1)/results/spares_plan.tsv \
+  --placed $(SPARES_BUILD)/$(1)/results/spares_placed.tsv --config flow/$(1)/config.mk $(SPARE_LEF_$(1))
+
+own-check-spares:
+	$(call own_check,spares,$(call spare_check,abe_tile); tile=$$?; $(call spare_check,abe_top); \
+	  test $$tile -eq 0 -a $$? -eq 0)
+
+# make spares writes each level's list, its check's log and figures, and a
+# summary of both levels in reStructuredText tables into SPARES. Every step
+# runs before the target fails.
+.PHONY: spares
+
+spares:
+	@mkdir -p $(SPARES)
+	@status=0; \
+	for level in abe_tile abe_top; do \
+	  python3 scripts/spare_report.py list --level $$level --def $(SPARES_BUILD)/$$level/results/6_final.def \
+	    --out $(SPARES)/$$level.tsv || status=1; \
+	done; \
+	$(call spare_check,abe_tile) --figures $(SPARES)/abe_tile_figures.tsv > $(SPARES)/abe_tile_check.log 2>&1 || status=1; \
+	cat $(SPARES)/abe_tile_check.log; \
+	$(call spare_check,abe_top) --figures $(SPARES)/abe_top_figures.tsv > $(SPARES)/abe_top_check.log 2>&1 || status=1; \
+	cat $(SPARES)/abe_top_check.log; \
+	python3 scripts/spare_report.py summary --tile-list $(SPARES)/abe_tile.tsv --top-list $(SPARES)/abe_top.tsv \
+	  --tile-figures $(SPARES)/abe_tile_figures.tsv --top-figures $(SPARES)/abe_top_figures.tsv \
+	  --out $(SPARES)/summary.rst || status=1; \
+	exit $$status
+
 # A run passes with exit status 0, a verdict line and no FAIL among its
-# verdicts. The count is of runs, two of which give two verdicts.
+# verdicts. The count is of runs, three of which give two verdicts.
 own-checks: $(addprefix own-check-,$(OWN_CHECKS))
 	@echo "OWN CHECKS"
 	@passed=0; failed=0; \

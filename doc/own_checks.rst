@@ -12,7 +12,8 @@ timer that stops early, or a run that gives no verdict is reported as
 ``tests/test_checks.py`` runs every script on a small good input and at least
 one bad input. The inputs that are small enough to commit are in
 ``tests/cases/checks/``; the DEF, voltage, power and activity inputs are written by
-the test itself into a scratch folder.
+the test itself into a scratch folder. ``tests/test_spare_handling.py`` runs
+the checks and reports again on small inputs that hold spare cells.
 
 Checks
 ------
@@ -30,7 +31,8 @@ Checks
      - ``check_vt_mix.py``
      - The tile's and the top's netlist or DEF. Cells named ``*_SL`` are
        SLVT. Tap, fill and decap cells and macros are not counted. Over all
-       levels each tile placement counts once.
+       levels each tile placement counts once. Spare cells count like any
+       other cell, and their number and SLVT count are printed.
      - SLVT at most 28% of cells, per level and over all levels
      - A tile with 4 SLVT cells of 10 (40%)
    * - ``utilization``
@@ -38,7 +40,8 @@ Checks
      - A placed or routed DEF with the kit's and the tile's LEF sizes. The
        figure is computed with the floorplan check's own parser and judged
        within one point of the target. The floorplan check's band of 4
-       points applies only at placement.
+       points applies only at placement. Spare cells are placed and
+       powered, so they count, and their area is printed apart.
      - Tile 58% (standard cells over the rows), top 52% (own cells and the
        20 macros over the die less the tile footprints)
      - A tile DEF at 80% and one at 60%, and a top DEF at 15.6%
@@ -47,9 +50,12 @@ Checks
      - The late rise arrival of ``core_clk`` at every register clock pin of
        the top and of all eight tiles in the flat ``func`` run at SS. Macro
        clock pins are left out, since the limits are the registers'.
-       Skew is the spread of those arrivals.
+       Skew is the spread of those arrivals. Spare registers are on no
+       clock, so none is among them. Their clock pins are counted, and a
+       spare pin on any clock in any run fails the check.
      - Insertion delay at most 595 ps, skew at most 100 ps
-     - A clock with 600 ps of source latency (669.2 ps)
+     - A clock with 600 ps of source latency (669.2 ps), and a spare flop
+       and a spare clock gate clocked by ``core_clk``
    * - ``flat_timing``
      - ``check_flat_timing.py``, ``flat_timing.tcl``
      - The top's netlist with the tile's netlist linked under every placement,
@@ -94,24 +100,114 @@ Checks
        A random pattern is shifted with ``scan_en`` and ``test_mode`` high
        and the resets held inactive, and each output bit is compared after
        exactly the chain's length, inverted once for each SDFH flop.
+       Spare scan flops are in no chain and are counted apart. One whose
+       ``SI`` is off the spare tie nets, or whose output has a load, fails
+       the check.
      - Every chain shifts, with its own length and polarity
      - A chain that skips a flop, a chain list with the wrong inversion
-       count, and a run with ``scan_en`` low
+       count, a run with ``scan_en`` low, and a spare flop stitched into a
+       chain that still shifts its listed length
    * - ``reset_known``
      - ``check_top_sim.py --check reset``
      - The RTL (later the netlist) of ``abe_top`` in the four-state
        simulator, from X, with both resets asserted for 16 core cycles and
        released. ``link_in_ready``, ``link_out_valid``, ``mbist_done`` and
        ``mbist_fail`` are sampled on every falling edge of their clock from
-       the eighth cycle of reset on, for 500 core cycles after it.
+       the eighth cycle of reset on, for 500 core cycles after it. Spare
+       flops never see a clock edge and stay unknown. They drive nothing
+       and are not sampled, and their number in the netlists is printed.
      - No control output unknown after reset
-     - A stand-in top whose ``mbist_fail`` register has no reset
+     - A stand-in top whose ``mbist_fail`` register has no reset, and a
+       stand-in netlist whose spare flop drives ``mbist_fail``
    * - ``mbist``
      - ``check_top_sim.py --check mbist``
      - The same run with ``mbist_en`` raised after reset.
      - ``mbist_done`` within 2,560 to 2,816 core cycles with ``mbist_fail``
        low and no unknown control output
      - A 64x256 macro model with read bit 0 stuck at 0
+   * - ``spares``
+     - ``check_spares.py``
+     - Each routed level's DEF and netlist, the plan and lock record of its
+       spares, the island mix, the level's configuration and the LEF views.
+       Section "Spare cells" below.
+     - The plan's spare-cell rules, and every standard cell within 27.5 um
+       of an island
+     - A spare output with a load, a missing spare and a floating spare
+       input, among the cases listed below
+
+Spare cells
+~~~~~~~~~~~
+
+The spare islands are checked on each routed level, in ``make spares`` and
+as own check ``spares``, which gives one verdict for the tile and one for
+the top. The check reads the level's ``6_final.def`` and ``6_final.v``, the
+plan that the insertion wrote (``spares_plan.tsv``), the places that the
+lock step recorded once the spares were fixed (``spares_placed.tsv``),
+``flow/common/spare_mix.tsv``, ``ABE_SPARE_ISLANDS`` from the level's
+``config.mk``, and the kit's LEF views with the tile's abstract at the top.
+It confirms that:
+
+* every planned spare is in the DEF and in the netlist with its planned
+  master, FIXED in the DEF and at the place and orientation of the lock
+  record, so no later step moved, resized or removed it
+* every spare input is on its planned tie net, and each tie net has one
+  driver, the tie cell of its island, and reaches spares of that island
+  alone
+* no spare output has a load or reaches a port, and no spare pin shares a
+  net with another cell, a port or an assign, so the flops' and the clock
+  gate's clock pins are tied and no spare is in a chain or on a tree
+* the plan holds ``ABE_SPARE_ISLANDS`` islands, each with exactly the mix
+* no instance or net named ``spare_`` lies outside the plan
+
+Connectivity is checked in the DEF and in the netlist separately. The check
+also reports the spare count, their area from the LEF sizes, their share of
+the level's standard cells by count and by area (spares counted, fill,
+decap and tap cells not), and the distance from the farthest other standard
+cell to the nearest island centre, which is the mean of its spares'
+centres. That distance must not exceed 27.5 um. The plan keeps every cell
+within about 25 um of an island, as measured on release 1.3's placed
+databases, and its own top figure there is already 26.1 um. Each build
+places its cells anew, so we allow 10% over the 25 um.
+
+The tests write a layout of two islands beside three logic cells, which
+passes, and bad copies of it. The check was seen to fail on each of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Bad copy
+     - Fault reported
+   * - Output of ``spare_i00_buf2a`` on a logic net
+     - Output ``Y`` drives ``n_q``, in the DEF and the netlist
+   * - ``spare_i01_nand2`` removed
+     - Missing, in the DEF and the netlist
+   * - Input ``C`` of ``spare_i00_and3`` left off its tie net
+     - Input floating, in the DEF and the netlist
+   * - ``spare_i00_inv4`` moved 0.216 um
+     - Place differs from the lock record
+   * - ``spare_i00_and2`` resized to ``AND2x4``
+     - Master differs from the plan
+   * - ``ABE_SPARE_ISLANDS`` set to 3
+     - Plan holds 2 islands
+   * - Clock pin of ``spare_i01_sdfh0`` on ``clk``
+     - Clock pin off its tie net, net shared with a flop and a port
+   * - Extra instance ``spare_i02_inv1a``
+     - Instance outside the plan
+   * - ``spare_i01_xor2`` PLACED
+     - Not FIXED
+   * - Logic cell 40 um from both islands
+     - Over the 27.5 um bar
+   * - A DEF net with an unclosed connection, no netlist, an empty plan
+     - Unreadable input
+
+``make spares`` writes into ``build/spares`` the list of each level
+(``abe_tile.tsv``, ``abe_top.tsv``: instance, cell, lower-left x and y in
+um, DEF orientation and island), each check's log and figures, and
+``summary.rst`` with tables by cell type and by island. The hand-off
+carries the same lists, written from the routed DEF of the build that
+``HANDOFF_BUILD`` names. The target fails when either check fails, after
+all steps have run.
 
 The simulator's command and options are in ``tools/sim_four_state.sh``. The
 kit's Verilog cell models exist for RVT only, so the netlist runs use copies
@@ -128,7 +224,9 @@ a power and drop run of each level on the bench's virus run, which
 ``make power-virus-tile`` and ``make power-virus-top`` write to
 ``build/signoff/abe_tile.virus`` and ``build/signoff/abe_top.virus`` from
 the layouts as built. The scan shift reads the top's chain list from
-``build/abe_top/results/scan_chains.txt``. Each run keeps its log and exit
+``build/abe_top/results/scan_chains.txt``, and the spare check reads the
+routed results of each level in ``build/abe_tile/results`` and
+``build/abe_top/results``. Each run keeps its log and exit
 status in ``build/checks/NAME/``, and the target fails only after all of
 them have run. ``make signoff`` builds the tile and the top to GDS, runs the
 sign-off command whole on both, and then runs ``make own-checks``.

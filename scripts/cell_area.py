@@ -17,8 +17,11 @@ SYNTH_CELL = re.compile(r"^\s*(\w+_ASAP7_75t_\w+)\s+(\\\S+|\S+)\s*\(", re.M)
 SCAN_SWAP = {"DFFHQN": "SDFH"}
 
 # CLASSES OF INSERTED CELLS
-# The layout tool names what it adds after the step that adds it.
+# The layout tool names what it adds after the step that adds it. Spares are
+# a class of their own, found by their prefix alone, since synthesis never
+# wrote them and they would otherwise count as repair buffers.
 INSERTED = [
+    ("spare cells", re.compile(r"^spare_")),
     ("hold buffers", re.compile(r"^hold\d+$")),
     ("port buffers", re.compile(r"^(input\d+|output\d+|.*_port_buffer)$")),
     ("clock tree", re.compile(r"^(clkbuf|clkload|clone|cts)")),
@@ -198,7 +201,7 @@ def report(level, synthesized, out):
             key = hold_path(level, instance, hold_chain)
         elif inserted == "port buffers":
             key = port_group(level, instance)
-        elif inserted == "logic remapped by repair":
+        elif inserted in ("logic remapped by repair", "spare cells"):
             key = function_of(master)
         elif inserted is not None:
             key = master_parts(master)[0] + master_parts(master)[1]
@@ -228,7 +231,7 @@ def report(level, synthesized, out):
 
     order = ["flops and clock gates", "logic at synthesized size", "logic remapped by repair", "upsizing by repair",
              "timing repair buffers",
-             "hold buffers", "port buffers", "clock tree"]
+             "hold buffers", "port buffers", "clock tree", "spare cells"]
     print("%-34s %8s %10s %7s" % ("class", "cells", "um2", "points"), file=out)
     for name in order:
         count, area = classes.get(name, [0, 0.0])

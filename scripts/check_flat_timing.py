@@ -41,6 +41,10 @@ def parse_session(log_text):
                 figures[key] = float(figures[key])
             except ValueError:
                 figures.pop(key)
+    match = re.search(r"^FLAT spare register clock pins (\d+)$", log_text, re.M)
+    if match:
+        figures["spare_pins"] = int(match.group(1))
+    figures["spares_on_clock"] = re.findall(r"^FLAT spare on clock (\S+) (\S+)$", log_text, re.M)
     figures["done"] = "FLAT done" in log_text
     return figures
 
@@ -178,6 +182,18 @@ def main():
     print("flat_timing %s: %s, limit 0 ps in %d modes at %d corners%s" % (
         verdict, worst_text, len(modes), len(corners), ("; " + reason) if reason else ""))
 
+    # Spare registers must be on no clock in any mode. The count of their
+    # clock pins must be in every log, so that a run that lost it fails.
+    spare_faults = []
+    spare_pins = None
+    for mode, corner, figures in results:
+        if "spare_pins" not in figures:
+            spare_faults.append("no spare count in the %s %s run" % (mode, corner))
+        elif (mode, corner) == (args.clock_mode, args.clock_corner):
+            spare_pins = figures["spare_pins"]
+        for clock, pin in figures["spares_on_clock"]:
+            spare_faults.append("spare pin %s on %s in %s %s" % (pin, clock, mode, corner))
+
     clock_status = 0
     clock_run = [f for m, c, f in results if (m, c) == (args.clock_mode, args.clock_corner)]
     if clock_run and clock_run[0]["arrivals"]:
@@ -193,10 +209,13 @@ def main():
                 clock_status = 1
             else:
                 insertion, skew, count = figures
-                passed = insertion <= INSERTION_LIMIT_PS and skew <= SKEW_LIMIT_PS and not estimate
-                print("clock_tree %s: insertion %.1f ps limit %.0f ps, skew %.1f ps limit %.0f ps, over %d register clock pins in the top and %d tiles (%s %s)%s" % (
+                passed = (insertion <= INSERTION_LIMIT_PS and skew <= SKEW_LIMIT_PS and not estimate
+                          and not spare_faults)
+                spares = "; " + "; ".join(spare_faults[:6]) if spare_faults else \
+                    ", %d spare register clock pins on no clock" % spare_pins
+                print("clock_tree %s: insertion %.1f ps limit %.0f ps, skew %.1f ps limit %.0f ps, over %d register clock pins in the top and %d tiles (%s %s)%s%s" % (
                     "PASS" if passed else "FAIL", insertion, INSERTION_LIMIT_PS, skew, SKEW_LIMIT_PS, count, len(tiles),
-                    args.clock_mode, args.clock_corner, "; estimate without parasitics" if estimate else ""))
+                    args.clock_mode, args.clock_corner, spares, "; estimate without parasitics" if estimate else ""))
                 clock_status = 0 if passed else 1
     elif args.clock_mode in modes and args.clock_corner in corners:
         print("clock_tree FAIL: the %s %s run gave no arrivals" % (args.clock_mode, args.clock_corner))

@@ -12,6 +12,7 @@ MACRO_LEFS = ["fakeram7_64x256.lef", "fakeram7_256x256.lef", "fakeram7_128x64.le
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
+SPARE_PREFIX = "spare_"
 UNROTATED = {"N", "FN", "FS"}
 MAX_CHAIN = 400
 UTILIZATION = {"abe_tile": 0.58, "abe_top": 0.52}
@@ -163,6 +164,10 @@ class Checker:
         cells = 0.0
         macros = 0.0
         tiles = 0.0
+        # Spares are placed and powered, so they count as cells. Their area
+        # is shown apart, found by prefix.
+        spares = 0.0
+        spare_count = 0
         for name, (master, place) in self.layout.components.items():
             if master not in self.sizes:
                 self.record("utilization", False, "no size for %s" % master)
@@ -174,16 +179,20 @@ class Checker:
                 macros += width * height
             elif not PHYSICAL.match(master):
                 cells += width * height
+                if name.startswith(SPARE_PREFIX):
+                    spares += width * height
+                    spare_count += 1
         x0, y0, x1, y1 = self.layout.die
         if self.level == "abe_tile":
             core = sum((end - x) * 0.27 for x, _, end in self.layout.rows)
             share = cells / core
-            figure = "%.1f%% (cells %.0f um2 over rows %.0f um2)" % (100 * share, cells, core)
+            figure = "%.1f%% (cells %.0f um2, %.1f um2 of them in %d spares, over rows %.0f um2)" % (
+                100 * share, cells, spares, spare_count, core)
         else:
             free = (x1 - x0) * (y1 - y0) - tiles
             share = (cells + macros) / free
-            figure = "%.1f%% (cells %.0f um2 and macros %.0f um2 over %.0f um2 of die less tiles)" % (
-                100 * share, cells, macros, free)
+            figure = "%.1f%% (cells %.0f um2, %.1f um2 of them in %d spares, and macros %.0f um2 over %.0f um2 of die less tiles)" % (
+                100 * share, cells, spares, spare_count, macros, free)
         target = UTILIZATION[self.level]
         passed = abs(share - target) <= UTILIZATION_TOLERANCE
         self.record("utilization", passed, figure + ", target %.0f%% within %.0f points" % (100 * target, 100 * UTILIZATION_TOLERANCE))
@@ -296,7 +305,11 @@ class Checker:
             for instance, terminal in terminals:
                 readers[net].append((instance, terminal))
         flops = {name for name, (master, _) in layout.components.items() if SCAN_FLOP.match(master)}
-        if not flops:
+        # Spare flops are in no chain. They are left out of the flops that
+        # every chain must cover by their prefix alone, and a chain that
+        # reaches one is a fault.
+        spares = {name for name in flops if name.startswith(SPARE_PREFIX)}
+        if not flops - spares:
             self.record("chains", False, "no scan flops")
             return
         tiles = {name for name, (master, _) in layout.components.items() if master == "abe_tile"}
@@ -330,11 +343,14 @@ class Checker:
                 lengths.append(length)
                 if length > MAX_CHAIN:
                     faults.append("chain %d holds %d flops" % (bit, length))
-        left = len(flops - seen)
+        left = len(flops - spares - seen)
         if left:
             faults.append("%d scan flops on no chain" % left)
+        if seen & spares:
+            faults.append("spare flops on a chain: %s" % ", ".join(sorted(seen & spares)[:6]))
         longest = max(lengths) if lengths else 0
-        figure = "%d chains, %d flops, longest %d of at most %d" % (len(bits), len(seen), longest, MAX_CHAIN)
+        figure = "%d chains, %d flops, longest %d of at most %d, %d spare flops on no chain" % (
+            len(bits), len(seen), longest, MAX_CHAIN, len(spares - seen))
         self.record("chains", not faults, figure if not faults else figure + "; " + "; ".join(faults[:6]))
 
     def next_link(self, net, bit, flops, tiles, readers, terminal_net, seen):

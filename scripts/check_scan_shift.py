@@ -12,6 +12,19 @@ from sim_inputs import netlist_files, simulate  # noqa: E402
 EXTRA_CYCLES = 64
 HALF_PERIOD_NS = 5.0
 
+# SPARE CELLS
+# Spares are found by the prefix of their instance name alone. They are in no
+# chain, so the chain list never counts them. A spare scan flop whose SI is on
+# a net other than a spare tie net, or whose output reaches any other pin,
+# fails the check.
+SPARE_PREFIX = "spare_"
+SCAN_FLOP = re.compile(r"^SDF")
+FLOP = re.compile(r"^(SDF|DFF|DHL|DLL)")
+CONSTANT = re.compile(r"^\d*'[bB][01]$")
+DECLARATIONS = {"input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"}
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+
 
 def read_chains(path):
     """Lines of scan input, scan output, flop count, clock port and, optionally, inversions=N.
@@ -36,6 +49,73 @@ def read_chains(path):
     if not chains:
         raise ValueError("%s lists no chains" % path)
     return chains
+
+
+def net_names(text):
+    return [name.strip().lstrip("\\") for name in text.strip().strip("{}").split(",") if name.strip()]
+
+
+def netlist_modules(path):
+    """Instances of each module of a structural netlist, with the number of pins, ports and assigns on each net."""
+    with open(path) as stream:
+        text = stream.read()
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    modules = {}
+    for match in re.finditer(r"\bmodule\s+(\S+?)\s*\((.*?)\)\s*;(.*?)\bendmodule\b", text, re.S):
+        instances = {}
+        users = {}
+        ports = set(net_names(match.group(2)))
+        for statement in match.group(3).split(";"):
+            words = statement.split()
+            if not words:
+                continue
+            if words[0] in DECLARATIONS:
+                if words[0] in ("input", "output", "inout"):
+                    ports.update(net_names(re.sub(r"^\s*\w+\s*(\[[^]]*\])?", "", statement)))
+                continue
+            if words[0] == "assign":
+                for name in re.findall(r"\\\S+|[A-Za-z_][\w$]*(?:\[\d+\])?", statement[statement.index("assign") + 6:]):
+                    users[name.lstrip("\\")] = users.get(name.lstrip("\\"), 0) + 1
+                continue
+            instance = INSTANCE.match(statement)
+            if not instance:
+                raise ValueError("%s: statement unparsed: %s" % (path, " ".join(words)[:80]))
+            pins = {}
+            for pin, net in CONNECTION.findall(instance.group(3)):
+                pins[pin] = net_names(net)
+                for name in pins[pin]:
+                    users[name] = users.get(name, 0) + 1
+            instances[instance.group(2).lstrip("\\")] = (instance.group(1), pins)
+        for name in list(users):
+            if name in ports or re.sub(r"\[\d+\]$", "", name) in ports:
+                users[name] += 1
+        modules[match.group(1)] = (instances, users)
+    if not modules:
+        raise ValueError("%s holds no module" % path)
+    return modules
+
+
+def spare_flops(paths, pattern=FLOP):
+    """Spare flops of each module definition, by prefix, and the faults of spare scan flops that a chain reaches."""
+    found = {}
+    faults = []
+    for path in paths:
+        for module, (instances, users) in netlist_modules(path).items():
+            for name, (master, pins) in sorted(instances.items()):
+                if not name.startswith(SPARE_PREFIX) or not pattern.match(master):
+                    continue
+                found.setdefault(module, []).append(name)
+                if not SCAN_FLOP.match(master):
+                    continue
+                for net in pins.get("SI", []):
+                    if not (net.startswith(SPARE_PREFIX) or CONSTANT.match(net)):
+                        faults.append("spare %s.%s takes SI from %s" % (module, name, net))
+                for pin in ("Q", "QN"):
+                    for net in pins.get(pin, []):
+                        if users.get(net, 0) > 1:
+                            faults.append("spare %s.%s drives %s" % (module, name, net))
+    return found, faults
 
 
 def port(name):
@@ -110,6 +190,7 @@ def main():
             raise ValueError("--hold unparsed: %s" % args.hold)
         text, cycles = bench(args.top, chains, holds)
         files = netlist_files(args.netlist, args.out)
+        spares, spare_faults = spare_flops(args.netlist, SCAN_FLOP)
     except (ValueError, FileNotFoundError) as error:
         print("scan_shift FAIL: %s" % error)
         return 1
@@ -125,12 +206,19 @@ def main():
     if status != 0 or "SCAN done" not in log or len(good) + len(bad) != len(chains):
         print("scan_shift FAIL: the run ended with %s before judging every chain, see %s" % (status, log_path))
         return 1
+    spare_text = "spare scan flops on no chain: %s" % (
+        ", ".join("%d in %s" % (len(names), module) for module, names in sorted(spares.items())) or "none")
     if bad:
-        print("scan_shift FAIL: %d of %d chains differ (%s), longest %d flops, %d shift cycles, see %s" % (
-            len(bad), len(chains), ", ".join(out for _, out in bad[:6]), longest, cycles, log_path))
+        print("scan_shift FAIL: %d of %d chains differ (%s), longest %d flops, %d shift cycles%s, see %s" % (
+            len(bad), len(chains), ", ".join(out for _, out in bad[:6]), longest, cycles,
+            "".join("; " + fault for fault in spare_faults[:6]), log_path))
         return 1
-    print("scan_shift PASS: %d of %d chains shift exactly their length, longest %d flops, %d shift cycles" % (
-        len(good), len(chains), longest, cycles))
+    if spare_faults:
+        print("scan_shift FAIL: spare scan flops on a chain (%s), though %d of %d chains shift their length" % (
+            "; ".join(spare_faults[:6]), len(good), len(chains)))
+        return 1
+    print("scan_shift PASS: %d of %d chains shift exactly their length, longest %d flops, %d shift cycles, %s" % (
+        len(good), len(chains), longest, cycles, spare_text))
     return 0
 
 

@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from sim_inputs import ROOT, netlist_files, rtl_files, simulate  # noqa: E402
+from check_scan_shift import spare_flops  # noqa: E402
 
 BENCH = os.path.join(ROOT, "tests", "cases", "checks", "top_check_tb.sv")
 PACKAGE = os.path.join(ROOT, "rtl", "abe_pkg.sv")
@@ -42,6 +43,18 @@ def main():
     if missing:
         print("%s FAIL: missing %s" % (name, ", ".join(missing)))
         return 1
+
+    # Spare flops never see a clock edge, so they stay X. The bench samples
+    # only the control outputs, which no spare drives, and counts no flops,
+    # so the spares are only counted here, by their prefix.
+    if args.netlist:
+        try:
+            spares, _ = spare_flops(args.netlist)
+        except (ValueError, OSError) as error:
+            print("%s FAIL: %s" % (name, error))
+            return 1
+        print("spare flops, left unknown and not sampled: %s" % (
+            ", ".join("%d in %s" % (len(names), module) for module, names in sorted(spares.items())) or "none"))
 
     status, log, log_path = simulate(folder, "top_check_tb", files, ["+check=" + args.check], args.timeout)
     results = re.findall(r"^CHECK (PASS|FAIL) %s: (.*)$" % args.check, log, re.M)

@@ -6,7 +6,7 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import CELL_LEFS, MACRO_LEFS, PHYSICAL, PLATFORM, UTILIZATION, Def, read_lef_sizes  # noqa: E402
+from check_floorplan import CELL_LEFS, MACRO_LEFS, PHYSICAL, PLATFORM, SPARE_PREFIX, UTILIZATION, Def, read_lef_sizes  # noqa: E402
 
 ROW_HEIGHT = 0.27
 
@@ -18,7 +18,11 @@ TOLERANCE = 0.01
 
 def utilization(level, layout, sizes):
     cells = macros = tiles = 0.0
-    for master, _ in layout.components.values():
+    # Spares are placed and powered, so they count as cells. Their area is
+    # shown apart, found by prefix.
+    spares = 0.0
+    spare_count = 0
+    for name, (master, _) in layout.components.items():
         if master not in sizes:
             raise KeyError(master)
         width, height = sizes[master]
@@ -28,13 +32,17 @@ def utilization(level, layout, sizes):
             macros += width * height
         elif not PHYSICAL.match(master):
             cells += width * height
+            if name.startswith(SPARE_PREFIX):
+                spares += width * height
+                spare_count += 1
+    spare_text = "%.1f um2 of them in %d spares" % (spares, spare_count)
     if level == "abe_tile":
         core = sum((end - x) * ROW_HEIGHT for x, _, end in layout.rows)
-        return cells / core, "cells %.1f um2 over rows %.1f um2" % (cells, core)
+        return cells / core, "cells %.1f um2, %s, over rows %.1f um2" % (cells, spare_text, core)
     x0, y0, x1, y1 = layout.die
     free = (x1 - x0) * (y1 - y0) - tiles
-    return (cells + macros) / free, "cells %.1f um2 and macros %.1f um2 over %.1f um2 of die less tiles" % (
-        cells, macros, free)
+    return (cells + macros) / free, "cells %.1f um2, %s, and macros %.1f um2 over %.1f um2 of die less tiles" % (
+        cells, spare_text, macros, free)
 
 
 def main():

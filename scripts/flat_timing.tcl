@@ -48,7 +48,7 @@ report_tns -min
 
 # CLOCK ARRIVALS
 # The insertion and skew limits are the registers', so macro clock pins are
-# left out.
+# left out. Spare registers are on no clock and so never listed here.
 if {$::env(ABE_FLAT_ARRIVALS) ne ""} {
   set clock [get_clocks $::env(ABE_FLAT_CLOCK)]
   set out [open $::env(ABE_FLAT_ARRIVALS) w]
@@ -62,6 +62,26 @@ if {$::env(ABE_FLAT_ARRIVALS) ne ""} {
   }
   close $out
   puts "FLAT arrivals written"
+}
+
+# SPARE CELLS
+# Spares are found by the prefix spare_ of their own instance name. Their
+# clock pins sit on a tie net, so they are counted here and must carry no
+# clock. A spare pin on any clock is listed and fails the clock tree check.
+# This run counts no unconstrained endpoints, so nothing else leaves them out.
+set spare_pins 0
+foreach pin [all_registers -clock_pins] {
+  if {[string match spare_* [get_name [get_cells -of_objects $pin]]]} {
+    incr spare_pins
+  }
+}
+puts "FLAT spare register clock pins $spare_pins"
+foreach cell [get_cells -quiet -hierarchical spare_*] {
+  foreach pin [get_pins -of_objects $cell] {
+    foreach clock [get_property $pin clocks] {
+      puts "FLAT spare on clock [get_name $clock] [get_full_name $pin]"
+    }
+  }
 }
 
 # DETAIL

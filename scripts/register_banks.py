@@ -19,6 +19,11 @@ ANALYSIS_LIMIT = 2000
 MIN_BITS = 8
 MIN_PATTERNS = 32
 
+# Spare flops and clock gates have their inputs tied and drive nothing, so
+# they hold no bank and take no clock power. They are left out by the prefix
+# of their instance name alone, and counted.
+SPARE_PREFIX = "spare_"
+
 
 class InputError(Exception):
     pass
@@ -803,9 +808,10 @@ def main():
         print("register_banks FAIL: %s" % error)
         return 1
 
+    spares = sorted(name for name, cell in design.cell_of.items() if name.startswith(SPARE_PREFIX) and cell.sequential)
     flops = sorted(name for name, cell in design.cell_of.items()
                    if cell.sequential and not cell.gating and any(spec["clock"] for spec in cell.pins.values())
-                   and "D" in cell.pins)
+                   and "D" in cell.pins and not name.startswith(SPARE_PREFIX))
     missing_power = [flop for flop in flops if flop not in power]
     if missing_power:
         print("register_banks FAIL: %d flops missing from %s, first %s" % (len(missing_power), args.instances, missing_power[0]))
@@ -828,7 +834,7 @@ def main():
     # Clock shares
     sinks = []
     for instance, cell in design.cell_of.items():
-        if cell.gating:
+        if cell.gating or instance.startswith(SPARE_PREFIX):
             continue
         for pin, spec in cell.pins.items():
             if spec["clock"] and pin in design.inputs[instance]:
@@ -836,7 +842,8 @@ def main():
     tree, share, gate = clock_tree(design, power, sinks)
     clock_pin = {flop: next(pin for pin, spec in design.cell_of[flop].pins.items() if spec["clock"]) for flop in flops}
     tree_mw = 1e3 * sum(power.get(instance, 0.0) for instance in tree)
-    gates = [instance for instance, cell in design.cell_of.items() if cell.gating]
+    gates = [instance for instance, cell in design.cell_of.items()
+             if cell.gating and not instance.startswith(SPARE_PREFIX)]
     gate_mw = 1e3 * sum(power.get(instance, 0.0) for instance in gates) / len(gates) if gates else 0.0
 
     def pin_activity(instance, pin):
@@ -1000,6 +1007,7 @@ def main():
     print("%s: %d flops behind clock gates; clock shares add up to %.3f mW of the tree's %.3f mW" % (
         args.level, gated, 1e3 * sum(share.values()), tree_mw))
     print("%s: %d flops unclassified, listed in %s.unclassified.tsv" % (args.level, len(unclassified), args.output))
+    print("%s: %d spare flops and clock gates left out" % (args.level, len(spares)))
     return 0
 
 

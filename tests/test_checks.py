@@ -605,3 +605,227 @@ def test_eco_nets_no_section(tmp_path):
     status, output = run("eco_nets.py", "--start", tmp_path / "start.def", "--final", tmp_path / "final.def",
                          "--changes", tmp_path / "changes.txt", "--out", tmp_path / "nets.txt")
     assert status == 1 and "has no NETS section" in output, output
+
+
+# SPARE CELLS
+# Two islands of the committed mix, 20 um apart, beside a buffer, a flop and
+# an inverter between the ports a and y. Each change below spoils one thing
+# in the layout, the netlist, the lock record or the configuration.
+SPARE_PINS = {"SDFHx1": ("CLK D SE SI", "QN"), "ICGx3": ("ENA SE CLK", "GCLK"), "NAND2x1": ("A B", "Y"),
+              "NOR2x1": ("A B", "Y"), "AND2x2": ("A B", "Y"), "AND2x4": ("A B", "Y"), "OR2x2": ("A B", "Y"),
+              "AND3x1": ("A B C", "Y"), "AOI21x1": ("A1 A2 B", "Y"), "OAI21x1": ("A1 A2 B", "Y"),
+              "XOR2x1": ("A B", "Y"), "XNOR2x1": ("A B", "Y"), "AO22x1": ("A1 A2 B1 B2", "Y"),
+              "AO32x1": ("A1 A2 A3 B1 B2", "Y"), "OA332x1": ("A1 A2 A3 B1 B2 B3 C1 C2", "Y"),
+              "INVx1": ("A", "Y"), "INVx4": ("A", "Y"), "BUFx2": ("A", "Y"), "BUFx4": ("A", "Y"),
+              "TIEHIx1": ("", "H"), "TIELOx1": ("", "L")}
+SPARE_CENTRES = {"i00": (10000, 5400), "i01": (30000, 5400)}
+
+
+def spare_mix():
+    rows = [line.split("\t") for line in open(os.path.join(ROOT, "flow", "common", "spare_mix.tsv")).read().splitlines()
+            if line and not line.startswith("#") and not line.startswith("role")]
+    return [(role, master, tie) for role, master, tie in rows]
+
+
+def spare_case(folder, change=None):
+    mix = spare_mix()
+    cells = {}
+    nets = {"a": [("PIN", "a")], "n_in": [], "n_q": [], "y": [("PIN", "y")], "clk": [("PIN", "clk")]}
+    logic = [("u_in", "BUFx2_ASAP7_75t_R", 2000, 2700, {"A": "a", "Y": "n_in"}),
+             ("u_flop", "DFFHQNx1_ASAP7_75t_R", 20000, 8100, {"CLK": "clk", "D": "n_in", "QN": "n_q"}),
+             ("u_out", "INVx1_ASAP7_75t_R", 38000, 2700, {"A": "n_q", "Y": "y"})]
+    if change == "far_cell":
+        logic.append(("u_far", "INVx1_ASAP7_75t_R", 70000, 2700, {"A": "n_q"}))
+    for name, master, x, y, pins in logic:
+        cells[name] = [master, x, y, "N", "FIXED" if name == "u_far" else "PLACED", dict(pins)]
+    plan = []
+    for island, (cx, cy) in SPARE_CENTRES.items():
+        for index, (role, master, tie) in enumerate(mix):
+            name = "spare_%s_%s" % (island, role)
+            tie_net = "spare_%s_%s_net" % (island, role if tie == "-" else tie)
+            inputs, output = SPARE_PINS[master.split("_")[0]]
+            pins = {pin: tie_net for pin in inputs.split()}
+            if tie == "-":
+                pins[output] = tie_net
+            x = cx - 3024 + 540 * (index % 12)
+            y = cy - 270 + 270 * (index // 12)
+            cells[name] = [master, x, y, "FS" if index // 12 else "N", "FIXED", pins]
+            plan.append((island, name, master, tie_net))
+    placed = [(name, cells[name][0], island, cells[name][1], cells[name][2],
+               {"N": "R0", "FS": "MX"}[cells[name][3]]) for island, name, _, _ in plan]
+    islands = 2
+
+    # The faults, each in the layout and the netlist alike unless it is a
+    # layout fault.
+    if change == "output_loaded":
+        cells["spare_i00_buf2a"][5]["Y"] = "n_q"
+    elif change == "missing":
+        del cells["spare_i01_nand2"]
+    elif change == "floating":
+        del cells["spare_i00_and3"][5]["C"]
+    elif change == "moved":
+        cells["spare_i00_inv4"][1] += 216
+    elif change == "resized":
+        cells["spare_i00_and2"][0] = "AND2x4_ASAP7_75t_R"
+        cells["spare_i00_and2"][5] = {"A": "spare_i00_tiehi_net", "B": "spare_i00_tiehi_net"}
+    elif change == "island_count":
+        islands = 3
+    elif change == "clock_tree":
+        cells["spare_i01_sdfh0"][5]["CLK"] = "clk"
+    elif change == "unplanned":
+        cells["spare_i02_inv1a"] = ["INVx1_ASAP7_75t_R", 25000, 5400, "N", "PLACED", {"A": "n_in"}]
+    elif change == "placed_not_fixed":
+        cells["spare_i01_xor2"][4] = "PLACED"
+
+    for name, (master, x, y, orient, status, pins) in cells.items():
+        for pin, net in pins.items():
+            nets.setdefault(net, []).append((name, pin))
+    components = ["    - %s %s + %s ( %d %d ) %s ;" % (name, master, status, x, y, orient)
+                  for name, (master, x, y, orient, status, pins) in cells.items()]
+    components.append("    - TAP_0 TAPCELL_ASAP7_75t_R + FIXED ( 0 0 ) N ;")
+    def_nets = ["    - %s %s + USE SIGNAL\n      + ROUTED M2 ( 100 135 ) ( 900 * )\n      NEW M3 ( 900 135 ) ( * 405 ) ;"
+                % (net, " ".join("( %s %s )" % pair for pair in pairs)) for net, pairs in nets.items()]
+    def_pins = ["    - %s + NET %s + DIRECTION %s + USE SIGNAL ;" % (port, port, "OUTPUT" if port == "y" else "INPUT")
+                for port in ("a", "clk", "y")]
+    def_text = ("VERSION 5.8 ;\nDIVIDERCHAR \"/\" ;\nDESIGN abe_tile ;\nUNITS DISTANCE MICRONS 1000 ;\n"
+                "DIEAREA ( 0 0 ) ( 40000 10800 ) ;\nCOMPONENTS %d ;\n%s\nEND COMPONENTS\nPINS 3 ;\n%s\nEND PINS\n"
+                "NETS %d ;\n%s\nEND NETS\nEND DESIGN\n" % (len(components), "\n".join(components), "\n".join(def_pins),
+                                                          len(def_nets), "\n".join(def_nets)))
+    if change == "unparsed":
+        def_text = def_text.replace("( spare_i00_tielo1 L )", "( spare_i00_tielo1 L")
+    (folder / "6_final.def").write_text(def_text)
+
+    wires = [net for net in nets if net not in ("a", "clk", "y")]
+    lines = ["// routed netlist", "module abe_tile (a,", "    clk,", "    y);", " input a;", " input clk;",
+             " output y;"] + [" wire %s;" % net for net in wires]
+    for name, (master, x, y, orient, status, pins) in cells.items():
+        if master.startswith("TAPCELL"):
+            continue
+        lines.append(" %s %s (%s);" % (master, name, ",\n    ".join(".%s(%s)" % pair for pair in sorted(pins.items()))))
+    lines.append("endmodule")
+    (folder / "6_final.v").write_text("\n".join(lines) + "\n")
+
+    with open(folder / "spares_plan.tsv", "w") as out:
+        out.write("# Spare cells as inserted\nisland\tcolumn\trow\tfield_x\tfield_y\tcentre_x\tcentre_y\tinstance\tmaster\ttie_net\n")
+        for island, name, master, tie_net in plan:
+            cx, cy = SPARE_CENTRES[island]
+            out.write("%s\t%d\t0\t%.3f\t%.3f\t%.3f\t%.3f\t%s\t%s\t%s\n" % (
+                island, int(island[1:]), cx / 1000, cy / 1000, cx / 1000, cy / 1000, name, master, tie_net))
+    with open(folder / "spares_placed.tsv", "w") as out:
+        out.write("# Spare cells after detailed placement\ninstance\tmaster\tisland\tx\ty\torient\n")
+        for name, master, island, x, y, orient in placed:
+            out.write("%s\t%s\t%s\t%.3f\t%.3f\t%s\n" % (name, master, island, x / 1000, y / 1000, orient))
+    (folder / "config.mk").write_text("export DESIGN_NAME = abe_tile\nexport ABE_SPARE_ISLANDS = %d\n" % islands)
+    return ["--level", "abe_tile", "--def", folder / "6_final.def", "--netlist", folder / "6_final.v",
+            "--plan", folder / "spares_plan.tsv", "--placed", folder / "spares_placed.tsv",
+            "--config", folder / "config.mk", "--figures", folder / "figures.tsv"]
+
+
+def test_spares_good(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path))
+    line = verdict(output, "spares")
+    assert status == 0 and line.startswith("spares PASS: abe_tile 48 spares in 2 islands of 24 cells"), output
+    # Two flops and a clock gate in each island, and the flop between the
+    # islands is the farthest cell.
+    assert "clock pins tied 6 and 6 of 6" in line and "farthest cell 10.0 um from island i01 (u_flop" in line, output
+    assert "verdict\tPASS" in (tmp_path / "figures.tsv").read_text()
+
+
+def test_spares_output_loaded(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "output_loaded"))
+    assert status == 1 and "DEF: spare_i00_buf2a output Y drives n_q" in verdict(output, "spares"), output
+    assert "netlist: spare_i00_buf2a output Y drives n_q" in output, output
+
+
+def test_spares_missing(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "missing"))
+    assert status == 1 and "DEF: spare_i01_nand2 is missing" in verdict(output, "spares"), output
+    assert "netlist: spare_i01_nand2 is missing" in output and "47 spares" in output, output
+
+
+def test_spares_floating_input(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "floating"))
+    assert status == 1 and "DEF: spare_i00_and3 input C is floating" in verdict(output, "spares"), output
+    assert "netlist: spare_i00_and3 input C is floating" in output, output
+
+
+def test_spares_moved(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "moved"))
+    assert status == 1 and "DEF: spare_i00_inv4 at (9.892, 5.400) FS, fixed at (9.676, 5.400) FS" in output, output
+
+
+def test_spares_resized(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "resized"))
+    assert status == 1 and "DEF: spare_i00_and2 is AND2x4_ASAP7_75t_R, planned AND2x2_ASAP7_75t_R" in output, output
+    assert "netlist: spare_i00_and2 is AND2x4_ASAP7_75t_R" in output, output
+
+
+def test_spares_island_count(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "island_count"))
+    assert status == 1 and "plan: 2 islands, the configuration's ABE_SPARE_ISLANDS is 3" in output, output
+
+
+def test_spares_on_clock_tree(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "clock_tree"))
+    assert status == 1 and "DEF: spare_i01_sdfh0 clock pin CLK is on clk, not its tie net" in output, output
+    assert "DEF: net clk joins spare spare_i01_sdfh0 with u_flop, a port" in output and "tied 5 and 5 of 6" in output, output
+
+
+def test_spares_unplanned(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "unplanned"))
+    assert status == 1 and "DEF: instance spare_i02_inv1a (INVx1_ASAP7_75t_R) is not in the plan" in output, output
+    assert "netlist: instance spare_i02_inv1a" in output, output
+
+
+def test_spares_not_fixed(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "placed_not_fixed"))
+    assert status == 1 and "DEF: spare_i01_xor2 is PLACED, not FIXED" in output, output
+
+
+def test_spares_far_cell(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "far_cell"))
+    assert status == 1 and "u_far is 40.0 um from its nearest island i01, over the bar of 27.5 um" in output, output
+
+
+def test_spares_unparsed(tmp_path):
+    status, output = run("check_spares.py", *spare_case(tmp_path, "unparsed"))
+    assert status == 1 and "spares FAIL: abe_tile unreadable input:" in verdict(output, "spares"), output
+    assert "unparsed connection" in output and "verdict\tFAIL" in (tmp_path / "figures.tsv").read_text()
+
+
+def test_spares_missing_netlist(tmp_path):
+    arguments = spare_case(tmp_path)
+    (tmp_path / "6_final.v").unlink()
+    status, output = run("check_spares.py", *arguments)
+    assert status == 1 and "unreadable input: netlist" in verdict(output, "spares"), output
+
+
+def test_spares_empty_plan(tmp_path):
+    arguments = spare_case(tmp_path)
+    (tmp_path / "spares_plan.tsv").write_text("island\tcolumn\trow\tfield_x\tfield_y\tcentre_x\tcentre_y\t"
+                                              "instance\tmaster\ttie_net\n")
+    status, output = run("check_spares.py", *arguments)
+    assert status == 1 and "holds no row" in verdict(output, "spares"), output
+
+
+def test_spare_list_and_summary(tmp_path):
+    arguments = spare_case(tmp_path)
+    run("check_spares.py", *arguments)
+    status, output = run("spare_report.py", "list", "--level", "abe_tile", "--def", tmp_path / "6_final.def",
+                         "--out", tmp_path / "list.tsv")
+    lines = (tmp_path / "list.tsv").read_text().splitlines()
+    assert status == 0 and lines[0].startswith("# Spare cells of abe_tile from ") and len(lines) == 50, output
+    assert lines[1] == "instance\tcell\tx\ty\torient\tisland" and "spare_i00_and2\tAND2x2_ASAP7_75t_R\t" in lines[2]
+    status, output = run("spare_report.py", "summary", "--tile-list", tmp_path / "list.tsv",
+                         "--top-list", tmp_path / "list.tsv", "--tile-figures", tmp_path / "figures.tsv",
+                         "--top-figures", tmp_path / "figures.tsv", "--out", tmp_path / "summary.rst")
+    text = (tmp_path / "summary.rst").read_text()
+    assert status == 0 and "SDFHx1_ASAP7_75t_R   2           4     4" in text, output
+
+
+def test_spare_list_without_spares(tmp_path):
+    (tmp_path / "empty.def").write_text("VERSION 5.8 ;\nUNITS DISTANCE MICRONS 1000 ;\nCOMPONENTS 1 ;\n"
+                                        "    - u_inv INVx1_ASAP7_75t_R + PLACED ( 0 0 ) N ;\nEND COMPONENTS\nEND DESIGN\n")
+    status, output = run("spare_report.py", "list", "--level", "abe_tile", "--def", tmp_path / "empty.def",
+                         "--out", tmp_path / "list.tsv")
+    assert status == 1 and "holds no spare" in output and not (tmp_path / "list.tsv").exists(), output
