@@ -38,24 +38,3 @@ abe_top,setup_slack_ns,0.023105
 abe_top,synth_cells,40983
 abe_top,timed_endpoints,82478
 abe_top,wire_length_um,1.90342e+06
-abe_top_error_count,bench_block_cycles,10240
-abe_top_error_count,bench_block_move_in,1537
-abe_top_error_count,bench_block_move_out,1537
-abe_top_error_count,bench_run_end_ns,56196
-abe_top_error_count,bench_run_start_ns,7651
-abe_top_error_count,bench_steady_end_ns,44170
-abe_top_error_count,bench_steady_start_ns,20085
-abe_top_error_count,cell_area_um2,12628.6
-abe_top_error_count,core_area_um2,82019.4
-abe_top_error_count,die_area_um2,145567
-abe_top_error_count,eco_instances,293
-abe_top_error_count,excepted_endpoints,12670
-abe_top_error_count,exceptions,19
-abe_top_error_count,hold_slack_ns,0.006412
-abe_top_error_count,max_delays_ns,1
-abe_top_error_count,period_ns,1.176
-abe_top_error_count,power_mw,143.618
-abe_top_error_count,setup_slack_ns,0.021011
-abe_top_error_count,synth_cells,42121
-abe_top_error_count,timed_endpoints,82577
-abe_top_error_count,wire_length_um,1.91495e+06

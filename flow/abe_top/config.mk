@@ -71,18 +71,17 @@ export ABE_TILE_CHAIN_LIST = $(ABE_BUILD)/abe_tile/results/scan_chains.txt
 export ABE_SCAN_MAX_LENGTH = 400
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/post_global_place.tcl
 # SPARE CELLS
-# Islands of spare cells on a 14 x 5 grid over the band between the tile
-# rows, 38.2 x 31.1 um fields. The fields whose centre and surroundings
+# Islands of spare cells on a 16 x 5 grid over the band between the tile
+# rows, 33.4 x 31.1 um fields. The fields whose centre and surroundings
 # within 16 um are macros, their halos or blocked channels get no island:
-# 52 islands of 24 cells, 1,248 spares (plan, section "Spare
-# cells"). They are added after global placement and fixed after detailed
-# placement.
-export ABE_SPARE_COLUMNS = 14
+# 61 islands of 24 cells, 1,464 spares (plan, section "Spare cells"). They
+# are added after global placement and fixed after detailed placement.
+export ABE_SPARE_COLUMNS = 16
 export ABE_SPARE_ROWS = 5
 export ABE_SPARE_SHIFT = 16
 export ABE_SPARE_BOX_WIDTH = 8
 export ABE_SPARE_BOX_ROWS = 12
-export ABE_SPARE_ISLANDS = 52
+export ABE_SPARE_ISLANDS = 61
 export ABE_SPARE_REACH = 8
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/common/spare_lock.tcl
 export TNS_END_PERCENT = 100
