@@ -408,26 +408,37 @@ around it is clear of all of these, and gets no island if there is none.
 The tiles' channels and the memory and block pin channels are placement
 blockages or rowless (section "Floorplan"), so no island stands in them.
 The grid was chosen so that every standard cell lies within about 25 um of
-an island, measured on release 1.3's placed databases.
+an island. The spare check measures this on the routed layout, as the
+straight distance from each cell's centre to the nearest island's centre,
+and fails it over 27.5 um.
 
 ==========================  ==================  ==================
 Figure                      Tile                Top
 ==========================  ==================  ==================
-Area covered                core, 125.3 x 54.0  band, 534.8 x 155.5
-Grid, field size (um)       4 x 2, 31.3 x 27.0  14 x 5, 38.2 x 31.1
-Islands                     8                   52
-Spares                      192                 1,248
-Share of release 1.3 cells  0.91% of 21,196     1.22% of 102,027
-Spare area                  24.0 um2            156.2 um2
-Utilization added           +0.35 points        +0.17 points
-Farthest cell from island   20.7 um             26.1 um
+Area covered (um)           core, 125.3 x 54.0  band, 534.8 x 155.5
+Grid, field size (um)       4 x 2, 31.3 x 27.0  16 x 5, 33.4 x 31.1
+Islands                     8                   61
+Spares                      192                 1,464
+Share of standard cells     0.90%               1.51%
+Spare area                  24.0 um2            183.2 um2
+Farthest cell from island   20.5 um             24.3 um
 ==========================  ==================  ==================
 
-The top loses 18 fields to the memory rows and the block macros. The cells
-within them lie in the gaps between macros and are reached from the
-islands above and below. Release 1.3's routed tile stood at 58.4% and its
-top at 51.4%, so the spares keep both within one point of their 58% and
-52%.
+The share, area and distance are those of the development layouts that
+the release rebuilt (record ``spare-cells``). The top loses 19 of its 80
+fields to the memory rows and the block macros, and the cells in the gaps
+between those macros are reached from the islands shifted into the gaps.
+The top carries 1.5% of its cells as spares, over the 1% aimed at: its
+repair shrank with release 1.4's tile views, so that it stood at 50.95%
+with 52 islands, under its band, and its farthest cell at 26.0 um.
+
+Utilization. The tile's own repair moves its area by more than the spares
+take. The first tile with spares read 59.1%, since after the tree no path
+missed and the placement stage's buffers stayed. The tile's repair after
+the tree now aims at +50 ps of setup, the least the tile may read at
+sign-off, which reworks the near paths on the real clocks: 58.8% with the
+spares. Both levels stay in their bands, the tile 0.2 points under its
+upper edge and the top 0.1 over its lower one.
 
 Insertion and protection. ``flow/common/spare_cells.tcl`` creates the
 islands after global placement, once the chains are stitched, so no spare
@@ -435,21 +446,27 @@ joins a chain. Every spare is named ``spare_iNN_ROLE`` and every tie net
 ``spare_iNN_ROLE_net``, and scripts and checks find them by the prefix
 ``spare_`` alone. All spares but the flops and the clock gate, and all tie
 nets, are set dont_touch, which keeps repair, hold fixing and the port
-scripts off them. The tree builder stops on a dont_touch flop, so the flops
-and the gate are left free. They are safe without it, since their clock
-pins are tied and nothing times a path through them. Detailed placement
+scripts off them. The flops and the gate take dont_touch once the tree is
+built, since the tree builder has stopped on a dont_touch flop. Until then
+their clock pins are tied, so nothing times a path through them, and the
+barred cells list keeps repair from resizing them. Detailed placement
 legalizes the islands among the logic, and ``flow/common/spare_lock.tcl``
-then fixes every spare in place and records where it stands. The tree
-step's swap of clock gates to SLVT skips the spares. ``make spares`` writes
-the list of each routed level and checks it (own check ``spares``).
+then fixes every spare in place, records where it stands, and fails if a
+spare lies over 8 um from its island's centre or over 16 um from its tie
+cell. The tree step's swap of clock gates to SLVT skips the spares.
 
 Own checks and spares. The placement check leaves out the spare flops'
-tied clock pins, by prefix. The clock tree check times only registers on a
-clock, which the spares are not. Utilization, cell area and the SLVT share
-count the spares as cells, since they are placed and powered. The scan
-shift check reads the chains from the stitch's list, and the four-state
-reset check leaves the spare flops out, by prefix, since their clocks never
-toggle.
+tied clock pins under the warning on unclocked register pins, and nothing
+else. The floorplan check leaves spare flops out of the chains it counts,
+by prefix, and fails if a chain reaches one. The clock tree check counts
+the spares' clock pins and fails if one carries a clock. The scan shift
+check fails if a spare's scan input or output joins a chain. Utilization,
+cell area and the SLVT share count the spares as cells, since they are
+placed and powered, and show them apart. The four-state reset and BIST
+runs judge ports, not flops, so the spare flops, which stay unknown, count
+nowhere. ``make spares`` writes each routed level's list and the own check
+``spares`` confirms every planned spare (own checks note, section "Spare
+cells").
 
 Timing
 ------
