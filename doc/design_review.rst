@@ -550,3 +550,107 @@ of changed registers, the pins and functions of every cell family across
 drive strengths and Vt, the buffer-tree moves, the sweep, the boundary
 mapping, the scan chain's order, parity, length and ends, hold on the new
 scan hop and the gate's enable timing were worked through without a fault.
+
+Spare-cell review
+-----------------
+
+Release 1.4 adds islands of spare cells at both levels (plan, section
+"Spare cells"). The plan, the mix, the insertion and lock scripts and the
+flow's stages after them were read by a reviewer with no part in the plan,
+who worked each case below on release 1.3's placed databases and on the
+first development tile with spares: the insertion with detailed placement,
+the stage-by-stage reads, the floorplan and utilization checks, an early
+sign-off run, sign-off's structure, equivalence, electrical and clocks
+checks, the equivalence recipe of CI and a tree built with every spare
+dont_touch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 45
+     - The floorplan check that CI runs counted the 16 spare flops of the
+       placed tile as scan flops on no chain and failed.
+     - serious
+     - Spare flops are left out of the chain count by their prefix, with
+       the reason, and a chain that reaches one is a fault.
+     - ``tests/test_spare_handling.py`` (a spare in a chain fails);
+       ``make check-floorplan`` in CI on the placed tile.
+   * - 46
+     - The routed tile with its spares read 59.1% (4,000.6 um2 over
+       6,765.1 um2), over its band. Besides the spares' 24.0 um2, the
+       repair ended 27.2 um2 larger than at release 1.3, since after the
+       tree no path missed and the placement stage's buffers stayed.
+     - serious
+     - The tile's repair after the tree aims at +50 ps of setup, the least
+       the tile may read at sign-off, and reworks the near paths on the
+       real clocks (record ``spare-cells``).
+     - The own utilization check of sign-off run 12: tile 58.8% (3,980.8 um2 of cells, 24.0 of them spares, over 6,765.1 um2); record ``spare-cells``, trials T1 to T6.
+   * - 47
+     - The placement check excused any pin named ``spare_`` under any
+       warning of the constraint check, not only the spare flops' tied
+       clock pins.
+     - minor
+     - Only ``spare_iNN_sdfhN/CLK`` under the warning on unclocked
+       register pins is left out; any other listed pin fails.
+     - The placement stage's log of each level in sign-off run 12 (16
+       and 122 clock pins left out). Seen to fail on a copy with a
+       logic flop's clock cut (5 pins).
+   * - 48
+     - Nothing bounded how far legalization took a spare from its island or
+       a tie cell from the inputs it holds.
+     - minor
+     - The lock fails when a spare lies over 8 um from its island's centre
+       or over 16 um from its tie cell.
+     - The lock's report in sign-off run 12: the farthest spare 2.70 um from its island's centre in both levels, the widest tie span 3.84 um (tile) and 3.20 um (top). Seen to fail on
+       a copy with one spare moved 20 um.
+   * - 49
+     - The plan left the spare flops and clock gates without dont_touch, so
+       only the barred cells list kept repair from resizing them.
+     - minor
+     - They take dont_touch once the tree is built. The spare check
+       compares every spare's master and place with the lock's record.
+     - The spare check on both routed levels of sign-off run 12.
+   * - 50
+     - The coverage figures of the plan named neither their measure nor
+       their database.
+     - note
+     - The spare check measures, on the routed layout, the straight
+       distance from each standard cell to the nearest island's centre,
+       the mean of its spares' centres, against a bar of 27.5 um.
+     - The spare check of sign-off run 12: farthest cell 20.5 um from an
+       island in the tile and 24.3 um in the top.
+   * - 51
+     - Two flops an island give the release 1.3 fix, 16 count flops at one
+       register, eight islands to draw on.
+     - note
+     - Kept at two flops. Islands of four flops and four BUFx2 (trial P4, record ``spare-cells``) lost 21.5 ps of the top's setup in the flow against the plan's mix. A fix of that size draws on the islands of neighbouring fields, 33.4 um apart along the band.
+     - Record ``spare-cells``, trial P4.
+   * - 52
+     - The plan and the own checks named a spare check, ``make spares`` and
+       a spare class of cell area that did not exist yet, and the cell area
+       report booked the tile's spares as repair buffers.
+     - minor
+     - The check, the report and the class were written (own checks note,
+       section "Spare cells").
+     - ``tests/test_checks.py`` (spare check, with copies that fail) and
+       the own check ``spares`` of sign-off run 12.
+   * - 53
+     - Project files cited the plan by its file name.
+     - minor
+     - They cite the plan by title and section.
+     - Read in the release commit.
+
+The spare flop's clock pin (no sink of any tree, and no complaint from
+sign-off's constraint, structure, equivalence, electrical or clocks
+checks), the tie nets after legalization (at most 4.9 um between a tie cell
+and an input), every later stage (no spare's master, place, status or
+dont_touch changed from detailed placement to the final layout), and the
+islands against straps, blockages and halos (none overlaps a blockage or a
+halo, and straps cover islands as they cover every cell) were worked
+through without a fault.

@@ -341,6 +341,39 @@ valid. On the final netlists of sign-off run 10 ``mbist_done`` rose after
 memory contents are not defined afterwards, so we take ``mbist_en`` low,
 reset the ring and then load rows and blocks, as the testbench does.
 
+Spare cells
+-----------
+
+Both levels carry islands of spare cells for a later fix in the metal
+layers alone: 8 islands in the tile (192 spares, so 1,536 in the eight
+copies) and 61 in the top's band (1,464 spares). Each island holds the 24
+cells of ``flow/common/spare_mix.tsv``: two SDFHx1 scan flops, an ICGx3
+clock gate, NAND2, NOR2, AND2, OR2, AND3, AOI21, OAI21, XOR2, XNOR2, AO22
+(a 2:1 mux with one of the inverters), AO32 and OA332, three inverters,
+three buffers and three tie cells, all RVT. The plan, section "Spare
+cells", gives the mix, the grid and the placement rule.
+
+``abe_tile_spares.tsv`` and ``abe_top_spares.tsv`` in the hand-off list
+every spare: instance, cell, lower-left corner and orientation in the
+level's coordinates, and island. A fix finds them by name, since every
+spare is ``spare_iNN_ROLE`` and every tie net ``spare_iNN_ROLE_net``. In the
+routed database the spares are fixed in place and dont_touch, their inputs
+sit on their island's tie nets, and their outputs are open. A spare flop's
+D, SI, SE and CLK, and the clock gate's ENA, SE and CLK, hang on the
+island's ``tielo0`` cell.
+
+To use a spare, a fix takes it off its tie net, joins its pins to the
+fix's nets, and routes only the nets it touched, as the release 1.3 ECO
+routed its edits (record ``eco-error-count``). The dont_touch mark is in
+the database but not in the DEF, so a fix that starts from the DEF sets it
+again on the spares it leaves. A spare flop used as a register also needs
+its clock pin on a leaf of the tree, and its scan input on a chain or on a
+tie; the chains and their lengths stay as ``scan_chains.txt`` gives them
+until the fix adds a flop. The own checks find spares by the prefix
+``spare_``, so a spare put to use should be renamed or listed in the check
+that would otherwise treat it as idle. In the tile, a change reaches all
+eight copies, since the tile is one hardened block.
+
 Hand-off views
 --------------
 
