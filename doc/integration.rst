@@ -7,16 +7,32 @@ copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
 as part of the block. The engines are joined into a ring by their links on
 ``fab_clk``, fed from bumps over their whole outline, and clocked by the
 chip's core clock at their south-west corner. The ports, packets and
-registers are in the interface note. Figures below come from release 1.3
-unless they name another: the tile of release 1.2 (record ``tile-area``,
-trial 2) and the top of release 1.2 with the error-count ECO (record
-``eco-error-count``), built again from a clean checkout for sign-off run 11
-(record ``top-signoff``), the project's own checks on that run's outputs,
-and the hand-off views built from it. The tile and the ECO'd top have
+registers are in the interface note. Figures below come from release 1.4
+unless they name another: both levels rebuilt from synthesis with the error
+count in the RTL and islands of spare cells, from a clean checkout for
+sign-off run 12 (record ``top-signoff``), the project's own checks on that
+run's outputs, and the hand-off views built from it. Both levels have
 SIGNOFF PASS. The design is not signed off, since one own check misses its
 target, and the README lists what is open.
 
-What release 1.3 changes for integration
+What release 1.4 changes for integration
+----------------------------------------
+
+* The ports, pins, outline, supply pins and status word are those of
+  release 1.3. The error count is now in the RTL, and the block is a new
+  layout of both levels, so every view is new. The link budgets are met in
+  every mode and corner (sign-off run 12).
+* Both levels carry spare cells, listed in ``abe_tile_spares.tsv`` and
+  ``abe_top_spares.tsv`` (section "Spare cells" below).
+* The ``core_clk`` tree is 13.5 ps shorter at its latest register (517.6 ps
+  against 531.1) and spreads 5.8 ps more (65.2 ps against 59.4), and the
+  ``fab_clk`` paths in the Liberty views are 33 to 39 ps shorter than
+  release 1.3's (table below).
+* The top's hold at the fast corner is +4.9 ps, 1.5 ps below release 1.3's.
+* The top's 24 core clock chains hold 248 or 249 flops, with the count
+  flops spread over them; release 1.3's chain of ``scan_in[158]`` held 263.
+
+What release 1.3 changed for integration
 ----------------------------------------
 
 * Status bits [31:16] hold the error count (interface note, status
@@ -142,25 +158,27 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
      - Source
    * - ``core_clk`` latest register arrival, flat over top and tiles, and its
        spread (limits 595 ps and 100 ps)
-     - 531.1 ps, 59.4 ps over 58,907 register clock pins
-     - own clock tree check, sign-off run 11
+     - 517.6 ps, 65.2 ps over 58,907 register clock pins
+     - own clock tree check, sign-off run 12
    * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
-     - 406.6 to 480.5 ps
-     - hand-off views of release 1.3
+     - 387.1 to 465.5 ps
+     - hand-off views of release 1.4
    * - ``core_clk`` clock tree path at TT and FF
-     - 317.9 to 379.0 ps, 268.1 to 324.0 ps
-     - hand-off views of release 1.3
+     - 299.4 to 364.9 ps, 251.0 to 308.4 ps
+     - hand-off views of release 1.4
    * - ``fab_clk`` clock tree path at SS, TT and FF
-     - 366.8 to 402.9 ps, 275.3 to 314.1 ps, 223.9 to 264.3 ps
-     - hand-off views of release 1.3
+     - 333.4 to 364.2 ps, 252.5 to 282.0 ps, 203.4 to 237.3 ps
+     - hand-off views of release 1.4
 
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
 nominal and taken from an ideal edge at the pin, so they read lower. The flat
 figure is the one to balance on.
 
-The ``fab_clk`` tree of release 1.2, which release 1.3 keeps, is about 50 ps
-longer than release 1.1's at every sink (317.1 to 354.8 ps at SS in release
+In release 1.4 the ``fab_clk`` paths at SS (333.4 to 364.2 ps) are 33 to
+39 ps shorter than in release 1.3, which kept release 1.2's tree; the
+receive FIFO's placement was not measured again. The ``fab_clk`` tree of
+release 1.2 was about 50 ps longer than release 1.1's at every sink (317.1 to 354.8 ps at SS in release
 1.1's view), while its spread is unchanged. The top's synthesis read the new
 tile's timing views and gave a slightly different netlist, and in its
 placement each gated entry of the receive FIFO spans about 260 um where it
@@ -285,16 +303,16 @@ um with every second engine moved one bump row north or south.
 
 The specification's limit for static drop is 3% per rail at 1.25 times the
 power virus's power, at every tile placement, from the bumps. With ideal
-bumps the engine takes at most 1.837% on ``VDD`` (at ``u_tile[7]``, the
-south-east tile) and 1.648% on ``VSS`` (at ``u_tile[5]``), both levels
-added, which leaves the chip's bumps and package 1.16% on ``VDD`` and 1.35%
-on ``VSS`` (own drop check on sign-off run 10's outputs). ``doc/ir`` holds
+bumps the engine takes at most 1.849% on ``VDD`` (at ``u_tile[7]``, the
+south-east tile) and 1.636% on ``VSS`` (at ``u_tile[5]``), both levels
+added, which leaves the chip's bumps and package 1.15% on ``VDD`` and 1.36%
+on ``VSS`` (own drop check on sign-off run 12's outputs). ``doc/ir`` holds
 the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
 levels added over each tile, from green at no drop to red at the 3% limit,
 with a scale bar ticked at each percent) and the worst drop at each of the eight
 placements (``tiles.csv``), as the own drop check writes them. The virus
-draws 148.5 mW in the engine (eight tiles at 8.00 mW each), and the
-workload 143.6 mW.
+draws 148.2 mW in the engine (eight tiles at 8.08 mW each), and the
+workload 143.3 mW (sign-off run 12).
 
 Test
 ----
@@ -308,13 +326,15 @@ the top, so they need no lockup latch. Scan chain k of tile t is
 Chains                    Bits            Clock     Flops each    Count
 ========================  ==============  ========  ============  ======
 Tiles, 18 each            0-143           core_clk  367 or 368    144
-Top                       144-167         core_clk  247 or 248    24
+Top                       144-167         core_clk  248 or 249    24
 Top                       168-175         fab_clk   316 or 317    8
 ========================  ==============  ========  ============  ======
 
-These are the lengths of release 1.2's chain list, 61,421 flops in all,
-as in release 1.1. Release 1.2 orders each tile chain by clock leaf after
-the tree, which keeps its flops, ends and length.
+These are the lengths of release 1.4's chain list, 61,437 flops in all:
+release 1.2's 61,421 and the 16 count flops, which the stitch now spreads
+over the top's core clock chains. Each tile chain is ordered by clock leaf
+after the tree, which keeps its flops, ends and length. The spare flops
+are on no chain.
 The ``SDFH`` output is inverted, so a chain inverts once a flop and a chain
 of odd length gives its data out inverted. The own scan shift check shifted
 all 176 chains through the final netlists with these lengths and
@@ -335,7 +355,7 @@ Memory BIST
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
 ``mbist_en`` during or after the reset and hold it high, since it is
 static. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
-valid. On the final netlists of sign-off run 10 ``mbist_done`` rose after
+valid. On the final netlists of sign-off run 12 ``mbist_done`` rose after
 2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
 memory contents are not defined afterwards, so we take ``mbist_en`` low,
@@ -379,12 +399,11 @@ Hand-off views
 
 ``make handoff`` writes the views of both levels into ``build/handoff``, or
 into the folder that ``HANDOFF_DIR`` names. It reads the routed databases
-of the tile (``build/abe_tile/results``) and of the ECO'd top
-(``build/eco/error_count/results``), the tile's abstract and the sign-off
-outputs in ``build/signoff``, and builds nothing, so a missing input stops
-it. It is run after the sign-off of both levels on the same layout. For
-release 1.3 it wrote all 38 files in 25 s at 8 threads, the tile's views as
-in release 1.2.
+of the tile (``build/abe_tile/results``) and of the top
+(``build/abe_top/results``), the tile's abstract and the sign-off outputs in
+``build/signoff``, and builds nothing, so a missing input stops it. It is
+run after the sign-off of both levels on the same layout. For release 1.4 it
+wrote all 40 files in 30 s at 8 threads, the two spare lists among them.
 
 .. list-table::
    :header-rows: 1
@@ -423,14 +442,16 @@ in release 1.2.
        level and written out whole, with every port budget referred to a
        register near the mean clock arrival.
    * - ``virus/abe_tb.sv``, ``virus/case/``
-     - The power virus: the testbench of release 1.3 (the ECO's patched
-       copy), run with ``+test=virus``, and the case that it reads (four
-       steps, two engines).
+     - The power virus: the testbench, run with ``+test=virus``, and the
+       case that it reads (four steps, two engines).
    * - ``virus/abe_top_activity.tsv``, ``virus/abe_tile_activity.tsv``
      - The virus's activity on each level's final netlist, per pin, in
        transitions a second and the fraction of time high. Their headers
        give the window (from the run block header of step 1 to that of step
        3) and the power at TT in that window.
+   * - ``abe_tile_spares.tsv``, ``abe_top_spares.tsv``
+     - Every spare cell of each level: instance, cell, lower-left corner and
+       orientation in the level's coordinates, and island.
 
 What the views leave out
 ------------------------

@@ -165,9 +165,9 @@ the level's standard cells by count and by area (spares counted, fill,
 decap and tap cells not), and the distance from the farthest other standard
 cell to the nearest island centre, which is the mean of its spares'
 centres. That distance must not exceed 27.5 um. The plan keeps every cell
-within about 25 um of an island, as measured on release 1.3's placed
-databases, and its own top figure there is already 26.1 um. Each build
-places its cells anew, so we allow 10% over the 25 um.
+within about 25 um of an island, and the first top grid read 26.1 um on
+release 1.3's placed database. Each build places its cells anew, so we
+allow 10% over the 25 um.
 
 The tests write a layout of two islands beside three logic cells, which
 passes, and bad copies of it. The check was seen to fail on each of them:
@@ -281,9 +281,9 @@ virus power.
 Results on the current design
 -----------------------------
 
-``make own-checks`` in sign-off run 10, the ``make signoff`` of release 1.2
+``make own-checks`` in sign-off run 12, the ``make signoff`` of release 1.4
 (record ``top-signoff``), with the virus case of record ``virus-power``:
-8 passed, 1 failed.
+9 passed, 1 failed.
 
 .. list-table::
    :header-rows: 1
@@ -292,33 +292,39 @@ Results on the current design
    * - Check
      - Result
    * - ``vt_mix``
-     - PASS: tile 7.01% of 21,196 cells, top 5.62% of 101,800 cells
+     - PASS: tile 7.08% of 21,445 cells, top 4.56% of 97,167 cells, 6.17%
+       of the engine's 268,727, with the 3,000 spares counted, none SLVT
    * - ``utilization``
-     - PASS: tile 58.4% (3,949.4 um2 of cells over 6,765.1 um2 of rows),
-       top 51.4%
+     - PASS: tile 58.8% (3,980.8 um2 of cells, 24.0 um2 of them in 192
+       spares, over 6,765.1 um2 of rows), top 51.1% (183.2 um2 in 1,464
+       spares)
    * - ``flat_timing``
-     - PASS: worst +6.5 ps (hold at FF in ``func`` and ``mbist``); setup
-       +23.1 ps at SS in ``func`` and ``mbist``, +820.1 ps in ``shift``
+     - PASS: worst +4.9 ps (hold at FF in ``func`` and ``mbist``); setup
+       +37.1 ps at SS in ``func`` and ``mbist``, +796.3 ps in ``shift``
    * - ``clock_tree``
-     - PASS: 531.0 ps of insertion and 59.2 ps of skew over 58,891 register
-       clock pins
+     - PASS: 517.6 ps of insertion and 65.2 ps of skew over 58,907 register
+       clock pins; 250 spare flop clock pins, none on a clock
    * - ``ir_levels``
-     - PASS: 1.837% on ``VDD`` at ``u_tile[7]`` (top 8.97 mV, tile
-       1.32 mV) and 1.648% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
-       power. Each copy draws 11.5 to 12.0 mA through its 110 or 120 joins.
+     - PASS: 1.849% on ``VDD`` at ``u_tile[7]`` (top 9.05 mV, tile
+       1.31 mV) and 1.636% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
+       power. Each copy draws 11.6 to 12.1 mA through its 110 or 120 joins.
        Maps and table in ``doc/ir``.
    * - ``power_ratio``
-     - FAIL, pending: virus 25.35 mW over workload 25.41 mW is 0.998 at the
+     - FAIL, pending: virus 24.43 mW over workload 24.44 mW is 1.000 at the
        top's own logic and memories. The same script on the tile's runs
-       (``--macro-count 0``) gives 8.00 over 7.41 mW, 1.080.
+       (``--macro-count 0``) gives 8.08 over 7.48 mW, 1.080.
    * - ``scan_shift``
      - PASS: 176 of 176 chains shift exactly their length, longest 368
-       flops, in 432 shift cycles
+       flops, in 432 shift cycles; 16 spare flops in the tile and 122 in the
+       top on no chain
    * - ``reset_known``
      - PASS: no unknown control output over 516 core cycles on the netlists
    * - ``mbist``
      - PASS: ``mbist_done`` after 2,570 core cycles with ``mbist_fail`` low,
        on the netlists
+   * - ``spares``
+     - PASS: tile 192 spares in 8 islands, farthest cell 20.5 um from an
+       island; top 1,464 in 61 islands, 24.3 um
 
 Limits of these checks
 ----------------------

@@ -99,6 +99,17 @@ top-signoff, run 11        tile    sign-off, SIGNOFF PASS    +53.6       0      
 top-signoff, run 11        top     sign-off, SIGNOFF PASS    +23.1       0             +6.5       not run     0        12,607 um2
 top-signoff, run 11        ECO'd   sign-off, SIGNOFF PASS    +21.0       0             +6.4       not run     0        12,629 um2
                            top
+spare-cells, T1            tile    GDS, flow's timing        +51.4       0             +12.2      not read    unread   4,001 um2
+spare-cells, T3            tile    GDS, flow's timing        +24.1       0             +11.1      not read    unread   4,014 um2
+spare-cells, T4            tile    GDS, flow's timing        +37.0       0             +13.1      not read    unread   3,998 um2
+spare-cells, T5            tile    GDS, flow's timing        +46.4       0             +10.2      not read    unread   3,992 um2
+spare-cells, T6            tile    GDS, flow's timing        +54.6       0             +10.3      not read    unread   3,981 um2
+spare-cells, P1            top     GDS, flow's timing        +45.2       0             +9.9       not read    unread   12,211 um2
+spare-cells, P2            top     GDS, flow's timing        +20.0       0             +6.5       not read    unread   12,329 um2
+spare-cells, P3            top     GDS, flow's timing        +27.4       0             +5.2       not read    unread   12,299 um2
+spare-cells, P4            top     GDS, flow's timing        +5.9        0             +5.0       not read    unread   12,643 um2
+top-signoff, run 12        tile    sign-off, SIGNOFF PASS    +68.5       0             +10.2      not run     0        3,981 um2
+top-signoff, run 12        top     sign-off, SIGNOFF PASS    +37.1       0             +4.9       not run     0        12,299 um2
 =========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are
@@ -152,3 +163,6 @@ Records
   clock-leaf order and the output buffers behind an inverter, trials 1 and 2.
 * ``eco-error-count``: the error count added as an ECO on release 1.2's
   routed top, its cones, its ten trials and what each changed.
+* ``spare-cells``: the spare islands of release 1.4, their grids, and the
+  trials that set the tile's repair after the tree and the top's grid
+  (T1 to T6, P1 to P4).

@@ -122,6 +122,72 @@ edge, the top 0.1 over its lower one. Each trial above moved a level by up
 to 0.4 points, so any later change to the netlist or the flow must be
 checked against the bands again.
 
+Release layouts
+---------------
+
+Sign-off run 12 (record ``top-signoff``) rebuilt both levels from a clean
+checkout, and their final DEFs came out byte-equal to those of T6 and P3.
+``make spares`` on that run wrote the lists that the hand-off carries and
+this summary (the tables by island of the top, 61 rows, are in
+``build/spares/summary.rst``).
+
+==============================  =====  =====
+Figure                          Tile   Top
+==============================  =====  =====
+Check                           PASS   PASS
+Islands                         8      61
+Spares                          192    1464
+Spare area (um2)                24.0   183.2
+Share of standard cells         0.90%  1.51%
+Share of their area             0.60%  1.49%
+Farthest cell from island (um)  20.5   24.3
+==============================  =====  =====
+
+By cell type
+~~~~~~~~~~~~
+
+===================  ==========  ====  ====  ===============
+Cell                 Per island  Tile  Top   Area each (um2)
+===================  ==========  ====  ====  ===============
+AND2x2_ASAP7_75t_R   1           8     61    0.0875
+AND3x1_ASAP7_75t_R   1           8     61    0.0875
+AO22x1_ASAP7_75t_R   1           8     61    0.1312
+AO32x1_ASAP7_75t_R   1           8     61    0.1166
+AOI21x1_ASAP7_75t_R  1           8     61    0.1166
+BUFx2_ASAP7_75t_R    2           16    122   0.0729
+BUFx4_ASAP7_75t_R    1           8     61    0.1021
+ICGx3_ASAP7_75t_R    1           8     61    0.2916
+INVx1_ASAP7_75t_R    2           16    122   0.0437
+INVx4_ASAP7_75t_R    1           8     61    0.0875
+NAND2x1_ASAP7_75t_R  1           8     61    0.0875
+NOR2x1_ASAP7_75t_R   1           8     61    0.0875
+OA332x1_ASAP7_75t_R  1           8     61    0.1604
+OAI21x1_ASAP7_75t_R  1           8     61    0.1166
+OR2x2_ASAP7_75t_R    1           8     61    0.0875
+SDFHx1_ASAP7_75t_R   2           16    122   0.3645
+TIEHIx1_ASAP7_75t_R  1           8     61    0.0437
+TIELOx1_ASAP7_75t_R  2           16    122   0.0437
+XNOR2x1_ASAP7_75t_R  1           8     61    0.1750
+XOR2x1_ASAP7_75t_R   1           8     61    0.1750
+All                              192   1464
+===================  ==========  ====  ====  ===============
+
+Tile by island
+~~~~~~~~~~~~~~
+
+======  ======  ==========  =============  =============  ===========
+Island  Spares  Area (um2)  Centre x (um)  Centre y (um)  Extent (um)
+======  ======  ==========  =============  =============  ===========
+i00     24      3.0         16.02          14.12          3.78 x 1.89
+i01     24      3.0         47.20          14.07          3.78 x 1.62
+i02     24      3.0         78.53          14.07          3.40 x 2.16
+i03     24      3.0         109.91         13.97          3.29 x 1.62
+i04     24      3.0         16.06          41.13          3.46 x 1.89
+i05     24      3.0         47.34          41.08          3.67 x 1.62
+i06     24      3.0         78.58          41.13          4.59 x 1.89
+i07     24      3.0         109.62         40.96          3.89 x 2.16
+======  ======  ==========  =============  =============  ===========
+
 Not done
 --------
 

@@ -402,3 +402,54 @@ passed, as did the bench of ten runs, three of them new, on the RTL and on
 the final netlist. Its mutants drew two in ``abe_cfg``, and both were
 caught. The survivors are those of the top's run and of run 10: 18, 21, 95,
 98, 99, 103 and 104.
+
+Sign-off run 12, the run of release 1.4
+---------------------------------------
+
+Both levels rebuilt from synthesis, with the error count in the RTL and
+the spare islands (record ``spare-cells``). A fresh clone at efa4a6a ("Top
+spares on a 16 x 5 grid") with an empty ``build/`` ran ``make signoff
+SIGNOFF_THREADS=8 FLOW_THREADS=8``, which built both levels and ran both
+whole sign-off runs with ``--record`` and then the own checks (record
+``release``). The tile's and the top's final DEFs came out byte-equal to
+those of their development builds (trials T6 and P3). The whole target took
+81 minutes: about 9 for the tile's sign-off, 31 for the top's and 25 for
+the own checks.
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  equiv        6 of 6 items passed, 175 s
+    PASS  electrical   19 of 19 items passed, 465 s
+    PASS  slack        54 of 54 items passed, 471 s
+    PASS  mutants      2 of 2 items passed, 1534 s
+    PASS  drc          3 of 3 items passed, 1820 s
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +68.5 ps              +37.1 ps
+Hold WNS, func, FF                     +10.2 ps              +4.9 ps (shift and
+                                                             mbist too)
+Slew, load, fanout                     met                   met
+Power, workload's steady steps, TT     7.48 mW               143.25 mW with tiles
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     19,189                40,912 own
+Routed cell area                       3,980.8 um2           12,299.4 um2 own
+Spares                                 192, 24.0 um2         1,464, 183.2 um2
+Wire length                            161.4 mm              1,864.5 mm own
+=====================================  ====================  ====================
+
+Against run 11, the tile's setup at SS rose from +53.6 to +68.5 ps and its
+hold at FF from +8.9 to +10.2 ps. The top's setup rose from +21.0 to
++37.1 ps and its hold fell from +6.4 to +4.9 ps, within the 5 ps that
+the release allows. The top's synthesis read the new tile's timing view and
+gave 40,912 cells against the 42,121 of release 1.3's patched netlist; the
+equivalence tool proved the two netlists equal (record ``release``).
+Against the new tile's views the top's repair put in 10,990 hold buffers
+against 15,595, so its own cell area fell by 329.2 um2 with the spares
+counted. Sign-off's equivalence, structure, electrical and constraint
+checks passed with the spares in, with no entry for them. The mutants'
+survivors are those of run 11: 12, 18, 24 and 92 in the tile, and 18, 21,
+95, 98, 99, 103 and 104 at the top.
