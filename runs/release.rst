@@ -4,6 +4,59 @@ Release runs
 A release takes a whole ``make signoff`` of the commit that it names,
 then ``signoff run --release`` on each level, with nothing open.
 
+Release 1.4
+-----------
+
+Release 1.4 takes the error count into the RTL and adds spare islands at
+both levels, both rebuilt from synthesis (record ``spare-cells``). We cloned
+the repository at efa4a6a ("Top spares on a 16 x 5 grid") into a fresh
+folder with an empty ``build/`` and ran ``make signoff SIGNOFF_THREADS=8
+FLOW_THREADS=8`` (sign-off run 12, record ``top-signoff``). It built both
+levels and signed them off with ``--record`` (SIGNOFF PASS, 27 checks at the
+tile and 29 at the top), and ended after 81 minutes with a failure status,
+since the own virus ratio check fails as listed in ``signoff/pending`` (9
+passed, 1 failed). The folder took the later commits of the working
+checkout, which change no layout (the plan and records, the review rows,
+the integration notes, the pending list's figures and an equivalence job),
+and its ``runs/signoff.csv`` was committed on top as d7c4c94, "Sign-off run
+12 from a clean checkout: the figures of release 1.4". The release runs ran
+on that commit in the same folder, side by side:
+
+::
+
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release   (14 minutes)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release   (39 minutes)
+    PASS  equiv        6 of 6 items passed, 338 s
+    PASS  slack        54 of 54 items passed, 621 s
+    PASS  mutants      2 of 2 items passed, 2017 s
+    PASS  drc          3 of 3 items passed, 2340 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS abe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports hold ``"release": true`` and no check left out. While they
+ran, ``make handoff`` (all 40 files in 30 s, the two spare lists among
+them), ``make picture-top picture-tile``, ``make ir-maps`` and
+``make spares`` ran in the same folder and gave the views, the pictures,
+the drop maps and the spare lists.
+
+The merged top's netlist differs from release 1.3's patched netlist, since
+its synthesis read release 1.4's tile view. Synthesized against release
+1.3's tile view, the merged sources gave release 1.3's patched netlist byte
+for byte (sha256 c376e4b1...). The equivalence tool, on the job in
+``tools/``, proved the two top netlists equal:
+
+::
+
+    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate of mode strict, register by register, assuming control_rule: off (glitches on clocks and resets are not looked for); boxes, compared at their pins alone: 28
+
+Release 1.4 is therefore the commit d7c4c94. The own virus ratio check
+(1.000 at the top, 1.080 at the tile) still fails and stands in
+``signoff/pending``.
+
 Release 1.3
 -----------
 

@@ -10,29 +10,51 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of release 1.3 (sign-off run 11, tiles as
+The picture is the routed top of release 1.4 (sign-off run 12, tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The design is not signed off. The tile and the ECO'd top of release 1.3
-have SIGNOFF PASS, but one own check misses the specification's target: the
-power virus draws 0.998 times the workload's power at the top and
-1.080 times in the tile, against 1.2 (`runs/virus-power.rst`). It stands
-in `signoff/pending` with its figures.
+The design is not signed off. Both levels of release 1.4 have SIGNOFF PASS,
+but one own check misses the specification's target: the power virus draws
+1.000 times the workload's power at the top and 1.080 times in the tile,
+against 1.2 (`runs/virus-power.rst`). It stands in `signoff/pending` with
+its figures.
+
+Release 1.4 is the commit d7c4c94, "Sign-off run 12 from a clean checkout:
+the figures of release 1.4". It is the block's next base revision, rebuilt
+from synthesis at both levels:
+
+* The error count of release 1.3 is in the RTL and the testbench
+  (`doc/interface.rst`, status register). Synthesis of the merged top
+  against release 1.3's tile view gave release 1.3's patched netlist byte
+  for byte; against release 1.4's tile view the equivalence tool proved the
+  two netlists equal register by register (`runs/release.rst`).
+* Both levels carry islands of spare cells for a later fix in the metal
+  layers alone: 8 islands and 192 spares in the tile, 61 islands and 1,464
+  spares in the top's band, 3,000 in the engine (plan, section "Spare
+  cells"; `runs/spare-cells.rst`). `make spares` lists them and checks them,
+  and the lists are part of the hand-off; `doc/integration.rst` tells how a
+  later fix finds and uses them.
+* The tile's repair after the clock tree aims at +50 ps of setup, which
+  keeps the tile with its spares within its utilization band.
+
+`make signoff` in a clean checkout gave SIGNOFF PASS at `abe_tile` (27
+checks) and at `abe_top` (29 checks), sign-off run 12 in
+`runs/top-signoff.rst`, and `signoff run --release` passed at both levels
+(`runs/release.rst`). Release 1.3 is built again by checking out its commit
+69b8a10 in a fresh clone and running `make signoff` there: its ECO
+configuration, patches and layout script stand in that commit.
 
 Release 1.3 is the commit 69b8a10, "Sign-off run 11 from a clean checkout:
-the figures of release 1.3". It adds an error count to the status word
-(bits 31:16, `doc/interface.rst`) as an ECO on the routed top of release
-1.2, which stays frozen: the RTL and bench changes are patches in
-`eco/error_count/` that `make eco-src` applies to a copy, and a scripted
-stage copies the changed registers' cones into release 1.2's routed
-database (`doc/eco_error_count.rst`, `runs/eco-error-count.rst`). The tile
-is unchanged. `make signoff` in a clean checkout gave SIGNOFF PASS at
-`abe_tile` (27 checks), at `abe_top` (29 checks, release 1.2's top built
-again) and at `abe_top_error_count` (30 checks, the ECO'd top with its
-frozen check), sign-off run 11 in `runs/top-signoff.rst`, and
-`signoff run --release` passed on the tile and on the ECO
-(`runs/release.rst`). Release 1.2 is still built by `make` from the frozen
-sources, and by `make signoff` as part of release 1.3.
+the figures of release 1.3". It added the error count to the status word
+(bits 31:16) as an ECO on the routed top of release 1.2, which stayed
+frozen: the RTL and bench changes were patches that the build applied to a
+copy, and a scripted stage copied the changed registers' cones into release
+1.2's routed database (`doc/eco_error_count.rst`,
+`runs/eco-error-count.rst`). `make signoff` in a clean checkout gave
+SIGNOFF PASS at `abe_tile` (27 checks), at `abe_top` (29 checks, release
+1.2's top built again) and at `abe_top_error_count` (30 checks, the ECO'd
+top with its frozen check), sign-off run 11, and `signoff run --release`
+passed on the tile and on the ECO.
 
 Release 1.2 is the commit 394f83d, "Sign-off run 10 from a clean checkout:
 the figures of release 1.2". It brings the routed tile from 60.1% to 58.4%
@@ -63,31 +85,86 @@ check allowed four points either side of the target and passed the tile at
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 11" is sign-off run
-11 on the layouts of release 1.3 (the tile of release 1.2 and the ECO'd
-top), from a clean checkout, "run 10" that of release 1.2 and "run 9" that of
-release 1.1.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 12" is sign-off run
+12 on the layouts of release 1.4, from a clean checkout, "run 11" that of
+release 1.3.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +53.6 ps at SS, hold +8.9 ps at FF, extracted; SIGNOFF PASS | run 11, tile |
-| Core clock 850 MHz at SS, top | setup +21.0 ps at SS, hold +6.4 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS with the frozen check | run 11, ECO'd top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 11, ECO'd top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 531.1 ps, 59.4 ps skew over 58,907 register clock pins (flat, func, SS) | own clock tree check, run 11 |
-| SLVT at most 28% of cells | tile 7.01%, top 5.62% | own SLVT check, run 11 |
-| Utilization: tiles 58%, top 52%, within one point | tile 58.4% routed (3,949.4 um2 of cells over 6,765.1 um2 of rows); top 51.4% routed | own utilization check, run 11 |
+| Core clock 850 MHz at SS, tile | setup +68.5 ps at SS, hold +10.2 ps at FF, extracted; SIGNOFF PASS | run 12, tile |
+| Core clock 850 MHz at SS, top | setup +37.1 ps at SS, hold +4.9 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 12, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 12, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 517.6 ps, 65.2 ps skew over 58,907 register clock pins (flat, func, SS); the 250 spare flops' clock pins carry no clock | own clock tree check, run 12 |
+| SLVT at most 28% of cells | tile 7.08%, top 4.56%, engine 6.17% of 268,727 cells, spares counted | own SLVT check, run 12 |
+| Utilization: tiles 58%, top 52%, within one point | tile 58.8% routed (3,980.8 um2 of cells, 24.0 of them spares, over 6,765.1 um2 of rows); top 51.1% routed (183.2 um2 of spares) | own utilization check, run 12 |
+| Spare cells, about 1% of each level's cells, every cell within about 25 um of an island | tile 192 (0.90%), farthest cell 20.5 um; top 1,464 (1.51%), farthest 24.3 um; every spare tied, unloaded, off the chains and the trees, fixed where placed | own spare check, run 12 |
 | Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 11 |
-| ECO of at most 400 cells, no start cell moved | 246 cells added, 47 removed, none resized or moved; 936 nets rerouted, 496 of them detoured by the router | frozen check and goals, run 11; `make eco-nets` |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.837% on `VDD` (at `u_tile[7]`) and 1.648% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 11 |
-| Virus power at least 1.2 x workload | tile 1.080 (8.00 against 7.41 mW), top's own logic and memories 0.998 (25.36 against 25.42 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 11 |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; the ECO's chain 263; none ends on a synchronizer's first stage | floorplan check; scan shift check, run 11 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 11, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 11, bench |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 12 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.849% on `VDD` (at `u_tile[7]`) and 1.636% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 12 |
+| Virus power at least 1.2 x workload | tile 1.080 (8.08 against 7.48 mW), top's own logic and memories 1.000 (24.43 against 24.44 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 12 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage; no spare on a chain | floorplan check; scan shift check, run 12 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 12, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 12, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench runs `resets`, `count_core_reset` and `count_fab_reset` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 11, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 11 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 42,121 at synthesis of the patched RTL (40,983 in release 1.2); planned sizes corrected in `doc/plan.rst` | run 11 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench runs `resets`, `count_core_reset` and `count_fab_reset` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 12, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 12 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,912 at synthesis; planned sizes corrected in `doc/plan.rst` | run 12 |
+
+## Release 1.3 against release 1.4
+
+Release 1.4 rebuilds both levels from synthesis, with the error count in
+the RTL and the spare islands (`runs/spare-cells.rst`).
+
+| Figure | Release 1.3 (run 11) | Release 1.4 (run 12) |
+|---|---|---|
+| Setup at SS, tile / top | +53.6 / +21.0 ps | +68.5 / +37.1 ps |
+| Hold at FF, tile / top | +8.9 / +6.4 ps | +10.2 / +4.9 ps |
+| Utilization, tile / top | 58.4% / 51.4% | 58.8% / 51.1% |
+| Cell area, tile / top's own | 3,949.4 / 12,628.6 um2 | 3,980.8 / 12,299.4 um2 |
+| Cells at synthesis, tile / top's own | 19,189 / 42,121 | 19,189 / 40,912 |
+| Routed cells without fill, decap and taps, tile / top's own | 21,196 / 101,999 | 21,445 / 97,167 |
+| Spares, tile / top (islands) | none | 192 (8) / 1,464 (61) |
+| Spare area, tile / top | none | 24.0 / 183.2 um2 |
+| Hold buffers at the top | 15,595 (release 1.2's top) | 10,990 |
+| Engine power, workload's steady steps, TT | 143.62 mW | 143.25 mW |
+| Tile, workload; top's own logic and memories, workload / virus | 7.41; 25.42 / 25.36 mW | 7.48; 24.44 / 24.43 mW |
+| Drop at 1.25 x virus power, `VDD` / `VSS` | 1.837% / 1.648% | 1.849% / 1.636% |
+| `core_clk` insertion and skew, flat | 531.1 ps, 59.4 ps | 517.6 ps, 65.2 ps |
+| SLVT, tile / top | 7.01% / 5.62% | 7.08% / 4.56% |
+| Wire length, top's own | 1,914.9 mm | 1,864.5 mm |
+
+The top's hold at FF is 1.5 ps below release 1.3's, within the 5 ps that
+the release allows, and its repair put in 4,605 fewer hold buffers against
+the new tile's views. Release 1.3's routed cells of the top are release
+1.2's 101,800 with the ECO's 246 added and 47 removed.
+
+## Open items
+
+What release 1.4 leaves open; `signoff/pending` holds the first, the only
+target that a check fails.
+
+* Virus power: 1.000 times the workload at the top's own logic and
+  memories and 1.080 in the tile, against 1.2 (`runs/virus-power.rst`).
+  Releases 1.0 to 1.4 read 0.998 to 1.002 at the top.
+* The top carries 1.51% of its cells as spares, over the 1% aimed at: with
+  52 islands it read 50.95%, under its utilization band, and its farthest
+  cell stood 26.0 um from an island (`runs/spare-cells.rst`).
+* Both levels sit near a band edge, the tile 0.2 points under 59% and the
+  top 0.1 over 51%; their own repair moved them by up to 0.4 points from
+  one trial to the next, so any later change must be checked against the
+  bands again.
+* The spare check holds the DEF and the netlist each to the rules, not to
+  each other, and does not check that an island stands at its grid place.
+  Spares are found by their prefix alone, so a spare that a later fix puts
+  to use must be renamed, or the clock tree, scan and cell area checks will
+  still take it for a spare.
+* The top's hold at FF is +4.9 ps, 1.5 ps below release 1.3's; its own
+  chains are still stitched before its tree.
+* The error count's saturation and a clear in the cycle of an event are
+  reached only by the unit bench of the status word, which sign-off's
+  mutants do not run. The mutant survivors are those of release 1.2.
+* Review row 27: no check or run places two engines side by side on the
+  chip's bump grid.
 
 ## Release 1.2 against release 1.3
 
@@ -154,28 +231,29 @@ tile (`runs/tile-area.rst`).
 
 ## Own checks
 
-`make own-checks` in sign-off run 11, the `make signoff` of release 1.3,
-on the tile and the ECO'd top (`doc/own_checks.rst` describes each check):
-8 passed, 1 failed.
+`make own-checks` in sign-off run 12, the `make signoff` of release 1.4
+(`doc/own_checks.rst` describes each check): 9 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +6.4 ps (hold, func and mbist, FF); setup +21.0 ps (func SS), +820.1 ps (shift SS) |
-| Clock tree across top and tiles | pass, 531.1 ps insertion, 59.4 ps skew |
-| SLVT share | pass, 7.01% tile, 5.62% top |
-| Utilization, within one point | pass, tile 58.4%, top 51.4% |
-| Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles |
+| Flat timing, 3 modes at SS and FF | pass, worst +4.9 ps (hold, FF); setup +37.1 ps (func SS) |
+| Clock tree across top and tiles | pass, 517.6 ps insertion, 65.2 ps skew; 250 spare flop clock pins on no clock |
+| SLVT share | pass, 7.08% tile, 4.56% top, 6.17% over the engine |
+| Utilization, within one point | pass, tile 58.8%, top 51.1%, spares counted |
+| Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles; spare flops on no chain (16 in the tile, 122 in the top) |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
 | Memory BIST on the netlists | pass, 2,570 core cycles |
-| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.837% (`VDD`), 1.648% (`VSS`) |
-| Virus to workload power | fails, 0.998 at the top (own logic and memories, 25.36 against 25.42 mW); 1.080 at the tile by the same script (8.00 against 7.41 mW); pending |
+| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.849% (`VDD`), 1.636% (`VSS`) |
+| Spare cells on both routed levels | pass, 192 in the tile and 1,464 in the top as planned, farthest cell 20.5 and 24.3 um from an island |
+| Virus to workload power | fails, 1.000 at the top (own logic and memories, 24.43 against 24.44 mW); 1.080 at the tile (8.08 against 7.48 mW); pending |
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
-from the routed databases of the tile and the ECO'd top and the sign-off
-outputs, and rebuilds nothing (`doc/integration.rst` tells how to place and
-connect the engine, and what release 1.3 changes for integration):
+from the routed databases of both levels and the sign-off outputs, and
+rebuilds nothing (`doc/integration.rst` tells how to place and connect the
+engine, what release 1.4 changes for integration, and how a later fix uses
+the spares):
 
 | View | Files |
 |---|---|
@@ -187,6 +265,7 @@ connect the engine, and what release 1.3 changes for integration):
 | SDC by mode | `abe_tile_{func,shift}.sdc`, `abe_top_{func,shift,mbist}.sdc` |
 | Power virus: the bench and the case that its virus run reads | `virus/abe_tb.sv`, `virus/case/` |
 | Virus activity on each level's final netlist, with the window it covers | `virus/abe_tile_activity.tsv`, `virus/abe_top_activity.tsv` |
+| Spare cells: instance, cell, place and island | `abe_tile_spares.tsv`, `abe_top_spares.tsv` |
 
 The virus activity comes from the virus power runs of `make own-checks`, so
 `make handoff` follows `make signoff`. The per-rail drop maps of both levels
@@ -198,20 +277,22 @@ tile placement, are in `doc/ir/`, written by the own drop check
 
 Each release was built and judged in a fresh clone of an earlier commit
 with an empty `build/`, and its release runs ran on the commit that records
-the sign-off figures (`runs/release.rst`). From release 1.3 on:
+the sign-off figures (`runs/release.rst`). From release 1.4 on:
 
-    make signoff SIGNOFF_THREADS=8     # tile, top and ECO to GDS, sign-off with --record, own checks
-    git commit runs/signoff.csv        # the release commit
+    make signoff SIGNOFF_THREADS=8 FLOW_THREADS=8   # both levels to GDS, sign-off with --record, own checks
+    git commit runs/signoff.csv                     # the release commit
     signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release
-    signoff run signoff/abe_top_error_count.toml --release -j 7 --out build/signoff/abe_top_error_count.release
-    make handoff                       # the views above, into build/handoff
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release
+    make handoff                                    # the views above, into build/handoff
 
-Releases 1.0 to 1.2 ran the top's configuration, `signoff/abe_top.toml`, in
-the place of the ECO's. Each is built again by checking out its commit in a
-fresh clone and running the commands of that commit's README.
+Release 1.3 ran the ECO's configuration, `signoff/abe_top_error_count.toml`,
+in the place of the top's; it and every earlier release are built again by
+checking out the release's commit in a fresh clone and running the commands
+of that commit's README.
 
 | Release | Commit | Sign-off run | Release runs |
 |---|---|---|---|
+| 1.4, error count in the RTL, spare islands at both levels, both levels rebuilt | d7c4c94 | 12, SIGNOFF PASS at both levels; own checks 9 of 10, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.3, error count in the status word, an ECO on the routed top of 1.2 | 69b8a10 | 11, SIGNOFF PASS at `abe_tile`, `abe_top` and `abe_top_error_count`; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top_error_count` 31 checks passed |
 | 1.2, tile cell area to the specification's utilization | 394f83d | 10, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.1, clock gating of the holding registers | 4a10c89 | 9, SIGNOFF PASS at both levels; own checks 7 of 9, the virus ratio and the tile's utilization failing | `abe_tile` 28 and `abe_top` 30 checks passed |
@@ -239,16 +320,17 @@ value under an enable a clock gate, for the power that record
 `runs/clock-gating.rst`. The outline stays as frozen: the tile's is now set
 in its flow settings, since its smaller netlist would have shrunk it.
 Release 1.2 changes no RTL: its tile area comes from the layout's scan
-order and output buffers. Release 1.3 leaves the RTL of the repository as it
-is: its error count is a patch in `eco/error_count/`, reviewed in
-`doc/design_review.rst` (rows 35 to 44), that the ECO applies to a copy.
+order and output buffers. Release 1.3 left the RTL of the repository as it
+was: its error count was a patch, reviewed in `doc/design_review.rst` (rows
+35 to 44), that the ECO applied to a copy. Release 1.4 merges that patch
+into the RTL and the testbench unchanged; its spare cells are layout only,
+reviewed in rows 45 to 53.
 
 ## Layout of the repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog of both levels, one module per file; `rtl/macros/` holds the memory models |
-| `eco/` | the error-count ECO: its RTL and bench patches and its layout script |
 | `tb/` | the self-checking testbench (runs listed in `tb/README.rst`) |
 | `model/` | the bit-exact reference model and the generator of `tests/cases/` |
 | `murphi/` | protocol models of the ring exchange and the compute pipeline (`make model`) |
@@ -283,11 +365,10 @@ copies as RTL. The tile's own bench, coverage and mutants are left to
 `make signoff`: in the tile's whole sign-off run 7 at eight threads they
 ended 5, 5 and 12 minutes in, beside its other checks, which would take CI
 from the 15 minutes that a clean run of `.ci/run` took to well over the 20
-that it is kept near. It also applies the ECO's patches to a copy, runs
-the patched copy's unit bench of the status word (`make eco-unit`) and
-sign-off's design and bench checks on the ECO's configuration; a clean run
-took 18 minutes. The ECO's mutants, like the tile's, are left to
-`make signoff`. `make signoff` builds the tile, the top and the ECO to GDS,
-runs the whole sign-off of the tile, the top and the ECO'd top, and runs
-the project's own checks on the tile and the ECO'd top (`make own-checks`,
-listed in `doc/own_checks.rst`).
+that it is kept near. The unit benches include the status word's (count
+saturation and a clear in the cycle of an event). A clean run of `.ci/run`
+on this release's sources took 13 minutes. `make signoff` builds both
+levels to GDS, runs the whole sign-off of each, and runs the project's own
+checks on them (`make own-checks`, listed in `doc/own_checks.rst`), the
+spare check among them; `make spares` writes each level's spare list and
+its summary into `build/spares`.
