@@ -128,8 +128,7 @@ Release layouts
 Sign-off run 12 (record ``top-signoff``) rebuilt both levels from a clean
 checkout, and their final DEFs came out byte-equal to those of T6 and P3.
 ``make spares`` on that run wrote the lists that the hand-off carries and
-this summary (the tables by island of the top, 61 rows, are in
-``build/spares/summary.rst``).
+this summary.
 
 ==============================  =====  =====
 Figure                          Tile   Top
@@ -186,6 +185,74 @@ i04     24      3.0         16.06          41.13          3.46 x 1.89
 i05     24      3.0         47.34          41.08          3.67 x 1.62
 i06     24      3.0         78.58          41.13          4.59 x 1.89
 i07     24      3.0         109.62         40.96          3.89 x 2.16
+======  ======  ==========  =============  =============  ===========
+
+Top by island
+~~~~~~~~~~~~~
+======  ======  ==========  =============  =============  ===========
+Island  Spares  Area (um2)  Centre x (um)  Centre y (um)  Extent (um)
+======  ======  ==========  =============  =============  ===========
+i00     24      3.0         18.61          72.93          3.83 x 1.35
+i01     24      3.0         52.18          72.84          3.89 x 2.16
+i02     24      3.0         85.43          72.90          3.29 x 1.62
+i03     24      3.0         118.84         72.88          3.35 x 1.62
+i04     24      3.0         152.11         72.96          3.89 x 1.89
+i05     24      3.0         185.56         72.93          3.51 x 1.89
+i06     24      3.0         219.11         72.88          4.16 x 2.43
+i07     24      3.0         252.72         72.96          5.29 x 1.89
+i08     24      3.0         286.02         73.01          4.64 x 2.16
+i09     24      3.0         319.47         72.91          3.29 x 2.16
+i10     24      3.0         352.99         72.81          3.94 x 2.16
+i11     24      3.0         386.48         72.88          3.78 x 2.16
+i12     24      3.0         419.53         72.98          3.89 x 1.89
+i13     24      3.0         453.16         72.93          3.19 x 1.62
+i14     24      3.0         486.70         72.91          3.56 x 2.16
+i15     24      3.0         519.87         72.93          3.73 x 1.62
+i16     24      3.0         89.26          89.96          3.83 x 1.35
+i17     24      3.0         118.94         89.92          2.97 x 1.62
+i18     24      3.0         225.29         89.93          4.43 x 1.89
+i19     24      3.0         252.64         90.02          3.67 x 1.89
+i20     24      3.0         286.14         89.90          3.56 x 1.62
+i21     24      3.0         312.86         90.07          4.05 x 1.89
+i22     24      3.0         419.96         102.94         4.37 x 1.89
+i23     24      3.0         448.85         104.00         3.19 x 1.62
+i24     24      3.0         18.67          135.00         3.62 x 1.62
+i25     24      3.0         52.08          134.98         4.05 x 2.16
+i26     24      3.0         85.47          135.07         3.94 x 2.16
+i27     24      3.0         152.52         135.05         3.83 x 2.70
+i28     24      3.0         185.74         135.12         3.24 x 1.89
+i29     24      3.0         219.12         135.10         3.78 x 1.89
+i30     24      3.0         319.59         135.03         3.73 x 1.89
+i31     24      3.0         352.96         134.97         3.67 x 2.16
+i32     24      3.0         386.43         135.00         3.83 x 2.70
+i33     24      3.0         419.61         135.01         3.51 x 1.62
+i34     24      3.0         452.94         135.05         3.29 x 1.89
+i35     24      3.0         486.82         134.99         3.78 x 1.62
+i36     24      3.0         519.87         134.92         3.29 x 1.62
+i37     24      3.0         89.37          179.57         3.46 x 1.62
+i38     24      3.0         118.81         179.56         3.67 x 1.62
+i39     24      3.0         225.07         179.67         3.35 x 2.16
+i40     24      3.0         252.73         179.61         3.19 x 2.16
+i41     24      3.0         286.21         179.54         4.43 x 1.89
+i42     24      3.0         312.94         179.63         3.46 x 2.16
+i43     24      3.0         419.89         166.07         3.94 x 1.08
+i44     24      3.0         448.83         166.11         3.56 x 1.62
+i45     24      3.0         18.80          200.94         3.94 x 1.35
+i46     24      3.0         52.31          200.91         4.27 x 2.16
+i47     24      3.0         89.41          197.11         3.56 x 1.62
+i48     24      3.0         118.78         197.08         3.24 x 1.62
+i49     24      3.0         152.40         200.98         3.73 x 1.89
+i50     24      3.0         185.85         201.01         4.00 x 1.89
+i51     24      3.0         219.08         201.05         4.00 x 2.43
+i52     24      3.0         252.78         197.19         3.89 x 1.89
+i53     24      3.0         285.99         197.17         3.73 x 1.89
+i54     24      3.0         319.81         200.92         3.62 x 2.16
+i55     24      3.0         353.02         200.84         4.10 x 2.16
+i56     24      3.0         386.28         200.97         3.67 x 1.89
+i57     24      3.0         419.72         197.01         4.43 x 1.89
+i58     24      3.0         453.23         200.90         3.19 x 1.62
+i59     24      3.0         486.91         200.97         4.81 x 1.89
+i60     24      3.0         519.96         200.90         3.67 x 1.62
 ======  ======  ==========  =============  =============  ===========
 
 Not done
