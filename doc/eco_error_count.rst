@@ -7,6 +7,12 @@ the routed top of release 1.2 and not as a new build. The tile does not
 change. This note is the plan of the ECO: what changes in the RTL, how the
 routed database is edited, and what sign-off holds fixed.
 
+Since release 1.4 the count is in the RTL and both levels are built from
+synthesis. The ECO's patches, layout script, make include and
+configuration named below stand in release 1.3's commit, 69b8a10; the cone
+copy (``scripts/eco_cones.py``) and the net report (``scripts/eco_nets.py``)
+stay for a later ECO, with their tests.
+
 The change
 ----------
 
