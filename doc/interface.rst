@@ -209,8 +209,9 @@ read response, status      dropped, no error (it reached the end of its path)
 abort                      sets the abort bit
 =========================  ===================================================
 
-A row load takes 58 core cycles (68 ns) in the engine: seven for each Q/dO
-row, which passes through its tile in four beats, and two for L and D. Its 34
+A row load takes 60 core cycles (71 ns) in the engine: seven for each Q/dO
+row, which passes through its tile in four beats, two for L and D and two for
+the next header. Its 34
 link words take 34 ns, so while row loads arrive back to back the engine holds
 ``link_in_ready`` low about half the time.
 
@@ -236,8 +237,9 @@ run block and is refilled in place by the run block from upstream.
   waits until that buffer's received-word count exceeds the block word it
   reads (24j + 8f + m). This holds for every key, not only key 0, so a link
   that pauses in mid-block stalls the compute and never feeds it old words.
-* Until the last run block of the run has been fully received, a packet other
-  than a run block with hop count 0 is dropped and sets the error bit. Once it
+* Until the last run block of the run has been fully received, every packet
+  except an abort and a run block with hop count 0, whatever its own hop
+  count, is dropped and sets the error bit. Once it
   has been received (or at once when ``STEPS`` is 1), any other packet waits
   in the receive FIFO until the engine is idle, and is then handled as in idle.
 * The engine returns to idle when all ``STEPS`` steps are computed, the last
@@ -249,7 +251,9 @@ run block and is refilled in place by the run block from upstream.
   the abort bit and ends the run: the engine stops computing, pads a run
   block that it is sending with zero words, sends an abort packet downstream
   and then its status packet (``abe_link_tx``), and goes idle. Every engine
-  of the ring then stops in turn. A later abort waits like any other packet.
+  of the ring then stops in turn. Packets that follow the abort wait in the
+  receive FIFO until the engine is idle. A later abort waits like any other
+  packet.
 
 Host rules
 ~~~~~~~~~~
@@ -273,12 +277,13 @@ Further rules
 * A read request of an unknown kind sets the error bit and is not answered.
 * An abort packet with a hop count is consumed like one without.
 * An abort that arrives after the last run block of a run, or in a run of
-  one step, waits until idle and then only sets the aborted bit
+  one step, waits until idle and then only sets the aborted bit, after the
+  end-of-run status packet, which shows the status at the end of the run
   (``abe_link_rx``).
 * A fabric reset in a run ends it like an abort packet: the engine sends an
   abort packet and then its status packet.
 * The end-of-run status packet is sent when the run ends for any reason,
-  aborts included.
+  aborts and fabric resets included. A core reset sends none.
 * The receive side starts a packet only after the transmit side has finished
   the previous response, so a read response shows the state at the time of
   its request.
@@ -293,7 +298,8 @@ Registers are written by config write packets and are reset by ``core_rst_n``.
 Address   Name              Reset         Description
 ========  ================  ============  ========================================
 0x01      ``STEPS``         0x00000001    [7:0] steps of a run. A start with 0
-                                          sets the error bit and runs nothing.
+                                          sets the error bit, runs nothing and
+                                          leaves steps done unchanged.
 0x02      ``SCALE_LOG2E``   0x3E38AA3B    FP32, scale times log2(e)
 0x03      ``SCALE``         0x3E000000    FP32, scale (1/8 for 64 dimensions)
 0x04      ``STATUS_HOPS``   0x00000000    [7:0] hop count of status packets sent
@@ -304,7 +310,8 @@ Address   Name              Reset         Description
                                           not changed.
 ========  ================  ============  ========================================
 
-A write to any other address sets the error bit and changes nothing.
+A write to any other address sets the error bit and changes nothing. Other
+bits of the payload and of a register are ignored.
 
 Status register, read by a status request and sent in status packets:
 
@@ -322,6 +329,7 @@ Bits    Name             Set when
                          (sticky)
 4       discarded        the receive side discarded words after a core reset
                          (sticky)
+7:5     (unused)         never, read as 0
 15:8    steps done       steps completed in the current or last run
 31:16   error count      cycles in which an event set the error bit
                          (saturating, see below)
@@ -463,7 +471,8 @@ Event                  Outcome
                        discards words up to the next packet start and sets
                        ``discarded``. The transmit side pads a packet that
                        it was sending with zero words, sets ``padded`` and
-                       then sends an abort packet. A core reset in a run
+                       then sends an abort packet. With no packet in flight
+                       it sends nothing. A core reset in a run
                        needs a ring-wide reset, like a fabric reset.
 ``fab_rst_n`` alone    The fabric side resets, framing included. Both FIFOs
                        are flushed. A run ends with ``aborted`` set. The
@@ -525,6 +534,7 @@ Memory BIST
 With ``mbist_en`` high, after reset, the BIST runs March C- on all 20 memories
 at once: up (w0), up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0),
 up (r0), with a data background of all zeros and all ones. ``mbist_done``
-rises when the last element ends and stays high, and ``mbist_fail`` is then
-high if any read differed. Taking ``mbist_en`` low returns the controller to
-idle. Memory contents after the BIST are not defined.
+rises when the last element ends and stays high while ``mbist_en`` is high,
+and ``mbist_fail`` is then high if any read differed. Taking ``mbist_en`` low
+returns the controller to idle, clears ``mbist_done`` and ``mbist_fail``, and
+lets the link take packets again. Memory contents after the BIST are not defined.

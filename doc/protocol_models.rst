@@ -182,7 +182,9 @@ follow.
   side when it is free and then passes each payload word across. The transmit
   side sends an abort, then a status, ahead of anything forwarded.
 * An abort acts at once anywhere in a run, also after the last run block has
-  been received, although other packets wait in the receive FIFO then.
+  been received, although other packets wait in the receive FIFO then. The
+  design differs there: an abort after the last run block waits until idle
+  and then only sets the aborted bit (interface note, "Further rules").
 * A run block of an aborted run that has not started to leave is not sent.
   One already leaving is padded.
 * Inside the compute pipeline, a write-back goes ahead of an operand fetch at
