@@ -207,8 +207,8 @@ module abe_link_rx
   logic [7:0]   header_hops;
   logic [11:0]  header_length;
   logic [31:0]  header_arg;
-  logic [9:0]   header_entries;
-  logic [9:0]   entries_left;
+  logic [10:0]  header_entries;  // payload entries, up to 1,024 for a length of 4,095
+  logic [10:0]  entries_left;
   logic [8:0]   entry_index;
   logic         fwd_upper;     // the entry's upper half is offered next
   logic         block_run;
@@ -221,7 +221,7 @@ module abe_link_rx
   assign header_hops = header[59:52];
   assign header_length = header[51:40];
   assign header_arg = header[31:0];
-  assign header_entries = 10'((13'(header_length) + 13'd3) >> 2);
+  assign header_entries = 11'((13'(header_length) + 13'd3) >> 2);
   assign head_first = fifo_rdata[ENTRY-1];
   assign head_data = fifo_rdata[255:0];
 
@@ -451,7 +451,7 @@ module abe_link_rx
               fwd_upper <= !fwd_upper;
             end
             if (pop) begin
-              if (entries_left == 10'd1) begin
+              if (entries_left == 11'd1) begin
                 state <= HEADER;
               end
             end
@@ -525,7 +525,7 @@ module abe_link_rx
     if (state == DECODE) begin
       entries_left <= header_entries;
     end else begin
-      entries_left <= entries_left - 10'd1;
+      entries_left <= entries_left - 11'd1;
     end
   end
 

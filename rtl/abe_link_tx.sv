@@ -98,8 +98,8 @@ module abe_link_tx
   state_t      state;
   state_t      job;            // payload that follows the header
   logic [63:0] header;
-  logic [9:0]  entries;        // payload entries of the packet
-  logic [9:0]  pushed;         // payload entries written
+  logic [10:0] entries;        // payload entries of the packet
+  logic [10:0] pushed;         // payload entries written
   logic        inflight;
   logic [5:0]  dq_issued;      // dQ payload words read
   logic [1:0]  dq_slot;        // position of the next dQ word in its entry
@@ -117,7 +117,7 @@ module abe_link_tx
   logic        pick_forward;
   logic        pick_send;
   logic [63:0] next_header;
-  logic [9:0]  next_entries;
+  logic [10:0] next_entries;
 
   assign pick = state == IDLE && fifo_wopen;
   assign pick_forward = pick && !abort_pending && !status_pending && !req_valid && fwd_valid && fwd_first;
@@ -196,30 +196,30 @@ module abe_link_tx
   // The header and the entry count follow the order in which the control below picks a packet.
   always_comb begin
     next_header = {PKT_RUN_BLOCK, 8'd0, LEN_BLOCK, 8'd0, 24'd0, status_word[15:8]};
-    next_entries = 10'(BLOCK_WORDS);
+    next_entries = 11'(BLOCK_WORDS);
     if (abort_pending) begin
       next_header = ABORT_HEADER;
     end else if (status_pending) begin
       next_header = {PKT_STATUS, cfg_status_hops, LEN_STATUS, 8'd0, 32'd1};
-      next_entries = 10'd1;
+      next_entries = 11'd1;
     end else if (req_valid) begin
       case (req_arg[31:28])
         READ_DQ_ROW: begin
           next_header = {PKT_READ_RESPONSE, req_arg[23:16], LEN_DQ_ROW, 8'd0, req_arg};
-          next_entries = 10'(DQ_ROW_ENTRIES);
+          next_entries = 11'(DQ_ROW_ENTRIES);
         end
         READ_BUFFER: begin
           next_header = {PKT_READ_RESPONSE, req_arg[23:16], LEN_BLOCK, 8'd0, req_arg};
-          next_entries = 10'(BLOCK_WORDS);
+          next_entries = 11'(BLOCK_WORDS);
         end
         default: begin
           next_header = {PKT_STATUS, req_arg[23:16], LEN_STATUS, 8'd0, 32'd0};
-          next_entries = 10'd1;
+          next_entries = 11'd1;
         end
       endcase
     end else if (pick_forward) begin
       next_header = fwd_data[63:0];
-      next_entries = 10'((13'(fwd_data[51:40]) + 13'd3) >> 2);
+      next_entries = 11'((13'(fwd_data[51:40]) + 13'd3) >> 2);
     end
   end
 
@@ -249,7 +249,7 @@ module abe_link_tx
     entries <= next_entries;
   end
 
-  assign last_push = push && state != HEADER && pushed == entries - 10'd1;
+  assign last_push = push && state != HEADER && pushed == entries - 11'd1;
   assign req_ready = answer && last_push;
   assign dqr_index = request_row;
   assign rdb_buf = request_row[0];
@@ -324,7 +324,7 @@ module abe_link_tx
 
           default: begin
             if (push) begin
-              pushed <= pushed + 10'd1;
+              pushed <= pushed + 11'd1;
             end
             if (last_push) begin
               state <= IDLE;

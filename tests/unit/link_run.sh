@@ -69,6 +69,7 @@ for seed in 1 2 3; do
   run link_tb $seed +fab_half=500 +core_half=588 +up_stall=70 +down_stall=70 +cmp_rate=80
   run link_tb $seed +fab_half=500 +core_half=588 +test=fab_reset_owed
   run link_tb $seed +fab_half=1500 +core_half=588 +test=fab_reset_owed
+  run link_tb $seed +fab_half=500 +core_half=1500 +up_stall=0 +test=long_drops
   run buffer_tb $seed +half=588 +cmp_rate=$((seed * 25))
 done
 

@@ -871,6 +871,50 @@ module link_tb;
     clear_status();
   endtask
 
+  // LONGEST DROPPED PACKETS
+  // Lengths 4,093 to 4,095 count off 1,024 payload entries. Every payload word is a status
+  // request header, so a word taken as a packet would be answered. Each case clears only
+  // discarded behind it, so the error count keeps rising and every case shows a discard of
+  // its own.
+  task automatic send_dropped(logic [63:0] header);
+    up_words.push_back(header);
+    repeat (int'(header[51:40])) begin
+      up_words.push_back(make_header(PKT_READ_REQUEST, 8'd0, 12'd0, {READ_STATUS, 28'd0}));
+    end
+  endtask
+
+  task automatic test_long_drops();
+    $display("test dropped packets of lengths 4092 to 4095");
+    wait_idle_input();
+    core_reset(20);
+    request_status();
+    expect_status(32'h0, '1, "after core reset");
+
+    // unknown type
+    for (int length = 4092; length <= 4095; length++) begin
+      send_dropped(make_header(4'd9, 8'd0, 12'(length), 32'd0));
+      request_status();
+      expect_status({16'(length - 4091), 16'h0002}, '1, $sformatf("type 9 of length %0d", length));
+      write_register(REG_STATUS_CLEAR, 32'h10);
+    end
+
+    // known type of a wrong length
+    send_dropped(make_header(PKT_CONFIG_WRITE, 8'd0, 12'd4095, {24'd0, REG_STEPS}));
+    request_status();
+    expect_status(32'h00050002, '1, "config write of length 4095");
+    write_register(REG_STATUS_CLEAR, 32'h10);
+    checks++;
+    if (cfg_steps != 8'd1) begin
+      fail($sformatf("STEPS %0d after a dropped config write", cfg_steps));
+    end
+
+    // checked before it is forwarded
+    send_dropped(make_header(PKT_RUN_BLOCK, 8'd1, 12'd4094, 32'd0));
+    request_status();
+    expect_status(32'h00060002, '1, "run block of length 4094 with hop count 1");
+    clear_status();
+  endtask
+
   task automatic test_abort();
     logic [63:0] word;
     bit padding;
@@ -1249,6 +1293,7 @@ module link_tb;
     if (only == "" || only == "run") test_forwarded_start();
     if (only == "" || only == "mbist") test_mbist_hold();
     if (only == "" || only == "errors") test_errors();
+    if (only == "" || only == "long_drops") test_long_drops();
     if (only == "" || only == "abort") test_abort();
     if (only == "" || only == "core_reset") begin
       test_core_reset_receive();
