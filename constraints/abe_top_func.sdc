@@ -23,7 +23,7 @@ if {![info exists ::env(ABE_FREE_TEST_INPUTS)]} {
   # bound with the trees left out would charge to their fab_clk registers.
   # Every sign-off mode holds these inputs by case analysis, so the flow
   # leaves their fab_clk paths out too.
-  set_false_path -from [get_ports {test_mode scan_en mbist_en}] -to [get_clocks fab_clk]
+  set_false_path -from [get_ports {test_mode scan_en}] -to [get_clocks fab_clk]
 }
 
 source [file join [file dirname [info script]] abe_derates.tcl]

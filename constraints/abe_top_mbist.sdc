@@ -9,9 +9,9 @@ set_clock_uncertainty -setup 30 [get_clocks fab_clk]
 set_clock_uncertainty -hold 8 [get_clocks fab_clk]
 
 # MEMORY BIST
-# The BIST owns every macro and holds the link off, so the link ports stay
-# timed but carry no traffic.
-set_case_analysis 1 [get_ports mbist_en]
+# mbist_en is left free, since it rises and falls with both clocks running.
+# This mode therefore times the BIST with the function paths and the
+# enable's synchronizers.
 # No scan shift during the BIST.
 set_case_analysis 0 [get_ports scan_en]
 # The BIST reads the macros, so the memory bypass is off.

@@ -21,10 +21,18 @@ set link_outputs [get_ports {link_out_valid link_out_data[*] link_in_ready}]
 set_output_delay {*}$fabric -max 500 $link_outputs
 set_output_delay {*}$fabric -min 0 $link_outputs
 
-# TEST AND BIST CONTROLS
-set static_inputs [get_ports {test_mode scan_en mbist_en}]
+# TEST CONTROLS
+set static_inputs [get_ports {test_mode scan_en}]
 set_input_delay {*}$core -max 200 $static_inputs
 set_input_delay {*}$core -min 20 $static_inputs
+
+# MEMORY BIST
+# mbist_en is asynchronous and enters a two-flop synchronizer in each domain.
+# Like the resets it starts at the core clock's edge and is bounded to one
+# fabric period with the trees left out, without a hold check.
+set_input_delay -clock core_clk 0 [get_ports mbist_en]
+set_max_delay -ignore_clock_latency 1000 -from [get_ports mbist_en]
+set_false_path -hold -from [get_ports mbist_en]
 set_output_delay {*}$core -max 400 [get_ports {mbist_done mbist_fail}]
 set_output_delay {*}$core -min 0 [get_ports {mbist_done mbist_fail}]
 

@@ -217,10 +217,14 @@ The clocks run at 1,176 ps (``core_clk``) and 1,000 ps (``fab_clk``) in
      - fab_clk
      - output 0 to 500 ps
      - output 0 to 500 ps
-   * - ``test_mode``, ``scan_en``, ``mbist_en``
+   * - ``test_mode``, ``scan_en``
      - core_clk
      - static, input 20 to 200 ps
      - static, input 20 to 200 ps
+   * - ``mbist_en``
+     - none
+     - asynchronous, at most 1,000 ps from ``core_clk``'s edge, no hold check
+     - held low
    * - ``scan_in`` bits 0-167
      - core_clk
      - input 20 to 200 ps
@@ -242,9 +246,12 @@ The clocks run at 1,176 ps (``core_clk``) and 1,000 ps (``fab_clk``) in
      - at most 1,000 ps from the clock's edge, no hold check
      - held high
 
-Every mode holds ``test_mode``, ``scan_en`` and ``mbist_en`` at a constant,
-so sign-off does not time them. Their budget is what the chip must meet when
-it drives them. Sign-off run 10 met every other budget at SS, TT and FF in all
+Every mode holds ``test_mode`` and ``scan_en`` at a constant, so sign-off
+does not time them. Their budget is what the chip must meet when it drives
+them. ``test_mode`` may change only while both resets are low. ``mbist_en``
+enters a two-flop synchronizer in each clock domain, so the chip may drive it
+from any clock. It is free in ``mbist``, held low in ``func`` and ``shift``,
+and its bound is that of the resets. Sign-off run 10 met every other budget at SS, TT and FF in all
 three modes.
 
 Resets
@@ -353,8 +360,8 @@ Memory BIST
 -----------
 
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
-``mbist_en`` during or after the reset and hold it high, since it is
-static. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
+``mbist_en`` during or after the reset and hold it high. It is synchronized
+into each clock domain. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
 valid. On the final netlists of sign-off run 12 ``mbist_done`` rose after
 2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
@@ -470,8 +477,8 @@ What the views leave out
   and ``mbist_en`` left free, so they hold the shift paths as well. Capture
   with ``test_mode`` high is not in them. The model leaves out the
   exceptions that name an end point, so the views also keep arcs from
-  ``scan_en`` and ``mbist_en`` to ``fab_clk`` registers, which the
-  constraints drop. These arcs only add pessimism.
+  ``scan_en`` to ``fab_clk`` registers, which the constraints drop. These
+  arcs only add pessimism.
 * The netlists leave out the cells without signal pins (taps and fillers)
   and the supply connections.
 * The constraints keep the sign-off driver, which names the slow library.

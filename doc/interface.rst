@@ -127,7 +127,7 @@ Port                Dir    Description
 ``scan_en``         in     scan shift enable
 ``scan_in``         in     [175:0] scan chain inputs
 ``scan_out``        out    [175:0] scan chain outputs
-``mbist_en``        in     static, runs the memory BIST while high
+``mbist_en``        in     asynchronous, runs the memory BIST while high
 ``mbist_done``      out    BIST finished
 ``mbist_fail``      out    BIST found a mismatch, valid with ``mbist_done``
 ==================  =====  =====================================================
@@ -522,8 +522,8 @@ sets the same status bit, in one cycle     An error event also leaves the
                                            applies a write later.
 Row load of row i and a dQ read            Cannot meet: row loads and reads are
                                            handled only in idle.
-Memory BIST and function                   ``mbist_en`` is static. While it is
-                                           high the link is held off
+Memory BIST and function                   While ``mbist_en`` is high the
+                                           link is held off
                                            (``link_in_ready`` low) and the BIST
                                            owns every memory.
 =========================================  ====================================

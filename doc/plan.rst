@@ -510,12 +510,13 @@ the tile's register outputs leave it 341 ps to reach its pins, since the
 top takes 800 ps to its flight registers and to the Q/dO and dQ macros.
 
 The link ports carry the specification's budgets: 450 ps at the inputs and
-500 ps at the outputs, against ``fab_clk``. The top's test and BIST ports
-take 200 ps at the inputs and 400 ps at the outputs.
+500 ps at the outputs, against ``fab_clk``. The top's test ports take
+200 ps at the inputs, and its test and BIST outputs 400 ps.
 
 Crossings between ``core_clk`` and ``fab_clk`` are bounded to one fabric
 period with the clock trees left out, and their hold checks are dropped. The
-two asynchronous resets are bounded the same way. No clock groups or
+two asynchronous resets and ``mbist_en``, which enters a synchronizer in each
+domain, are bounded the same way. No clock groups or
 blanket false paths are used.
 
 Hold at the fast corner

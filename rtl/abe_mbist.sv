@@ -58,14 +58,22 @@ module abe_mbist (
     endcase
   end
 
+  // ENABLE
+  // mbist_en is asynchronous to both clocks: the core side takes it through a
+  // two-flop synchronizer, as the link's fabric side does.
+  abe_sync u_enable_sync (
+    .clk  (clk),
+    .rst_n(rst_n),
+    .d    (mbist_en),
+    .q    (enable_q)
+  );
+
   // SEQUENCE
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      enable_q <= 1'b0;
       state <= IDLE;
       drain_count <= 3'd0;
     end else begin
-      enable_q <= mbist_en;
       if (!enable_q) begin
         state <= IDLE;
       end else begin

@@ -38,8 +38,9 @@ name = "mbist"
 sdc = ["constraints/abe_top_mbist.sdc"]
 
 # PORT BUDGETS
-# The link budgets are the specification's, in every mode. Test and BIST
-# ports take 200 ps at the inputs and 400 ps at the outputs.
+# The link budgets are the specification's, in every mode. Test ports take
+# 200 ps at the inputs, and test and BIST outputs 400 ps. mbist_en is
+# asynchronous, like the resets.
 [[timing.port]]
 name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
@@ -56,7 +57,7 @@ modes = ["shift"]
 output_ns = [0.0, 0.5]
 
 [[timing.port]]
-name = ["scan_in", "scan_en", "test_mode", "mbist_en"]
+name = ["scan_in", "scan_en", "test_mode"]
 input_ns = [0.02, 0.2]
 
 [[timing.port]]
@@ -108,8 +109,13 @@ reason = "asynchronous resets, each synchronized into its own domain"
 
 [[crossing]]
 scheme = "static"
-from = ["test_mode", "mbist_en"]
-reason = "static test and BIST controls, set before the clocks start"
+from = ["test_mode"]
+reason = "test mode select, changed only while both resets are low and fixed by case analysis in every mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["mbist_en"]
+reason = "the BIST enable changes with both clocks running and enters each domain through a two-flop synchronizer"
 
 # Names below are the synthesized netlist's. The crossings check has not run
 # on them yet, since it needs a routed layout.

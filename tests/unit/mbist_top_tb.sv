@@ -73,12 +73,64 @@ module mbist_top_tb;
     end
   endtask
 
+  // LINK
+  // A word is offered at a falling edge of fab_clk and held until a rising edge takes it.
+  localparam logic [63:0] STATUS_REQUEST = {PKT_READ_REQUEST, 8'd0, 12'd0, 8'd0, READ_STATUS, 28'd0};
+  localparam logic [63:0] STATUS_REPLY = {PKT_STATUS, 8'd0, LEN_STATUS, 8'd0, 32'd0};
+
+  logic [63:0] down_words[$];
+  int          words_taken = 0;
+
+  always @(posedge fab_clk) begin
+    if (link_out_valid && link_out_ready) begin
+      down_words.push_back(link_out_data);
+    end
+  end
+
+  task automatic offer_word(logic [63:0] word);
+    @(negedge fab_clk);
+    link_in_valid = 1'b1;
+    link_in_data = word;
+    while (link_in_ready !== 1'b1) begin
+      @(negedge fab_clk);
+    end
+    @(negedge fab_clk);
+    link_in_valid = 1'b0;
+    words_taken++;
+  endtask
+
+  task automatic expect_words(logic [63:0] expected[$], int limit, string when);
+    int cycles;
+    cycles = 0;
+    while (down_words.size() < expected.size() && cycles < limit) begin
+      @(negedge fab_clk);
+      cycles++;
+    end
+    if (down_words.size() != expected.size()) begin
+      $error("%s: %0d words on link_out within %0d fabric cycles, expected %0d", when, down_words.size(), limit,
+             expected.size());
+      errors++;
+    end
+    foreach (expected[i]) begin
+      if (i < down_words.size() && down_words[i] !== expected[i]) begin
+        $error("%s: word %0d is %h, expected %h", when, i, down_words[i], expected[i]);
+        errors++;
+      end
+    end
+    down_words.delete();
+  endtask
+
   // Run the BIST and return whether it failed.
   task automatic run_bist(bit expect_fail);
     int cycles;
     @(negedge core_clk);
     mbist_en = 1'b1;
     wait_ready(1'b0, 8, "mbist_en high");
+
+    // offered through the whole BIST, taken only after it
+    fork
+      offer_word(STATUS_REQUEST);
+    join_none
     cycles = 0;
     while (mbist_done !== 1'b1 && cycles < 4000) begin
       @(negedge core_clk);
@@ -97,6 +149,10 @@ module mbist_top_tb;
       $error("mbist_fail %b, expected %b", mbist_fail, expect_fail);
       errors++;
     end
+    if (words_taken != 0 || down_words.size() != 0) begin
+      $error("link took or sent a word during memory BIST");
+      errors++;
+    end
     mbist_en = 1'b0;
     repeat (4) @(negedge core_clk);
     if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
@@ -104,6 +160,17 @@ module mbist_top_tb;
       errors++;
     end
     wait_ready(1'b1, 40, "mbist_en low");
+
+    // link back in function, result still clear
+    expect_words('{STATUS_REPLY, 64'd0}, 400, "status after memory BIST");
+    if (words_taken != 1) begin
+      $error("status request not taken after memory BIST");
+      errors++;
+    end
+    if (mbist_done !== 1'b0 || mbist_fail !== 1'b0) begin
+      $error("mbist_done %b mbist_fail %b with the link in function", mbist_done, mbist_fail);
+      errors++;
+    end
   endtask
 
   // STIMULUS

@@ -47,8 +47,10 @@ for lanes in 4 2; do
 done
 build sequencer_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_sequencer.sv
 build mbist_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_clock_gate.sv $rtl/macros/*.sv $rtl/abe_sram_64x256.sv \
-  $rtl/abe_sram_128x64.sv $rtl/abe_sram_256x256.sv $rtl/abe_mbist.sv
+  $rtl/abe_sram_128x64.sv $rtl/abe_sram_256x256.sv $rtl/abe_sync.sv $rtl/abe_mbist.sv
 build cfg_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $rtl/abe_clock_gate.sv $rtl/abe_cfg.sv
+build mbist_top_tb $out tb/cells/ICGx1_ASAP7_75t_R.sv $rtl/abe_pkg.sv $(ls $rtl/*.sv | grep -v abe_pkg.sv) \
+  $rtl/macros/*.sv
 
 # TILE RUNS
 # Every third seed takes the special operands. The vectors differ in size and
@@ -99,6 +101,14 @@ for fault in none stuck late; do
   status=$?
   grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
   check $? "mbist_tb fault $fault"
+done
+
+# The top bench offers a status request through the BIST and needs its answer once mbist_en is low.
+for fault in none stuck; do
+  $out/mbist_top_tb/mbist_top_tb +fault=$fault > $out/run.log 2>&1
+  status=$?
+  grep -q "BENCH PASS" $out/run.log && [ $status = 0 ]
+  check $? "mbist_top_tb fault $fault"
 done
 
 # STATUS WORD RUNS
