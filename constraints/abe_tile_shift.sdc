@@ -8,8 +8,6 @@ set_clock_uncertainty -hold 8 [get_clocks core_clk]
 set_case_analysis 1 [get_ports scan_en]
 # Test mode is static during shift.
 set_case_analysis 1 [get_ports test_mode]
-# The top holds the tile's reset inactive in test mode, so shift never resets.
-set_case_analysis 1 [get_ports rst_n]
 
 source [file join [file dirname [info script]] abe_derates.tcl]
 source [file join [file dirname [info script]] abe_tile_ports.tcl]
