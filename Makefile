@@ -4,7 +4,8 @@
 include tools/flow.mk
 include tools/handoff.mk
 
-.PHONY: synth-tile synth-tile-lanes2 place-tile tile-views synth-top place-top equivalence-tile early check-floorplan ci
+.PHONY: synth-tile synth-tile-lanes2 place-tile tile-views synth-top place-top equivalence-tile early check-floorplan \
+  check-floorplan-tile check-floorplan-top ci
 
 synth-tile: $(TILE)/synth/abe_tile.v
 
@@ -45,14 +46,20 @@ early: place-tile synth-top $(MACRO_VIEWS)
 	signoff run signoff/abe_top.toml -j $(FLOW_THREADS) --out build/signoff/abe_top.early \
 	  --early build/abe_top/synth/abe_top.v
 
-check-floorplan: place-tile
+# FLOORPLAN CHECK
+# CI checks the placed tile. The top is checked on its final layout, which
+# make signoff builds, and a missing layout fails the check.
+check-floorplan: check-floorplan-tile check-floorplan-top
+
+check-floorplan-tile: place-tile
 	python3 scripts/check_floorplan.py --level abe_tile --def build/abe_tile/results/3_place.def \
 	  --config flow/abe_tile/config.mk
-	if [ -f build/abe_top/results/3_place.def ]; then \
-	  python3 scripts/check_floorplan.py --level abe_top --def build/abe_top/results/3_place.def \
-	    --config flow/abe_top/config.mk; fi
 
-ci: place-tile equivalence-tile early check-floorplan
+check-floorplan-top:
+	python3 scripts/check_floorplan.py --level abe_top --def $(TOP)/results/6_final.def \
+	  --config flow/abe_top/config.mk --tile-lef $(TILE)/abstract/abe_tile.lef
+
+ci: place-tile equivalence-tile early check-floorplan-tile
 
 # BACK END
 .PHONY: cts-tile route-tile gds-tile views-tile picture-tile signoff-tile model test-checks
@@ -136,7 +143,7 @@ handoff: $(HANDOFF_VIEWS) $(HANDOFF_VIRUS) $(HANDOFF_SPARES)
 
 CHECKS ?= build/checks
 OWN_CHECK_RUNS := vt_mix utilization_tile utilization_top flat_timing ir_levels power_ratio scan_shift reset_known mbist \
-  spares
+  spares floorplan
 OWN_CHECKS ?= $(OWN_CHECK_RUNS)
 .PHONY: $(addprefix own-check-,$(OWN_CHECK_RUNS))
 SIGNOFF_TILE := build/signoff/abe_tile
@@ -241,6 +248,14 @@ SPARE_LEF_abe_top = --lef $(TILE_LEF)
 spare_check = python3 scripts/check_spares.py --level $(1) --def $(SPARES_BUILD)/$(1)/results/6_final.def \
   --netlist $(SPARES_BUILD)/$(1)/results/6_final.v --plan $(SPARES_BUILD)/$(1)/results/spares_plan.tsv \
   --placed $(SPARES_BUILD)/$(1)/results/spares_placed.tsv --config flow/$(1)/config.mk $(SPARE_LEF_$(1))
+
+# Both levels' final layouts, as sign-off read them, against the floorplan
+# and scan targets.
+own-check-floorplan:
+	$(call own_check,floorplan,python3 scripts/check_floorplan.py --level abe_tile --def $(SIGNOFF_TILE)/layout/final.def \
+	  --config flow/abe_tile/config.mk; tile=$$?; \
+	  python3 scripts/check_floorplan.py --level abe_top --def $(SIGNOFF_TOP)/layout/final.def \
+	  --config flow/abe_top/config.mk --tile-lef $(TILE_LEF); test $$tile -eq 0 -a $$? -eq 0)
 
 own-check-spares:
 	$(call own_check,spares,$(call spare_check,abe_tile); tile=$$?; $(call spare_check,abe_top); \

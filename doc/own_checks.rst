@@ -134,6 +134,17 @@ Checks
        of an island
      - A spare output with a load, a missing spare and a floating spare
        input, among the cases listed below
+   * - ``floorplan``
+     - ``check_floorplan.py``
+     - Each level's final DEF as sign-off read it, the level's flow
+       configuration and the LEF views: utilization, keep-outs, the width of
+       the channels between tiles, pin sides and layers, macro orientation,
+       chains and routing layers. CI runs the same script on the placed tile.
+       A missing DEF, LEF or configuration fails the level.
+     - Channels between tiles at most 10 um, chains of at most 400 flops,
+       and the plan's sides, layers and orientations
+     - A top with a 12 um channel, one with an open channel and a missing
+       top DEF (``tests/test_floorplan_check.py``)
 
 Spare cells
 ~~~~~~~~~~~

@@ -28,6 +28,10 @@ through repeaters                  buffers on scan wires, before the    ``scan_o
 ``check_floorplan.py`` pins, scan  the placed top of ``top-band`` (run  ``scan_in[0] on E edge``, exit 1
 ports by the configuration's       17) with ``scan_in[0]``, tile 0's
 chain counts                       first chain, moved to the east edge
+``check_floorplan.py`` channels    a top DEF of two tiles 12 um apart   wider than 10 um:
+                                   (``tests/test_floorplan_check.py``)  ``u_tile_0-u_tile_1 12.000 um``
+``check_floorplan.py``, top        ``make check-floorplan-top`` before  ``floorplan_abe_top FAIL``:
+layout missing                     the top was routed                   missing ``6_final.def``, exit 1
 =================================  ===================================  =====================================
 
 The first four faults were made by hand in a scratch folder under

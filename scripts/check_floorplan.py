@@ -14,6 +14,7 @@ SCAN_FLOP = re.compile(r"^SDFH")
 REPEATER = re.compile(r"^(BUF|INV|HB)")
 SPARE_PREFIX = "spare_"
 UNROTATED = {"N", "FN", "FS"}
+MAX_TILE_CHANNEL = 10.0
 MAX_CHAIN = 400
 UTILIZATION = {"abe_tile": 0.58, "abe_top": 0.52}
 UTILIZATION_TOLERANCE = 0.04
@@ -211,19 +212,35 @@ class Checker:
         self.record("keepouts.cells", inside == 0, "%d cells in %d placement blockages" % (inside, len(blockages)))
         if self.level != "abe_top":
             return
-        tiles = sorted((box_of(place, self.sizes[master]), name)
-                       for name, (master, place) in self.layout.components.items() if master == "abe_tile")
+        # Tiles in one row, west to east
+        tiles = sorted(((round(box[1], 3), box[0]), box, name) for name, box in
+                       ((name, box_of(place, self.sizes[master])) for name, (master, place) in self.layout.components.items()
+                        if master == "abe_tile"))
+        tiles = [(box, name) for _, box, name in tiles]
         open_channels = []
+        wide_channels = []
+        widths = []
         for (a, name_a), (b, name_b) in zip(tiles, tiles[1:]):
             if abs(a[1] - b[1]) > 1e-3 or b[0] <= a[2]:
                 continue
             channel = (a[2], a[1], b[0], a[3])
+            widths.append(b[0] - a[2])
+            if b[0] - a[2] > MAX_TILE_CHANNEL + 1e-6:
+                wide_channels.append("%s-%s %.3f um" % (name_a, name_b, b[0] - a[2]))
             covered = any(k[0] <= channel[0] + 0.01 and k[2] >= channel[2] - 0.01 and k[1] <= channel[1] + 0.01 and k[3] >= channel[3] - 0.01
                           for k in blockages)
             if not covered:
                 open_channels.append("%s-%s" % (name_a, name_b))
-        self.record("keepouts.channels", not open_channels,
-                    "every channel between tiles blocked" if not open_channels else "open: " + ", ".join(open_channels))
+        faults = []
+        if not widths:
+            faults.append("no channel between tiles found")
+        if wide_channels:
+            faults.append("wider than %g um: %s" % (MAX_TILE_CHANNEL, ", ".join(wide_channels)))
+        if open_channels:
+            faults.append("open: " + ", ".join(open_channels))
+        figure = "%d channels between tiles, %.3f to %.3f um, at most %g um, every one blocked" % (
+            len(widths), min(widths, default=0), max(widths, default=0), MAX_TILE_CHANNEL)
+        self.record("keepouts.channels", not faults, figure if not faults else "; ".join(faults))
 
     def side(self, place):
         x, y = place
@@ -415,6 +432,7 @@ def main():
     for path in lefs + [args.def_file, args.config]:
         if not os.path.exists(path):
             print("FAIL  missing %s" % path)
+            print("floorplan_%s FAIL: missing %s" % (args.level, path))
             return 1
     checker = Checker(args.level, Def(args.def_file), read_lef_sizes(lefs), read_config(args.config))
     checker.utilization()
@@ -437,6 +455,7 @@ def main():
             failed += 1
             print("FAIL     %-18s %s" % (name, figure))
     print("%s: %d passed, %d failed" % (args.level, passed, failed))
+    print("floorplan_%s %s: %d passed, %d failed" % (args.level, "FAIL" if failed else "PASS", passed, failed))
     return 1 if failed else 0
 
 
