@@ -49,6 +49,7 @@ set_dont_touch [get_nets $test_net_names]
 # difference between this extraction and sign-off's. The command is the
 # layout tool's own, so it stands in the tools' folder.
 source $::env(ABE_ROUTED_REPAIR_TCL)
+source [file join [file dirname [info script]] vt_swap.tcl]
 
 unset_dont_touch [get_cells $test_cells]
 unset_dont_touch [get_nets $test_net_names]
