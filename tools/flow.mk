@@ -168,8 +168,8 @@ EQ_LIBS = $(foreach vt,L R SL,$(filter-out %_FAKE.lib,$(wildcard $(PLATFORM_DIR)
 # Each level's clock tree, routes and final stage, each from the database of
 # the stage before. A stage's stamp adds its own scripts to the stamp before it.
 CTS_TCL := flow/common/cts.tcl flow/common/post_cts.tcl flow/common/scan_restitch.tcl flow/common/timing_report.tcl
-ROUTE_TCL := flow/common/route_report.tcl flow/common/route_again.tcl flow/common/final_rc.tcl flow/common/final_timing.tcl \
-  tools/routed_repair.tcl
+ROUTE_TCL := flow/common/route_report.tcl flow/common/route_again.tcl flow/common/vt_swap.tcl flow/common/final_rc.tcl \
+  flow/common/final_timing.tcl tools/routed_repair.tcl
 # The back end's scripts stay out of the floorplan's stamp.
 FLOORPLAN_TCL := $(filter-out $(CTS_TCL) $(ROUTE_TCL) flow/common/views.tcl flow/common/picture.tcl,$(FLOORPLAN_TCL))
 
