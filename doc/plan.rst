@@ -246,7 +246,7 @@ Band between the tile rows          155.52 um (57.24 to 212.76 um)
 Channels along the tile rows        23.22 um south, 14.58 um north
 Logic strip                         24.12 um
 Column pitch                        136.08 um, on a 0.432 um grid
-Channels between tiles              9.936 um
+Channels between tiles              9.936 um, 9.960 um in the middle
 Macro area, 20 fakerams             33,638 um2
 Top cell area, utilization          12,376 um2 routed, 51.1%
 ==================================  ==================================
@@ -268,7 +268,11 @@ site on each side; its global route overflowed by 12,703 tracks and the
 detailed router ended with no violation. The flow's own repair after global
 routing is skipped, since it buffered 28,090 nets for sharper edges, which
 no limit asks for. Setup and hold are repaired on the global routes, and
-slew and load on placement estimates (``top-route``).
+slew and load on placement estimates (``top-route``). The routed top is
+then extracted and repaired once more. Where setup stays under 10 ps after
+that, the LVT and RVT cells on those paths are swapped to their SLVT twins,
+which keep footprint and pins, so no wire is routed again
+(``flow/common/vt_swap.tcl``).
 
 RTL freeze. The RTL is frozen at the commit that takes the registered
 ``link_in_ready`` back out, with the dQ read-out in two halves. The outline is a die of
