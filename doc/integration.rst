@@ -7,30 +7,36 @@ copies of the compute tile ``abe_tile`` and 20 memory macros, all delivered
 as part of the block. The engines are joined into a ring by their links on
 ``fab_clk``, fed from bumps over their whole outline, and clocked by the
 chip's core clock at their south-west corner. The ports, packets and
-registers are in the interface note. Figures below come from release 1.4
-unless they name another: both levels rebuilt from synthesis with the error
-count in the RTL and islands of spare cells, from a clean checkout for
-sign-off run 12 (record ``top-signoff``), the project's own checks on that
-run's outputs, and the hand-off views built from it. Both levels have
+registers are in the interface note. Figures below come from release 1.5
+unless they name another: both levels built from synthesis in a clean
+checkout for sign-off run 13 (record ``top-signoff``), the project's own
+checks on that run's outputs, and the hand-off views built from it. Both levels have
 SIGNOFF PASS. The design is not signed off, since one own check misses its
 target, and the README lists what is open.
 
-What release 1.4 changes for integration
+What release 1.5 changes for integration
 ----------------------------------------
 
-* The ports, pins, outline, supply pins and status word are those of
-  release 1.3. The error count is now in the RTL, and the block is a new
-  layout of both levels, so every view is new. The link budgets are met in
-  every mode and corner (sign-off run 12).
+* ``mbist_en`` is asynchronous. It enters a two-flop synchronizer in each
+  clock domain, and its bound is that of the resets (port budget table).
+  The BIST ends one core cycle later than before, after 2,571 core cycles.
+* A packet dropped for its type or length with a length of 4,093 to 4,095
+  words no longer sets ``discarded``.
+* ``abe_tile_shift.sdc`` times the tile's ``rst_n`` in shift, since the
+  top's tile reset register is on a scan chain.
+* The top is a new layout, so every top view is new. The tile's layout is
+  release 1.4's, and its views are unchanged. The link budgets are met in
+  every mode and corner (sign-off run 13). The ``core_clk`` tree reaches its
+  latest register at 537.8 ps, 20.2 ps later than in release 1.4, with 64.1 ps
+  of spread. The top's hold at the fast corner is +7.4 ps and its setup at
+  SS +14.3 ps, the least on the link input ports.
+
+What release 1.4 changed for integration
+----------------------------------------
+
+* The error count moved into the RTL and both levels were laid out anew.
 * Both levels carry spare cells, listed in ``abe_tile_spares.tsv`` and
   ``abe_top_spares.tsv`` (section "Spare cells" below).
-* The ``core_clk`` tree is 13.5 ps shorter at its latest register (517.6 ps
-  against 531.1) and spreads 5.8 ps more (65.2 ps against 59.4), and the
-  ``fab_clk`` paths in the Liberty views are 33 to 39 ps shorter than
-  release 1.3's (table below).
-* The top's hold at the fast corner is +4.9 ps, 1.5 ps below release 1.3's.
-* The top's 24 core clock chains hold 248 or 249 flops, with the count
-  flops spread over them; release 1.3's chain of ``scan_in[158]`` held 263.
 
 What release 1.3 changed for integration
 ----------------------------------------
@@ -158,39 +164,22 @@ For balancing ``core_clk`` with the neighbouring engines, the figures are:
      - Source
    * - ``core_clk`` latest register arrival, flat over top and tiles, and its
        spread (limits 595 ps and 100 ps)
-     - 517.6 ps, 65.2 ps over 58,907 register clock pins
-     - own clock tree check, sign-off run 12
+     - 537.8 ps, 64.1 ps over 58,911 register clock pins
+     - own clock tree check, sign-off run 13
    * - ``core_clk`` clock tree path in ``abe_top_slow.lib``
-     - 387.1 to 465.5 ps
-     - hand-off views of release 1.4
+     - 407.1 to 485.2 ps
+     - hand-off views of release 1.5
    * - ``core_clk`` clock tree path at TT and FF
-     - 299.4 to 364.9 ps, 251.0 to 308.4 ps
-     - hand-off views of release 1.4
+     - 316.2 to 387.2 ps, 265.4 to 332.1 ps
+     - hand-off views of release 1.5
    * - ``fab_clk`` clock tree path at SS, TT and FF
-     - 333.4 to 364.2 ps, 252.5 to 282.0 ps, 203.4 to 237.3 ps
-     - hand-off views of release 1.4
+     - 324.0 to 363.1 ps, 245.4 to 279.6 ps, 199.8 to 232.1 ps
+     - hand-off views of release 1.5
 
 The flat figure is the late arrival with the constraints' 5% derate and
 their driver at the clock pin, at SS. The Liberty's clock tree paths are
 nominal and taken from an ideal edge at the pin, so they read lower. The flat
 figure is the one to balance on.
-
-In release 1.4 the ``fab_clk`` paths at SS (333.4 to 364.2 ps) are 33 to
-39 ps shorter than in release 1.3, which kept release 1.2's tree; the
-receive FIFO's placement was not measured again. The ``fab_clk`` tree of
-release 1.2 was about 50 ps longer than release 1.1's at every sink (317.1 to 354.8 ps at SS in release
-1.1's view), while its spread is unchanged. The top's synthesis read the new
-tile's timing views and gave a slightly different netlist, and in its
-placement each gated entry of the receive FIFO spans about 260 um where it
-spanned 190 um. The branches behind those clock gates grew deeper (sinks at
-8 to 12 buffer levels where they were at 8 to 9, 354 buffers where there
-were 295), and the builder balanced the rest of the tree to them. The port,
-the root buffer, the constraints and the way the view is written are the
-same in both releases. The view's paths start from an ideal edge, and with
-the ``BUFx4_ASAP7_75t_R`` driver of the port budgets at the pin they read
-377.2 to 416.5 ps on release 1.2, which brackets sign-off's 383.0 to 407.2 ps
-(mean 394.4 ps, sign-off run 10). The link budgets count from that mean,
-and all of them are met.
 
 Port budgets
 ------------
@@ -251,8 +240,8 @@ does not time them. Their budget is what the chip must meet when it drives
 them. ``test_mode`` may change only while both resets are low. ``mbist_en``
 enters a two-flop synchronizer in each clock domain, so the chip may drive it
 from any clock. It is free in ``mbist``, held low in ``func`` and ``shift``,
-and its bound is that of the resets. Sign-off run 10 met every other budget at SS, TT and FF in all
-three modes.
+and its bound is that of the resets. Sign-off run 13 met every other budget
+at SS, TT and FF in all three modes.
 
 Resets
 ------
@@ -311,15 +300,15 @@ um with every second engine moved one bump row north or south.
 The specification's limit for static drop is 3% per rail at 1.25 times the
 power virus's power, at every tile placement, from the bumps. With ideal
 bumps the engine takes at most 1.849% on ``VDD`` (at ``u_tile[7]``, the
-south-east tile) and 1.636% on ``VSS`` (at ``u_tile[5]``), both levels
+south-east tile) and 1.637% on ``VSS`` (at ``u_tile[5]``), both levels
 added, which leaves the chip's bumps and package 1.15% on ``VDD`` and 1.36%
-on ``VSS`` (own drop check on sign-off run 12's outputs). ``doc/ir`` holds
+on ``VSS`` (own drop check on sign-off run 13's outputs). ``doc/ir`` holds
 the two per-rail maps (``VDD.png``, ``VSS.png``, drop over the die, both
 levels added over each tile, from green at no drop to red at the 3% limit,
 with a scale bar ticked at each percent) and the worst drop at each of the eight
 placements (``tiles.csv``), as the own drop check writes them. The virus
-draws 148.2 mW in the engine (eight tiles at 8.08 mW each), and the
-workload 143.3 mW (sign-off run 12).
+draws 148.9 mW in the engine (eight tiles at 8.08 mW each), and the
+workload 144.0 mW (sign-off run 13).
 
 Test
 ----
@@ -337,9 +326,8 @@ Top                       144-167         core_clk  248 or 249    24
 Top                       168-175         fab_clk   316 or 317    8
 ========================  ==============  ========  ============  ======
 
-These are the lengths of release 1.4's chain list, 61,437 flops in all:
-release 1.2's 61,421 and the 16 count flops, which the stitch now spreads
-over the top's core clock chains. Each tile chain is ordered by clock leaf
+These are the lengths of release 1.5's chain list, 61,441 flops in all.
+Each tile chain is ordered by clock leaf
 after the tree, which keeps its flops, ends and length. The spare flops
 are on no chain.
 The ``SDFH`` output is inverted, so a chain inverts once a flop and a chain
@@ -362,8 +350,8 @@ Memory BIST
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
 ``mbist_en`` during or after the reset and hold it high. It is synchronized
 into each clock domain. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
-valid. On the final netlists of sign-off run 12 ``mbist_done`` rose after
-2,570 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
+valid. On the final netlists of sign-off run 13 ``mbist_done`` rose after
+2,571 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
 memory contents are not defined afterwards, so we take ``mbist_en`` low,
 reset the ring and then load rows and blocks, as the testbench does.
@@ -409,8 +397,8 @@ into the folder that ``HANDOFF_DIR`` names. It reads the routed databases
 of the tile (``build/abe_tile/results``) and of the top
 (``build/abe_top/results``), the tile's abstract and the sign-off outputs in
 ``build/signoff``, and builds nothing, so a missing input stops it. It is
-run after the sign-off of both levels on the same layout. For release 1.4 it
-wrote all 40 files in 30 s at 8 threads, the two spare lists among them.
+run after the sign-off of both levels on the same layout. For release 1.5 it
+wrote all 40 files at 8 threads, the two spare lists among them.
 
 .. list-table::
    :header-rows: 1

@@ -292,9 +292,9 @@ virus power.
 Results on the current design
 -----------------------------
 
-``make own-checks`` in sign-off run 12, the ``make signoff`` of release 1.4
+``make own-checks`` in sign-off run 13, the ``make signoff`` of release 1.5
 (record ``top-signoff``), with the virus case of record ``virus-power``:
-9 passed, 1 failed.
+10 passed, 1 failed.
 
 .. list-table::
    :header-rows: 1
@@ -303,27 +303,27 @@ Results on the current design
    * - Check
      - Result
    * - ``vt_mix``
-     - PASS: tile 7.08% of 21,445 cells, top 4.56% of 97,167 cells, 6.17%
-       of the engine's 268,727, with the 3,000 spares counted, none SLVT
+     - PASS: tile 7.08% of 21,445 cells, top 6.03% of 103,635 cells, 6.68%
+       of the engine's 275,195, with the 3,000 spares counted, none SLVT
    * - ``utilization``
      - PASS: tile 58.8% (3,980.8 um2 of cells, 24.0 um2 of them in 192
-       spares, over 6,765.1 um2 of rows), top 51.1% (183.2 um2 in 1,464
-       spares)
+       spares, over 6,765.1 um2 of rows), top 51.6% (12,805.3 um2 of cells,
+       183.2 um2 of them in 1,464 spares)
    * - ``flat_timing``
-     - PASS: worst +4.9 ps (hold at FF in ``func`` and ``mbist``); setup
-       +37.1 ps at SS in ``func`` and ``mbist``, +796.3 ps in ``shift``
+     - PASS: worst +7.4 ps (hold at FF in ``func`` and ``mbist``); setup
+       +14.3 ps at SS in ``func`` and ``mbist``, +811.3 ps in ``shift``
    * - ``clock_tree``
-     - PASS: 517.6 ps of insertion and 65.2 ps of skew over 58,907 register
+     - PASS: 537.8 ps of insertion and 64.1 ps of skew over 58,911 register
        clock pins; 250 spare flop clock pins, none on a clock
    * - ``ir_levels``
      - PASS: 1.849% on ``VDD`` at ``u_tile[7]`` (top 9.05 mV, tile
-       1.31 mV) and 1.636% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
+       1.31 mV) and 1.637% on ``VSS`` at ``u_tile[5]``, at 1.25 times virus
        power. Each copy draws 11.6 to 12.1 mA through its 110 or 120 joins.
        Maps and table in ``doc/ir``.
    * - ``power_ratio``
-     - FAIL, pending: virus 24.43 mW over workload 24.44 mW is 1.000 at the
-       top's own logic and memories. The same script on the tile's runs
-       (``--macro-count 0``) gives 8.08 over 7.48 mW, 1.080.
+     - FAIL, pending: virus 25.24 mW over workload 25.21 mW is 1.001 at the
+       top's own logic and memories. The tile's runs give 8.08 over 7.48 mW,
+       1.080.
    * - ``scan_shift``
      - PASS: 176 of 176 chains shift exactly their length, longest 368
        flops, in 432 shift cycles; 16 spare flops in the tile and 122 in the
@@ -331,11 +331,15 @@ Results on the current design
    * - ``reset_known``
      - PASS: no unknown control output over 516 core cycles on the netlists
    * - ``mbist``
-     - PASS: ``mbist_done`` after 2,570 core cycles with ``mbist_fail`` low,
+     - PASS: ``mbist_done`` after 2,571 core cycles with ``mbist_fail`` low,
        on the netlists
    * - ``spares``
      - PASS: tile 192 spares in 8 islands, farthest cell 20.5 um from an
-       island; top 1,464 in 61 islands, 24.3 um
+       island; top 1,464 in 61 islands (1.41% of its cells), 24.3 um
+   * - ``floorplan``
+     - PASS: tile 6 of 6 items, top 7 of 7; six channels between tiles of
+       9.936 to 9.960 um, all blocked; 176 chains, longest 368 in the tile
+       and 317 in the top
 
 Limits of these checks
 ----------------------

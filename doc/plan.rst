@@ -248,7 +248,7 @@ Logic strip                         24.12 um
 Column pitch                        136.08 um, on a 0.432 um grid
 Channels between tiles              9.936 um, 9.960 um in the middle
 Macro area, 20 fakerams             33,638 um2
-Top cell area, utilization          12,376 um2 routed, 51.1%
+Top cell area, utilization          12,805 um2 routed, 51.6%
 ==================================  ==================================
 
 The 64-bit kv beats and the Q/dO rows through the tiles took away the two
@@ -423,26 +423,26 @@ Area covered (um)           core, 125.3 x 54.0  band, 534.8 x 155.5
 Grid, field size (um)       4 x 2, 31.3 x 27.0  16 x 5, 33.4 x 31.1
 Islands                     8                   61
 Spares                      192                 1,464
-Share of standard cells     0.90%               1.51%
+Share of standard cells     0.90%               1.41%
 Spare area                  24.0 um2            183.2 um2
 Farthest cell from island   20.5 um             24.3 um
 ==========================  ==================  ==================
 
-The share, area and distance are those of the development layouts that
-the release rebuilt (record ``spare-cells``). The top loses 19 of its 80
+The share, area and distance are those of release 1.5's layouts, as
+``make spares`` gives them. The top loses 19 of its 80
 fields to the memory rows and the block macros, and the cells in the gaps
 between those macros are reached from the islands shifted into the gaps.
-The top carries 1.5% of its cells as spares, over the 1% aimed at: its
-repair shrank with release 1.4's tile views, so that it stood at 50.95%
-with 52 islands, under its band, and its farthest cell at 26.0 um.
+The top carries 1.4% of its cells as spares, over the 1% aimed at. With
+52 islands a trial of release 1.4 stood at 50.95%, under its band, and its
+farthest cell at 26.0 um (record ``spare-cells``).
 
 Utilization. The tile's own repair moves its area by more than the spares
 take. The first tile with spares read 59.1%, since after the tree no path
 missed and the placement stage's buffers stayed. The tile's repair after
 the tree now aims at +50 ps of setup, the least the tile may read at
 sign-off, which reworks the near paths on the real clocks: 58.8% with the
-spares. Both levels stay in their bands, the tile 0.2 points under its
-upper edge and the top 0.1 over its lower one.
+spares. Both levels stay in their bands: the tile at 58.8%, 0.2 points
+under its upper edge, and the top at 51.6%.
 
 Insertion and protection. ``flow/common/spare_cells.tcl`` creates the
 islands after global placement, once the chains are stitched, so no spare

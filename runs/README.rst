@@ -110,6 +110,9 @@ spare-cells, P3            top     GDS, flow's timing        +27.4       0      
 spare-cells, P4            top     GDS, flow's timing        +5.9        0             +5.0       not read    unread   12,643 um2
 top-signoff, run 12        tile    sign-off, SIGNOFF PASS    +68.5       0             +10.2      not run     0        3,981 um2
 top-signoff, run 12        top     sign-off, SIGNOFF PASS    +37.1       0             +4.9       not run     0        12,299 um2
+top-signoff, run 13 dev    top     sign-off, slack failed    -1.9        -1.9          +7.4       not run     0        12,805 um2
+top-signoff, run 13        tile    sign-off, SIGNOFF PASS    +68.5       0             +10.2      not run     0        3,981 um2
+top-signoff, run 13        top     sign-off, SIGNOFF PASS    +14.3       0             +7.4       not run     0        12,805 um2
 =========================  ======  ========================  ==========  ============  =========  ==========  =======  =============
 
 Synthesis figures are the synthesis tool's own layout estimate. Areas are

@@ -453,3 +453,78 @@ counted. Sign-off's equivalence, structure, electrical and constraint
 checks passed with the spares in, with no entry for them. The mutants'
 survivors are those of run 11: 12, 18, 24 and 92 in the tile, and 18, 21,
 95, 98, 99, 103 and 104 at the top.
+
+Sign-off run 13, the run of release 1.5
+---------------------------------------
+
+The top rebuilt from synthesis with the receive side's 11-bit entry count,
+``mbist_en`` synchronized on the core side and bounded like the resets, the
+mbist mode with ``mbist_en`` free, and the tile's shift mode timing
+``rst_n``. The tile's RTL and flow constraints did not change, and its final
+DEF came out byte-equal to release 1.4's development build.
+
+A development build of 3cd36a5 missed setup at SS by 1.9 ps on one fabric
+path, in ``func`` and ``mbist``:
+
+::
+
+    FAIL  slack        52 of 54 items passed, 702 s
+        fail setup/func/SS: -0.001901 ns (at least 0), u_link_tx.slot[1]$_DFFE_PP_/QN to u_link_tx.out_word[34]$_DFF_P_/D; 1 of 27293 endpoints miss, by 0.001901 ns in all
+
+The path leaves ``slot[1]`` at (411, 74) um, runs west through 13 buffers to
+x = 203 um and back, north to the transmit FIFO's read mux at (245, 187) um
+and east again to ``out_word[34]`` at (405, 149) um. The routed repair ended
+short of its target (``RCX-0970``, round 3 undone, "the wires are
+crowded"), with the flow's own final timing at -14.5 ps, where release
+1.4's top read +27.4 ps. The flow's worst endpoint, ``link_in_ready``, met
+at sign-off; the flow refers that output to another register of the mean
+clock arrival. The top's routed repair is now followed by a threshold swap
+(``flow/common/vt_swap.tcl``): every LVT or RVT cell on a setup path under
+10 ps goes to its SLVT twin, which keeps footprint and pins, so nothing is
+routed again. On the same routed top it swapped 231 cells in one round,
+and sign-off's slack check on that layout passed 54 of 54 items.
+
+A fresh clone at 6086bb8 with an empty ``build/`` then ran ``make signoff
+SIGNOFF_THREADS=8 FLOW_THREADS=8`` (record ``release``) in 73 minutes. The
+top's route log repeats the swap exactly (``vt swap: 231 cells to SLVT``),
+and its final DEF was byte-equal to the development build's.
+
+::
+
+    SIGNOFF PASS abe_tile: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+    PASS  crossings    11 of 11 items passed, 99 s
+    PASS  slack        54 of 54 items passed, 436 s
+    PASS  mutants      2 of 2 items passed, 1470 s
+    PASS  drc          3 of 3 items passed, 1736 s
+    SIGNOFF PASS abe_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+    own-checks: 10 passed, 1 failed
+
+=====================================  ====================  ====================
+Figure                                 Tile                  Top
+=====================================  ====================  ====================
+Setup WNS, func, SS                    +68.5 ps              +14.3 ps (link input
+                                                             ports)
+Hold WNS, func, FF                     +10.2 ps              +7.4 ps (shift and
+                                                             mbist too)
+Slew, load, fanout                     met                   met
+Power, workload's steady steps, TT     7.48 mW               143.98 mW with tiles
+DRC, LVS, router                       no violation          no violation
+Cells at synthesis                     19,189                40,592 own
+Routed cell area                       3,980.8 um2           12,805.3 um2 own
+Routed cells without fill and taps     21,445                103,635 own
+SLVT share                             7.08%                 6.03%
+Wire length                            161.4 mm              1,896.4 mm own
+=====================================  ====================  ====================
+
+Against run 12 the tile is unchanged. The top's setup fell from +37.1 to
++14.3 ps and its hold rose from +4.9 to +7.4 ps. Its worst setup paths are
+now the link input ports into ``u_link_rx.in_data`` (+14.3 to +18.9 ps) and
+``link_in_ready`` (+16.6 ps); the worst ``core_clk`` path has +33.2 ps. Its
+own cell area grew by 505.9 um2 and 6,468 cells with 320 fewer cells at
+synthesis, and its utilization from 51.1% to 51.6%; the flow's repairs
+worked against the link paths from the clock tree on. Which change moved the
+placement was not traced. The mutants' survivors are those of run 12 (12,
+18, 24 and 92 in the tile, 18, 21, 95, 98, 99, 103 and 104 at the top). The
+floorplan check ran on both final layouts for the first time as own check
+``floorplan``: six channels between tiles of 9.936 to 9.960 um, all under
+placement blockages.

@@ -10,39 +10,47 @@ central band.
 
 ![The routed top: eight tiles in two rows, the memory groups and the block memories in the central band](doc/images/abe_top.png)
 
-The picture is the routed top of release 1.4 (sign-off run 12, tiles as
+The picture is the routed top of release 1.5 (sign-off run 13, tiles as
 abstracts). `doc/images/abe_tile.png` shows the routed tile.
 
-The design is not signed off. Both levels of release 1.4 have SIGNOFF PASS,
+The design is not signed off. Both levels of release 1.5 have SIGNOFF PASS,
 but one own check misses the specification's target: the power virus draws
-1.000 times the workload's power at the top and 1.080 times in the tile,
+1.001 times the workload's power at the top and 1.080 times in the tile,
 against 1.2 (`runs/virus-power.rst`). It stands in `signoff/pending` with
 its figures.
 
-Release 1.4 is the commit d7c4c94, "Sign-off run 12 from a clean checkout:
-the figures of release 1.4". It is the block's next base revision, rebuilt
-from synthesis at both levels:
+Release 1.5 is the commit 9d47c4c, "Sign-off run 13 from a clean checkout:
+the figures of release 1.5". It mends release 1.4 and lays the top out
+again from synthesis; the tile's layout is unchanged:
 
-* The error count of release 1.3 is in the RTL and the testbench
-  (`doc/interface.rst`, status register). Synthesis of the merged top
-  against release 1.3's tile view gave release 1.3's patched netlist byte
-  for byte; against release 1.4's tile view the equivalence tool proved the
-  two netlists equal register by register (`runs/release.rst`).
-* Both levels carry islands of spare cells for a later fix in the metal
-  layers alone: 8 islands and 192 spares in the tile, 61 islands and 1,464
-  spares in the top's band, 3,000 in the engine (plan, section "Spare
-  cells"; `runs/spare-cells.rst`). `make spares` lists them and checks them,
-  and the lists are part of the hand-off; `doc/integration.rst` tells how a
-  later fix finds and uses them.
-* The tile's repair after the clock tree aims at +50 ps of setup, which
-  keeps the tile with its spares within its utilization band.
+* A packet dropped for its type or length with a length of 4,093 to 4,095
+  words no longer sets the `discarded` status bit. The link's payload
+  entry counts are 11 bits, and the link bench's `long_drops` test covers
+  lengths 4,092 to 4,095 (`tb/README.rst`).
+* `mbist_en` enters a two-flop synchronizer on the core side as on the
+  fabric side. The constraints bound it like the resets, the `mbist` mode
+  leaves it free, and sign-off's crossing check takes it as a synchronized
+  input (`doc/integration.rst`, port budgets).
+* The tile's shift constraints time `rst_n`, which takes scan data in
+  shift, instead of holding it at 1.
+* The floorplan check runs on both levels' final layouts in `make signoff`
+  (own check `floorplan`), judges every channel between tiles, and fails
+  when a layout it needs is missing.
+* After the routed repair, the top's cells on setup paths under 10 ps go to
+  their SLVT twins in place (`doc/plan.rst`, `runs/top-signoff.rst` run 13).
 
 `make signoff` in a clean checkout gave SIGNOFF PASS at `abe_tile` (27
-checks) and at `abe_top` (29 checks), sign-off run 12 in
+checks) and at `abe_top` (29 checks), sign-off run 13 in
 `runs/top-signoff.rst`, and `signoff run --release` passed at both levels
-(`runs/release.rst`). Release 1.3 is built again by checking out its commit
-69b8a10 in a fresh clone and running `make signoff` there: its ECO
-configuration, patches and layout script stand in that commit.
+(`runs/release.rst`).
+
+Release 1.4 is the commit d7c4c94, "Sign-off run 12 from a clean checkout:
+the figures of release 1.4". It moved the error count of release 1.3 into
+the RTL and the testbench and added islands of spare cells at both levels
+(plan, section "Spare cells"; `runs/spare-cells.rst`). Release 1.3 is built
+again by checking out its commit 69b8a10 in a fresh clone and running
+`make signoff` there: its ECO configuration, patches and layout script
+stand in that commit.
 
 Release 1.3 is the commit 69b8a10, "Sign-off run 11 from a clean checkout:
 the figures of release 1.3". It added the error count to the status word
@@ -85,30 +93,56 @@ check allowed four points either side of the target and passed the tile at
 ## Targets and results
 
 Figures come from the runs named; `runs/README.rst` has the table of all
-runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 12" is sign-off run
-12 on the layouts of release 1.4, from a clean checkout, "run 11" that of
-release 1.3.
+runs. SS is 0.63 V and 100 C, FF the fast corner. "Run 13" is sign-off run
+13 on the layouts of release 1.5, from a clean checkout, "run 12" that of
+release 1.4.
 
 | Target (specification) | Measured | Run |
 |---|---|---|
-| Core clock 850 MHz at SS, tile | setup +68.5 ps at SS, hold +10.2 ps at FF, extracted; SIGNOFF PASS | run 12, tile |
-| Core clock 850 MHz at SS, top | setup +37.1 ps at SS, hold +4.9 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 12, top |
-| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 12, top |
-| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 517.6 ps, 65.2 ps skew over 58,907 register clock pins (flat, func, SS); the 250 spare flops' clock pins carry no clock | own clock tree check, run 12 |
-| SLVT at most 28% of cells | tile 7.08%, top 4.56%, engine 6.17% of 268,727 cells, spares counted | own SLVT check, run 12 |
-| Utilization: tiles 58%, top 52%, within one point | tile 58.8% routed (3,980.8 um2 of cells, 24.0 of them spares, over 6,765.1 um2 of rows); top 51.1% routed (183.2 um2 of spares) | own utilization check, run 12 |
-| Spare cells, about 1% of each level's cells, every cell within about 25 um of an island | tile 192 (0.90%), farthest cell 20.5 um; top 1,464 (1.51%), farthest 24.3 um; every spare tied, unloaded, off the chains and the trees, fixed where placed | own spare check, run 12 |
-| Channels between tiles at most 10 um | 9.94 um, under placement blockages | floorplan check on route run 28 |
-| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 12 |
-| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.849% on `VDD` (at `u_tile[7]`) and 1.636% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 12 |
-| Virus power at least 1.2 x workload | tile 1.080 (8.08 against 7.48 mW), top's own logic and memories 1.000 (24.43 against 24.44 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 12 |
-| Chains of at most 400 flops | 176 chains; longest 368 in the tile; none ends on a synchronizer's first stage; no spare on a chain | floorplan check; scan shift check, run 12 |
-| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 12, bench goal |
-| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 12, bench |
+| Core clock 850 MHz at SS, tile | setup +68.5 ps at SS, hold +10.2 ps at FF, extracted; SIGNOFF PASS | run 13, tile |
+| Core clock 850 MHz at SS, top | setup +14.3 ps at SS (link input ports; +33.2 ps on `core_clk` paths), hold +7.4 ps at FF in func, shift and mbist; slew, load and fanout met; SIGNOFF PASS | run 13, top |
+| Fabric clock 1.0 GHz, link budgets 450 / 500 ps | met at SS, TT and FF in every mode | run 13, top |
+| Core clock insertion at most 595 ps, skew at most 100 ps across top and tiles | 537.8 ps, 64.1 ps skew over 58,911 register clock pins (flat, func, SS); the 250 spare flops' clock pins carry no clock | own clock tree check, run 13 |
+| SLVT at most 28% of cells | tile 7.08%, top 6.03%, engine 6.68% of 275,195 cells, spares counted | own SLVT check, run 13 |
+| Utilization: tiles 58%, top 52%, within one point | tile 58.8% routed (3,980.8 um2 of cells, 24.0 of them spares, over 6,765.1 um2 of rows); top 51.6% routed (12,805.3 um2 of cells, 183.2 of them spares) | own utilization check, run 13 |
+| Spare cells, about 1% of each level's cells, every cell within about 25 um of an island | tile 192 (0.90%), farthest cell 20.5 um; top 1,464 (1.41%), farthest 24.3 um; every spare tied, unloaded, off the chains and the trees, fixed where placed | own spare check, run 13 |
+| Channels between tiles at most 10 um | 9.936 to 9.960 um over the six channels, each under a placement blockage | own floorplan check on the final top, run 13 |
+| Outline frozen at RTL freeze, within 1% | tile 6,948 um2 (126.144 x 55.08 um), top 145,567 um2 (539.136 x 270.0 um) | die area goals, run 13 |
+| Static IR drop at most 3% per rail at 1.25 x virus power, at every tile placement | worst 1.849% on `VDD` (at `u_tile[7]`) and 1.637% on `VSS` (at `u_tile[5]`), top fed at its bump pads and tile at the top's M7 crossings; per placement in `doc/ir/tiles.csv` | own drop check on the virus runs, run 13 |
+| Virus power at least 1.2 x workload | tile 1.080 (8.08 against 7.48 mW), top's own logic and memories 1.001 (25.24 against 25.21 mW); misses, pending. The engine sends one block a step each way and forwards nothing in a run, so its links cannot both run at full rate (`runs/virus-power.rst`) | own power ratio check, run 13 |
+| Chains of at most 400 flops | 176 chains; longest 368 in the tile and 317 in the top; none ends on a synchronizer's first stage; no spare on a chain | own floorplan and scan shift checks, run 13 |
+| Block of 64 x 16 pairs in 10,240 core cycles | `FIGURE block_cycles 10240`, from two steady steps | run 13, bench goal |
+| Block move in 1,536 fabric cycles each way | 1,537 from header to last word, each way | run 13, bench |
 | Loop through the top at most 20 cycles | 19 cycles to the tile's port, 20 with its input register (RTL assertion) | `SOFTMAX_LATENCY` |
-| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench runs `resets`, `count_core_reset` and `count_fab_reset` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 12, bench and gate-level checks |
-| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,570 core cycles, `mbist_fail` low | own BIST check, run 12 |
-| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,912 at synthesis; planned sizes corrected in `doc/plan.rst` | run 12 |
+| Each reset alone in mid-traffic, and an access in the first cycle after it ends | bench runs `resets`, `count_core_reset` and `count_fab_reset` (core and fabric resets in mid-packet, a status request in the first cycle after each) and `reset_state` pass on the RTL and on the final netlists from four start states | run 13, bench and gate-level checks |
+| Memory BIST of all 20 macros | passes on the final netlists of both levels in 2,571 core cycles, `mbist_fail` low | own BIST check, run 13 |
+| Cells: about 28,000 a tile and 18,000 of the top's own | tile 19,189 at `LANES` = 4; top own 40,592 at synthesis; planned sizes corrected in `doc/plan.rst` | run 13 |
+
+## Release 1.4 against release 1.5
+
+Release 1.5 keeps release 1.4's tile and lays the top out again from
+synthesis (`runs/top-signoff.rst`, run 13).
+
+| Figure | Release 1.4 (run 12) | Release 1.5 (run 13) |
+|---|---|---|
+| Status after a dropped packet of 4,093 to 4,095 words | error and `discarded` | error |
+| `mbist_en` into the core domain | one flop, held by case analysis in every mode | two-flop synchronizer, free in `mbist` |
+| Setup at SS, tile / top | +68.5 / +37.1 ps | +68.5 / +14.3 ps |
+| Hold at FF, tile / top | +10.2 / +4.9 ps | +10.2 / +7.4 ps |
+| Utilization, tile / top | 58.8% / 51.1% | 58.8% / 51.6% |
+| Cell area, tile / top's own | 3,980.8 / 12,299.4 um2 | 3,980.8 / 12,805.3 um2 |
+| Cells at synthesis, top's own | 40,912 | 40,592 |
+| Routed cells without fill, decap and taps, top's own | 97,167 | 103,635 |
+| Top cells swapped to SLVT after the routed repair | none | 231 |
+| SLVT, tile / top | 7.08% / 4.56% | 7.08% / 6.03% |
+| Spares in the top, share of its cells | 1.51% | 1.41% |
+| Engine power, workload's steady steps, TT | 143.25 mW | 143.98 mW |
+| Top's own logic and memories, workload / virus | 24.44 / 24.43 mW | 25.21 / 25.24 mW |
+| Drop at 1.25 x virus power, `VDD` / `VSS` | 1.849% / 1.636% | 1.849% / 1.637% |
+| `core_clk` insertion and skew, flat | 517.6 ps, 65.2 ps | 537.8 ps, 64.1 ps |
+| Wire length, top's own | 1,864.5 mm | 1,896.4 mm |
+| BIST, core cycles to `mbist_done` | 2,570 | 2,571 |
+| Own checks | 9 passed, 1 failed | 10 passed (with `floorplan`), 1 failed |
 
 ## Release 1.3 against release 1.4
 
@@ -133,36 +167,44 @@ the RTL and the spare islands (`runs/spare-cells.rst`).
 | SLVT, tile / top | 7.01% / 5.62% | 7.08% / 4.56% |
 | Wire length, top's own | 1,914.9 mm | 1,864.5 mm |
 
-The top's hold at FF is 1.5 ps below release 1.3's, within the 5 ps that
-the release allows, and its repair put in 4,605 fewer hold buffers against
+The top's hold at FF was 1.5 ps below release 1.3's, and its repair put in 4,605 fewer hold buffers against
 the new tile's views. Release 1.3's routed cells of the top are release
 1.2's 101,800 with the ECO's 246 added and 47 removed.
 
 ## Open items
 
-What release 1.4 leaves open; `signoff/pending` holds the first, the only
+What release 1.5 leaves open; `signoff/pending` holds the first, the only
 target that a check fails.
 
-* Virus power: 1.000 times the workload at the top's own logic and
+* Virus power: 1.001 times the workload at the top's own logic and
   memories and 1.080 in the tile, against 1.2 (`runs/virus-power.rst`).
-  Releases 1.0 to 1.4 read 0.998 to 1.002 at the top.
-* The top carries 1.51% of its cells as spares, over the 1% aimed at: with
-  52 islands it read 50.95%, under its utilization band, and its farthest
-  cell stood 26.0 um from an island (`runs/spare-cells.rst`).
-* Both levels sit near a band edge, the tile 0.2 points under 59% and the
-  top 0.1 over 51%; their own repair moved them by up to 0.4 points from
-  one trial to the next, so any later change must be checked against the
-  bands again.
+  Releases 1.0 to 1.5 read 0.998 to 1.002 at the top.
+* The top's setup at SS is +14.3 ps, 22.8 ps below release 1.4's, on the
+  link input ports and `link_in_ready`. The flow's final timing refers
+  `link_in_ready` to another register than sign-off does and read it at
+  -14.5 ps, so the flow's repair worked against a path that sign-off
+  passes. Which change moved the top's placement was not traced.
+* The top carries 1.41% of its cells as spares, over the 1% aimed at: with
+  52 islands a trial of release 1.4 read 50.95%, under its utilization
+  band, and its farthest cell stood 26.0 um from an island
+  (`runs/spare-cells.rst`).
+* The tile sits 0.2 points under its band's upper edge (58.8%); its own
+  repair moved it by up to 0.4 points from one trial to the next, so any
+  later change to the tile must be checked against the band again.
 * The spare check holds the DEF and the netlist each to the rules, not to
   each other, and does not check that an island stands at its grid place.
   Spares are found by their prefix alone, so a spare that a later fix puts
   to use must be renamed, or the clock tree, scan and cell area checks will
   still take it for a spare.
-* The top's hold at FF is +4.9 ps, 1.5 ps below release 1.3's; its own
-  chains are still stitched before its tree.
+* The transmit side's wider entry count is reached by no bench, since it
+  counts only forwarded packets, whose lengths are 1,536 words or less.
+* The top-level BIST bench's `+fault=noreset` run needs a four-state
+  simulator and is not run.
 * The error count's saturation and a clear in the cycle of an event are
   reached only by the unit bench of the status word, which sign-off's
   mutants do not run. The mutant survivors are those of release 1.2.
+* The ring exchange model lets a late abort act at once, where the design
+  waits until idle (`doc/protocol_models.rst`).
 * Review row 27: no check or run places two engines side by side on the
   chip's bump grid.
 
@@ -231,28 +273,29 @@ tile (`runs/tile-area.rst`).
 
 ## Own checks
 
-`make own-checks` in sign-off run 12, the `make signoff` of release 1.4
-(`doc/own_checks.rst` describes each check): 9 passed, 1 failed.
+`make own-checks` in sign-off run 13, the `make signoff` of release 1.5
+(`doc/own_checks.rst` describes each check): 10 passed, 1 failed.
 
 | Check | Verdict |
 |---|---|
-| Flat timing, 3 modes at SS and FF | pass, worst +4.9 ps (hold, FF); setup +37.1 ps (func SS) |
-| Clock tree across top and tiles | pass, 517.6 ps insertion, 65.2 ps skew; 250 spare flop clock pins on no clock |
-| SLVT share | pass, 7.08% tile, 4.56% top, 6.17% over the engine |
-| Utilization, within one point | pass, tile 58.8%, top 51.1%, spares counted |
+| Flat timing, 3 modes at SS and FF | pass, worst +7.4 ps (hold, FF); setup +14.3 ps (func SS) |
+| Clock tree across top and tiles | pass, 537.8 ps insertion, 64.1 ps skew; 250 spare flop clock pins on no clock |
+| SLVT share | pass, 7.08% tile, 6.03% top, 6.68% over the engine |
+| Utilization, within one point | pass, tile 58.8%, top 51.6%, spares counted |
 | Scan shift | pass, 176 of 176 chains, longest 368 flops, 432 shift cycles; spare flops on no chain (16 in the tile, 122 in the top) |
 | Reset, no unknown control output | pass, 516 core cycles on the netlists |
-| Memory BIST on the netlists | pass, 2,570 core cycles |
-| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.849% (`VDD`), 1.636% (`VSS`) |
+| Memory BIST on the netlists | pass, 2,571 core cycles |
+| Drop over both levels at 1.25 x virus power, per rail at every placement | pass, 1.849% (`VDD`), 1.637% (`VSS`) |
 | Spare cells on both routed levels | pass, 192 in the tile and 1,464 in the top as planned, farthest cell 20.5 and 24.3 um from an island |
-| Virus to workload power | fails, 1.000 at the top (own logic and memories, 24.43 against 24.44 mW); 1.080 at the tile (8.08 against 7.48 mW); pending |
+| Floorplan of both final layouts | pass, tile 6 of 6 items, top 7 of 7; channels between tiles 9.936 to 9.960 um |
+| Virus to workload power | fails, 1.001 at the top (own logic and memories, 25.24 against 25.21 mW); 1.080 at the tile (8.08 against 7.48 mW); pending |
 
 ## Hand-off views
 
 `make handoff` writes the views for chip integration into `build/handoff`
 from the routed databases of both levels and the sign-off outputs, and
 rebuilds nothing (`doc/integration.rst` tells how to place and connect the
-engine, what release 1.4 changes for integration, and how a later fix uses
+engine, what release 1.5 changes for integration, and how a later fix uses
 the spares):
 
 | View | Files |
