@@ -4,6 +4,52 @@ Release runs
 A release takes a whole ``make signoff`` of the commit that it names,
 then ``signoff run --release`` on each level, with nothing open.
 
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of release 1.4 (the receive side's entry
+count, ``mbist_en``'s crossing, the tile's shift reset constraint and the
+floorplan check of the top) and lays the top out again from synthesis. A
+first clone at 3cd36a5 was stopped during its tile sign-off, once the
+development build of that commit had missed setup by 1.9 ps at the top
+(record ``top-signoff``, run 13). We then cloned the repository at 6086bb8
+("Tools: the route stage's stamp holds the threshold swap script") into a
+fresh folder with an empty ``build/`` and ran ``make signoff
+SIGNOFF_THREADS=8 FLOW_THREADS=8`` (sign-off run 13). It built both levels
+and signed them off with ``--record`` (SIGNOFF PASS, 27 checks at the tile
+and 29 at the top), and ended after 73 minutes with a failure status, since
+the own virus ratio check fails as listed in ``signoff/pending`` (10
+passed, 1 failed). The folder took the later commits of the working
+checkout, which change no layout (the tools' steps table and the plan), and
+its ``runs/signoff.csv`` was committed on top as 9d47c4c, "Sign-off run 13
+from a clean checkout: the figures of release 1.5". The release runs ran on
+that commit in the same folder, side by side:
+
+::
+
+    signoff run signoff/abe_tile.toml --release -j 6 --out build/signoff/abe_tile.release   (10 minutes)
+    PASS  record       21 of 21 items passed, 0 s
+    SIGNOFF PASS abe_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+
+    signoff run signoff/abe_top.toml --release -j 7 --out build/signoff/abe_top.release   (33 minutes)
+    PASS  equiv        6 of 6 items passed, 136 s
+    PASS  slack        54 of 54 items passed, 430 s
+    PASS  mutants      2 of 2 items passed, 1765 s
+    PASS  drc          3 of 3 items passed, 2002 s
+            note: the deck ran on 292 of the die's 1458 windows; --seed draws others
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS abe_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Both reports hold ``"release": true`` and no check left out. While they
+ran, ``make handoff`` (all 40 files, the two spare lists among them),
+``make picture-top picture-tile``, ``make ir-maps`` and ``make spares``
+ran in the same folder. The tile's picture came out byte-equal to release
+1.4's; the top's picture and the drop maps are new.
+
+Release 1.5 is therefore the commit 9d47c4c. The own virus ratio check
+(1.001 at the top, 1.080 at the tile) still fails and stands in
+``signoff/pending``.
+
 Release 1.4
 -----------
 

@@ -335,6 +335,7 @@ of that commit's README.
 
 | Release | Commit | Sign-off run | Release runs |
 |---|---|---|---|
+| 1.5, receive side's entry count, `mbist_en` synchronized, tile shift reset timed, top floorplan checked, top rebuilt | 9d47c4c | 13, SIGNOFF PASS at both levels; own checks 10 of 11, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.4, error count in the RTL, spare islands at both levels, both levels rebuilt | d7c4c94 | 12, SIGNOFF PASS at both levels; own checks 9 of 10, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
 | 1.3, error count in the status word, an ECO on the routed top of 1.2 | 69b8a10 | 11, SIGNOFF PASS at `abe_tile`, `abe_top` and `abe_top_error_count`; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top_error_count` 31 checks passed |
 | 1.2, tile cell area to the specification's utilization | 394f83d | 10, SIGNOFF PASS at both levels; own checks 8 of 9, the virus ratio failing | `abe_tile` 28 and `abe_top` 30 checks passed |
