@@ -143,8 +143,9 @@ Checks
        A missing DEF, LEF or configuration fails the level.
      - Channels between tiles at most 10 um, chains of at most 400 flops,
        and the plan's sides, layers and orientations
-     - A top with a 12 um channel, one with an open channel and a missing
-       top DEF (``tests/test_floorplan_check.py``)
+     - A top with a 12 um channel, an open channel, a tile 30 um east of its
+       row, overlapping tiles, a tile in a row of its own and a missing top
+       DEF (``tests/test_floorplan_check.py``)
 
 Spare cells
 ~~~~~~~~~~~

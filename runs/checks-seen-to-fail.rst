@@ -30,6 +30,9 @@ ports by the configuration's       17) with ``scan_in[0]``, tile 0's
 chain counts                       first chain, moved to the east edge
 ``check_floorplan.py`` channels    a top DEF of two tiles 12 um apart   wider than 10 um:
                                    (``tests/test_floorplan_check.py``)  ``u_tile_0-u_tile_1 12.000 um``
+``check_floorplan.py`` channels,   a top DEF with a tile 30 um east of  ``tiles overlap``, and tiles by
+rows                               its row, overlapping tiles and a     row 2 and 1 where 1 row of 3 is
+                                   tile in a row of its own             planned
 ``check_floorplan.py``, top        ``make check-floorplan-top`` before  ``floorplan_abe_top FAIL``:
 layout missing                     the top was routed                   missing ``6_final.def``, exit 1
 =================================  ===================================  =====================================

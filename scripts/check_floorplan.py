@@ -15,6 +15,8 @@ REPEATER = re.compile(r"^(BUF|INV|HB)")
 SPARE_PREFIX = "spare_"
 UNROTATED = {"N", "FN", "FS"}
 MAX_TILE_CHANNEL = 10.0
+TILE_ROWS = 2
+TILE_COLUMNS = 4
 MAX_CHAIN = 400
 UTILIZATION = {"abe_tile": 0.58, "abe_top": 0.52}
 UTILIZATION_TOLERANCE = 0.04
@@ -151,11 +153,12 @@ def layer_number(layer):
 
 
 class Checker:
-    def __init__(self, level, layout, sizes, settings):
+    def __init__(self, level, layout, sizes, settings, tile_grid=(TILE_ROWS, TILE_COLUMNS)):
         self.level = level
         self.layout = layout
         self.sizes = sizes
         self.settings = settings
+        self.tile_grid = tile_grid
         self.results = []
 
     def record(self, name, passed, figure):
@@ -212,28 +215,47 @@ class Checker:
         self.record("keepouts.cells", inside == 0, "%d cells in %d placement blockages" % (inside, len(blockages)))
         if self.level != "abe_top":
             return
-        # Tiles in one row, west to east
-        tiles = sorted(((round(box[1], 3), box[0]), box, name) for name, box in
-                       ((name, box_of(place, self.sizes[master])) for name, (master, place) in self.layout.components.items()
-                        if master == "abe_tile"))
-        tiles = [(box, name) for _, box, name in tiles]
+        # Rows of tiles that overlap in y, each west to east
+        boxes = sorted((box_of(place, self.sizes[master]), name) for name, (master, place) in self.layout.components.items()
+                       if master == "abe_tile")
+        rows = []
+        for box, name in sorted(boxes, key=lambda item: item[0][1]):
+            for row in rows:
+                if box[1] < row[0][3] - 1e-3 and box[3] > row[0][1] + 1e-3:
+                    row[1].append((box, name))
+                    row[0] = (0, min(row[0][1], box[1]), 0, max(row[0][3], box[3]))
+                    break
+            else:
+                rows.append([(0, box[1], 0, box[3]), [(box, name)]])
         open_channels = []
         wide_channels = []
+        overlaps = []
         widths = []
-        for (a, name_a), (b, name_b) in zip(tiles, tiles[1:]):
-            if abs(a[1] - b[1]) > 1e-3 or b[0] <= a[2]:
-                continue
-            channel = (a[2], a[1], b[0], a[3])
-            widths.append(b[0] - a[2])
-            if b[0] - a[2] > MAX_TILE_CHANNEL + 1e-6:
-                wide_channels.append("%s-%s %.3f um" % (name_a, name_b, b[0] - a[2]))
-            covered = any(k[0] <= channel[0] + 0.01 and k[2] >= channel[2] - 0.01 and k[1] <= channel[1] + 0.01 and k[3] >= channel[3] - 0.01
-                          for k in blockages)
-            if not covered:
-                open_channels.append("%s-%s" % (name_a, name_b))
+        for _, members in rows:
+            members.sort(key=lambda item: item[0][0])
+            for (a, name_a), (b, name_b) in zip(members, members[1:]):
+                if b[0] < a[2] - 1e-3:
+                    overlaps.append("%s-%s" % (name_a, name_b))
+                    continue
+                channel = (a[2], max(a[1], b[1]), b[0], min(a[3], b[3]))
+                widths.append(b[0] - a[2])
+                if b[0] - a[2] > MAX_TILE_CHANNEL + 1e-6:
+                    wide_channels.append("%s-%s %.3f um" % (name_a, name_b, b[0] - a[2]))
+                covered = any(k[0] <= channel[0] + 0.01 and k[2] >= channel[2] - 0.01 and k[1] <= channel[1] + 0.01 and k[3] >= channel[3] - 0.01
+                              for k in blockages)
+                if not covered:
+                    open_channels.append("%s-%s" % (name_a, name_b))
         faults = []
+        expected = len(boxes) - len(rows)
+        counts = [len(members) for _, members in rows]
+        if self.tile_grid and counts != [self.tile_grid[1]] * self.tile_grid[0]:
+            faults.append("tiles by row %s, planned %d rows of %d" % (counts, self.tile_grid[0], self.tile_grid[1]))
         if not widths:
             faults.append("no channel between tiles found")
+        elif len(widths) != expected:
+            faults.append("%d channels between tiles where %d tiles in %d rows make %d" % (len(widths), len(boxes), len(rows), expected))
+        if overlaps:
+            faults.append("tiles overlap: " + ", ".join(overlaps))
         if wide_channels:
             faults.append("wider than %g um: %s" % (MAX_TILE_CHANNEL, ", ".join(wide_channels)))
         if open_channels:

@@ -43,8 +43,8 @@ def two_row_def(path, gaps_um):
                     % (2 * width + 20000, 2 * height + 20000, len(parts), "\n".join(parts), len(blockages), "\n".join(blockages)))
 
 
-def channels(path):
-    checker = Checker("abe_top", Def(str(path)), {"abe_tile": TILE_SIZE}, {})
+def channels(path, grid=(1, 2)):
+    checker = Checker("abe_top", Def(str(path)), {"abe_tile": TILE_SIZE}, {}, tile_grid=grid)
     checker.keepouts()
     return {name: (passed, figure) for name, passed, figure in checker.results}["keepouts.channels"]
 
@@ -78,11 +78,41 @@ def test_missing_top_layout_fails(tmp_path):
 
 def test_channels_in_both_rows(tmp_path):
     two_row_def(tmp_path / "top.def", (9.936, 9.960))
-    passed, figure = channels(tmp_path / "top.def")
+    passed, figure = channels(tmp_path / "top.def", grid=(2, 2))
     assert passed and figure == "2 channels between tiles, 9.936 to 9.960 um, at most 10 um, every one blocked", figure
 
 
 def test_channel_too_wide_in_second_row(tmp_path):
     two_row_def(tmp_path / "top.def", (9.936, 11.0))
-    passed, figure = channels(tmp_path / "top.def")
+    passed, figure = channels(tmp_path / "top.def", grid=(2, 2))
     assert not passed and "wider than 10 um: u_tile_2-u_tile_3 11.000 um" in figure, figure
+
+
+def with_third_tile(path, x_um, y_um):
+    """The two-tile row of top_def with a third tile added at (x, y)."""
+    text = path.read_text()
+    line = "    - u_tile_2 abe_tile + FIXED ( %d %d ) N ;" % (int(x_um * 1000), int(y_um * 1000))
+    text = text.replace("COMPONENTS 2 ;", "COMPONENTS 3 ;").replace("\nEND COMPONENTS", "\n" + line + "\nEND COMPONENTS")
+    path.write_text(text)
+
+
+def test_tile_far_east_in_the_row(tmp_path):
+    top_def(tmp_path / "top.def", 9.936)
+    x = 2 * TILE_SIZE[0] + 9.936 + 30.0
+    with_third_tile(tmp_path / "top.def", x, 0.0)
+    passed, figure = channels(tmp_path / "top.def", grid=(1, 3))
+    assert not passed and "wider than 10 um: u_tile_1-u_tile_2 30.000 um" in figure and "open: u_tile_1-u_tile_2" in figure, figure
+
+
+def test_tiles_overlap(tmp_path):
+    top_def(tmp_path / "top.def", 9.936)
+    with_third_tile(tmp_path / "top.def", TILE_SIZE[0] + 9.936 + TILE_SIZE[0] - 1.0, 0.0)
+    passed, figure = channels(tmp_path / "top.def", grid=(1, 3))
+    assert not passed and "tiles overlap: u_tile_1-u_tile_2" in figure, figure
+
+
+def test_tile_in_a_row_of_its_own(tmp_path):
+    top_def(tmp_path / "top.def", 9.936)
+    with_third_tile(tmp_path / "top.def", 0.0, 80.0)
+    passed, figure = channels(tmp_path / "top.def", grid=(1, 3))
+    assert not passed and "tiles by row [2, 1], planned 1 rows of 3" in figure, figure
