@@ -654,3 +654,71 @@ dont_touch changed from detailed placement to the final layout), and the
 islands against straps, blockages and halos (none overlaps a blockage or a
 halo, and straps cover islands as they cover every cell) were worked
 through without a fault.
+
+Release 1.5 review
+------------------
+
+Release 1.5 widens the link's entry counts, synchronizes ``mbist_en`` on
+the core side and frees it in the ``mbist`` mode, times the tile's
+``rst_n`` in shift, checks the top's floorplan on its final layout and
+swaps near-critical cells of the routed top to SLVT. A reviewer with no
+part in these changes worked cases through each of them on release 1.5's
+build, with short simulations of the RTL, and found the four faults below.
+The entry counts, every load of ``mbist_en``, the reset order, the fall of
+``mbist_en`` and the tile's ``rst_n`` in shift were worked through without
+a fault. Full sign-off, gate-level simulation and the Liberty arcs of
+``mbist_en`` were not part of the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 54
+     - ``mbist_en`` rises after the reset and a status request is offered
+       0.5 ns later. ``link_in_ready`` falls only two or three fabric cycles
+       after the rise, so the request is taken and answered while
+       ``bist_en`` is high, and a word can be taken after ``bist_en`` rises
+       if the fabric synchronizer settles late.
+     - minor
+     - None in the RTL. The interface and integration notes state the
+       hold-off latency, and that ``mbist_en`` rises in reset or with the
+       link idle, as the reset sequence does.
+     - Open: no bench raises ``mbist_en`` under traffic.
+   * - 55
+     - The scan stitch keeps a chain from ending on a synchronizer's first
+       stage, but a first stage whose second stage has a reset gate in
+       front of it still feeds the next flop's scan input:
+       ``u_mbist.u_enable_sync.meta`` drives ``u_sequencer.read_row[1]/SI``,
+       and 11 Gray pointer first stages do the same. This breaks the plan's
+       rule that a first stage feeds its second stage alone.
+     - minor
+     - None yet. The stitch would pair each ``*sync.meta*`` with its
+       ``*sync.q*`` by name, and the floorplan check would test the rule.
+     - Open: sign-off's crossing check does not judge scan paths, and no own
+       check reads them.
+   * - 56
+     - The floorplan check formed rows by exact y and failed only on no
+       channel at all, so a tile out of its row, a short tile far east of
+       its row or two overlapping tiles passed.
+     - minor
+     - Rows are formed by overlap in y, the rows must hold 2 x 4 tiles, and
+       overlaps fail.
+     - ``tests/test_floorplan_check.py`` (a tile 30 um east, overlapping
+       tiles, a tile in a row of its own), each seen to fail.
+   * - 57
+     - The threshold swap takes instance names from every line of the
+       report, the capture side's clock pin included, so it swapped the
+       reference register ``u_link_rx.u_fifo.g_entry[6].storage[151]`` to
+       SLVT. A non-SLVT clock gate at a gating check would be swapped the
+       same way and move its sinks' clocks; none exists in release 1.5. A
+       round is kept even when the worst slack does not improve.
+     - minor
+     - None in release 1.5, whose layout it built. The fix reads only the
+       data path up to its arrival time, skips clock pins and clock gates,
+       and keeps a round only if setup improves.
+     - Open: a later layout change.

@@ -348,9 +348,13 @@ Memory BIST
 -----------
 
 The BIST tests all 20 macros at once with March C-, at core speed. We raise
-``mbist_en`` during or after the reset and hold it high. It is synchronized
-into each clock domain. ``mbist_done`` rises when the test ends, and ``mbist_fail`` is then
-valid. On the final netlists of sign-off run 13 ``mbist_done`` rose after
+``mbist_en`` while both resets are low (step 1 of the reset sequence) and
+hold it high. It is synchronized into each clock domain, so ``link_in_ready``
+falls two or three fabric cycles after it rises. Raised after the reset, a
+word offered in those cycles can still be taken, and a request among them
+is answered while the BIST owns the memories, so the link must then carry
+no packet around the rise. ``mbist_done`` rises when the test ends, and
+``mbist_fail`` is then valid. On the final netlists of sign-off run 13 ``mbist_done`` rose after
 2,571 core cycles (3.0 us), with ``mbist_fail`` low (own BIST check). While
 ``mbist_en`` is high the link is held off with ``link_in_ready`` low. The
 memory contents are not defined afterwards, so we take ``mbist_en`` low,

@@ -522,10 +522,15 @@ sets the same status bit, in one cycle     An error event also leaves the
                                            applies a write later.
 Row load of row i and a dQ read            Cannot meet: row loads and reads are
                                            handled only in idle.
-Memory BIST and function                   While ``mbist_en`` is high the
-                                           link is held off
-                                           (``link_in_ready`` low) and the BIST
-                                           owns every memory.
+Memory BIST and function                   From two or three fabric cycles
+                                           after ``mbist_en`` rises until it
+                                           falls, the link is held off
+                                           (``link_in_ready`` low). The BIST
+                                           owns every memory while it is
+                                           high. A word taken before the
+                                           hold-off is still handled, so
+                                           ``mbist_en`` rises in reset or
+                                           with the link idle.
 =========================================  ====================================
 
 Memory BIST

@@ -205,6 +205,13 @@ target that a check fails.
   mutants do not run. The mutant survivors are those of release 1.2.
 * The ring exchange model lets a late abort act at once, where the design
   waits until idle (`doc/protocol_models.rst`).
+* Review rows 54, 55 and 57 (`doc/design_review.rst`): the link can take a
+  word in the two or three fabric cycles after `mbist_en` rises, so
+  `mbist_en` must rise in reset or with the link idle; a synchronizer's
+  first stage can feed the next flop's scan input where a reset gate stands
+  before its second stage; and the threshold swap also reads the capture
+  clock pin's line of a path, which swapped one register that was on no
+  failing path.
 * Review row 27: no check or run places two engines side by side on the
   chip's bump grid.
 
